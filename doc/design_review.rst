@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could
+show. The plan was fixed before any RTL was written, and a second reading of the
+fixed plan added S1 to S5. Each row names the test or run that covers it. A run
+named here that has not been made yet says so in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One host-to-NoC command of 64 KB on 256-byte descriptors. With walkers
+       tied to one context each, one walker served it at up to 32 cycles a
+       descriptor, and a block took 64 cycles instead of 33.
+     - high
+     - All walkers work on the current command, walker ``k`` taking every
+       ``NUM_WALKERS``-th descriptor, and requests are issued in SGL order.
+     - both benches, ``test=workload``, single command per tile,
+       ``cycles_per_block`` at most 33
+   * - R2
+     - Three NoC-to-host commands interleaved on ``noc_in`` with two walkers. A
+       packet for a context that is not being walked either blocks the stream or
+       forces a segment refetch on every packet (about 97 cycles a block).
+     - high
+     - NoC-to-host data is pulled: the tile requests blocks only for the command
+       being walked.
+     - strip run with several queued commands on one tile; deadlock watchdog in
+       every run
+   * - R3
+     - 272-byte data blocks at 16-byte aligned addresses, or a 4 KB buffer at a
+       16-byte page offset. Odd-beat requests left half rows, write and read
+       phases fell behind, read data overflowed with no back-pressure, and the
+       rate fell to 15.1 bytes a cycle.
+     - high
+     - Reorder slots of 16 bytes packed end to end, the bank chosen by slot
+       parity, a row address for each bank, and bank queues behind
+       ``host_rdat_ready``, so no beat is lost.
+     - host-read run with odd-beat, one-beat and page-crossing spans returned in
+       and out of order; the 272-byte case measured
+   * - R4
+     - Two contexts alternating with 512+8 insert. The PI beat stalls the align
+       stage, the next row misses its read phase, and each block takes 34
+       cycles.
+     - high
+     - A two-row skid behind the reorder output register, so a stall never costs
+       a read phase.
+     - ``test=workload``, two alternating contexts, ``cycles_per_block`` at
+       most 33
+   * - R5
+     - ``noc_out`` at the slow corner: with delays taken from the ideal clock
+       edge, a pin register clocked at 550 ps misses the 360 ps output delay by
+       about 140 ps, and every input fails hold by about 120 ps.
+     - high
+     - Every port delay at both levels counts from the mean clock arrival at our
+       registers (``at_mean_arrival``), tile budgets are derived in the same
+       frame, and the top tree aligns top and tile registers.
+     - the ``sdc`` and ``slack`` checks of both levels; flat timing of all eight
+       contexts (not yet run)
+   * - R6
+     - Reset while a segment fetch is outstanding. The old descriptors return
+       after reset with the same tag and fill the first new command's ring.
+     - high
+     - ``rst_n`` resets the whole domain, the neighbours' interface logic too,
+       and every input ``ready`` is low in reset.
+     - reset runs of both benches: mid-traffic, a transfer in the first cycle
+       after reset, minimum length from a random state, neighbour models reset
+       in the same cycle
+   * - R7
+     - Chunks of contexts 5, 9 and 5, two beats each. The third chunk reads the
+       context table before the first chunk's write lands, and one bypass
+       register no longer holds it, so the guard, reference tag and offset run
+       one chunk behind.
+     - medium
+     - A new chunk's context is compared with every chunk between table read and
+       write. It continues from the running registers when the chunk directly
+       ahead matches, and waits for the write otherwise.
+     - A-A chunks of 1, 2 and 4 beats in both directions, and A-B-A command
+       sequences. The walk issues a command's chunks together, so an older
+       chunk of the same context with another between them cannot be made at
+       the ports.
+   * - R8
+     - 4 KB commands whose SGL is a last segment of sixteen 256-byte data
+       blocks. With the segment descriptor counted at 32 cycles, two walkers
+       take 544 cycles per 4 KB, about 15.1 bytes a cycle.
+     - medium
+     - At most 30 cycles for a data descriptor and 4 for a link, and the next
+       command's first segment is fetched during the current walk.
+     - ``test=workload`` with segment chains
+   * - R9
+     - The two reorder banks stacked need 168 um plus halos, but 53% at aspect
+       1.6 gives a core of 170 um with two walkers and 164 um with one.
+     - medium
+     - The banks stand side by side with a 12 um pin channel, so no SRAM column
+       sets the tile height.
+     - floorplan check in CI (utilization, orientation, keep-outs); the placed
+       tile
+   * - R10
+     - The 550 ps insertion was a mean. The latest register, with half the skew
+       and the 5% late derate, reaches about 600 ps against 595.
+     - medium
+     - Budget the latest arrivals: at most 270 ps to the latest tile pin and
+       260 ps inside the tile, (270 + 260) x 1.05 = 557 ps.
+     - flat timing script, latest insertion and skew at the slow corner (not yet
+       run)
+   * - S1
+     - Descriptor prefetch with one shared pool: command X has a segment of 20
+       descriptors linked to one of 60, and the next command's first segment has
+       100. Both first segments fit (120), and X's second segment then cannot be
+       reserved while the next command's entries wait for X to finish, so the
+       tile hangs. A plain 4 KB segment of 256 descriptors fits no pool.
+     - high
+     - Segments are fetched in parts of at most 32 descriptors into four slots.
+       The next command's prefetch takes a slot only while two are free, so the
+       current command always has one.
+     - SGL run with the 20/60/100 case and segments of more than 32
+       descriptors; deadlock watchdog
+   * - S2
+     - A NoC-to-host command on its last beat, with ``host_wdat_ready`` held low
+       for 50 cycles. The completion takes its own path and reaches the host
+       while the last bytes are still in the tile.
+     - high
+     - A completion leaves the tile only after the command's last data beat has
+       been accepted at its output port. The interface specification states
+       the order.
+     - SGL and PI run: output ``ready`` held low at the end of a command, no
+       completion seen before the last beat
+   * - S3
+     - A host-to-NoC command draining its last chunk while the next command
+       (NoC to host) has a read request out. Its data fills ``noc_in``, and a NoC
+       that serves reads and writes in one order stops taking the write beats,
+       so neither drains.
+     - high
+     - Reorder slots are reserved for every block of a NoC read before it is
+       requested, and ``noc_in`` beats are written there whatever the datapath
+       is doing.
+     - strip run with host-to-NoC and NoC-to-host commands mixed on one tile
+       (planned in that run; not yet run)
+   * - S4
+     - The top's drop analysis had no load for the tiles: only the shared
+       logic's cells loaded the top grid, while the tiles' 8 x 5 x 1.2 mW of
+       SRAMs and their cells were left out.
+     - medium
+     - The engine's sign-off takes each tile's power from the tile's own run,
+       SRAMs included, at the tile's M5 pins. The figure is written into the
+       engine's configuration once the tile's power is measured.
+     - the engine's ``ir`` check (not yet run)
+   * - S5
+     - A chained segment is fetched only after its link is decoded, so with a
+       60-cycle round trip a 16-descriptor segment takes 304 cycles, 38 a block.
+     - medium
+     - The last descriptor of a part that ends a segment is decoded when the part
+       arrives, and a link's first part is fetched ahead of the next command's
+       prefetch.
+     - ``test=workload`` with segment chains, ``cycles_per_block`` at most 33

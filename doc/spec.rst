@@ -1,0 +1,516 @@
+Alappuzha-SDM specification
+===========================
+
+Alappuzha-SDM moves NVMe data between the host and the NoC for the DPU's
+storage-emulation engine. For each command it walks the scatter-gather list
+(SGL) in host memory, cuts the byte stream into logical blocks, and inserts,
+strips or checks the 8 bytes of protection information (PI) that follow every
+block. The engine is eight identical hardened tiles (``sdm_tile``,
+``u_tile_0`` at the west end to ``u_tile_7`` at the east end) in one row under a
+top (``sdm_engine``) that holds the shared logic. Everything runs on one clock,
+``clk``, at 1.125 GHz (888 ps).
+
+The ports, packet formats and status codes are given in the interface
+specification (Alappuzha-SDM interface). This document gives the behaviour behind
+them, the structure that implements it, and the floorplan, clock and power plan.
+
+Operation
+---------
+
+A command is one NVMe data transfer of 1 to 65,535 logical blocks on one context.
+The shared logic decodes it from the command stream, expands it with its context
+template and the format table, and sends it to the tile that the context number
+names. The tile queues up to 64 commands, one for each of its contexts, and
+walks them in arrival order.
+
+All SGL walkers of a tile work on the command at the head of its queue. Walker
+``k`` takes every ``NUM_WALKERS``-th descriptor of the current segment. Each
+walker checks its descriptors and splits data spans into host requests of at most
+4096 bytes that never cross a 4 KB boundary, and a merge issues the requests of
+all walkers in SGL order. When the head command's walk ends, the walkers move to
+the next command while the data of the earlier one is still in flight, so several
+commands can be in the datapath at once, in queue order.
+
+One 16-byte datapath carries both directions, one chunk at a time:
+
+* Host to NoC (an NVMe write). The tile reads each span from the host. Read data
+  returns in any order of requests into reorder slots reserved at issue. The
+  datapath takes the slots in request order, packs the bytes of the spans into
+  one stream, and sends the NoC each logical block on whole beats with its PI
+  inserted (insert) or checked (pass).
+* NoC to host (an NVMe read). The tile pulls blocks from the NoC with read
+  requests, only for the command being walked, and only into reorder slots that
+  it has reserved for the whole request. The datapath checks each block's PI,
+  removes it (strip) or keeps it (pass), and writes the stream to the host spans.
+  Bit-bucket spans are checked and then dropped.
+
+A command's completion leaves the tile after its last data beat has been accepted
+at the tile's output port, and commands of one tile complete in their order.
+
+Logical blocks and PI
+---------------------
+
+A format is a data size of 512 or 4096 bytes with 8 bytes of PI after the data.
+The PI is big endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PI bytes
+     - field
+   * - 0 to 1
+     - guard, the CRC of the block's data bytes
+   * - 2 to 3
+     - application tag
+   * - 4 to 7
+     - reference tag
+
+The guard is the T10-DIF CRC-16: polynomial 8BB7h, initial value 0, no reflection
+and no final inversion, taken over the data bytes in stream order. Its check value
+over the ASCII string ``123456789`` is D0DBh.
+
+Block ``i`` of a command (``i`` counts from 0) has the reference tag
+``(initial reference tag + i) mod 2**32``. The application tag and its mask come
+from the template.
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - direction
+     - host side
+     - NoC side
+     - PI
+   * - insert
+     - host to NoC
+     - data only
+     - data and PI
+     - generated: guard, template application tag, reference tag
+   * - strip
+     - NoC to host
+     - data only
+     - data and PI
+     - checked, then removed
+   * - pass
+     - either
+     - data and PI
+     - data and PI
+     - checked and kept
+
+Checks. Each check is enabled by its template bit. The guard check compares the
+received guard with the CRC of the received data. The application tag check
+compares the bits that the mask selects with the template's tag. The reference
+tag check compares the received tag with the block's expected tag. A block whose
+application tag is FFFFh is not checked at all, as for NVMe type 1 protection. A
+failed check does not stop the transfer. The completion reports the first block
+in error and the first failed check of that block, in the order guard,
+application tag, reference tag. An SGL error takes precedence over a PI error in
+the status, and its block index is that of the first block not moved in full.
+
+SGL walk
+--------
+
+The descriptor format, the error rules and the host request rules are in the
+interface specification. The walk works as follows.
+
+* A segment is fetched in parts of at most 32 descriptors into one of four
+  prefetch slots of 32 descriptors each (the two 128x64 prefetch SRAMs, bank 0
+  holding descriptor bytes 0 to 7 and bank 1 bytes 8 to 15).
+* Slots are taken in ring order. The current command may use every slot. A
+  prefetch of the next command's first part takes a slot only while at least two
+  slots are free, so it can never hold the last slot that the current command
+  needs, and the current command's walk never waits on the next one.
+* When the part that ends a segment arrives, its last descriptor is decoded at
+  once. If it is a link, the first part of the next segment is requested next,
+  ahead of any prefetch for the next command, so the walk does not stop at each
+  link.
+* A walker takes at most 30 cycles for a data, bit-bucket or keyed descriptor and
+  at most 4 for a link.
+
+A command moves exactly its host-side length (block count times 512, 4096, 520
+or 4104 bytes, as the interface specification states). A span that runs past that
+length is an error, not a truncation.
+
+When the walk stops on an SGL error, requests already issued complete. In a
+host-to-NoC command, the bytes of a block that stays incomplete are dropped, so
+the NoC only sees whole blocks. In a NoC-to-host command, no further blocks are
+pulled, and pulled data that no span takes is dropped.
+
+NoC pull
+--------
+
+For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
+520 bytes or one of 4104 bytes in one request, and only after it has reserved the
+reorder slots for every beat of the request (33 or 257 beats a block). Requests
+are made only for the command being walked, and never more blocks than it has.
+The NoC returns the blocks of each request in order, and requests in order, so
+the tile writes ``noc_in`` beats to the reserved slots as they come, whatever the
+datapath is doing. NoC read data therefore never waits behind ``noc_out``, and a
+NoC that serves reads and writes in one order cannot deadlock the tile.
+
+Reset
+-----
+
+``rst_n`` resets the whole synchronous domain. It is asserted together with the
+interface logic of the host controller, the descriptor source and the NoC, so no
+request, burst, descriptor return or NoC request stays open across a reset, and
+every transfer in flight is dropped. SRAM contents are not reset: the valid state
+of every entry lives in flip-flops.
+
+``rst_n`` passes a two-flop synchronizer and a fan-out register in the shared
+logic, a register in each tile's station and the tile's ``rst_n`` pin register.
+Every register has a synchronous reset or none.
+
+* Engine: ``rst_n`` must be held low for at least 8 cycles of ``clk``. The
+  internal reset is asserted 4 cycles after ``rst_n`` falls at the latest (two
+  synchronizer stages, the fan-out register, the station) and then holds every
+  register in reset for at least 4 cycles, which clears every pipeline, because
+  each register is reset directly. Reset ends inside the engine 4 to 5 cycles
+  after ``rst_n`` rises.
+* Tile: ``rst_n`` must be low for at least 2 cycles (the pin register and one
+  cycle of reset on every register).
+
+While the logic behind a port is in reset, the port's ``ready`` and every output
+``valid`` and credit pulse are low. A ``valid`` that the neighbour holds in the
+first cycle after reset ends is taken as soon as ``ready`` rises, so no transfer
+is lost. The first ``ready`` of the engine rises at most 6 cycles after
+``rst_n`` rises. After reset the format table and every template are invalid and
+every context is idle.
+
+Counters and ranges
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - range
+     - at the end of the range
+   * - block index within a command
+     - 0 to 65,534
+     - the command ends
+   * - reference tag
+     - 32 bits
+     - wraps modulo 2**32
+   * - host bytes of a command
+     - up to 65,535 x 4,104 bytes (29 bits)
+     - the command ends
+   * - offset within a block
+     - 0 to 4,103 (13 bits)
+     - wraps to 0 at the block end
+   * - segment length
+     - 16 to 65,536 bytes (4,096 descriptors)
+     - larger is an SGL error
+   * - command credits at the top
+     - 0 to 64 a tile
+     - no command is sent at 0
+   * - fetch and completion credits
+     - 0 to 2
+     - no request or completion is sent at 0
+
+Performance
+-----------
+
+A tile moves 16 bytes a cycle. A 520-byte block takes 33 beats on the NoC side,
+so full rate is one block per 33 cycles, and 4104 bytes take 257. Full rate holds
+for spans that start and end on 16-byte boundaries, on one command as on many.
+Two walkers hold it on descriptors of 256 bytes or more, one walker on 512 bytes
+or more. Spans that are not 16-byte aligned are moved correctly, at the rate that
+the host stream allows.
+
+The bound from a tile's input data port to its output data port is 9 cycles: a
+beat accepted on ``host_rdat`` appears on ``noc_out`` within 9 cycles on an idle
+datapath, and a beat on ``noc_in`` on ``host_wdat`` likewise. A transfer from the
+shared logic to any tile takes 2 cycles (a station, then the tile's pin register),
+against a bound of 4, and the same back.
+
+Shared logic
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - job
+   * - ``sdm_cmd_decode``
+     - ``u_cmd_decode``
+     - decodes the command stream, holds the format table (8 entries) and the
+       templates (16), checks and expands commands, completes failed ones
+   * - ``sdm_dispatch``
+     - ``u_dispatch``
+     - sends each command to its tile, 64 command credits for each tile, and the
+       busy bit of each of the 512 contexts
+   * - ``sdm_fetch_arb``
+     - ``u_fetch_arb``
+     - round robin over the tiles' fetch requests onto ``desc_req``, a queue of
+       2 for each tile, and routes ``desc_rsp`` back by tag
+   * - ``sdm_cpl_merge``
+     - ``u_cpl_merge``
+     - round robin over the tiles' completions and the decoder's onto ``cpl_``,
+       a queue of 2 for each tile
+   * - ``sdm_station``
+     - ``u_station_0`` to ``u_station_7``
+     - one register stage for each tile's control bundle in each direction,
+       and the tile's reset register
+   * - ``sdm_reset_sync``
+     - ``u_reset_sync``
+     - the two-flop reset synchronizer wrapper and the fan-out register
+
+Every control path between the shared logic and a tile has exactly one station.
+No ``ready`` crosses the strip. ``desc_rsp_ready`` is high whenever the engine is
+out of reset, because every descriptor return has prefetch room reserved for it.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``sdm_tile_ctrl``
+     - command queue in the context table, walk start, completions and credits
+   * - ``sdm_sgl_walker`` (``NUM_WALKERS``)
+     - decodes descriptors and splits spans into host requests
+   * - ``sdm_desc_buf``
+     - the two 128x64 prefetch SRAMs, slot allocation and segment fetch
+   * - ``sdm_host_req``
+     - merges the walkers' requests in SGL order, reorder-slot allocation, host
+       read and write requests, NoC read requests
+   * - ``sdm_reorder``
+     - the two 256x128 reorder SRAMs, 512 slots of 16 bytes, bank queues and the
+       two-row skid
+   * - ``sdm_block_track``
+     - the per-beat block offset and the registered lane steering
+   * - ``sdm_shifter``
+     - packs spans into the byte stream and inserts or strips the PI
+   * - ``sdm_pi_engine``
+     - guard CRC split at a block boundary inside a beat, tag generation and
+       checks
+   * - ``sdm_ctx_table``
+     - the 64x256 context SRAM
+   * - ``sdm_stream_if``
+     - pin registers and skid buffers of the host and NoC streams, and the
+       ``noc_out`` merge of data and read requests
+
+Context table
+~~~~~~~~~~~~~
+
+Each of the 64 entries is 256 bits: the expanded command as it arrived (the
+``tcmd_data`` format, bits 191 to 0), then the running state of the context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[207:192]``
+     - running guard of the current block
+   * - ``[220:208]``
+     - offset within the current block
+   * - ``[236:221]``
+     - index of the current block
+   * - ``[255:237]``
+     - zero
+
+The tile control writes an entry when its command arrives and reads it when the
+walk starts. The datapath reads it on the first beat of a chunk of another
+context and writes it back at the end of every chunk. A new chunk's context is
+compared with every chunk between table read and table write. If the chunk
+directly ahead has the same context, the new chunk continues from the running
+registers. If an older one does, the new chunk waits until that write lands.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Slots are allocated in request order and packed end to end, and slot ``n`` lies
+in bank ``n mod 2`` at row ``n / 2``, so each bank has its own row address. The
+cycles alternate between a write phase, which writes one beat to each bank, and a
+read phase, which reads one from each (32 bytes). A beat that lands on the same
+bank as the beat before it waits in a short queue for that bank, and the port's
+``ready`` falls only when that queue is full. The read pointer advances only over
+requests whose data is complete. A two-row skid follows the SRAM output register,
+so a stall at the align stage never costs a read phase.
+
+Datapath pipeline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - host to NoC
+     - NoC to host
+   * - 1
+     - ``host_rdat`` pin register
+     - ``noc_in`` pin register
+   * - 2
+     - reorder write (write phase)
+     - reorder write (write phase)
+   * - 3
+     - reorder read (read phase)
+     - reorder read (read phase)
+   * - 4
+     - SRAM output register and skid
+     - SRAM output register and skid
+   * - 5
+     - align and insert (steering registered)
+     - align and strip
+   * - 6
+     - guard CRC partial sums, tag compare
+     - guard CRC partial sums, tag compare
+   * - 7
+     - PI merge, status
+     - PI merge, status
+   * - 8
+     - ``noc_out`` pin register
+     - ``host_wdat`` pin register
+
+A beat that meets the read phase one cycle late takes 9 cycles.
+
+The block offset update is a single-cycle loop: a 13-bit add, a compare against
+the block length and a select. ``offset + n`` and ``offset + n - length`` are
+computed in parallel and the compare selects between them. The same cycle
+decodes the next offset into registered lane steering (boundary lane, shift
+amount), so the 128 byte selects of the shifter and the split guard CRC are
+driven from flip-flops through a buffer tree and never from the adder. The data
+is delayed one stage to match.
+
+Tile internal interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control part (tile control, walkers, prefetch buffer, request unit) and the
+datapath meet at these interfaces, all registered on the sending side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - content
+   * - slot allocation
+     - request unit to reorder
+     - ``alloc_valid``, ``alloc_beats`` (1 to 257); the reorder shows
+       ``alloc_slot`` (next free slot) and ``alloc_free`` (free slots) and takes
+       the request in the cycle ``alloc_valid`` is high if ``alloc_free`` covers it
+   * - input record
+     - request unit to datapath
+     - one record for each allocation, in allocation order: context, direction,
+       first chunk of the command, kind (host read chunk, NoC pull, end of
+       command), byte offset of the first byte in the first beat, byte length,
+       beats, blocks, status (SGL error of an end record)
+   * - output record
+     - request unit to datapath
+     - NoC to host only, one for each host span in SGL order: context, lane of
+       the first byte (host address mod 16), byte length, bit bucket, last span
+       of the command
+   * - NoC pull
+     - request unit to stream interface
+     - read request beat for ``noc_out``, sent between blocks
+   * - command done
+     - datapath to tile control
+     - context, status, first block in error; raised when the command's last
+       beat is accepted at the output port, or its end record passes
+   * - context table
+     - tile control and datapath
+     - one port each, the datapath first
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is about 1.6 times as tall as wide, with the control edge on the west
+in its own frame. Its core is set from 53% utilization of standard cells and
+SRAMs together. The SRAMs (5,088 um2) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - size (um)
+     - count
+     - use
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 1
+     - context table
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 2
+     - descriptor prefetch
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 2
+     - reorder banks
+
+Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
+edge and none stands against another's pin edge. The reorder banks stand side by
+side in the north-east corner, both in R0, bank 1 flush with the east edge and a
+12 um pin channel between them, so host read data enters right above them. The
+context table stands on the east edge below them in R0. The prefetch buffers
+stand one above the other in the middle of the west edge, mirrored (MY) to face
+east. Host ports are on the north edge, NoC ports on the south edge, control and
+scan ports on the west edge above and below the prefetch buffers, and ``clk`` at
+the middle of the north edge. Signals use M1 to M5. The grid is M1 and M2 rails
+with M5 straps, and the supply pins are the M5 straps.
+
+Top
+~~~
+
+The top is a strip of about 980 x 195 um. From west to east it holds tiles 0 to
+3, a shared-logic column about 40 um wide, and tiles 4 to 7. Tiles 0 to 3 are
+mirrored (MY) so that every control edge faces the shared logic. Channels between
+tiles are at most 12 um, and 12 um margins on the north and south edges carry
+port buffers and wiring. Each station stands beside its tile's control edge. The
+shared ports are on the north edge above the shared logic, each tile's host ports
+on the north edge above that tile, taken from the tile pins' positions so that
+mirrored tiles get the reversed order, and each tile's NoC ports and the scan
+ports on the south edge. Top signals cross the tiles on M6 and M7. M8 and M9
+carry power only.
+
+Clock
+-----
+
+One clock. The top clock enters at the middle of the north edge and a balanced
+binary trunk (centre, quarter points, eighth points) in the north margin drives
+the eight tile ``clk`` pins, which arrive within 20 ps of each other at the slow
+corner. The top's own registers get a tree whose latency equals the trunk plus
+the tile's internal latency. The latest register, with the 5% late derate, must
+be within 595 ps of the ``clk`` port: at most 270 ps to the latest tile pin and
+260 ps inside the tile, (270 + 260) x 1.05 = 557 ps. Skew across the hierarchy is
+at most 100 ps. SRAM clock pins hang on the register tree inside the tile.
+
+Every port delay, at both levels, counts from the mean clock arrival at our own
+registers (``at_mean_arrival clk`` in the constraints), because the neighbours are
+synchronous and clocked at the same insertion.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ``scan_en``
+   * - ``func``
+     - 888 ps
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 1
+
+Scan is full, with chains kept inside a tile: four chains a tile and two at the
+top, on the scan ports that the interface specification numbers. Every clock
+gate takes ``scan_en`` on its test-enable pin. ASAP7 scan flip-flops have only an
+inverted output, so every chain inverts.
+
+Power
+-----
+
+The tile's static drop is at most 1.0% of the supply on each rail, from its M5
+pins. The top's is at most 2.0%, from the bumps on M9 (each rail's bumps on a
+50 um grid). Their sum stays within the 3% target. Each SRAM counts as 1.2 mW.
