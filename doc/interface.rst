@@ -309,7 +309,9 @@ beat is the opcode.
      - 1
 
 A packet of another opcode, or a configuration packet of the wrong length, is
-taken off the stream up to its ``cmd_last`` and has no other effect.
+taken off the stream up to its ``cmd_last`` and has no other effect. A command
+packet of the wrong length is completed with ``BAD_PACKET``, with the command
+identifier and context of its first beat.
 
 Format table write (8 entries):
 
@@ -427,8 +429,16 @@ descriptor of a segment that is not a last segment. Its length is the next
 segment's size in bytes. A last segment holds data, bit-bucket and keyed
 descriptors only. A data span of zero length moves nothing and is not an error.
 
+Segment addresses are taken with bits 3 to 0 as zero. A segment that holds only a
+link is valid. Bit-bucket spans count toward the host-side length.
+
 SGL errors. The walk stops at the first descriptor that is in error. Spans before
-it are moved in full, and the command's completion carries the status.
+it are moved in full, the descriptor in error moves nothing, and the command's
+completion carries the status. One descriptor is checked in this order, and the
+first rule that applies gives the status: bad type; a descriptor of any kind after
+the host-side length has been reached; a bit bucket in a write; a key that is not
+allowed; a bad link; a span that runs past the host-side length. A zero-length
+bit bucket or keyed block is checked like any other.
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +586,12 @@ Expanded command (``tcmd_data``)
      - action
    * - ``[9]``
      - data size (0: 512, 1: 4096)
-   * - ``[12:10]``
-     - checks: guard, application tag, reference tag
+   * - ``[10]``
+     - check the guard
+   * - ``[11]``
+     - check the application tag
+   * - ``[12]``
+     - check the reference tag
    * - ``[13]``
      - keyed data blocks are allowed
    * - ``[29:14]``

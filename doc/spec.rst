@@ -102,10 +102,11 @@ received guard with the CRC of the received data. The application tag check
 compares the bits that the mask selects with the template's tag. The reference
 tag check compares the received tag with the block's expected tag. A block whose
 application tag is FFFFh is not checked at all, as for NVMe type 1 protection. A
-failed check does not stop the transfer. The completion reports the first block
+failed check does not stop the transfer. Insert checks nothing. The completion reports the first block
 in error and the first failed check of that block, in the order guard,
 application tag, reference tag. An SGL error takes precedence over a PI error in
-the status, and its block index is that of the first block not moved in full.
+the status, and its block index is the number of host bytes moved before the error
+divided by the host-side block size (512, 4096, 520 or 4104).
 
 SGL walk
 --------
@@ -126,6 +127,9 @@ interface specification. The walk works as follows.
   link.
 * A walker takes at most 30 cycles for a data, bit-bucket or keyed descriptor and
   at most 4 for a link.
+
+An SGL that never reaches its length (a segment that links to itself, say) is
+walked until reset. Building a finite SGL is the host's part.
 
 A command moves exactly its host-side length (block count times 512, 4096, 520
 or 4104 bytes, as the interface specification states). A span that runs past that
