@@ -41,6 +41,11 @@
  "bench": {
   "top": "sdm_engine_tb",
   "files": [
+   "tb/sdm_tb_pkg.sv",
+   "tb/sdm_test_pkg.sv",
+   "tb/sdm_host_model.sv",
+   "tb/sdm_noc_model.sv",
+   "tb/sdm_case_reader.sv",
    "tb/sdm_engine_tb.sv"
   ],
   "inc": [],
@@ -49,7 +54,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=noc_to_host",
+   "+test=host_reads",
+   "+test=reset",
+   "+test=chunks",
+   "+test=errors",
+   "+test=latency",
+   "+test=cases",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=config"
   ]
  },
  "spec": "doc/spec.rst",

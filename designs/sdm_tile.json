@@ -33,6 +33,11 @@
  "bench": {
   "top": "sdm_tile_tb",
   "files": [
+   "tb/sdm_tb_pkg.sv",
+   "tb/sdm_test_pkg.sv",
+   "tb/sdm_host_model.sv",
+   "tb/sdm_noc_model.sv",
+   "tb/sdm_case_reader.sv",
    "tb/sdm_tile_tb.sv"
   ],
   "inc": [],
@@ -41,7 +46,17 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=noc_to_host",
+   "+test=host_reads",
+   "+test=reset",
+   "+test=chunks",
+   "+test=errors",
+   "+test=latency",
+   "+test=cases",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/spec.rst",

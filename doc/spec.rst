@@ -166,11 +166,11 @@ logic, a register in each tile's station and the tile's ``rst_n`` pin register.
 Every register has a synchronous reset or none.
 
 * Engine: ``rst_n`` must be held low for at least 8 cycles of ``clk``. The
-  internal reset is asserted 4 cycles after ``rst_n`` falls at the latest (two
-  synchronizer stages, the fan-out register, the station) and then holds every
-  register in reset for at least 4 cycles, which clears every pipeline, because
-  each register is reset directly. Reset ends inside the engine 4 to 5 cycles
-  after ``rst_n`` rises.
+  internal reset reaches the tile pins 4 cycles after ``rst_n`` falls, or 5 when
+  the first synchronizer stage goes metastable (two synchronizer stages, the
+  fan-out register, the station), and then holds every register in reset for
+  at least 3 cycles, which clears every pipeline, because each register is reset
+  directly. Reset ends inside the engine 4 to 5 cycles after ``rst_n`` rises.
 * Tile: ``rst_n`` must be low for at least 2 cycles (the pin register and one
   cycle of reset on every register).
 
@@ -260,6 +260,14 @@ Shared logic
    * - ``sdm_reset_sync``
      - ``u_reset_sync``
      - the two-flop reset synchronizer wrapper and the fan-out register
+
+Decoding. Every packet, and every completion that decode makes, keeps stream
+order through dispatch, so a command that waits for its tile's credits holds back
+the packets behind it. A template with action 3 is ``BAD_TEMPLATE``. A context's
+busy bit clears 2 cycles after its completion leaves ``cpl_``, so a command whose
+first beat is accepted in or after the cycle of that completion finds the context
+idle. The round robins of the arbiter and the merge start at tile 0 after reset,
+and the decoder is the merge's ninth source.
 
 Every control path between the shared logic and a tile has exactly one station.
 No ``ready`` crosses the strip. ``desc_rsp_ready`` is high whenever the engine is

@@ -1,0 +1,57 @@
+include = "signoff/sdm_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sdm_engine/results/asap7/sdm_engine/base/1_2_yosys.v"
+odb = "build/sdm_engine/results/asap7/sdm_engine/base/6_final.odb"
+gds = "build/sdm_engine/results/asap7/sdm_engine/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_engine_shift.sdc"]
+
+# HARDENED TILE
+[[macro]]
+name = "sdm_tile"
+lef = "build/sdm_tile/views/sdm_tile.lef"
+gds = "build/sdm_tile/results/asap7/sdm_tile/base/6_final.gds"
+lib = { slow = "build/sdm_tile/views/sdm_tile_slow.lib", fast = "build/sdm_tile/views/sdm_tile_fast.lib" }
+
+# SRAMS INSIDE THE TILES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters through the two-flop synchronizer of the reset wrapper"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift passes through the synchronizer flops as ordinary chain elements"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into two top chains after global placement"

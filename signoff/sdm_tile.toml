@@ -1,0 +1,58 @@
+include = "signoff/sdm_tile.limits.toml"
+design = "designs/sdm_tile.json"
+
+[files]
+synth = "build/sdm_tile/results/asap7/sdm_tile/base/1_2_yosys.v"
+odb = "build/sdm_tile/results/asap7/sdm_tile/base/6_final.odb"
+gds = "build/sdm_tile/results/asap7/sdm_tile/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_tile_shift.sdc"]
+
+# PORT BUDGETS, VERSION 1
+# From the mean clock arrival at the tile registers: the top's 400 ps plus its port
+# buffer and wire on host pins, 360 ps plus 40 ps on NoC pins, and a station's
+# clock-to-output with about 20 um of wire on control pins.
+[[timing.port]]
+name = ["host*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["noc*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["tcmd_*", "fetch_*", "tcpl_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.120]
+output_ns = [0.0, 0.120]
+
+# SRAMS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and are stitched into four chains after global placement"

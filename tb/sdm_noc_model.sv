@@ -1,0 +1,134 @@
+`timescale 1ns / 1ps
+
+module sdm_noc_model
+  import sdm_tb_pkg::*;
+#(
+  parameter int TILE = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scramble,
+  input  logic         out_valid,
+  output logic         out_ready,
+  input  logic [127:0] out_data,
+  input  logic         out_rd,
+  input  logic [5:0]   out_ctx,
+  input  logic         out_last,
+  output logic         in_valid,
+  input  logic         in_ready,
+  output logic [127:0] in_data,
+  output logic         in_last
+);
+
+  typedef struct {
+    sdm_command      cmd;
+    int              first;
+    int              blocks;
+    longint unsigned due;
+  } pull_t;
+
+  pull_t pulls [$];
+  pull_t current;
+  bit serving;
+  int beat;
+  int beats;
+  int refused;
+  bit heard;                      // the last cycle's own outputs were live
+  bit out_waiting;
+  bit [135:0] out_held;
+
+  function automatic bit [127:0] source_beat(pull_t p, int index);
+    return p.cmd.source[p.first * p.cmd.beats_per_block() + index];
+  endfunction
+
+  sdm_random rng;
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(seed, 200 + TILE);
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      heard = 0;
+      pulls.delete();
+      serving = 0;
+      refused = 0;
+      out_waiting = 0;
+      if (scramble) begin
+        out_ready <= 1'(rng.next());
+        in_valid <= 1'(rng.next());
+        in_data <= rng.wide();
+        in_last <= 1'(rng.next());
+      end else begin
+        out_ready <= 0;
+        in_valid <= 0;
+      end
+    end else begin
+
+      // NOC OUTPUT
+      if (out_waiting && (!out_valid || out_held != {out_data, out_rd, out_ctx, out_last}))
+        fail($sformatf("tile %0d noc_out dropped or changed before it was taken", TILE));
+      out_waiting = heard && out_valid && !out_ready;
+      out_held = {out_data, out_rd, out_ctx, out_last};
+      if (out_valid && !out_rd)
+        probe_stop(TILE);
+      if (heard && out_valid && out_ready) begin
+        note_progress();
+        if (out_rd) begin
+          pull_t p;
+          if (!out_last)
+            fail($sformatf("tile %0d NoC read request without noc_out_last", TILE));
+          p.cmd = boards[TILE].check_pull(out_ctx, out_data[15:0], int'(out_data[19:16]));
+          p.first = int'(out_data[15:0]);
+          p.blocks = int'(out_data[19:16]);
+          p.due = cycle + 64'(knobs[TILE].noc_in_latency);
+          if (p.cmd != null)
+            pulls.push_back(p);
+        end else begin
+          boards[TILE].check_beat("noc_out", boards[TILE].exp_noc, out_data, 16'h0, 0, out_last,
+                                  out_ctx, 1);
+          if (out_last && boards[TILE].measure)
+            boards[TILE].block_cycles.push_back(cycle);
+        end
+      end
+      out_ready <= !knobs[TILE].noc_out_hold && rng.chance(knobs[TILE].noc_out_ready);
+
+      // NOC INPUT
+      if (heard && serving && in_valid && !in_ready) begin
+        refused++;
+        if (refused > READY_LOW_LIMIT)
+          fail($sformatf("tile %0d noc_in_ready low for %0d cycles with a beat waiting", TILE, refused));
+      end else begin
+        refused = 0;
+      end
+      if (heard && serving && in_valid && in_ready) begin
+        probe_start(TILE);
+        note_progress();
+        beat++;
+        if (beat == beats)
+          serving = 0;
+      end
+      if (!serving && pulls.size() > 0 && pulls[0].due <= cycle) begin
+        current = pulls.pop_front();
+        serving = 1;
+        beat = 0;
+        beats = current.blocks * current.cmd.beats_per_block();
+      end
+      if (serving && in_valid && !in_ready) begin
+      end else if (serving && !rng.chance(knobs[TILE].noc_in_gap)) begin
+        in_valid <= 1;
+        in_data <= source_beat(current, beat);
+        in_last <= ((beat + 1) % current.cmd.beats_per_block() == 0);
+      end else begin
+        in_valid <= 0;
+        in_data <= rng.wide();
+        in_last <= 1'(rng.next());
+      end
+      heard = 1;
+    end
+  end
+
+endmodule

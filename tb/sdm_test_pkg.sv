@@ -1,0 +1,892 @@
+`timescale 1ns / 1ps
+
+package sdm_test_pkg;
+  import sdm_tb_pkg::*;
+
+  // COMMAND BUILDER
+  class sdm_builder;
+    sdm_command c;
+    bit [63:0] cursor;
+    bit [63:0] sgl_base;
+    bit [127:0] descriptors [$];
+    bit [63:0] span_addr [$];
+    int span_len [$];
+    int bad_kind [int];
+
+    function new(int tile, bit [5:0] ctx, bit dir, bit [1:0] action, bit size4k, int count);
+      c = new();
+      c.tile = tile;
+      c.ctx = ctx;
+      c.dir = dir;
+      c.action = action;
+      c.size4k = size4k;
+      c.count = 16'(count);
+      c.check_guard = 1;
+      c.check_app = 1;
+      c.check_ref = 1;
+      c.keyed_ok = 1;
+      cursor = {4'(rand32()), 12'h0a0, 48'h0} + (64'(c.serial) << 24) + 64'h10_0000;
+      sgl_base = 64'h0000_5000_0000_0000 + (64'(c.serial) << 22);
+    endfunction
+
+    // Next span address: 16-byte aligned, or with a random byte offset.
+    function bit [63:0] take(int length, bit unaligned);
+      bit [63:0] a;
+      if (unaligned)
+        cursor += 64'(rand_range(0, 15));
+      else
+        cursor = (cursor + 15) & ~64'hf;
+      a = cursor;
+      cursor += 64'(length);
+      return a;
+    endfunction
+
+    function void skip_to_page_end(int distance);
+      cursor = ((cursor + 64'h1000) & ~64'hfff) - 64'(distance);
+    endfunction
+
+    function void data(int length, bit unaligned = 0);
+      bit [63:0] a;
+      a = take(length, unaligned);
+      descriptors.push_back(desc_data(a, 32'(length)));
+      span_addr.push_back(a);
+      span_len.push_back(length);
+    endfunction
+
+    function void keyed(int length, bit [31:0] key, bit unaligned = 0);
+      bit [63:0] a;
+      a = take(length, unaligned);
+      descriptors.push_back(desc_keyed(a, 24'(length), key));
+      span_addr.push_back(a);
+      span_len.push_back(length);
+    endfunction
+
+    function void bucket(int length);
+      descriptors.push_back(desc_bit_bucket(32'(length)));
+    endfunction
+
+    function void raw(bit [127:0] descriptor);
+      descriptors.push_back(descriptor);
+    endfunction
+
+    // Fills the rest of the host-side length with spans of the given size.
+    function void fill(int size, bit unaligned = 0);
+      longint total;
+      longint have;
+      total = c.host_length();
+      have = 0;
+      foreach (span_len[i])
+        have += span_len[i];
+      foreach (descriptors[i])
+        if (descriptors[i][127:124] == DT_BIT_BUCKET)
+          have += longint'(descriptors[i][95:64]);
+      while (have < total) begin
+        int n;
+        n = size;
+        if (longint'(n) > total - have)
+          n = int'(total - have);
+        data(n, unaligned);
+        have += n;
+      end
+    endfunction
+
+    function void prepare();
+      if (c.dir == DIR_N2H)
+        c.make_source(bad_kind);
+      else if (c.action == ACT_PASS)
+        c.place_pass_stream(bad_kind, span_addr, span_len);
+    endfunction
+
+    // Chained segments of per_segment data descriptors each.
+    function sdm_command finish(int per_segment);
+      link_segments(c, descriptors, per_segment, sgl_base);
+      prepare();
+      c.predict();
+      return c;
+    endfunction
+
+    // Segments of the given sizes, linked in order.
+    function sdm_command finish_sizes(int sizes [$]);
+      int index;
+      bit [63:0] addr;
+      index = 0;
+      addr = sgl_base;
+      foreach (sizes[s]) begin
+        bit [127:0] segment [$];
+        bit [63:0] next;
+        for (int i = 0; i < sizes[s]; i++)
+          segment.push_back(descriptors[index++]);
+        next = addr + 64'((sizes[s] + 1) * 16 + 256) & ~64'hff;
+        if (s < sizes.size() - 1)
+          segment.push_back(desc_link(s + 1 == sizes.size() - 1, next,
+                                      32'(16 * (sizes[s + 1] + (s + 1 < sizes.size() - 1 ? 1 : 0)))));
+        write_segment(addr, segment);
+        if (s == 0) begin
+          c.sgl_addr = addr;
+          c.sgl_len = 17'(16 * segment.size());
+          c.sgl_last = (sizes.size() == 1);
+        end
+        addr = next;
+      end
+      prepare();
+      c.predict();
+      return c;
+    endfunction
+
+    // Every descriptor in one segment, with SGL1 of the given type.
+    function sdm_command finish_single(bit last);
+      write_segment(sgl_base, descriptors);
+      c.sgl_addr = sgl_base;
+      c.sgl_len = 17'(16 * descriptors.size());
+      c.sgl_last = last;
+      prepare();
+      c.predict();
+      return c;
+    endfunction
+  endclass
+
+  // Random command of a few blocks; errors at error_percent.
+  function automatic sdm_command random_command(int tile, bit [5:0] ctx, int error_percent);
+    sdm_builder b;
+    bit dir;
+    bit [1:0] action;
+    bit size4k;
+    int count;
+    longint total;
+    longint have;
+    int error_kind;
+    int per_segment;
+    dir = 1'(rand32());
+    if (dir == DIR_H2N)
+      action = chance(65) ? ACT_INSERT : ACT_PASS;
+    else
+      action = chance(65) ? ACT_STRIP : ACT_PASS;
+    size4k = chance(15);
+    count = size4k ? 1 : rand_range(1, 3);
+    b = new(tile, ctx, dir, action, size4k, count);
+    b.c.check_guard = chance(85);
+    b.c.check_app = chance(75);
+    b.c.check_ref = chance(85);
+    b.c.keyed_ok = chance(60);
+    if (chance(40))
+      b.c.appmask = 16'(rand32()) | 16'h0100;
+    total = b.c.host_length();
+    have = 0;
+    while (have < total) begin
+      int n;
+      int pick;
+      pick = rand_range(0, 99);
+      if (pick < 25)
+        n = rand_range(1, 64);
+      else if (pick < 55)
+        n = rand_range(65, 700);
+      else if (pick < 85)
+        n = 16 * rand_range(1, 64);
+      else
+        n = rand_range(700, 4200);
+      if (longint'(n) > total - have)
+        n = int'(total - have);
+      if (chance(10))
+        b.skip_to_page_end(rand_range(1, 48));
+      if (dir == DIR_N2H && chance(12))
+        b.bucket(n);
+      else if (b.c.keyed_ok && chance(25))
+        b.keyed(n, rand32(), chance(50));
+      else
+        b.data(n, chance(50));
+      have += n;
+      if (have < total && chance(4))
+        b.data(0);
+    end
+
+    error_kind = chance(error_percent) ? rand_range(0, 9) : -1;
+    case (error_kind)
+      0: begin
+        int i;
+        i = rand_range(0, b.descriptors.size() - 1);
+        b.descriptors[i][127:124] = 4'(rand_range(5, 15));
+      end
+      1: begin
+        int i;
+        i = rand_range(0, b.descriptors.size() - 1);
+        if (dir == DIR_H2N)
+          b.descriptors[i] = desc_bit_bucket(b.descriptors[i][95:64]);
+      end
+      2: begin
+        int i;
+        i = rand_range(0, b.descriptors.size() - 1);
+        b.c.keyed_ok = 0;
+        if (b.descriptors[i][127:124] == DT_DATA)
+          b.descriptors[i] = desc_keyed(b.descriptors[i][63:0], b.descriptors[i][87:64], rand32());
+      end
+      3: begin
+        bit [127:0] d;
+        d = b.descriptors[$];
+        if (d[95:64] > 1 && d[127:124] != DT_KEYED)
+          b.descriptors[$][95:64] = d[95:64] - 32'(rand_range(1, d[95:64] - 1));
+      end
+      4: begin
+        if (b.descriptors[$][127:124] != DT_KEYED)
+          b.descriptors[$][95:64] = b.descriptors[$][95:64] + 32'(rand_range(1, 40));
+      end
+      5: b.data(16);
+      6, 7, 8, 9: begin
+        if (action != ACT_INSERT)
+          b.bad_kind[rand_range(0, count - 1)] = rand_range(1, 4);
+      end
+      default: ;
+    endcase
+    per_segment = chance(30) ? b.descriptors.size() + 1 : rand_range(1, 6);
+    return b.finish(per_segment);
+  endfunction
+
+  // BENCH HANDSHAKES
+  task automatic cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic issue(sdm_command c);
+    issue_queue.push_back(c);
+  endtask
+
+  task automatic wait_done(sdm_command c);
+    while (!c.done && fail_count == 0)
+      @(tick);
+  endtask
+
+  task automatic wait_idle();
+    do
+      @(tick);
+    while ((issue_queue.size() != 0 || bench_busy != 0 || !boards_idle()) && fail_count == 0);
+  endtask
+
+  task automatic reset_design(int length, bit scramble, sdm_command present);
+    reset_length = length;
+    reset_scramble = scramble;
+    reset_present.delete();
+    if (present != null)
+      reset_present.push_back(present);
+    reset_request = 1;
+    wait (reset_request == 0);
+  endtask
+
+  function automatic void measure_start(int tile);
+    boards[tile].block_cycles.delete();
+    boards[tile].measure = 1;
+  endfunction
+
+  function automatic real measure_result(int tile, int warm, output int intervals);
+    longint unsigned first;
+    longint unsigned last;
+    boards[tile].measure = 0;
+    intervals = boards[tile].block_cycles.size() - 1 - warm;
+    if (intervals < 1)
+      return 0.0;
+    first = boards[tile].block_cycles[warm];
+    last = boards[tile].block_cycles[boards[tile].block_cycles.size() - 1];
+    return real'(last - first) / real'(intervals);
+  endfunction
+
+  // WORKLOAD
+  // Commands of eight blocks alternate between two contexts on every tile; each context
+  // takes its next command as soon as its last one has completed.
+  task automatic alternate_contexts(int commands);
+    sdm_command issued [8][$];
+    bit busy;
+    do begin
+      busy = 0;
+      for (int t = 0; t < tile_count; t++) begin
+        int i;
+        i = issued[t].size();
+        if (i < commands) begin
+          busy = 1;
+          if (i < 2 || issued[t][i - 2].done) begin
+            sdm_builder b;
+            b = new(t, 6'(2 + i % 2), DIR_H2N, ACT_INSERT, 0, 8);
+            b.cursor = b.cursor + 64'h50;
+            b.fill(256);
+            issued[t].push_back(b.finish(16));
+            issue(issued[t][i]);
+          end
+        end
+      end
+      @(tick);
+    end while (busy && fail_count == 0);
+  endtask
+
+  task automatic test_workload();
+    real worst;
+    string worst_where;
+    worst = 0.0;
+    worst_where = "";
+    for (int t = 0; t < tile_count; t++)
+      knobs_fast(t);
+
+    phase_name = "workload single command";
+    for (int t = 0; t < tile_count; t++) begin
+      sdm_builder b;
+      measure_start(t);
+      b = new(t, 6'd1, DIR_H2N, ACT_INSERT, 0, 96);
+      b.cursor = b.cursor + 64'h30;
+      b.fill(256);
+      issue(b.finish(16));
+    end
+    wait_idle();
+    for (int t = 0; t < tile_count; t++) begin
+      int intervals;
+      real value;
+      value = measure_result(t, 8, intervals);
+      $display("workload tile %0d single command: %0.2f cycles per block over %0d blocks", t, value, intervals);
+      if (intervals < 64)
+        fail($sformatf("tile %0d sent too few blocks to measure", t));
+      if (value > worst) begin
+        worst = value;
+        worst_where = $sformatf("tile %0d single command", t);
+      end
+    end
+
+    phase_name = "workload alternating contexts";
+    for (int t = 0; t < tile_count; t++)
+      measure_start(t);
+    alternate_contexts(12);
+    wait_idle();
+    for (int t = 0; t < tile_count; t++) begin
+      int intervals;
+      real value;
+      value = measure_result(t, 8, intervals);
+      $display("workload tile %0d alternating contexts: %0.2f cycles per block over %0d blocks", t, value, intervals);
+      if (intervals < 64)
+        fail($sformatf("tile %0d sent too few blocks to measure", t));
+      if (value > worst) begin
+        worst = value;
+        worst_where = $sformatf("tile %0d alternating contexts", t);
+      end
+    end
+    $display("worst block rate: %s", worst_where);
+    $display("FIGURE cycles_per_block %0.2f", worst);
+    if (worst > CYCLES_PER_BLOCK_LIMIT)
+      fail($sformatf("%0.2f cycles per block is over the limit of %0.1f", worst, CYCLES_PER_BLOCK_LIMIT));
+  endtask
+
+  // NOC TO HOST
+  task automatic test_noc_to_host(int tile);
+    sdm_builder b;
+    phase_name = "noc to host";
+    knobs_stress(tile);
+
+    b = new(tile, 6'd10, DIR_N2H, ACT_STRIP, 1, 2);
+    b.fill(1024);
+    issue(b.finish(3));
+
+    b = new(tile, 6'd11, DIR_N2H, ACT_STRIP, 1, 1);
+    b.data(100, 1);
+    b.skip_to_page_end(40);
+    b.data(3000, 1);
+    b.fill(4096, 1);
+    issue(b.finish(8));
+
+    b = new(tile, 6'd12, DIR_N2H, ACT_PASS, 1, 1);
+    b.data(4104, 1);
+    issue(b.finish(4));
+
+    b = new(tile, 6'd13, DIR_N2H, ACT_STRIP, 1, 2);
+    b.data(500);
+    b.bucket(3596);
+    b.fill(2048, 1);
+    issue(b.finish(2));
+
+    b = new(tile, 6'd14, DIR_N2H, ACT_STRIP, 0, 5);
+    b.c.appmask = 16'h0ff0;
+    b.fill(700, 1);
+    issue(b.finish(16));
+    wait_idle();
+  endtask
+
+  // HOST READS
+  task automatic test_host_reads(int tile);
+    sdm_builder b;
+    sdm_command c;
+    int intervals;
+    real value;
+    phase_name = "host reads";
+    knobs_fast(tile);
+    knobs[tile].rdat_gather = 6;
+    knobs[tile].rdat_latency_min = 1;
+    knobs[tile].rdat_latency_max = 30;
+
+    for (int order = 0; order < 2; order++) begin
+      knobs[tile].rdat_shuffle = (order == 0);
+      b = new(tile, 6'(20 + 3 * order), DIR_H2N, ACT_INSERT, 0, 4);
+      for (int i = 0; i < 6; i++) begin
+        b.data(48);
+        b.data(16);
+        b.data(37, 1);
+        b.data(1, 1);
+        b.skip_to_page_end(16 * rand_range(1, 3));
+        b.data(80);
+        b.skip_to_page_end(rand_range(1, 40));
+        b.data(99, 1);
+      end
+      b.fill(16);
+      issue(b.finish(7));
+
+      b = new(tile, 6'(21 + 3 * order), DIR_H2N, ACT_PASS, 1, 1);
+      b.skip_to_page_end(8);
+      b.data(24, 1);
+      b.data(15, 1);
+      b.fill(333, 1);
+      issue(b.finish(5));
+
+      b = new(tile, 6'(22 + 3 * order), DIR_H2N, ACT_INSERT, 1, 1);
+      b.skip_to_page_end(4080);
+      b.data(4096);
+      issue(b.finish(2));
+      wait_idle();
+    end
+
+    phase_name = "272-byte spans";
+    knobs_fast(tile);
+    measure_start(tile);
+    b = new(tile, 6'd26, DIR_H2N, ACT_INSERT, 0, 48);
+    b.cursor = b.cursor + 64'h40;
+    b.fill(272);
+    issue(b.finish(16));
+    wait_idle();
+    value = measure_result(tile, 6, intervals);
+    $display("tile %0d on 272-byte spans: %0.2f cycles per block over %0d blocks", tile, value, intervals);
+    if (value > CYCLES_PER_BLOCK_LIMIT)
+      fail($sformatf("272-byte spans run at %0.2f cycles per block, over %0.1f", value, CYCLES_PER_BLOCK_LIMIT));
+  endtask
+
+  // CHUNKS OF ONE CONTEXT
+  task automatic test_chunks(int tile);
+    sdm_builder b;
+    sdm_command a;
+    sdm_command other;
+    sdm_command again;
+    int sizes [3] = '{16, 32, 64};
+    phase_name = "chunks";
+    knobs_fast(tile);
+    knobs[tile].rdat_gather = 12;
+    knobs[tile].rdat_latency_min = 2;
+    knobs[tile].rdat_latency_max = 6;
+
+    // A-A in both directions, 1-, 2- and 4-beat chunks
+    b = new(tile, 6'd5, DIR_H2N, ACT_INSERT, 0, 5);
+    for (int i = 0; i < 60; i++)
+      b.data(sizes[i % 3]);
+    b.fill(64);
+    issue(b.finish(12));
+    b = new(tile, 6'd6, DIR_H2N, ACT_PASS, 0, 3);
+    for (int i = 0; i < 40; i++)
+      b.data(sizes[(i / 2) % 3]);
+    b.fill(16);
+    issue(b.finish(40));
+    b = new(tile, 6'd7, DIR_N2H, ACT_STRIP, 0, 5);
+    for (int i = 0; i < 60; i++)
+      b.data(sizes[i % 3]);
+    b.fill(32);
+    issue(b.finish(9));
+    b = new(tile, 6'd8, DIR_N2H, ACT_PASS, 0, 2);
+    for (int i = 0; i < 20; i++)
+      b.data(sizes[2 - i % 3], 1);
+    b.fill(64);
+    issue(b.finish(30));
+    wait_idle();
+
+    // A-B-A, the second A issued as soon as the first completes
+    for (int direction = 0; direction < 2; direction++) begin
+      bit dir;
+      bit [1:0] action;
+      dir = 1'(direction);
+      action = dir ? ACT_STRIP : ACT_INSERT;
+      b = new(tile, 6'd5, dir, action, 0, 1);
+      b.fill(32);
+      a = b.finish(40);
+      b = new(tile, 6'd9, dir, action, 0, 3);
+      b.fill(32);
+      other = b.finish(10);
+      b = new(tile, 6'd5, dir, action, 0, 3);
+      for (int i = 0; i < 40; i++)
+        b.data(sizes[i % 3]);
+      b.fill(16);
+      again = b.finish(40);
+      issue(a);
+      issue(other);
+      wait_done(a);
+      issue(again);
+      wait_idle();
+    end
+
+    // A-B-A across directions
+    b = new(tile, 6'd5, DIR_H2N, ACT_INSERT, 0, 1);
+    b.fill(16);
+    a = b.finish(40);
+    b = new(tile, 6'd9, DIR_N2H, ACT_STRIP, 0, 2);
+    b.fill(64);
+    other = b.finish(40);
+    b = new(tile, 6'd5, DIR_H2N, ACT_PASS, 0, 1);
+    b.fill(32);
+    again = b.finish(40);
+    issue(a);
+    issue(other);
+    wait_done(a);
+    issue(again);
+    wait_idle();
+  endtask
+
+  // SGL AND PI ERRORS
+  function automatic sdm_command pi_case(int tile, bit [5:0] ctx, bit dir, bit [1:0] action,
+                                         int count, int bad [int]);
+    sdm_builder b;
+    b = new(tile, ctx, dir, action, 0, count);
+    b.bad_kind = bad;
+    b.fill(256 + 16 * rand_range(0, 8), 1);
+    return b.finish(6);
+  endfunction
+
+  task automatic test_errors(int tile);
+    sdm_builder b;
+    sdm_command c;
+    int bad [int];
+    phase_name = "sgl types and errors";
+    knobs_stress(tile);
+
+    // every descriptor type
+    b = new(tile, 6'd30, DIR_N2H, ACT_STRIP, 0, 2);
+    b.data(300, 1);
+    b.bucket(200);
+    b.keyed(12, 32'hfeed_0001);
+    b.data(0);
+    b.bucket(1);
+    b.fill(100, 1);
+    issue(b.finish(3));
+    b = new(tile, 6'd31, DIR_H2N, ACT_INSERT, 0, 2);
+    b.keyed(500, 32'h1234_5678, 1);
+    b.data(0);
+    b.keyed(524, 32'h8765_4321, 1);
+    issue(b.finish(2));
+    b = new(tile, 6'd32, DIR_N2H, ACT_PASS, 0, 1);
+    b.keyed(520, 32'h0bad_cafe, 1);
+    issue(b.finish(1));
+
+    // descriptor errors
+    b = new(tile, 6'd33, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(512);
+    b.bucket(256);
+    b.fill(256);
+    issue(b.finish(4));
+    b = new(tile, 6'd34, DIR_H2N, ACT_INSERT, 0, 2);
+    b.c.keyed_ok = 0;
+    b.data(700);
+    b.keyed(324, 32'h5555_aaaa);
+    issue(b.finish(4));
+    b = new(tile, 6'd35, DIR_N2H, ACT_STRIP, 0, 2);
+    b.c.keyed_ok = 0;
+    b.keyed(1024, 32'h5555_aaaa);
+    issue(b.finish(4));
+    for (int kind = 5; kind <= 15; kind += 10) begin
+      b = new(tile, 6'(36 + kind / 10), DIR_N2H, ACT_STRIP, 0, 2);
+      b.data(600);
+      b.raw({4'(kind), 4'h0, 24'h0, 32'd424, 64'h0});
+      issue(b.finish(4));
+    end
+
+    // length rules
+    b = new(tile, 6'd38, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(1000);
+    issue(b.finish(4));
+    b = new(tile, 6'd39, DIR_H2N, ACT_PASS, 0, 2);
+    b.data(600);
+    b.data(600);
+    issue(b.finish(4));
+    b = new(tile, 6'd40, DIR_N2H, ACT_STRIP, 0, 1);
+    b.data(512);
+    b.data(16);
+    issue(b.finish(4));
+    wait_idle();
+
+    // segment rules
+    phase_name = "segment errors";
+    b = new(tile, 6'd41, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(512);
+    b.raw(desc_link(1, b.sgl_base + 64'h1000, 32'd16));
+    b.data(512);
+    issue(b.finish_single(0));
+    b = new(tile, 6'd42, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(512);
+    b.raw(desc_link(0, b.sgl_base + 64'h1000, 32'd16));
+    issue(b.finish_single(1));
+    for (int k = 0; k < 3; k++) begin
+      int lengths [3] = '{0, 24, 65552};
+      b = new(tile, 6'(43 + k), DIR_N2H, ACT_STRIP, 0, 2);
+      b.data(700);
+      b.raw(desc_link(1, b.sgl_base + 64'h1000, 32'(lengths[k])));
+      issue(b.finish_single(0));
+    end
+    b = new(tile, 6'd46, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(300);
+    b.data(0);
+    issue(b.finish_single(0));
+    wait_idle();
+
+    // PI checks
+    phase_name = "pi errors";
+    bad.delete();
+    bad[1] = 1;
+    issue(pi_case(tile, 6'd50, DIR_N2H, ACT_STRIP, 3, bad));
+    bad.delete();
+    bad[2] = 2;
+    c = pi_case(tile, 6'd51, DIR_N2H, ACT_STRIP, 3, bad);
+    issue(c);
+    bad.delete();
+    bad[0] = 3;
+    issue(pi_case(tile, 6'd52, DIR_N2H, ACT_PASS, 2, bad));
+    bad.delete();
+    bad[0] = 4;
+    issue(pi_case(tile, 6'd53, DIR_N2H, ACT_STRIP, 2, bad));
+    bad.delete();
+    bad[1] = 3;
+    bad[2] = 1;
+    issue(pi_case(tile, 6'd54, DIR_N2H, ACT_STRIP, 3, bad));
+    bad.delete();
+    bad[1] = 1;
+    issue(pi_case(tile, 6'd55, DIR_H2N, ACT_PASS, 2, bad));
+    bad.delete();
+    bad[0] = 2;
+    bad[1] = 3;
+    issue(pi_case(tile, 6'd56, DIR_H2N, ACT_PASS, 2, bad));
+    bad.delete();
+    bad[0] = 4;
+    issue(pi_case(tile, 6'd57, DIR_H2N, ACT_PASS, 1, bad));
+
+    // mask hides the application tag, disabled checks
+    b = new(tile, 6'd58, DIR_N2H, ACT_STRIP, 0, 2);
+    b.c.appmask = 16'h00f0;
+    b.c.check_guard = 0;
+    b.bad_kind[0] = 1;
+    b.bad_kind[1] = 2;
+    b.fill(512);
+    issue(b.finish(2));
+    b = new(tile, 6'd59, DIR_N2H, ACT_STRIP, 0, 2);
+    b.c.check_app = 0;
+    b.c.check_ref = 0;
+    b.bad_kind[0] = 2;
+    b.bad_kind[1] = 3;
+    b.fill(512);
+    issue(b.finish(2));
+
+    // a block with a bad guard and a bad reference tag reports the guard
+    b = new(tile, 6'd60, DIR_N2H, ACT_STRIP, 0, 1);
+    b.fill(512);
+    b.prepare();
+    c = b.c;
+    begin
+      bit [127:0] last_beat;
+      last_beat = c.source[32];
+      last_beat[7:0] = ~last_beat[7:0];
+      last_beat[63:56] = ~last_beat[63:56];
+      c.source[32] = last_beat;
+    end
+    link_segments(c, b.descriptors, 4, b.sgl_base);
+    c.predict();
+    issue(c);
+
+    // SGL error wins over an earlier PI error
+    b = new(tile, 6'd61, DIR_N2H, ACT_STRIP, 0, 3);
+    b.bad_kind[0] = 1;
+    b.data(1100);
+    issue(b.finish(2));
+    wait_idle();
+
+    test_completion_order(tile);
+    test_long_segments(tile);
+  endtask
+
+  // COMPLETION ORDER
+  task automatic test_completion_order(int tile);
+    sdm_builder b;
+    sdm_command c;
+    phase_name = "completion order";
+    knobs_fast(tile);
+
+    b = new(tile, 6'd62, DIR_H2N, ACT_INSERT, 0, 2);
+    b.fill(256);
+    c = b.finish(8);
+    issue(c);
+    while (c.output_left > 3 && fail_count == 0)
+      @(tick);
+    knobs[tile].noc_out_hold = 1;
+    watchdog_hold = 1;
+    cycles(400);
+    knobs[tile].noc_out_hold = 0;
+    watchdog_hold = 0;
+    wait_done(c);
+
+    b = new(tile, 6'd63, DIR_N2H, ACT_STRIP, 0, 2);
+    b.fill(256);
+    c = b.finish(8);
+    issue(c);
+    while (c.output_left > 2 && fail_count == 0)
+      @(tick);
+    knobs[tile].wdat_hold = 1;
+    watchdog_hold = 1;
+    cycles(400);
+    knobs[tile].wdat_hold = 0;
+    watchdog_hold = 0;
+    wait_done(c);
+    wait_idle();
+  endtask
+
+  // LONG AND CHAINED SEGMENTS
+  task automatic test_long_segments(int tile);
+    sdm_builder b;
+    sdm_command first;
+    sdm_command second;
+    int intervals;
+    real value;
+    phase_name = "long segments";
+    knobs_fast(tile);
+
+    b = new(tile, 6'd24, DIR_H2N, ACT_INSERT, 0, 10);
+    for (int i = 0; i < 78; i++)
+      b.data(64);
+    b.data(128);
+    first = b.finish_sizes('{19, 60});
+    b = new(tile, 6'd25, DIR_H2N, ACT_INSERT, 0, 10);
+    for (int i = 0; i < 99; i++)
+      b.data(48);
+    b.data(368);
+    second = b.finish_sizes('{100});
+    issue(first);
+    issue(second);
+    wait_idle();
+
+    b = new(tile, 6'd26, DIR_N2H, ACT_STRIP, 0, 6);
+    for (int i = 0; i < 95; i++)
+      b.data(32);
+    b.fill(32);
+    issue(b.finish_sizes('{40, 8, 48}));
+    wait_idle();
+
+    phase_name = "chained segments at full rate";
+    measure_start(tile);
+    b = new(tile, 6'd27, DIR_H2N, ACT_INSERT, 0, 48);
+    b.fill(256);
+    issue(b.finish(8));
+    wait_idle();
+    value = measure_result(tile, 6, intervals);
+    $display("tile %0d with a link every 8 descriptors: %0.2f cycles per block over %0d blocks", tile, value, intervals);
+    if (value > CYCLES_PER_BLOCK_LIMIT)
+      fail($sformatf("chained segments run at %0.2f cycles per block, over %0.1f", value, CYCLES_PER_BLOCK_LIMIT));
+  endtask
+
+  // LATENCY
+  // Returns the tile's fetch-to-read figure, and checks both port-to-port figures.
+  task automatic test_port_latency(int tile, output int fetch_cycles);
+    sdm_builder b;
+    sdm_command c;
+    int cycles_seen;
+    phase_name = "latency";
+    knobs[tile] = new();
+    knobs[tile].rdat_latency_min = 1;
+    knobs[tile].rdat_latency_max = 1;
+    knobs[tile].noc_in_latency = 1;
+    wait_idle();
+    cycles(20);
+
+    probe_arm(tile);
+    fetch_probe_arm(tile);
+    b = new(tile, 6'd3, DIR_H2N, ACT_INSERT, 0, 1);
+    b.data(512);
+    c = b.finish_single(1);
+    issue(c);
+    wait_done(c);
+    cycles_seen = int'(probe_out[tile] - probe_in[tile]);
+    fetch_cycles = int'(fetch_probe_out[tile] - fetch_probe_in[tile]);
+    $display("tile %0d host_rdat to noc_out: %0d cycles", tile, cycles_seen);
+    if (probe_in[tile] == 0 || probe_out[tile] == 0 || cycles_seen > PORT_LATENCY_LIMIT)
+      fail($sformatf("tile %0d host_rdat to noc_out took %0d cycles, limit %0d", tile, cycles_seen,
+                     PORT_LATENCY_LIMIT));
+    probe_armed[tile] = 0;
+    fetch_probe_armed[tile] = 0;
+    wait_idle();
+    cycles(20);
+
+    probe_arm(tile);
+    b = new(tile, 6'd4, DIR_N2H, ACT_STRIP, 0, 1);
+    b.data(512);
+    c = b.finish_single(1);
+    issue(c);
+    wait_done(c);
+    cycles_seen = int'(probe_out[tile] - probe_in[tile]);
+    $display("tile %0d noc_in to host_wdat: %0d cycles", tile, cycles_seen);
+    if (probe_in[tile] == 0 || probe_out[tile] == 0 || cycles_seen > PORT_LATENCY_LIMIT)
+      fail($sformatf("tile %0d noc_in to host_wdat took %0d cycles, limit %0d", tile, cycles_seen,
+                     PORT_LATENCY_LIMIT));
+    probe_armed[tile] = 0;
+    wait_idle();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random(int commands, int error_percent);
+    sdm_command running [8][$];
+    bit [5:0] next_ctx [8];
+    phase_name = "random";
+    for (int t = 0; t < tile_count; t++)
+      knobs_stress(t);
+    for (int i = 0; i < commands; i++) begin
+      int t;
+      t = rand_range(0, tile_count - 1);
+      while (running[t].size() >= 6 && fail_count == 0) begin
+        @(tick);
+        while (running[t].size() > 0 && running[t][0].done)
+          void'(running[t].pop_front());
+      end
+      running[t].push_back(random_command(t, next_ctx[t], error_percent));
+      issue(running[t][$]);
+      next_ctx[t] = next_ctx[t] + 6'd1;
+      if (chance(10))
+        cycles(rand_range(1, 200));
+      for (int k = 0; k < tile_count; k++)
+        while (running[k].size() > 0 && running[k][0].done)
+          void'(running[k].pop_front());
+    end
+    wait_idle();
+  endtask
+
+  // Traffic that a reset may cut at any point.
+  task automatic start_traffic(int per_tile);
+    for (int t = 0; t < tile_count; t++)
+      for (int i = 0; i < per_tile; i++)
+        issue(random_command(t, 6'(16 + i), 0));
+  endtask
+
+  task automatic test_reset(int minimum);
+    sdm_command present;
+    phase_name = "reset in traffic";
+    for (int t = 0; t < tile_count; t++)
+      knobs_stress(t);
+    start_traffic(3);
+    cycles(rand_range(150, 400));
+    present = random_command(0, 6'd40, 0);
+    reset_design(minimum + rand_range(0, 12), 0, present);
+    wait_idle();
+    start_traffic(2);
+    wait_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      phase_name = $sformatf("minimum reset %0d", round);
+      start_traffic(2);
+      cycles(rand_range(0, 300));
+      present = random_command(rand_range(0, tile_count - 1), 6'd41, 0);
+      reset_design(minimum, 1, present);
+      wait_idle();
+    end
+    phase_name = "reset while idle";
+    reset_design(minimum, 1, null);
+    start_traffic(2);
+    wait_idle();
+  endtask
+
+endpackage
