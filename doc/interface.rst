@@ -279,7 +279,9 @@ Tile ports
      - 4, 4
      - the tile's four scan chains
 
-The control ports (``tcmd_``, ``fetch_``, ``tcpl_``) carry no ``ready``. They are
+The control ports (``tcmd_``, ``fetch_``, ``tcpl_``) carry no ``ready``.
+``tcmd_valid`` is high in at most every other cycle, which is the rate of the
+two-beat command packets. They are
 driven from registers on both sides and work with credits. The tile holds
 2 fetch request credits and 2 completion credits after reset, which are the
 depths of its queues in the arbiter and the merge. The shared logic starts with 64

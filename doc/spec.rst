@@ -219,7 +219,9 @@ A tile moves 16 bytes a cycle. A 520-byte block takes 33 beats on the NoC side,
 so full rate is one block per 33 cycles, and 4104 bytes take 257. Full rate holds
 for spans that start and end on 16-byte boundaries, on one command as on many.
 Two walkers hold it on descriptors of 256 bytes or more, one walker on 512 bytes
-or more. Spans that are not 16-byte aligned are moved correctly, at the rate that
+or more. Full rate assumes that the host starts returning each read within
+200 cycles of its request and the NoC each block request likewise, since 512
+reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
 
 The bound from a tile's input data port to its output data port is 9 cycles: a
@@ -403,7 +405,7 @@ datapath meet at these interfaces, all registered on the sending side.
      - content
    * - slot allocation
      - request unit to reorder
-     - ``alloc_valid``, ``alloc_beats`` (1 to 257); the reorder shows
+     - ``alloc_valid``, ``alloc_beats`` (1 to 264, 8 blocks of 33 beats); the reorder shows
        ``alloc_slot`` (next free slot) and ``alloc_free`` (free slots) and takes
        the request in the cycle ``alloc_valid`` is high if ``alloc_free`` covers it
    * - input record

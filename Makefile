@@ -1,0 +1,41 @@
+include flow/flow.mk
+
+SIGNOFF_CORES ?= 4
+SIGNOFF_OUT = build/signoff-only
+
+.PHONY: model-test cases bench bench-tile bench-engine early-tile early-engine ci signoff signoff-tile signoff-engine
+
+# MODEL AND CASES
+model-test:
+	python3 -m unittest discover -s model -t .
+
+cases:
+	python3 model/gen_cases.py
+
+# BENCHES, COVERAGE AND MUTANTS
+bench: bench-tile bench-engine
+
+bench-tile:
+	signoff run signoff/sdm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-bench
+
+bench-engine:
+	signoff run signoff/sdm_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-bench
+
+# CONSTRAINTS AND TAPS BEFORE ROUTING
+early-tile: tile-gpl
+	signoff run signoff/sdm_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-early
+
+early-engine: engine-synth
+	signoff run signoff/sdm_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-early
+
+# CONTINUOUS INTEGRATION
+ci: model-test bench tile-ci early-tile early-engine
+
+# SIGN-OFF
+signoff: signoff-tile signoff-engine
+
+signoff-tile: tile-finish
+	signoff run signoff/sdm_tile.toml -j 8
+
+signoff-engine: signoff-tile engine-finish
+	signoff run signoff/sdm_engine.toml -j 8
