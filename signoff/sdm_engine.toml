@@ -16,12 +16,52 @@ sdc = ["constraints/sdm_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/sdm_engine_shift.sdc"]
 
+# PORT BUDGETS IN SHIFT MODE
+# The locked budgets hold in func. Shift keeps the same delays on data ports and
+# gives a chain link most of the 10 ns period.
+[[timing.port]]
+name = ["host*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cmd_*", "desc_*", "cpl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["noc*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Each engine pin is driven by, and drives, a port buffer of the host controller
+# or the NoC about this size, with some tens of um of wire outside.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # HARDENED TILE
 [[macro]]
 name = "sdm_tile"
 lef = "build/sdm_tile/views/sdm_tile.lef"
 gds = "build/sdm_tile/results/asap7/sdm_tile/base/6_final.gds"
-lib = { slow = "build/sdm_tile/views/sdm_tile_slow.lib", fast = "build/sdm_tile/views/sdm_tile_fast.lib" }
+lib = { slow = "build/sdm_tile/views/sdm_tile_slow.lib", typical = "build/sdm_tile/views/sdm_tile_typical.lib", fast = "build/sdm_tile/views/sdm_tile_fast.lib" }
 
 # SRAMS INSIDE THE TILES
 [[macro]]

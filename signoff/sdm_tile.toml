@@ -20,22 +20,40 @@ sdc = ["constraints/sdm_tile_shift.sdc"]
 # buffer and wire on host pins, 360 ps plus 40 ps on NoC pins, and a station's
 # clock-to-output with about 20 um of wire on control pins.
 [[timing.port]]
-name = ["host*"]
-modes = ["func"]
+name = ["host_*"]
 input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 
 [[timing.port]]
-name = ["noc*"]
-modes = ["func"]
+name = ["noc_*"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["tcmd_*", "fetch_*", "tcpl_*", "rst_n"]
+input_ns = [0.0, 0.120]
+output_ns = [0.0, 0.120]
+
+# Scan data shares the west edge with the control bundle. In shift mode a chain
+# link has most of the 10 ns period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.120]
 output_ns = [0.0, 0.120]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+# Every tile input comes from a station register or a top port buffer, and every
+# output drives a station input about 20 um away or a top port buffer.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 # SRAMS
 [[macro]]

@@ -1,0 +1,81 @@
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform overwrites this list, so it goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# TILE
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_tile/config.mk WORK_HOME=$(FLOW_BUILD)/sdm_tile \
+	$(if $(TILE_VERILOG_FILES),VERILOG_FILES="$(TILE_VERILOG_FILES)")
+TILE_RESULTS = $(FLOW_BUILD)/sdm_tile/results/asap7/sdm_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-finish tile-check tile-ci tile-views tile-clean
+tile-synth:
+	$(TILE_ORFS) synth
+tile-floorplan:
+	$(TILE_ORFS) floorplan
+tile-gpl:
+	$(TILE_ORFS) 3_3_place_gp
+tile-place:
+	$(TILE_ORFS) place
+tile-cts:
+	$(TILE_ORFS) cts
+tile-route:
+	$(TILE_ORFS) route
+tile-finish:
+	$(TILE_ORFS) finish
+
+# Constraints, macros and supplies of the placed tile, then its floorplan and scan targets.
+tile-check: tile-gpl
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(FLOW_SCRIPTS)/sdm_tile/config.mk \
+		openroad -no_init -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+
+tile-ci: tile-check
+
+# Abstract and timing views of the placed tile for the engine, one corner a session.
+TILE_VIEWS = $(FLOW_BUILD)/sdm_tile/views
+tile-views: tile-place
+	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) $(TILE_VIEWS)/sdm_tile.lef
+
+$(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	done
+
+tile-clean:
+	rm -rf $(FLOW_BUILD)/sdm_tile
+
+# ENGINE
+ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_engine/config.mk WORK_HOME=$(FLOW_BUILD)/sdm_engine \
+	TILE_VIEWS=$(TILE_VIEWS) $(if $(ENGINE_VERILOG_FILES),VERILOG_FILES="$(ENGINE_VERILOG_FILES)")
+ENGINE_RESULTS = $(FLOW_BUILD)/sdm_engine/results/asap7/sdm_engine/base
+
+.PHONY: engine-synth engine-floorplan engine-gpl engine-check engine-bumps engine-clean
+engine-synth: tile-views
+	$(ENGINE_ORFS) synth
+engine-floorplan: engine-synth
+	$(ENGINE_ORFS) floorplan
+engine-gpl: engine-floorplan
+	$(ENGINE_ORFS) 3_3_place_gp
+
+engine-check: engine-gpl
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(FLOW_SCRIPTS)/sdm_engine/config.mk \
+		openroad -no_init -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+
+# Feed points of the drop analysis, for the sign-off configuration.
+engine-bumps: engine-floorplan
+	BUMP_ODB=$(ENGINE_RESULTS)/2_floorplan.odb BUMP_FILE=$(FLOW_BUILD)/sdm_engine/bumps.toml \
+		openroad -no_init -exit $(FLOW_SCRIPTS)/sdm_engine/bumps.tcl
+
+engine-clean:
+	rm -rf $(FLOW_BUILD)/sdm_engine

@@ -1,0 +1,68 @@
+export DESIGN_NAME = sdm_engine
+export DESIGN_NICKNAME = sdm_engine
+export PLATFORM = asap7
+
+ENGINE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_SCRIPTS := $(abspath $(ENGINE_FLOW)/..)
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+# SOURCES
+# The tile enters by its views, so its own RTL is left out.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(FLOW_SCRIPTS)/design_files.py \
+	$(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/sdm_tile.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sdm_engine_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# TILE VIEWS
+# Written from the placed tile, one corner a session.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/sdm_tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/sdm_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/parasitics.tcl
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/outline.tcl
+export STRIP_MARGIN = 12
+export STRIP_EDGE = 12
+export STRIP_CHANNEL = 12
+export STRIP_SHARED = 40
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_FIRST_PORT = 32
+export SCAN_SYNCHRONIZERS = */u_sync/stage_1*
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

@@ -1,0 +1,66 @@
+export DESIGN_NAME = sdm_tile
+export DESIGN_NICKNAME = sdm_tile
+export PLATFORM = asap7
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_SCRIPTS := $(abspath $(TILE_FLOW)/..)
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(FLOW_SCRIPTS)/design_files.py $(PROJECT_ROOT)/designs/sdm_tile.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sdm_tile_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# SRAMS
+SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The typical corner serves only the tile's timing view for sign-off of the engine.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/outline.tcl
+export OUTLINE_UTILIZATION = 53
+export OUTLINE_ASPECT_RATIO = 1.6
+export OUTLINE_CELL_GROWTH = 0.15     # scan about 8%, repair and the clock tree the rest
+export OUTLINE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

@@ -1,0 +1,5 @@
+export MAX_ROUTING_LAYER = M6
+export OUTLINE_UTILIZATION = 53
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export SCAN_CHAINS = 4
