@@ -33,7 +33,13 @@ tile-finish:
 tile-check: tile-gpl
 	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 		CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
-	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(FLOW_SCRIPTS)/sdm_tile/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) tile-floorplan-check
+
+# The floorplan and scan targets alone, on the tile placed last; CHECK_SETTINGS may name another settings file.
+CHECK_SETTINGS ?= $(FLOW_SCRIPTS)/sdm_tile/config.mk
+.PHONY: tile-floorplan-check
+tile-floorplan-check:
+	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CHECK_SETTINGS) \
 		openroad -no_init -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
 
 tile-ci: tile-check

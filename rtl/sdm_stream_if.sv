@@ -1,0 +1,345 @@
+// Pin registers and output skids of the host and NoC streams, with the NoC read request merge.
+module sdm_stream_if (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // HOST READ DATA
+  input  logic         host_rdat_valid,
+  output logic         host_rdat_ready,
+  input  logic [127:0] host_rdat_data,
+  input  logic [8:0]   host_rdat_tag,
+  input  logic         host_rdat_last,
+
+  // HOST WRITE DATA
+  output logic         host_wdat_valid,
+  input  logic         host_wdat_ready,
+  output logic [127:0] host_wdat_data,
+  output logic [15:0]  host_wdat_strb,
+  output logic         host_wdat_last,
+
+  // NoC OUTPUT
+  output logic         noc_out_valid,
+  input  logic         noc_out_ready,
+  output logic [127:0] noc_out_data,
+  output logic         noc_out_rd,
+  output logic [5:0]   noc_out_ctx,
+  output logic         noc_out_last,
+
+  // NoC INPUT
+  input  logic         noc_in_valid,
+  output logic         noc_in_ready,
+  input  logic [127:0] noc_in_data,
+
+  // BEATS TOWARDS THE REORDER BUFFER
+  output logic         host_valid,
+  output logic [127:0] host_data,
+  output logic [8:0]   host_tag,
+  output logic         host_last,
+  output logic         host_waiting,
+  output logic         noc_valid,
+  output logic [127:0] noc_data,
+  output logic         noc_waiting,
+  input  logic         host_ready_next,
+  input  logic         noc_ready_next,
+
+  // STAGE 7
+  input  logic         stage7_valid,
+  input  logic         stage7_to_noc,
+  input  logic         stage7_to_host,
+  input  logic [127:0] stage7_data,
+  input  logic [15:0]  stage7_strobe,
+  input  logic         stage7_last,
+  input  logic [5:0]   stage7_ctx,
+  input  logic         stage7_end,
+  input  logic [3:0]   stage7_status,
+  input  logic [15:0]  stage7_block,
+  output logic         stage7_leave,
+
+  // NoC PULL
+  input  logic         pull_valid,
+  output logic         pull_ready,
+  input  logic [5:0]   pull_ctx,
+  input  logic [15:0]  pull_block,
+  input  logic [3:0]   pull_count,
+
+  // COMMAND DONE
+  output logic         done_valid,
+  input  logic         done_ready,
+  output logic [5:0]   done_ctx,
+  output logic [3:0]   done_status,
+  output logic [15:0]  done_block
+);
+
+  // INPUT PIN REGISTERS
+  // Valid is captured raw and qualified with the ready that was on the pin in the same cycle.
+  logic host_pin_valid;
+  logic host_pin_ready;
+  logic noc_pin_valid;
+  logic noc_pin_ready;
+
+  always_ff @(posedge clk) begin
+    host_pin_valid <= host_rdat_valid;
+    host_pin_ready <= host_rdat_ready;
+    host_data      <= host_rdat_data;
+    host_tag       <= host_rdat_tag;
+    host_last      <= host_rdat_last;
+    noc_pin_valid  <= noc_in_valid;
+    noc_pin_ready  <= noc_in_ready;
+    noc_data       <= noc_in_data;
+  end
+
+  assign host_valid   = host_pin_valid & host_pin_ready;
+  assign host_waiting = host_pin_valid;
+  assign noc_valid    = noc_pin_valid & noc_pin_ready;
+  assign noc_waiting  = noc_pin_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_rdat_ready <= 1'b0;
+      noc_in_ready    <= 1'b0;
+    end else begin
+      host_rdat_ready <= host_ready_next;
+      noc_in_ready    <= noc_ready_next;
+    end
+  end
+
+  // OUTPUT REGISTERS AND SKIDS
+  typedef struct packed {
+    logic [127:0] data;
+    logic         rd;
+    logic [5:0]   ctx;
+    logic         last;
+    logic         ends;        // the command ends with this beat
+  } noc_beat_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  strobe;
+    logic         last;
+    logic         ends;
+  } host_beat_t;
+
+  noc_beat_t  noc_out;
+  noc_beat_t  noc_skid;
+  noc_beat_t  noc_stage7;
+  noc_beat_t  noc_pull;
+  host_beat_t host_out;
+  host_beat_t host_skid;
+  host_beat_t host_stage7;
+  logic       noc_skid_valid;
+  logic       host_skid_valid;
+  logic       noc_drained;
+  logic       host_drained;
+  logic       end_in_flight;
+  logic       end_waiting;           // a command end without a beat waits for the beats ahead
+
+  assign noc_drained   = ~(noc_out_valid & ~noc_out.rd) & ~(noc_skid_valid & ~noc_skid.rd);
+  assign host_drained  = ~host_wdat_valid & ~host_skid_valid;
+  assign end_in_flight = (noc_out_valid & noc_out.ends) | (noc_skid_valid & noc_skid.ends)
+                       | (host_wdat_valid & host_out.ends) | (host_skid_valid & host_skid.ends);
+
+  assign noc_stage7  = {stage7_data, 1'b0, stage7_ctx, stage7_last, stage7_end};
+  assign host_stage7 = {stage7_data, stage7_strobe, stage7_last, stage7_end};
+
+  // Pull register
+  logic        pull_held;
+  logic [5:0]  pull_held_ctx;
+  logic [15:0] pull_held_block;
+  logic [3:0]  pull_held_count;
+  logic        in_block;
+  logic        pull_go;
+  logic        pull_take;
+
+  assign pull_take = pull_valid & pull_ready;
+  assign pull_go   = pull_held & ~in_block & ~noc_skid_valid;
+  assign noc_pull  = {108'h0, pull_held_count, pull_held_block, 1'b1, pull_held_ctx, 1'b1, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_held  <= 1'b0;
+      pull_ready <= 1'b0;
+    end else begin
+      pull_held  <= (pull_held & ~pull_go) | pull_take;
+      pull_ready <= ~((pull_held & ~pull_go) | pull_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull_take) begin
+      pull_held_ctx   <= pull_ctx;
+      pull_held_block <= pull_block;
+      pull_held_count <= pull_count;
+    end
+  end
+
+  // Stage 7 leave
+  // A beat waits until the other port has no data beat left, and a command end waits for the
+  // previous done, so command-done stays in command order across the two ports. Read requests
+  // on noc_out do not count.
+  logic beat_ok;
+  logic end_ok;
+  logic noc_enter;
+  logic host_enter;
+
+  always_comb begin
+    beat_ok = 1'b1;
+    if (stage7_to_noc) begin
+      beat_ok = ~noc_skid_valid & ~pull_go & host_drained;
+    end else if (stage7_to_host) begin
+      beat_ok = ~host_skid_valid & noc_drained;
+    end
+  end
+
+  assign end_ok       = ~stage7_end | (~done_valid & ~end_in_flight & ~end_waiting);
+  assign stage7_leave = stage7_valid & beat_ok & end_ok;
+  assign noc_enter    = pull_go | (stage7_leave & stage7_to_noc);
+  assign host_enter   = stage7_leave & stage7_to_host;
+
+  // NoC output
+  noc_beat_t noc_entering;
+  logic      noc_free;
+
+  assign noc_entering = pull_go ? noc_pull : noc_stage7;
+  assign noc_free     = ~noc_out_valid | noc_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_out_valid  <= 1'b0;
+      noc_skid_valid <= 1'b0;
+      in_block       <= 1'b0;
+    end else begin
+      if (noc_free) begin
+        noc_out_valid  <= noc_skid_valid | noc_enter;
+        noc_skid_valid <= 1'b0;
+      end else if (noc_enter) begin
+        noc_skid_valid <= 1'b1;
+      end
+      if (stage7_leave & stage7_to_noc) begin
+        in_block <= ~stage7_last;
+      end
+    end
+  end
+
+  // The control fields of the pin register are reset so that no output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_out.rd   <= 1'b0;
+      noc_out.ctx  <= 6'd0;
+      noc_out.last <= 1'b0;
+      noc_out.ends <= 1'b0;
+    end else if (noc_free) begin
+      noc_out <= noc_skid_valid ? noc_skid : noc_entering;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~noc_free & noc_enter) begin
+      noc_skid <= noc_entering;
+    end
+  end
+
+  assign noc_out_data = noc_out.data;
+  assign noc_out_rd   = noc_out.rd;
+  assign noc_out_ctx  = noc_out.ctx;
+  assign noc_out_last = noc_out.last;
+
+  // Host write data
+  logic host_free;
+
+  assign host_free = ~host_wdat_valid | host_wdat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_wdat_valid <= 1'b0;
+      host_skid_valid <= 1'b0;
+    end else begin
+      if (host_free) begin
+        host_wdat_valid <= host_skid_valid | host_enter;
+        host_skid_valid <= 1'b0;
+      end else if (host_enter) begin
+        host_skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_out.strobe <= 16'h0000;
+      host_out.last   <= 1'b0;
+      host_out.ends   <= 1'b0;
+    end else if (host_free) begin
+      host_out <= host_skid_valid ? host_skid : host_stage7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~host_free & host_enter) begin
+      host_skid <= host_stage7;
+    end
+  end
+
+  assign host_wdat_data = host_out.data;
+  assign host_wdat_strb = host_out.strobe;
+  assign host_wdat_last = host_out.last;
+
+  // COMMAND DONE
+  // Only one command end is in flight at a time, so its status waits in one register. An end
+  // without a beat counts the data beats still in the output registers and fires when the last
+  // of them has been accepted.
+  logic [2:0]  pending_beats;
+  logic [1:0]  accepted_beats;
+  logic [2:0]  end_wait_count;
+  logic [2:0]  end_wait_next;
+  logic [5:0]  end_ctx;
+  logic [3:0]  end_status;
+  logic [15:0] end_block;
+  logic        end_alone;
+  logic        done_push;
+
+  assign pending_beats  = {2'd0, noc_out_valid & ~noc_out.rd} + {2'd0, noc_skid_valid & ~noc_skid.rd}
+                        + {2'd0, host_wdat_valid} + {2'd0, host_skid_valid};
+  assign accepted_beats = {1'b0, noc_out_valid & noc_out_ready & ~noc_out.rd}
+                        + {1'b0, host_wdat_valid & host_wdat_ready};
+  assign end_alone      = stage7_leave & stage7_end & ~stage7_to_noc & ~stage7_to_host;
+  assign end_wait_next  = (end_alone ? pending_beats : end_wait_count) - {1'b0, accepted_beats};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_waiting <= 1'b0;
+    end else if (end_alone | end_waiting) begin
+      end_waiting <= (end_wait_next != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_wait_count <= end_wait_next;
+    if (stage7_leave & stage7_end) begin
+      end_ctx    <= stage7_ctx;
+      end_status <= stage7_status;
+      end_block  <= stage7_block;
+    end
+  end
+
+  assign done_push = (noc_out_valid & noc_out_ready & noc_out.ends)
+                   | (host_wdat_valid & host_wdat_ready & host_out.ends)
+                   | ((end_alone | end_waiting) & (end_wait_next == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid  <= 1'b0;
+      done_ctx    <= 6'd0;
+      done_status <= 4'd0;
+      done_block  <= 16'd0;
+    end else begin
+      if (done_push) begin
+        done_valid  <= 1'b1;
+        done_ctx    <= (end_alone ? stage7_ctx : end_ctx);
+        done_status <= (end_alone ? stage7_status : end_status);
+        done_block  <= (end_alone ? stage7_block : end_block);
+      end else if (done_ready) begin
+        done_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
