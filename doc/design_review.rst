@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Each row names the test or run that covers it. A run
+fixed plan added S1 to S5. Two later changes of the architecture, D1 and D2, were
+read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
 .. list-table::
@@ -81,7 +82,8 @@ named here that has not been made yet says so in its row.
      - medium
      - A new chunk's context is compared with every chunk between table read and
        write. It continues from the running registers when the chunk directly
-       ahead matches, and waits for the write otherwise.
+       ahead matches, and waits for the write otherwise. D2 later removed the
+       write-back, and with it the case.
      - A-A chunks of 1, 2 and 4 beats in both directions, and A-B-A command
        sequences. The walk issues a command's chunks together, so an older
        chunk of the same context with another between them cannot be made at
@@ -160,3 +162,24 @@ named here that has not been made yet says so in its row.
        arrives, and a link's first part is fetched ahead of the next command's
        prefetch.
      - ``test=workload`` with segment chains, ``cycles_per_block`` at most 33
+   * - D1
+     - The plan computed the guard on the host-side stream, where a beat can
+       hold the end of one block and the start of the next, so the CRC had to
+       split inside a beat. A 16-lane CRC with a variable split point is a
+       128-step serial chain unless each split is built apart, which missed
+       888 ps by 850 ps after placement.
+     - medium
+     - The guard is taken on the NoC side of the shifter, where every block
+       starts at lane 0, as a balanced XOR reduction. No split is needed.
+     - the ``cases`` and ``errors`` runs (every PI error, unaligned spans in
+       both directions); placed timing of the tile
+   * - D2
+     - The context table was to be read and written at every chunk, with a
+       compare against every chunk in flight (R7). The request unit issues all
+       records of a command before the next command's, so that compare can
+       never fire, while each write-back costs a table cycle.
+     - low
+     - The datapath reads a context once, at the command's first record, and
+       keeps the running state in its pipeline. The ordering rule is stated in
+       the specification.
+     - the ``chunks`` run (A-A chunks of 1, 2 and 4 beats, A-B-A commands)

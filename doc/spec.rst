@@ -300,8 +300,7 @@ Tile
    * - ``sdm_shifter``
      - packs spans into the byte stream and inserts or strips the PI
    * - ``sdm_pi_engine``
-     - guard CRC split at a block boundary inside a beat, tag generation and
-       checks
+     - guard CRC, tag generation and checks
    * - ``sdm_ctx_table``
      - the 64x256 context SRAM
    * - ``sdm_stream_if``
@@ -311,29 +310,16 @@ Tile
 Context table
 ~~~~~~~~~~~~~
 
-Each of the 64 entries is 256 bits: the expanded command as it arrived (the
-``tcmd_data`` format, bits 191 to 0), then the running state of the context:
+Each of the 64 entries holds the expanded command as it arrived (the
+``tcmd_data`` format, bits 191 to 0). Bits 255 to 192 are written as zero. The
+tile control writes an entry when its command arrives and reads it when the walk
+starts. The datapath reads it once, at the command's first record.
 
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - ``[207:192]``
-     - running guard of the current block
-   * - ``[220:208]``
-     - offset within the current block
-   * - ``[236:221]``
-     - index of the current block
-   * - ``[255:237]``
-     - zero
-
-The tile control writes an entry when its command arrives and reads it when the
-walk starts. The datapath reads it on the first beat of a chunk of another
-context and writes it back at the end of every chunk. A new chunk's context is
-compared with every chunk between table read and table write. If the chunk
-directly ahead has the same context, the new chunk continues from the running
-registers. If an older one does, the new chunk waits until that write lands.
+The running state of a command (guard, block offset, block index, first error)
+lives in the datapath's pipeline registers and is never written back. The
+request unit issues every record of a command before the first record of the
+next, so chunks of one context always follow each other, and no chunk can read
+state that an older chunk of its context has not yet written.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -383,11 +369,17 @@ Datapath pipeline
 
 A beat that meets the read phase one cycle late takes 9 cycles.
 
+The guard CRC is taken on the NoC side of the shifter, where every block starts
+at lane 0 of a beat: on the aligned output beats from host to NoC, and on the
+input beats from NoC to host. No beat there holds the end of one block and the
+start of the next, so the CRC needs no split. Each of its 16 bits is a balanced
+XOR reduction of the beat and the running value, about 7 levels deep.
+
 The block offset update is a single-cycle loop: a 13-bit add, a compare against
 the block length and a select. ``offset + n`` and ``offset + n - length`` are
 computed in parallel and the compare selects between them. The same cycle
 decodes the next offset into registered lane steering (boundary lane, shift
-amount), so the 128 byte selects of the shifter and the split guard CRC are
+amount), so the 128 byte selects of the shifter and the CRC's byte enables are
 driven from flip-flops through a buffer tree and never from the adder. The data
 is delayed one stage to match.
 
