@@ -1,6 +1,6 @@
 // Hardened tile of the scatter-gather data mover: SGL walk, request generation and the datapath.
 module sdm_tile #(
-  parameter int NUM_WALKERS = 2
+  parameter int NUM_WALKERS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
