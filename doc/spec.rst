@@ -230,6 +230,21 @@ datapath, and a beat on ``noc_in`` on ``host_wdat`` likewise. A transfer from th
 shared logic to any tile takes 2 cycles (a station, then the tile's pin register),
 against a bound of 4, and the same back.
 
+Size
+----
+
+``NUM_WALKERS`` is 1. The first synthesis of the full tile gave 45,215 ASAP7
+cells with two walkers, of which each walker took about 2,600, so one walker
+comes nearest the planned 22,000. One walker holds full rate on 256-byte
+descriptors, because it turns such a descriptor into its requests in fewer than
+16 cycles, well inside the 30-cycle bound. The tile stays about twice its
+planned cell count at either setting: the reorder buffer (about 10,000 cells
+against 2,100 planned) and the shifter (about 8,600 against 2,800) account for
+most of the difference. The shared logic came to 22,359 cells against 14,000
+planned, mostly the 512 context busy bits of the dispatch and the queues of the
+arbiter and the merge. The planned sizes are corrected to these figures; nothing
+was padded or cut to meet them.
+
 Shared logic
 ------------
 
@@ -451,6 +466,14 @@ SRAMs together. The SRAMs (5,088 um2) are:
      - 16.72 x 84.00
      - 2
      - reorder banks
+
+The core is sized by the outline script from the synthesized cell area ``A``:
+``(1.15 A + 5,088) / 0.53`` um2 at a height of 1.6 times the width, where the 15%
+covers scan flops, repair buffers and the clock tree. The first synthesis of the
+full tile gave ``A`` of about 6,000 um2, so the core is about 119 x 190 um
+instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
+12 um channels and 40 um shared column the strip then grows to about 1,130 x
+217 um.
 
 Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
 edge and none stands against another's pin edge. The reorder banks stand side by

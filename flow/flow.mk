@@ -85,3 +85,14 @@ engine-bumps: engine-floorplan
 
 engine-clean:
 	rm -rf $(FLOW_BUILD)/sdm_engine
+
+# LAYOUT PICTURES
+# A DEF of the stage, drawn by KLayout over the platform and SRAM LEFs.
+IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+IMAGE_STAGE ?= 3_place
+.PHONY: tile-image
+tile-image:
+	mkdir -p $(FLOW_BUILD)/images
+	echo "read_db $(TILE_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_BUILD)/images/sdm_tile_$(IMAGE_STAGE).def" | openroad -no_init -exit
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_BUILD)/images/sdm_tile_$(IMAGE_STAGE).def $(IMAGE_LEFS) \
+		$(FLOW_BUILD)/images/sdm_tile_$(IMAGE_STAGE).png 560 880
