@@ -54,3 +54,12 @@ has reached yet.
      - not run
      - not run
      - 11,188
+   * - ``tile_cts_hold_buffers``
+     - tile
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - not read
+     - not read
+     - -25 (scan input, after 8,972 buffers)
+     - not run
+     - not run
+     - not read
