@@ -67,6 +67,11 @@ module sdm_station (
     end
   end
 
+  // Bits 23:22 and 47:44 of a completion are zero by the interface, and the tile
+  // drives them from ties. They are not registered, so no station flop is left
+  // without a timing path.
+  localparam logic [47:0] TCPL_FIELDS = 48'h0fff_ff3f_ffff;
+
   // PAYLOADS
   always_ff @(posedge clk) begin
     tile_tcmd_data         <= shared_tcmd_data;
@@ -76,7 +81,7 @@ module sdm_station (
     shared_fetch_req_addr  <= tile_fetch_req_addr;
     shared_fetch_req_count <= tile_fetch_req_count;
     shared_fetch_req_slot  <= tile_fetch_req_slot;
-    shared_tcpl_data       <= tile_tcpl_data;
+    shared_tcpl_data       <= tile_tcpl_data & TCPL_FIELDS;
   end
 
 endmodule
