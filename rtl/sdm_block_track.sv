@@ -19,8 +19,7 @@ module sdm_block_track (
   output logic         item_take,
 
   // REORDER SKID
-  input  logic [2:0]   skid_count,
-  input  logic [1:0]   skid_arriving,      // beats that enter the skid at the next edge
+  input  logic [2:0]   skid_ahead,         // beats in the skid and entering it at the next edge
 
   // HOST SPANS, NoC TO HOST
   input  logic         span_valid,
@@ -153,7 +152,6 @@ module sdm_block_track (
   logic [1:0] pending;
   logic       head_valid;
   logic       spare_valid;
-  logic [2:0] skid_next;
   logic       available;
   logic       beat;
   logic       marker;
@@ -163,8 +161,7 @@ module sdm_block_track (
   // the stall of the pipeline behind it. Beats of planned but unexecuted steps stay counted.
   assign can_step  = ~spare_valid;
   assign pending   = {1'b0, steer_valid & steer_consume} + {1'b0, spare_valid & spare.consume};
-  assign skid_next = skid_count + {1'b0, skid_arriving};
-  assign available = (skid_next > {1'b0, pending});
+  assign available = (skid_ahead > {1'b0, pending});
   assign beat      = use_item & ~item_end & available;
   assign marker    = use_item & item_end;
   assign end_known = end_pending | marker;
@@ -186,7 +183,10 @@ module sdm_block_track (
   // flag used in a cycle depends on what changed in the cycle before: a new command, a new block,
   // or neither. The first block is compared for all four block lengths because the mode of a new
   // command is known only with its first item.
-  logic [28:0] block_start;      // host bytes of the completed blocks of the command
+  logic [28:0] end_one;          // host bytes up to the end of the current block
+  logic [28:0] end_two;          // and up to the end of the block after it
+  logic [28:0] end_one_now;
+  logic [28:0] end_two_now;
   logic        first_block;
   logic        block_changed;
   logic        command_changed;
@@ -216,13 +216,17 @@ module sdm_block_track (
 
   assign command_length = block_length({command_size, command_action == ACTION_PASS});
 
+  // The block ends are kept as sums, so each compare starts from registers and not from an adder.
+  assign end_one_now = first_block ? command_length : end_one;
+  assign end_two_now = first_block ? {command_length[27:0], 1'b0} : end_two;
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
       covered_first[index]     <= (cover_current >= block_length(2'(index)));
       covered_following[index] <= (cover_following >= block_length(2'(index)));
     end
-    covered_now     <= (cover_current >= block_start + command_length);
-    covered_next    <= (cover_current >= block_start + {command_length[27:0], 1'b0});
+    covered_now     <= (cover_current >= end_one_now);
+    covered_next    <= (cover_current >= end_two_now);
     final_now       <= cover_current_final;
     final_following <= cover_following_final;
     bypass          <= cover_bypass;
@@ -268,7 +272,8 @@ module sdm_block_track (
   logic noc_emit;
 
   assign span_usable = span_active & ~span_is_closing;
-  assign span_drop   = span_active & span_is_closing;
+  // Pulled data past the last span, or past a closing record, is dropped.
+  assign span_drop   = (span_active & span_is_closing) | spans_done;
   assign noc_acc     = dir & span_usable & acc_covers;
   assign noc_in      = dir & ~noc_acc & beat & (span_usable | span_drop | (item_count == 5'd0));
   assign noc_emit    = noc_acc | (noc_in & span_usable & sum_covers);
@@ -365,7 +370,6 @@ module sdm_block_track (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_start     <= 29'd0;
       first_block     <= 1'b1;
       block_changed   <= 1'b0;
       command_changed <= 1'b0;
@@ -373,12 +377,17 @@ module sdm_block_track (
       block_changed   <= can_step & ~dir & host_emit & out_beat_last & ~command_end;
       command_changed <= command_end;
       if (command_end) begin
-        block_start <= 29'd0;
         first_block <= 1'b1;
       end else if (can_step & ~dir & host_emit & out_beat_last) begin
-        block_start <= block_start + {16'd0, host_length};
         first_block <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (can_step & ~dir & host_emit & out_beat_last) begin
+      end_one <= end_two_now;
+      end_two <= end_two_now + command_length;
     end
   end
 

@@ -168,8 +168,7 @@ module sdm_datapath (
   logic         pull_room_next;
   logic         pop;
   logic [127:0] skid_head;
-  logic [2:0]   skid_count;
-  logic [1:0]   skid_arriving;
+  logic [2:0]   skid_ahead;
 
   assign alloc_take = alloc_valid & alloc_ready & ({1'b0, alloc_beats} <= alloc_free);
 
@@ -194,8 +193,7 @@ module sdm_datapath (
     .noc_ready_next  (noc_ready_next),
     .pop             (pop),
     .skid_head       (skid_head),
-    .skid_count      (skid_count),
-    .skid_arriving   (skid_arriving)
+    .skid_ahead      (skid_ahead)
   );
 
   // CONTEXT TABLE
@@ -370,8 +368,7 @@ module sdm_datapath (
     .item_command_last     (item_command_last),
     .item_status           (item_status),
     .item_take             (item_take),
-    .skid_count            (skid_count),
-    .skid_arriving         (skid_arriving),
+    .skid_ahead            (skid_ahead),
     .span_valid            (head_span_valid),
     .span_lane             (head_span_lane),
     .span_length           (head_span_length),

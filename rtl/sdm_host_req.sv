@@ -12,6 +12,7 @@ module sdm_host_req #(
   input  logic [5:0]             start_context,
   input  logic                   start_direction,
   input  logic                   start_data_size,
+  input  logic                   start_pass,
   input  logic [15:0]            start_block_count,
 
   // WALKER ITEMS
@@ -95,6 +96,7 @@ module sdm_host_req #(
   logic [5:0]  command_context [2];
   logic [1:0]  command_direction;
   logic [1:0]  command_data_size;
+  logic [1:0]  command_pass;
   logic [15:0] command_block_count [2];
   logic        command_pop;
   logic        head_valid;
@@ -127,12 +129,14 @@ module sdm_host_req #(
       command_context[0] <= start_context;
       command_direction[0] <= start_direction;
       command_data_size[0] <= start_data_size;
+      command_pass[0] <= start_pass;
       command_block_count[0] <= start_block_count;
     end else if (command_pop) begin
       command_gen[0] <= command_gen[1];
       command_context[0] <= command_context[1];
       command_direction[0] <= command_direction[1];
       command_data_size[0] <= command_data_size[1];
+      command_pass[0] <= command_pass[1];
       command_block_count[0] <= command_block_count[1];
     end
   end
@@ -143,6 +147,7 @@ module sdm_host_req #(
       command_context[1] <= start_context;
       command_direction[1] <= start_direction;
       command_data_size[1] <= start_data_size;
+      command_pass[1] <= start_pass;
       command_block_count[1] <= start_block_count;
     end
   end
@@ -222,6 +227,8 @@ module sdm_host_req #(
   // MERGE DECISION
   logic        first_pending;
   logic        span_last_sent;
+  logic        span_started;
+  logic        pulls_cover;
   logic [15:0] pull_remaining;
   logic [15:0] pull_next_block;
   logic        request_accept;
@@ -251,7 +258,7 @@ module sdm_host_req #(
         KIND_END: begin
           if (head_direction) begin
             end_accept = record_free && (span_last_sent || span_free)
-                      && (selected_status != 4'd0 || pull_remaining == 16'd0);
+                      && (selected_status != 4'd0 ? pulls_cover : pull_remaining == 16'd0);
           end else begin
             end_accept = record_free;
           end
@@ -266,8 +273,10 @@ module sdm_host_req #(
   assign command_pop = end_accept;
   assign read_load = request_accept && !head_direction;
   assign span_load = (request_accept && head_direction) || (end_accept && head_direction && !span_last_sent);
+  // The first pull waits for the first span record, so the data of an idle datapath never
+  // waits in the reorder for its host write.
   assign pull_load = head_valid && !head_fresh && head_direction && pull_remaining != 16'd0
-                  && record_free && !end_accept && !pull_valid && !pull_record_held;
+                  && span_started && record_free && !end_accept && !pull_valid && !pull_record_held;
 
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_pop
     assign item_pop[walker] = item_accept && walker_pointer == 2'(walker);
@@ -320,6 +329,14 @@ module sdm_host_req #(
   end
 
   always_ff @(posedge clk) begin
+    if (head_fresh) begin
+      span_started <= 1'b0;
+    end else if (span_load) begin
+      span_started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       pull_remaining <= 16'd0;
     end else if (head_fresh) begin
@@ -330,6 +347,46 @@ module sdm_host_req #(
                       : (pull_remaining > 16'd8 ? pull_remaining - 16'd8 : 16'd0);
       // Only a pull that leaves blocks behind has a successor, so a full step is always right.
       pull_next_block <= pull_next_block + (command_data_size[0] ? 16'd1 : 16'd8);
+    end
+  end
+
+  // PULL LEAD
+  // Host bytes pulled minus host bytes of the spans sent, bit buckets included. A walk that
+  // stops on an SGL error ends only once the pulls cover every span, or the datapath would
+  // wait for data that never comes.
+  logic        pull_sent;
+  logic        span_sent;
+  logic        lead_moving;
+  logic [12:0] pull_bytes;
+  logic [13:0] lead_step;
+  logic [29:0] pull_lead;
+
+  // Block lengths are powers of two plus 8, so the product needs no adder.
+  assign pull_bytes = command_data_size[0] ? {1'b1, 8'd0, command_pass[0], 3'd0}
+                    : {rec_blocks, 9'd0} | (command_pass[0] ? {6'd0, rec_blocks, 3'd0} : 13'd0);
+  assign pulls_cover = !pull_sent && !span_sent && !lead_moving && !pull_lead[29];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pull_sent <= 1'b0;
+      span_sent <= 1'b0;
+      lead_moving <= 1'b0;
+    end else begin
+      pull_sent <= pull_load;
+      span_sent <= request_accept && head_direction;
+      lead_moving <= pull_sent || span_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_step <= (pull_sent ? {1'b0, pull_bytes} : 14'd0) - (span_sent ? {1'b0, span_length} : 14'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_fresh) begin
+      pull_lead <= 30'd0;
+    end else if (lead_moving) begin
+      pull_lead <= pull_lead + {{16{lead_step[13]}}, lead_step};
     end
   end
 

@@ -26,8 +26,7 @@ module sdm_reorder (
   // SKID TOWARDS THE SHIFTER
   input  logic         pop,
   output logic [127:0] skid_head,
-  output logic [2:0]   skid_count,
-  output logic [1:0]   skid_arriving
+  output logic [2:0]   skid_ahead          // beats in the skid and entering it at the next edge
 );
 
   localparam int PULL_DEPTH = 4;
@@ -105,16 +104,25 @@ module sdm_reorder (
   end
 
   // HOST READ SLOTS
-  logic [8:0] host_index;
+  // The first beat of a return goes to its tag, and each later beat to the slot after the one
+  // before, so no adder stands between the tag register and the bank address.
+  logic       host_first;
+  logic [8:0] host_next_slot;
   logic [8:0] host_slot;
 
-  assign host_slot = host_tag + host_index;
+  assign host_slot = host_first ? host_tag : host_next_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_index <= 9'd0;
+      host_first <= 1'b1;
     end else if (host_valid) begin
-      host_index <= host_last ? 9'd0 : host_index + 9'd1;
+      host_first <= host_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_valid) begin
+      host_next_slot <= host_slot + 9'd1;
     end
   end
 
@@ -138,31 +146,40 @@ module sdm_reorder (
   logic [7:0]   bank_write_row [2];
   logic [127:0] bank_write_data [2];
 
+  // The write row and data come from the incoming beat whenever the queue is empty, so their
+  // selects hang on registers and not on the bank of the incoming slot.
+  logic         queue_empty [2];
+  logic         queue_load [2];
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic arriving;
       logic bypass;
       logic [1:0] remaining;
       arriving        = in_valid & (in_slot[0] == bank[0]);
-      bypass          = write_phase & (queue_count[bank] == 2'd0) & arriving;
-      queue_pop[bank] = write_phase & (queue_count[bank] != 2'd0);
+      queue_empty[bank] = queue_count[bank] == 2'd0;
+      bypass          = write_phase & queue_empty[bank] & arriving;
+      queue_pop[bank] = write_phase & ~queue_empty[bank];
       remaining       = queue_count[bank] - {1'b0, queue_pop[bank]};
 
       queue_push[bank]       = arriving & ~bypass;
       queue_push_entry[bank] = remaining[0];
+      queue_load[bank]       = in_valid & (remaining != 2'd2);
       bank_write[bank]       = queue_pop[bank] | bypass;
-      bank_write_row[bank]   = bypass ? in_slot[8:1] : queue[bank][0][135:128];
-      bank_write_data[bank]  = bypass ? in_data : queue[bank][0][127:0];
+      bank_write_row[bank]   = queue_empty[bank] ? in_slot[8:1] : queue[bank][0][135:128];
+      bank_write_data[bank]  = queue_empty[bank] ? in_data : queue[bank][0][127:0];
       queue_count_next[bank] = remaining + {1'b0, queue_push[bank]};
     end
   end
 
+  // Every incoming beat is written into the free entry of both queues, and only the count of
+  // its own bank moves, which keeps the slot bank off the enables of the queue registers.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (queue_pop[bank]) begin
         queue[bank][0] <= queue[bank][1];
       end
-      if (queue_push[bank]) begin
+      if (queue_load[bank]) begin
         queue[bank][queue_push_entry[bank]] <= {in_slot[8:1], in_data};
       end
     end
@@ -246,6 +263,8 @@ module sdm_reorder (
   end
 
   // READ PHASE
+  logic [2:0] skid_count;
+  logic [1:0] skid_arriving;
   logic [2:0] skid_space;
 
   // The pop of this cycle is left out so the read decision does not wait on the pipeline stall.
@@ -318,19 +337,39 @@ module sdm_reorder (
   );
 
   // SKID
+  // A ring of four beats. Writes follow the registered arrivals and the pop only moves the read
+  // pointer, so the late stall of the pipeline never reaches the 512 skid bits.
   logic [127:0] skid [4];
+  logic [1:0]   skid_write;
+  logic [1:0]   skid_read;
   logic         arriving_bank;
   logic [127:0] arriving_first;
   logic [127:0] arriving_second;
-  logic [2:0]   skid_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_arriving <= 2'd0;
       skid_count    <= 3'd0;
+      skid_write    <= 2'd0;
+      skid_read     <= 2'd0;
     end else begin
       skid_arriving <= read_count;
       skid_count    <= skid_count - {2'd0, pop} + {1'b0, skid_arriving};
+      skid_write    <= skid_write + skid_arriving;
+      skid_read     <= skid_read + {1'b0, pop};
+    end
+  end
+
+  // The count for the block tracker is kept a cycle ahead, with the late pop as the last select.
+  logic [2:0] skid_ahead_kept;
+
+  assign skid_ahead_kept = skid_count + {1'b0, skid_arriving} + {1'b0, read_count};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_ahead <= 3'd0;
+    end else begin
+      skid_ahead <= pop ? skid_ahead_kept - 3'd1 : skid_ahead_kept;
     end
   end
 
@@ -342,20 +381,17 @@ module sdm_reorder (
 
   assign arriving_first  = arriving_bank ? bank_data[1] : bank_data[0];
   assign arriving_second = arriving_bank ? bank_data[0] : bank_data[1];
-  assign skid_base       = skid_count - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
-      if ((skid_arriving != 2'd0) & (skid_base == 3'(entry))) begin
+      if ((skid_arriving != 2'd0) & (skid_write == 2'(entry))) begin
         skid[entry] <= arriving_first;
-      end else if ((skid_arriving == 2'd2) & (skid_base + 3'd1 == 3'(entry))) begin
+      end else if ((skid_arriving == 2'd2) & (skid_write + 2'd1 == 2'(entry))) begin
         skid[entry] <= arriving_second;
-      end else if (pop & (entry < 3)) begin
-        skid[entry] <= skid[(entry + 1) % 4];
       end
     end
   end
 
-  assign skid_head = skid[0];
+  assign skid_head = skid[skid_read];
 
 endmodule

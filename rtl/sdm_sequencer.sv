@@ -75,8 +75,8 @@ module sdm_sequencer (
   input  logic         span_take
 );
 
-  localparam int          RECORD_INDEX = 5;
-  localparam int          RECORD_DEPTH = 24;
+  localparam int          RECORD_INDEX = 4;
+  localparam int          RECORD_DEPTH = 16;
   localparam int          SPAN_DEPTH   = 4;
   localparam logic [1:0]  KIND_READ    = 2'd0;
   localparam logic [1:0]  KIND_END     = 2'd2;
@@ -140,7 +140,11 @@ module sdm_sequencer (
 
   assign record_bytes      = (record_kind == KIND_READ) ? {16'd0, record_length} : 29'd0;
   assign totals_push       = record_take & (record_kind == KIND_END);
-  assign totals_count_next = totals_count + {2'd0, totals_push} - {2'd0, cover_pop};
+  // The pops come late from the block tracker, so they only pick between two prepared counts.
+  logic [2:0] totals_count_kept;
+
+  assign totals_count_kept = totals_count + {2'd0, totals_push};
+  assign totals_count_next = cover_pop ? totals_count_kept - 3'd1 : totals_count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -358,6 +362,7 @@ module sdm_sequencer (
   logic        command_size;
 
   logic        load;
+  logic        spare_valid;
   logic        from_current;
   logic        from_head;
   logic        head_ready;
@@ -366,7 +371,7 @@ module sdm_sequencer (
   logic [3:0]  ride_status;
   logic        activate_first;
 
-  assign load         = ~item_valid | item_take;
+  assign load         = ~spare_valid;
   assign head_ready   = head_valid & (~head.first | head.fetched);
   assign head_end     = head_valid & (head.kind == KIND_END);
   assign from_current = load & current_valid;
@@ -416,11 +421,9 @@ module sdm_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid  <= 1'b0;
-      item_valid     <= 1'b0;
       command_action <= 2'd0;
       command_size   <= 1'b0;
     end else if (load) begin
-      item_valid <= from_current | from_head;
       if (activate_first) begin
         command_action <= head.mode[1:0];
         command_size   <= head.mode[2];
@@ -447,22 +450,76 @@ module sdm_sequencer (
     end
   end
 
+  // ITEM QUEUE
+  // Items wait in a head and a spare register, so the sequencer steps on its own registers and
+  // never on the late take of the block tracker.
+  typedef struct packed {
+    logic       ends;
+    logic [5:0] ctx;
+    logic       dir;
+    logic [1:0] action;
+    logic       size;
+    logic [3:0] low;
+    logic [4:0] count;
+    logic       pi;
+    logic       block_first;
+    logic       command_last;
+    logic [3:0] status;
+  } item_t;
+
+  item_t made;
+  item_t item_head;
+  item_t item_spare;
+  logic  made_valid;
+  logic  head_free;
+
+  assign made_valid        = from_current | from_head;
+  assign made.ends         = ~current_valid & head_end;
+  assign made.ctx          = current_valid ? current_ctx : head.ctx;
+  assign made.dir          = current_valid ? current_dir : head.dir;
+  assign made.action       = source_action;
+  assign made.size         = source_size;
+  assign made.low          = beat_low;
+  assign made.count        = source_noc ? (beat_pi ? ((source_action == ACTION_PASS) ? 5'd8 : 5'd0) : 5'd16)
+                                        : ({1'b0, beat_high} - {1'b0, beat_low} + 5'd1);
+  assign made.pi           = beat_pi;
+  assign made.block_first  = source_noc & (source_noc_beat == 9'd0);
+  assign made.command_last = rides;
+  assign made.status       = (~current_valid & head_end) ? head.status : (rides ? ride_status : 4'd0);
+
+  assign head_free = ~item_valid | item_take;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      item_end          <= ~current_valid & head_end;
-      item_ctx          <= current_valid ? current_ctx : head.ctx;
-      item_dir          <= current_valid ? current_dir : head.dir;
-      item_action       <= source_action;
-      item_size         <= source_size;
-      item_low          <= beat_low;
-      item_count        <= source_noc ? (beat_pi ? ((source_action == ACTION_PASS) ? 5'd8 : 5'd0) : 5'd16)
-                                      : ({1'b0, beat_high} - {1'b0, beat_low} + 5'd1);
-      item_pi           <= beat_pi;
-      item_block_first  <= source_noc & (source_noc_beat == 9'd0);
-      item_command_last <= rides;
-      item_status       <= (~current_valid & head_end) ? head.status : (rides ? ride_status : 4'd0);
+    if (!rst_n) begin
+      item_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_free) begin
+      item_valid  <= spare_valid | made_valid;
+      spare_valid <= 1'b0;
+    end else if (~spare_valid) begin
+      spare_valid <= made_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      item_head <= spare_valid ? item_spare : made;
+    end else if (~spare_valid) begin
+      item_spare <= made;
+    end
+  end
+
+  assign item_end          = item_head.ends;
+  assign item_ctx          = item_head.ctx;
+  assign item_dir          = item_head.dir;
+  assign item_action       = item_head.action;
+  assign item_size         = item_head.size;
+  assign item_low          = item_head.low;
+  assign item_count        = item_head.count;
+  assign item_pi           = item_head.pi;
+  assign item_block_first  = item_head.block_first;
+  assign item_command_last = item_head.command_last;
+  assign item_status       = item_head.status;
 
   // SPAN QUEUE
   typedef struct packed {
@@ -496,7 +553,10 @@ module sdm_sequencer (
   assign span_incoming.last       = span_in_last;
   assign span_incoming.closing    = (span_in_length == 13'd0);
 
-  assign span_count_next = span_count + {2'd0, span_push} - {2'd0, span_take};
+  logic [2:0] span_count_kept;
+
+  assign span_count_kept = span_count + {2'd0, span_push};
+  assign span_count_next = span_take ? span_count_kept - 3'd1 : span_count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -95,7 +95,9 @@ module sdm_sgl_walker (
   logic         buffer_load;
   logic         desc_take;
 
-  assign desc_ready = !buffer_valid;
+  // The buffer also takes a descriptor in the cycle it hands one on, so a walker can catch the
+  // second descriptor of a part while the part is still being written to the prefetch SRAM.
+  assign desc_ready = !buffer_valid || buffer_load;
   assign desc_take = desc_valid && !(close_valid && close_gen == desc_gen);
   assign buffer_closed = close_valid && close_gen == buffer_gen;
   assign buffer_load = state == IDLE && buffer_valid && !buffer_closed;

@@ -131,12 +131,13 @@ module sdm_stream_if (
   logic       noc_drained;
   logic       host_drained;
   logic       end_in_flight;
-  logic       end_waiting;           // a command end without a beat waits for the beats ahead
+  logic       end_accepted;          // the beat that ends a command was taken at the last edge
 
   assign noc_drained   = ~(noc_out_valid & ~noc_out.rd) & ~(noc_skid_valid & ~noc_skid.rd);
   assign host_drained  = ~host_wdat_valid & ~host_skid_valid;
   assign end_in_flight = (noc_out_valid & noc_out.ends) | (noc_skid_valid & noc_skid.ends)
-                       | (host_wdat_valid & host_out.ends) | (host_skid_valid & host_skid.ends);
+                       | (host_wdat_valid & host_out.ends) | (host_skid_valid & host_skid.ends)
+                       | end_accepted;
 
   assign noc_stage7  = {stage7_data, 1'b0, stage7_ctx, stage7_last, stage7_end};
   assign host_stage7 = {stage7_data, stage7_strobe, stage7_last, stage7_end};
@@ -174,8 +175,8 @@ module sdm_stream_if (
 
   // Stage 7 leave
   // A beat waits until the other port has no data beat left, and a command end waits for the
-  // previous done, so command-done stays in command order across the two ports. Read requests
-  // on noc_out do not count.
+  // previous done, so command-done stays in command order across the two ports. An end without
+  // a beat also waits until both ports are drained. Read requests on noc_out do not count.
   logic beat_ok;
   logic end_ok;
   logic noc_enter;
@@ -190,7 +191,8 @@ module sdm_stream_if (
     end
   end
 
-  assign end_ok       = ~stage7_end | (~done_valid & ~end_in_flight & ~end_waiting);
+  assign end_ok       = ~stage7_end | (~done_valid & ~end_in_flight
+                                       & (stage7_to_noc | stage7_to_host | (noc_drained & host_drained)));
   assign stage7_leave = stage7_valid & beat_ok & end_ok;
   assign noc_enter    = pull_go | (stage7_leave & stage7_to_noc);
   assign host_enter   = stage7_leave & stage7_to_host;
@@ -283,46 +285,33 @@ module sdm_stream_if (
   assign host_wdat_last = host_out.last;
 
   // COMMAND DONE
-  // Only one command end is in flight at a time, so its status waits in one register. An end
-  // without a beat counts the data beats still in the output registers and fires when the last
-  // of them has been accepted.
-  logic [2:0]  pending_beats;
-  logic [1:0]  accepted_beats;
-  logic [2:0]  end_wait_count;
-  logic [2:0]  end_wait_next;
+  // Only one command end is in flight at a time, so its status waits in one register. The ready
+  // pins reach the done registers only through the flop of the accepted end.
   logic [5:0]  end_ctx;
   logic [3:0]  end_status;
   logic [15:0] end_block;
   logic        end_alone;
   logic        done_push;
 
-  assign pending_beats  = {2'd0, noc_out_valid & ~noc_out.rd} + {2'd0, noc_skid_valid & ~noc_skid.rd}
-                        + {2'd0, host_wdat_valid} + {2'd0, host_skid_valid};
-  assign accepted_beats = {1'b0, noc_out_valid & noc_out_ready & ~noc_out.rd}
-                        + {1'b0, host_wdat_valid & host_wdat_ready};
-  assign end_alone      = stage7_leave & stage7_end & ~stage7_to_noc & ~stage7_to_host;
-  assign end_wait_next  = (end_alone ? pending_beats : end_wait_count) - {1'b0, accepted_beats};
+  assign end_alone = stage7_leave & stage7_end & ~stage7_to_noc & ~stage7_to_host;
+  assign done_push = end_accepted | end_alone;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      end_waiting <= 1'b0;
-    end else if (end_alone | end_waiting) begin
-      end_waiting <= (end_wait_next != 3'd0);
+      end_accepted <= 1'b0;
+    end else begin
+      end_accepted <= (noc_out_valid & noc_out_ready & noc_out.ends)
+                    | (host_wdat_valid & host_wdat_ready & host_out.ends);
     end
   end
 
   always_ff @(posedge clk) begin
-    end_wait_count <= end_wait_next;
     if (stage7_leave & stage7_end) begin
       end_ctx    <= stage7_ctx;
       end_status <= stage7_status;
       end_block  <= stage7_block;
     end
   end
-
-  assign done_push = (noc_out_valid & noc_out_ready & noc_out.ends)
-                   | (host_wdat_valid & host_wdat_ready & host_out.ends)
-                   | ((end_alone | end_waiting) & (end_wait_next == 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,9 +322,9 @@ module sdm_stream_if (
     end else begin
       if (done_push) begin
         done_valid  <= 1'b1;
-        done_ctx    <= (end_alone ? stage7_ctx : end_ctx);
-        done_status <= (end_alone ? stage7_status : end_status);
-        done_block  <= (end_alone ? stage7_block : end_block);
+        done_ctx    <= end_alone ? stage7_ctx : end_ctx;
+        done_status <= end_alone ? stage7_status : end_status;
+        done_block  <= end_alone ? stage7_block : end_block;
       end else if (done_ready) begin
         done_valid <= 1'b0;
       end

@@ -93,6 +93,7 @@ module sdm_tile #(
   logic [5:0]   next_context;
   logic         next_direction;
   logic         next_data_size;
+  logic         next_pass;
   logic         next_keys_allowed;
   logic [15:0]  next_block_count;
   logic [63:0]  next_sgl_address;
@@ -129,6 +130,7 @@ module sdm_tile #(
     .next_context         (next_context),
     .next_direction       (next_direction),
     .next_data_size       (next_data_size),
+    .next_pass            (next_pass),
     .next_keys_allowed    (next_keys_allowed),
     .next_block_count     (next_block_count),
     .next_sgl_address     (next_sgl_address),
@@ -275,6 +277,7 @@ module sdm_tile #(
     .start_context        (next_context),
     .start_direction      (next_direction),
     .start_data_size      (next_data_size),
+    .start_pass           (next_pass),
     .start_block_count    (next_block_count),
     .item_valid           (item_valid),
     .item_gen             (item_gen),

@@ -38,6 +38,7 @@ module sdm_tile_ctrl (
   output logic [5:0]   next_context,
   output logic         next_direction,
   output logic         next_data_size,
+  output logic         next_pass,
   output logic         next_keys_allowed,
   output logic [15:0]  next_block_count,
   output logic [63:0]  next_sgl_address,
@@ -249,6 +250,8 @@ module sdm_tile_ctrl (
   // NEXT COMMAND
   logic [1:0] next_action;
 
+  assign next_pass = next_action == 2'd2;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       next_loading <= 1'b0;
@@ -287,7 +290,7 @@ module sdm_tile_ctrl (
   always_ff @(posedge clk) begin
     if (next_loading) begin
       next_host_length <= (next_data_size ? {1'b0, next_block_count, 12'd0} : {4'd0, next_block_count, 9'd0})
-                        + (next_action == 2'd2 ? {10'd0, next_block_count, 3'd0} : 29'd0);
+                        + (next_pass ? {10'd0, next_block_count, 3'd0} : 29'd0);
     end
   end
 

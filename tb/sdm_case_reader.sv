@@ -64,6 +64,22 @@ module sdm_case_reader
       head[i] = '0;
     foreach (mem_words[i])
       mem_words[i] = '0;
+    foreach (cmd_words[i])
+      cmd_words[i] = '0;
+    foreach (tcmd_words[i])
+      tcmd_words[i] = '0;
+    foreach (source_words[i])
+      source_words[i] = '0;
+    foreach (rreq_words[i])
+      rreq_words[i] = '0;
+    foreach (noc_words[i])
+      noc_words[i] = '0;
+    foreach (wreq_words[i])
+      wreq_words[i] = '0;
+    foreach (wdat_words[i])
+      wdat_words[i] = '0;
+    foreach (cpl_words[i])
+      cpl_words[i] = '0;
     $readmemh({dir, "/head.hex"}, head);
     $readmemh({dir, "/mem.hex"}, mem_words);
     $readmemh({dir, "/cmd.hex"}, cmd_words);

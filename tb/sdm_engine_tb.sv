@@ -239,7 +239,6 @@ module sdm_engine_tb;
   bit packet_open;
   int packets_sent;
   int completions_seen;
-  int cmd_gap = 0;
   bit cmd_driving;
 
   function automatic bit [127:0] format_packet(int entry, bit valid, bit size4k);
@@ -300,7 +299,7 @@ module sdm_engine_tb;
   endfunction
 
   function automatic bit [127:0] sgl1_beat(sdm_command c);
-    return {c.sgl_last ? DT_LAST_SEGMENT : DT_SEGMENT, 4'h0, 24'h0, 32'(c.sgl_len), c.sgl_addr};
+    return {c.sgl_last ? DT_LAST_SEGMENT : DT_SEGMENT, 4'(c.serial), 24'h0, 32'(c.sgl_len), c.sgl_addr};
   endfunction
 
   function automatic void push_beat(bit [127:0] data, bit last, bit wait_before);
@@ -392,13 +391,14 @@ module sdm_engine_tb;
     bit [63:0]       addr;
     int              count;
     bit [4:0]        tag;
+    int              sent;
+    longint unsigned requested;
     longint unsigned due;
   } desc_t;
 
   desc_t desc_open [$];
   desc_t desc_current;
   bit desc_returning;
-  int desc_index;
   bit tag_busy [32];
   bit desc_waiting;
   bit desc_heard;
@@ -439,6 +439,8 @@ module sdm_engine_tb;
         d.addr = desc_req_addr;
         d.count = int'(desc_req_count);
         d.tag = desc_req_tag;
+        d.sent = 0;
+        d.requested = cycle;
         d.due = cycle + rng_desc.range(desc_latency_min, desc_latency_max);
         desc_open.push_back(d);
         note_progress();
@@ -447,34 +449,52 @@ module sdm_engine_tb;
 
       if (desc_returning && desc_rsp_valid && desc_rsp_ready) begin
         fetch_probe_start(int'(desc_rsp_tag[4:2]));
-        desc_index++;
+        desc_current.sent++;
         note_progress();
-        if (desc_index == desc_current.count) begin
+        if (desc_current.sent == desc_current.count) begin
           desc_returning = 0;
           tag_busy[desc_current.tag] = 0;
         end
       end
-      if (!desc_returning && desc_open.size() > 0) begin
+
+      // Returns of different requests may interleave between descriptors, never within a
+      // descriptor that waits for ready.
+      if (desc_open.size() > 0 && !(desc_returning && desc_rsp_valid && !desc_rsp_ready) &&
+          (!desc_returning || (desc_interleave > 0 && rng_desc.chance(desc_interleave)))) begin
         int eligible [$];
         eligible.delete();
+        if (desc_returning)
+          desc_open.push_back(desc_current);
+        desc_returning = 0;
         foreach (desc_open[i])
           if (desc_open[i].due <= cycle)
             eligible.push_back(i);
         if (eligible.size() > 0) begin
           int pick;
+          int oldest;
           pick = desc_shuffle ? eligible[rng_desc.next() % eligible.size()] : eligible[0];
+
+          // Under a bound, a random pick that would hold the oldest fetch past the bound gives
+          // way to it.
+          oldest = eligible[0];
+          foreach (eligible[i])
+            if (desc_open[eligible[i]].requested < desc_open[oldest].requested)
+              oldest = eligible[i];
+          if (desc_bound > 0 && pick != oldest &&
+              cycle + 64'(desc_open[pick].count - desc_open[pick].sent) >=
+              desc_open[oldest].requested + 64'(desc_bound))
+            pick = oldest;
           desc_current = desc_open[pick];
           desc_open.delete(pick);
           desc_returning = 1;
-          desc_index = 0;
         end
       end
       if (desc_returning && desc_rsp_valid && !desc_rsp_ready) begin
       end else if (desc_returning && !rng_desc.chance(desc_gap)) begin
         desc_rsp_valid <= 1;
-        desc_rsp_data <= host_memory.read_word(desc_current.addr + 64'(16 * desc_index));
+        desc_rsp_data <= host_memory.read_word(desc_current.addr + 64'(16 * desc_current.sent));
         desc_rsp_tag <= desc_current.tag;
-        desc_rsp_last <= (desc_index == desc_current.count - 1);
+        desc_rsp_last <= (desc_current.sent == desc_current.count - 1);
       end else begin
         desc_rsp_valid <= 0;
         desc_rsp_data <= rng_desc.wide();
@@ -566,7 +586,8 @@ module sdm_engine_tb;
   end
 
   // Outputs are judged quiet once rst_n has been low for the synchronizer, fan-out, station
-  // and tile stages, and until those stages have seen it high again.
+  // and tile stages, plus one cycle for a metastable first synchronizer stage, and until those
+  // stages have seen it high again.
   bit [7:0] reset_history = 8'hff;
   int high_edges = 0;
   bit ready_seen = 1;
@@ -581,7 +602,7 @@ module sdm_engine_tb;
 
   always @(posedge clk) begin
     reset_history = {reset_history[6:0], rst_n};
-    if (reset_history[6:3] == 4'b0000) begin
+    if (reset_history[7:3] == 5'b00000) begin
       if (desc_req_valid || cpl_valid || any_tile_output())
         fail("an output valid or a tile input ready is high while the engine is in reset");
       if (cmd_ready || desc_rsp_ready)
@@ -868,6 +889,31 @@ module sdm_engine_tb;
     wait_idle();
   endtask
 
+  // STATE AFTER RESET
+  // Formats and templates written before a reset are invalid after it. Template 0 was written
+  // by the traffic before the reset, and no format is written until the last command.
+  task automatic test_state_after_reset();
+    template_t good;
+    bit [127:0] sgl1;
+    sdm_test_pkg::sdm_builder b;
+    phase_name = "state after reset";
+    reset_design(RESET_MINIMUM, 1, null);
+    formats_written = 1;
+    sgl1 = {DT_LAST_SEGMENT, 4'h0, 24'h0, 32'd16, 64'h0000_5000_0000_0000};
+    send_rejected(0, 2, 6'd1, 16'd1, sgl1, 2, ST_BAD_TEMPLATE);
+    good = '{valid: 1, dir: DIR_H2N, action: ACT_INSERT, format: 0, check_guard: 1, check_app: 1,
+             check_ref: 1, keyed_ok: 0, apptag: 16'h4321, appmask: 16'hffff};
+    send_packet('{template_packet(12, good)});
+    send_rejected(12, 3, 6'd1, 16'd1, sgl1, 2, ST_BAD_TEMPLATE);
+    wait_idle();
+
+    formats_written = 0;
+    b = new(3, 6'd1, DIR_H2N, ACT_INSERT, 0, 1);
+    b.fill(512);
+    issue(b.finish(4));
+    wait_idle();
+  endtask
+
   // DIRECTED CASES
   task automatic run_cases();
     string only;
@@ -937,7 +983,10 @@ module sdm_engine_tb;
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(5);
       "host_reads":  test_host_reads(2);
-      "reset":       test_reset(RESET_MINIMUM);
+      "reset": begin
+        test_reset(RESET_MINIMUM);
+        test_state_after_reset();
+      end
       "chunks":      test_chunks(6);
       "errors":      test_errors(1);
       "config":      test_config();

@@ -37,6 +37,7 @@ module sdm_host_model
     bit [63:0]       addr;
     int unsigned     len;
     bit [8:0]        tag;
+    longint unsigned issued;
     longint unsigned due;
   } read_t;
 
@@ -70,8 +71,15 @@ module sdm_host_model
     return data;
   endfunction
 
+  function automatic int beats_of(read_t r);
+    return int'(((r.addr + 64'(r.len) - 1) >> 4) - (r.addr >> 4)) + 1;
+  endfunction
+
+  // Open reads are kept oldest first. Under a bound, a random pick that would hold the oldest
+  // read past the bound gives way to it.
   function automatic int pick_return();
     int eligible [$];
+    int pick;
     if (knobs[TILE].rdat_hold || open_reads.size() == 0)
       return -1;
     if (open_reads.size() < knobs[TILE].rdat_gather && cycle < open_reads[0].due + 64)
@@ -81,9 +89,11 @@ module sdm_host_model
         eligible.push_back(i);
     if (eligible.size() == 0)
       return -1;
-    if (!knobs[TILE].rdat_shuffle)
-      return eligible[0];
-    return eligible[rng.next() % eligible.size()];
+    pick = knobs[TILE].rdat_shuffle ? eligible[rng.next() % eligible.size()] : eligible[0];
+    if (knobs[TILE].rdat_bound > 0 && pick != 0 &&
+        cycle + 64'(beats_of(open_reads[pick])) >= open_reads[0].issued + 64'(knobs[TILE].rdat_bound))
+      pick = 0;
+    return pick;
   endfunction
 
   sdm_random rng;
@@ -141,6 +151,7 @@ module sdm_host_model
         r.addr = rreq_addr;
         r.len = rreq_len;
         r.tag = rreq_tag;
+        r.issued = cycle;
         r.due = cycle + rng.range(knobs[TILE].rdat_latency_min, knobs[TILE].rdat_latency_max);
         open_reads.push_back(r);
         note_progress();
@@ -179,7 +190,9 @@ module sdm_host_model
           open_reads.delete(index);
           returning = 1;
           beat = 0;
-          beats = int'(((current.addr + 64'(current.len) - 1) >> 4) - (current.addr >> 4)) + 1;
+          beats = beats_of(current);
+          if (cycle - current.issued > return_wait[TILE])
+            return_wait[TILE] = cycle - current.issued;
           rdat_valid <= 1;
           rdat_data <= return_beat(current, 0);
           rdat_tag <= current.tag;

@@ -119,9 +119,17 @@ module sdm_noc_model
       end
       if (serving && in_valid && !in_ready) begin
       end else if (serving && !rng.chance(knobs[TILE].noc_in_gap)) begin
+        bit [127:0] data;
+        bit block_end;
+        data = source_beat(current, beat);
+        block_end = ((beat + 1) % current.cmd.beats_per_block() == 0);
+
+        // Lanes 8 to 15 of a block's last beat carry no bytes, so they get random values.
+        if (block_end)
+          data[127:64] = rng.next64();
         in_valid <= 1;
-        in_data <= source_beat(current, beat);
-        in_last <= ((beat + 1) % current.cmd.beats_per_block() == 0);
+        in_data <= data;
+        in_last <= block_end;
       end else begin
         in_valid <= 0;
         in_data <= rng.wide();

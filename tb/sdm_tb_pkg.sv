@@ -41,6 +41,7 @@ package sdm_tb_pkg;
   localparam int SHARED_LATENCY_LIMIT = 4;
   localparam real CYCLES_PER_BLOCK_LIMIT = 33.0;
   localparam int READY_LOW_LIMIT = 32;     // cycles a stream input may refuse a waiting beat
+  localparam int HOST_RETURN_BOUND = 200;  // cycles from a host read to the start of its return at full rate
 
   typedef struct {
     bit [63:0]   addr;
@@ -243,20 +244,21 @@ package sdm_tb_pkg;
   sdm_memory host_memory = new();
 
   // DESCRIPTORS
+  // The subtype is ignored by definition, so it carries random values.
   function automatic bit [127:0] desc_data(bit [63:0] addr, bit [31:0] length);
-    return {DT_DATA, 4'h0, 24'h0, length, addr};
+    return {DT_DATA, 4'(rand32()), 24'h0, length, addr};
   endfunction
 
   function automatic bit [127:0] desc_bit_bucket(bit [31:0] length);
-    return {DT_BIT_BUCKET, 4'h0, 24'h0, length, rand64()};
+    return {DT_BIT_BUCKET, 4'(rand32()), 24'h0, length, rand64()};
   endfunction
 
   function automatic bit [127:0] desc_keyed(bit [63:0] addr, bit [23:0] length, bit [31:0] key);
-    return {DT_KEYED, 4'h0, key, length, addr};
+    return {DT_KEYED, 4'(rand32()), key, length, addr};
   endfunction
 
   function automatic bit [127:0] desc_link(bit last, bit [63:0] addr, bit [31:0] length);
-    return {last ? DT_LAST_SEGMENT : DT_SEGMENT, 4'h0, 24'h0, length, addr};
+    return {last ? DT_LAST_SEGMENT : DT_SEGMENT, 4'(rand32()), 24'h0, length, addr};
   endfunction
 
   function automatic void write_segment(bit [63:0] addr, bit [127:0] descriptors [$]);
@@ -298,11 +300,20 @@ package sdm_tb_pkg;
     int        blocks_full;
     int        output_left;
     int        output_done;
+    longint unsigned output_cycle;     // cycle of the last output beat taken
     int        pulled;
     bit        done;
 
     function new();
       serial = next_serial++;
+      exp_status = ST_OK;
+      exp_first = 0;
+      blocks_full = 0;
+      output_left = 0;
+      output_done = 0;
+      output_cycle = 0;
+      pulled = 0;
+      done = 0;
       dir = DIR_H2N;
       action = ACT_INSERT;
       reftag = rand32();
@@ -599,8 +610,18 @@ package sdm_tb_pkg;
           longint length;
           d = host_memory.read_word(seg_addr + 64'(16 * i));
           kind = d[127:124];
+          // Rules in the order of the interface, the first that applies wins.
           if (kind > DT_KEYED) begin
             sgl_status = ST_SGL_BAD_TYPE;
+            walking = 0;
+          end else if (pos == total) begin
+            sgl_status = ST_SGL_LENGTH_MISMATCH;
+            walking = 0;
+          end else if (kind == DT_BIT_BUCKET && dir == DIR_H2N) begin
+            sgl_status = ST_SGL_BIT_BUCKET;
+            walking = 0;
+          end else if (kind == DT_KEYED && !keyed_ok) begin
+            sgl_status = ST_SGL_KEY_NOT_ALLOWED;
             walking = 0;
           end else if (kind == DT_SEGMENT || kind == DT_LAST_SEGMENT) begin
             length = longint'(d[95:64]);
@@ -613,19 +634,13 @@ package sdm_tb_pkg;
               seg_last = (kind == DT_LAST_SEGMENT);
               linked = 1;
             end
-          end else if (kind == DT_BIT_BUCKET && dir == DIR_H2N) begin
-            sgl_status = ST_SGL_BIT_BUCKET;
-            walking = 0;
-          end else if (kind == DT_KEYED && !keyed_ok) begin
-            sgl_status = ST_SGL_KEY_NOT_ALLOWED;
-            walking = 0;
           end else begin
             length = (kind == DT_KEYED) ? longint'(d[87:64]) : longint'(d[95:64]);
-            if ((pos == total && total > 0) || pos + length > total) begin
-              sgl_status = ST_SGL_LENGTH_MISMATCH;
-              walking = 0;
-            end else if (i == seg_count - 1 && !seg_last) begin
+            if (i == seg_count - 1 && !seg_last) begin
               sgl_status = ST_SGL_BAD_SEGMENT;
+              walking = 0;
+            end else if (pos + length > total) begin
+              sgl_status = ST_SGL_LENGTH_MISMATCH;
               walking = 0;
             end else begin
               span_addr.push_back(d[63:0]);
@@ -804,6 +819,7 @@ package sdm_tb_pkg;
 
     function new(int index);
       tile = index;
+      measure = 0;
     endfunction
 
     function void reset();
@@ -883,6 +899,7 @@ package sdm_tb_pkg;
       if (by_serial.exists(e.serial)) begin
         by_serial[e.serial].output_left--;
         by_serial[e.serial].output_done++;
+        by_serial[e.serial].output_cycle = cycle;
       end
     endfunction
 
@@ -898,9 +915,13 @@ package sdm_tb_pkg;
       if (c.id != id || c.ctx != ctx || c.exp_status != status || c.exp_first != first)
         fail($sformatf("tile %0d completion of %s: expected id %h ctx %0d status %0d first %0d, seen id %h ctx %0d status %0d first %0d",
                        tile, c.describe(), c.id, c.ctx, c.exp_status, c.exp_first, id, ctx, status, first));
+      // A beat taken on the edge that also shows the completion counts as late, whichever
+      // model sees that edge first.
       if (c.output_left != 0)
         fail($sformatf("tile %0d completion of %s ahead of its data: %0d output beats still due",
                        tile, c.describe(), c.output_left));
+      else if (c.output_done > 0 && c.output_cycle >= cycle)
+        fail($sformatf("tile %0d completion of %s in the cycle of its last output beat", tile, c.describe()));
       for (int i = 0; i < pull_cmds.size(); i++)
         if (pull_cmds[i] == c) begin
           pull_cmds.delete(i);
@@ -958,6 +979,7 @@ package sdm_tb_pkg;
     bit rdat_shuffle = 0;
     int rdat_latency_min = 4;
     int rdat_latency_max = 4;
+    int rdat_bound = 0;           // a read that has waited this long returns next, 0 for none
     int rdat_gather = 0;          // returns wait until this many reads are open
     bit rdat_hold = 0;
     bit rdat_junk = 1;            // random bytes outside the request
@@ -971,11 +993,15 @@ package sdm_tb_pkg;
   endclass
 
   sdm_knobs knobs [8];
+  longint unsigned return_wait [8] = '{default: 0};   // longest wait of a host read for its return
 
   // descriptor source and completion side, shared by all tiles
   int desc_ready_percent = 100;
   int desc_gap = 0;
   bit desc_shuffle = 1;
+  int desc_interleave = 0;        // chance of switching to another open return between descriptors
+  int desc_bound = 0;             // a fetch that has waited this long returns next, 0 for none
+  int cmd_gap = 0;                // chance of a gap on the command stream, within packets too
   int desc_latency_min = 2;
   int desc_latency_max = 10;
   int cpl_ready_percent = 100;
@@ -989,6 +1015,9 @@ package sdm_tb_pkg;
   function automatic void knobs_stress(int tile);
     desc_ready_percent = 70;
     desc_gap = 20;
+    desc_interleave = 30;
+    desc_bound = 0;
+    cmd_gap = 20;
     desc_latency_max = 20;
     cpl_ready_percent = 60;
     cpl_credit_max = 12;
@@ -1007,6 +1036,9 @@ package sdm_tb_pkg;
   function automatic void knobs_fast(int tile);
     desc_ready_percent = 100;
     desc_gap = 0;
+    desc_interleave = 0;
+    desc_bound = HOST_RETURN_BOUND;
+    cmd_gap = 0;
     desc_latency_max = 10;
     cpl_ready_percent = 100;
     cpl_credit_max = 4;
@@ -1014,6 +1046,7 @@ package sdm_tb_pkg;
     knobs[tile].rdat_shuffle = 1;
     knobs[tile].rdat_latency_min = 8;
     knobs[tile].rdat_latency_max = 24;
+    knobs[tile].rdat_bound = HOST_RETURN_BOUND;
   endfunction
 
   // Writes the descriptors as chained segments of per_segment descriptors and points SGL1 at them.
@@ -1131,13 +1164,13 @@ package sdm_tb_pkg;
   sdm_command reset_present [$];
 
   // Latency probes: the cycle at which the input side starts, then the output side answers.
-  bit probe_armed [8];
-  longint unsigned probe_in [8];
-  longint unsigned probe_out [8];
+  bit probe_armed [8] = '{default: 0};
+  longint unsigned probe_in [8] = '{default: 0};
+  longint unsigned probe_out [8] = '{default: 0};
 
-  bit fetch_probe_armed [8];
-  longint unsigned fetch_probe_in [8];
-  longint unsigned fetch_probe_out [8];
+  bit fetch_probe_armed [8] = '{default: 0};
+  longint unsigned fetch_probe_in [8] = '{default: 0};
+  longint unsigned fetch_probe_out [8] = '{default: 0};
 
   function automatic void fetch_probe_arm(int tile);
     fetch_probe_armed[tile] = 1;

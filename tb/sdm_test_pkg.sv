@@ -273,12 +273,14 @@ package sdm_test_pkg;
   function automatic void measure_start(int tile);
     boards[tile].block_cycles.delete();
     boards[tile].measure = 1;
+    return_wait[tile] = 0;
   endfunction
 
   function automatic real measure_result(int tile, int warm, output int intervals);
     longint unsigned first;
     longint unsigned last;
     boards[tile].measure = 0;
+    $display("tile %0d host reads waited at most %0d cycles for their return", tile, return_wait[tile]);
     intervals = boards[tile].block_cycles.size() - 1 - warm;
     if (intervals < 1)
       return 0.0;
@@ -288,6 +290,10 @@ package sdm_test_pkg;
   endfunction
 
   // WORKLOAD
+  // The rate leaves out the first 16 blocks (two segments), because every tile starts at once
+  // and the first segment fetches of all tiles queue on the one descriptor port.
+  localparam int WORKLOAD_WARM_BLOCKS = 16;
+
   // Commands of eight blocks alternate between two contexts on every tile; each context
   // takes its next command as soon as its last one has completed.
   task automatic alternate_contexts(int commands);
@@ -335,7 +341,7 @@ package sdm_test_pkg;
     for (int t = 0; t < tile_count; t++) begin
       int intervals;
       real value;
-      value = measure_result(t, 8, intervals);
+      value = measure_result(t, WORKLOAD_WARM_BLOCKS, intervals);
       $display("workload tile %0d single command: %0.2f cycles per block over %0d blocks", t, value, intervals);
       if (intervals < 64)
         fail($sformatf("tile %0d sent too few blocks to measure", t));
@@ -353,7 +359,7 @@ package sdm_test_pkg;
     for (int t = 0; t < tile_count; t++) begin
       int intervals;
       real value;
-      value = measure_result(t, 8, intervals);
+      value = measure_result(t, WORKLOAD_WARM_BLOCKS, intervals);
       $display("workload tile %0d alternating contexts: %0.2f cycles per block over %0d blocks", t, value, intervals);
       if (intervals < 64)
         fail($sformatf("tile %0d sent too few blocks to measure", t));
@@ -831,7 +837,7 @@ package sdm_test_pkg;
   // RANDOM TRAFFIC
   task automatic test_random(int commands, int error_percent);
     sdm_command running [8][$];
-    bit [5:0] next_ctx [8];
+    bit [5:0] next_ctx [8] = '{default: 0};
     phase_name = "random";
     for (int t = 0; t < tile_count; t++)
       knobs_stress(t);

@@ -192,16 +192,19 @@ module sdm_tile_tb;
     bit [63:0]       addr;
     int              count;
     bit [1:0]        slot;
+    int              sent;
+    longint unsigned requested;
     longint unsigned due;
   } fetch_t;
 
   int tcmd_credits;
   int command_gap = 10;
+  bit tcmd_sent;                  // tcmd_valid set at the last edge
+  int station_age;                // cycles since the station left reset
   fetch_t arbiter_queue [$];
   fetch_t fetch_taken [$];
   fetch_t fetch_current;
   bit fetch_returning;
-  int fetch_index;
   bit slot_busy [4];
   int completions_held;
   longint unsigned credit_due [$];
@@ -209,6 +212,8 @@ module sdm_tile_tb;
   always @(posedge clk) begin
     if (neighbour_reset) begin
       tcmd_credits = 64;
+      tcmd_sent = 0;
+      station_age = 0;
       arbiter_queue.delete();
       fetch_taken.delete();
       fetch_returning = 0;
@@ -240,17 +245,25 @@ module sdm_tile_tb;
         if (tcmd_credits > 64)
           fail("tile returned more than 64 command credits");
       end
+      // Commands go out in every other cycle at most. The first goes out one cycle after rst_n
+      // rises, the earliest that a station on the shared logic's reset can send, and takes no
+      // random gap so that this cycle is always tested.
       tcmd_valid <= 0;
       tcmd_data <= {rng.next64(), rng.wide()};
-      if (issue_queue.size() > 0 && tcmd_credits > 0 && !rng.chance(command_gap)) begin
+      if (station_age > 0 && !tcmd_sent && issue_queue.size() > 0 && tcmd_credits > 0 &&
+          (station_age == 1 || !rng.chance(command_gap))) begin
         sdm_command c;
         c = issue_queue.pop_front();
         boards[0].add(c);
         tcmd_valid <= 1;
         tcmd_data <= c.tcmd();
         tcmd_credits--;
+        tcmd_sent = 1;
         note_progress();
+      end else begin
+        tcmd_sent = 0;
       end
+      station_age++;
 
       // DESCRIPTOR FETCH
       if (fetch_rsp_valid)
@@ -268,6 +281,8 @@ module sdm_tile_tb;
         f.addr = fetch_req_addr;
         f.count = int'(fetch_req_count);
         f.slot = fetch_req_slot;
+        f.sent = 0;
+        f.requested = cycle;
         f.due = cycle + rng.range(1, 4);
         slot_busy[fetch_req_slot] = 1;
         arbiter_queue.push_back(f);
@@ -281,29 +296,45 @@ module sdm_tile_tb;
         fetch_taken.push_back(f);
         fetch_req_credit <= 1;
       end
-      if (!fetch_returning && fetch_taken.size() > 0) begin
+      // Returns of different requests may interleave, each descriptor naming its slot.
+      if (fetch_taken.size() > 0 &&
+          (!fetch_returning || (desc_interleave > 0 && rng.chance(desc_interleave)))) begin
         int eligible [$];
         eligible.delete();
+        if (fetch_returning)
+          fetch_taken.push_back(fetch_current);
+        fetch_returning = 0;
         foreach (fetch_taken[i])
           if (fetch_taken[i].due <= cycle)
             eligible.push_back(i);
         if (eligible.size() > 0) begin
           int pick;
+          int oldest;
           pick = desc_shuffle ? eligible[rng.next() % eligible.size()] : eligible[0];
+
+          // Under a bound, a random pick that would hold the oldest fetch past the bound gives
+          // way to it.
+          oldest = eligible[0];
+          foreach (eligible[i])
+            if (fetch_taken[eligible[i]].requested < fetch_taken[oldest].requested)
+              oldest = eligible[i];
+          if (desc_bound > 0 && pick != oldest &&
+              cycle + 64'(fetch_taken[pick].count - fetch_taken[pick].sent) >=
+              fetch_taken[oldest].requested + 64'(desc_bound))
+            pick = oldest;
           fetch_current = fetch_taken[pick];
           fetch_taken.delete(pick);
           fetch_returning = 1;
-          fetch_index = 0;
         end
       end
       if (fetch_returning && !rng.chance(desc_gap)) begin
         fetch_rsp_valid <= 1;
-        fetch_rsp_data <= host_memory.read_word(fetch_current.addr + 64'(16 * fetch_index));
+        fetch_rsp_data <= host_memory.read_word(fetch_current.addr + 64'(16 * fetch_current.sent));
         fetch_rsp_slot <= fetch_current.slot;
-        fetch_rsp_last <= (fetch_index == fetch_current.count - 1);
-        fetch_index++;
+        fetch_rsp_last <= (fetch_current.sent == fetch_current.count - 1);
+        fetch_current.sent++;
         note_progress();
-        if (fetch_index == fetch_current.count) begin
+        if (fetch_current.sent == fetch_current.count) begin
           fetch_returning = 0;
           slot_busy[fetch_current.slot] = 0;
         end
@@ -484,6 +515,8 @@ module sdm_tile_tb;
     cycles(40);
     if (!boards_idle())
       fail("expected traffic still outstanding at the end");
+    if (tcmd_credits != 64)
+      fail($sformatf("%0d of 64 command credits held by the station after the last completion", tcmd_credits));
     if (fail_count == 0) begin
       $display("test %s done after %0d cycles", test_name, cycle);
       $display("BENCH PASS");
