@@ -23,13 +23,14 @@ clock tree, routing, GDS and every sign-off check after placement are still open
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | see `runs/README.rst` | tile and engine benches, `test=workload` |
-| tile port to port latency | at most 9 cycles | see `runs/README.rst` | benches, `test=latency` |
-| shared logic to any tile | at most 4 cycles | 2 cycles (engine bench) | engine bench, `test=latency` |
+| throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload`, commit 221f447 |
+| 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 221f447 |
+| tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
+| shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 41,552 | `tile_place_one_walker` |
 | shared-logic cells | about 14,000 planned | 22,359 | `engine_gpl` |
-| tile utilization | 53% | see `runs/README.rst` | `tile_place_one_walker` |
-| tile setup slack after placement, SS | no worse than -44 ps | see `runs/README.rst` | `tile_place_*` |
+| tile utilization | 53% | 52% after detailed placement | `tile_place_one_walker` |
+| tile setup slack after placement, SS | no worse than -44 ps | -61 ps (not met) | `tile_place_one_walker` |
 | SLVT share | at most 28% of cells | 23.2% at synthesis | `tile_place_serial_crc` |
 | clock skew and insertion through the hierarchy | 100 ps, 595 ps | not run | |
 | static IR drop | 1.0% tile, 2.0% top | not run | |
