@@ -63,3 +63,12 @@ has reached yet.
      - not run
      - not run
      - not read
+   * - ``tile_place_met`` (221f447)
+     - tile
+     - detailed placement
+     - +10
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,979

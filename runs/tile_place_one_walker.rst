@@ -22,4 +22,3 @@ beat's acceptance, one cycle later, which costs nothing in the completion order.
 The rest are the sequencer's queue head. The reorder write path of the two-walker
 run is no longer among the worst.
 
-The placed picture in the README is from this run.
