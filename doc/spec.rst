@@ -235,7 +235,8 @@ Size
 
 ``NUM_WALKERS`` is 1. The first synthesis of the full tile gave 45,215 ASAP7
 cells with two walkers, of which each walker took about 2,600, so one walker
-comes nearest the planned 22,000. One walker holds full rate on 256-byte
+comes nearest the planned 22,000. With one walker the tile came to 40,205
+cells (run ``tile_place_met``). One walker holds full rate on 256-byte
 descriptors, because it turns such a descriptor into its requests in fewer than
 16 cycles, well inside the 30-cycle bound. The tile stays about twice its
 planned cell count at either setting: the reorder buffer (about 10,000 cells
