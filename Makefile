@@ -7,7 +7,7 @@ SIGNOFF_OUT = build/signoff-only
 
 # MODEL AND CASES
 model-test:
-	python3 -m unittest discover -s model -t .
+	python3 -m unittest discover model
 
 cases:
 	python3 model/gen_cases.py
