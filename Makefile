@@ -15,11 +15,15 @@ cases:
 # BENCHES, COVERAGE AND MUTANTS
 bench: bench-tile bench-engine
 
+# Mutants run on their own: run together with the bench, one CI run saw the mutant
+# bench built from a mutated.v without its select module.
 bench-tile:
-	signoff run signoff/sdm_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-bench
+	signoff run signoff/sdm_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-bench
+	signoff run signoff/sdm_tile.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-mutants
 
 bench-engine:
-	signoff run signoff/sdm_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-bench
+	signoff run signoff/sdm_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-bench
+	signoff run signoff/sdm_engine.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-mutants
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early-tile: tile-gpl
