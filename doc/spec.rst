@@ -219,8 +219,9 @@ A tile moves 16 bytes a cycle. A 520-byte block takes 33 beats on the NoC side,
 so full rate is one block per 33 cycles, and 4104 bytes take 257. Full rate holds
 for spans that start and end on 16-byte boundaries, on one command as on many.
 Two walkers hold it on descriptors of 256 bytes or more, one walker on 512 bytes
-or more. Full rate assumes that the host starts returning each read within
-200 cycles of its request and the NoC each block request likewise, since 512
+or more. Full rate assumes that the host returns reads at one beat a cycle and never
+overtakes a read that has waited 200 cycles, that the descriptor source does the
+same for fetches, and that the NoC returns block requests likewise, since 512
 reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
 
