@@ -71,6 +71,7 @@
  "spec": "doc/spec.rst",
  "model": "model/sdm_model.py",
  "macros": [
+  "sdm_tile",
   "fakeram7_64x256",
   "fakeram7_128x64",
   "fakeram_256x128"
