@@ -72,3 +72,12 @@ has reached yet.
      - not run
      - not run
      - 10,979
+   * - ``engine_gpl`` second run (221f447 tile views)
+     - engine
+     - global placement
+     - -456 (scan ports); -24 functional
+     - -2,149
+     - not run
+     - not run
+     - not run
+     - 179,960

@@ -23,3 +23,28 @@ taken further: the tile views of this run came from a tile whose guard CRC
 missed by 850 ps, and the timing of the long wires from the shared column to the
 end stations was not read. The engine is to be placed again on views of the
 repaired tile.
+
+Second run, on views of the placed tile of commit 221f447
+---------------------------------------------------------
+
+``make engine-check`` again once the tile met the period (run ``tile_place_met``).
+The tile abstract is now 118.3 x 189.3 um, so the die is 1,097.87 x 210.33 um,
+and the shared logic holds 7,829 scan flip-flops in its two chains (3,914 and
+3,915). Both checks passed, at 78.9% utilization.
+
+A timing report of the globally placed engine with estimated parasitics, before
+any repair::
+
+    worst slack max -456.05
+    tns max -2148.54
+    scan_out[33] (output)                 421.00  877.05 -456.05 (VIOLATED)
+    u_tile_7/scan_in[0] (VIOLATED) -206.08
+    u_tile_0/scan_in[0] (VIOLATED) -200.86
+    u_fetch_arb/entry_addr[901]$_DFFE_PN_/D (VIOLATED) -23.53
+
+Eighteen of the twenty failing endpoints are scan paths timed in ``func`` with
+the scan ports' 440 ps budget: the end of the top's second chain sits in the
+station of tile 7 and drives ``scan_out[33]`` over an unbuffered 538 ps wire, and
+the engine's ``scan_in`` bits reach the end tiles over the same kind of wire. No
+repeater had been placed yet. The only functional misses are two address
+registers of the fetch arbiter at -24 ps.
