@@ -28,7 +28,7 @@ clock tree, routing, GDS and every sign-off check after placement are still open
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,205 | `tile_place_met` |
-| shared-logic cells | about 14,000 planned | 22,359 | `engine_gpl` |
+| shared-logic cells | about 14,000 planned | 22,359 | `engine_gpl` (6c574bb) |
 | tile utilization | 53% | 52% after detailed placement | `tile_place_met` |
 | tile setup slack after placement, SS | no worse than -44 ps | +10 ps, TNS 0 | `tile_place_met` |
 | SLVT share | at most 28% of cells | 23.2% at synthesis | `tile_place_serial_crc` |
@@ -67,9 +67,12 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 | `make tile-image` | the layout picture of a tile stage |
 | `make signoff` | every level from a clean checkout through sign-off |
 
-CI (`.ci/run`) runs `make model-test`, `make bench-tile`, `make bench-engine`,
-`make tile-ci`, the floorplan check against a bad settings file, and the two
-early sign-off runs, and prints `N passed, N failed`.
+CI (`.ci/run`) runs `make model-test`, `make bench-tile`, `make bench-engine`
+(each the bench, then the mutants), `make tile-ci`, the floorplan check against a
+bad settings file, and the two early sign-off runs, and prints `N passed, N
+failed`. It took about 26 minutes in a fresh clone with an empty HOME, over the
+20 that we aim at: the engine's mutants take about 12 minutes and the engine's
+early run needs the tile placed and its views written.
 
 ## Where things are
 
