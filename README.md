@@ -70,9 +70,8 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 CI (`.ci/run`) runs `make model-test`, `make bench-tile`, `make bench-engine`
 (each the bench, then the mutants), `make tile-ci`, the floorplan check against a
 bad settings file, and the two early sign-off runs, and prints `N passed, N
-failed`. It took about 26 minutes in a fresh clone with an empty HOME, over the
-20 that we aim at: the engine's mutants take about 12 minutes and the engine's
-early run needs the tile placed and its views written.
+failed`. In a fresh clone with an empty HOME it passed 7 of 7 steps in 21
+minutes, the engine's mutants taking 12 of them.
 
 ## Where things are
 
