@@ -15,8 +15,7 @@ cases:
 # BENCHES, COVERAGE AND MUTANTS
 bench: bench-tile bench-engine
 
-# Mutants run on their own: run together with the bench, one CI run saw the mutant
-# bench built from a mutated.v without its select module.
+# The mutants run on their own, with their own out folder, after the bench.
 bench-tile:
 	signoff run signoff/sdm_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-bench
 	signoff run signoff/sdm_tile.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-mutants
