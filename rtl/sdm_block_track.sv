@@ -33,12 +33,12 @@ module sdm_block_track (
   output logic         span_take,
 
   // HOST BYTES COVERED BY RECORDS
-  input  logic [28:0]  cover_current,
-  input  logic         cover_current_final,
-  input  logic [28:0]  cover_following,
-  input  logic         cover_following_final,
+  input  logic [28:0]  cover_first,        // oldest command total not yet popped
+  input  logic [28:0]  cover_second,
+  input  logic [28:0]  cover_third,
+  input  logic [2:0]   cover_final,        // each total is final
   input  logic         cover_bypass,       // the request unit waits on the datapath
-  output logic         cover_pop,
+  output logic         cover_pop,          // a command ended in the last cycle
 
   // STAGE 5 CONTROL
   input  logic         advance,
@@ -216,6 +216,19 @@ module sdm_block_track (
 
   assign command_length = block_length({command_size, command_action == ACTION_PASS});
 
+  // The sequencer takes the pop of a command end one cycle late, so in the cycle after an end
+  // its totals are read one entry further on.
+  logic [28:0] cover_current;
+  logic        cover_current_final;
+  logic [28:0] cover_following;
+  logic        cover_following_final;
+
+  assign cover_pop             = command_changed;
+  assign cover_current         = command_changed ? cover_second : cover_first;
+  assign cover_current_final   = command_changed ? cover_final[1] : cover_final[0];
+  assign cover_following       = command_changed ? cover_third : cover_second;
+  assign cover_following_final = command_changed ? cover_final[2] : cover_final[1];
+
   // The block ends are kept as sums, so each compare starts from registers and not from an adder.
   assign end_one_now = first_block ? command_length : end_one;
   assign end_two_now = first_block ? {command_length[27:0], 1'b0} : end_two;
@@ -360,13 +373,11 @@ module sdm_block_track (
   logic        span_load;
 
   assign span_remaining_after = span_remaining - {8'd0, span_need};
-  // The first span of the next command may load in the cycle that ends the current one. A span
-  // can also load while a host-to-NoC command runs, and is then left alone until its command.
-  assign span_load = can_step & span_valid & (command_end | ~spans_over_after)
-                   & (~span_active | span_finish | (command_end & dir & span_drop));
+  // The first span of the next command loads in the cycle after the current one ends, which keeps
+  // the command end off the span registers. A span can also load while a host-to-NoC command
+  // runs, and is then left alone until its command.
+  assign span_load = can_step & span_valid & ~spans_over_after & (~span_active | span_finish);
   assign span_take = span_load;
-
-  assign cover_pop = command_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -226,10 +226,10 @@ module sdm_datapath (
 
   // SEQUENCER
   logic         cover_pop;
-  logic [28:0]  cover_current;
-  logic         cover_current_final;
-  logic [28:0]  cover_following;
-  logic         cover_following_final;
+  logic [28:0]  cover_first;
+  logic [28:0]  cover_second;
+  logic [28:0]  cover_third;
+  logic [2:0]   cover_final;
   logic         fields_push;
   logic [2:0]   fields_checks;
   logic [15:0]  fields_app_tag;
@@ -275,11 +275,11 @@ module sdm_datapath (
     .record_status     (rec_status),
     .record_room       (pull_room_next),
     .record_ready      (alloc_ready),
-    .cover_pop             (cover_pop),
-    .cover_current         (cover_current),
-    .cover_current_final   (cover_current_final),
-    .cover_following       (cover_following),
-    .cover_following_final (cover_following_final),
+    .cover_pop         (cover_pop),
+    .cover_first       (cover_first),
+    .cover_second      (cover_second),
+    .cover_third       (cover_third),
+    .cover_final       (cover_final),
     .span_in_valid     (span_valid),
     .span_in_lane      (span_lane),
     .span_in_length    (span_length),
@@ -378,10 +378,10 @@ module sdm_datapath (
     .span_last             (head_span_last),
     .span_closing          (head_span_closing),
     .span_take             (head_span_take),
-    .cover_current         (cover_current),
-    .cover_current_final   (cover_current_final),
-    .cover_following       (cover_following),
-    .cover_following_final (cover_following_final),
+    .cover_first           (cover_first),
+    .cover_second          (cover_second),
+    .cover_third           (cover_third),
+    .cover_final           (cover_final),
     .cover_bypass          (alloc_valid & ~alloc_take),
     .cover_pop             (cover_pop),
     .advance               (advance),

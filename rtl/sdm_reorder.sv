@@ -43,15 +43,30 @@ module sdm_reorder (
   end
 
   // ALLOCATION
+  // A host read keeps its tag, its first slot, until its last beat, while its first slots may
+  // already be read and free again. No slot is offered while the next one is the tag of the read
+  // that is returning, so a tag is never reused while its read is open.
   logic [1:0] freed;
+  logic [9:0] free_slots;
+  logic [8:0] alloc_slot_next;
+  logic [9:0] free_slots_next;
+  logic       returning;
+  logic       returning_next;
+  logic [8:0] return_tag;
+  logic [8:0] return_tag_next;
+
+  assign alloc_slot_next = alloc_slot + (alloc_take ? alloc_beats : 9'd0);
+  assign free_slots_next = free_slots - (alloc_take ? {1'b0, alloc_beats} : 10'd0) + {8'd0, freed};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_slot <= 9'd0;
+      free_slots <= 10'd512;
       alloc_free <= 10'd512;
     end else begin
-      alloc_slot <= alloc_slot + (alloc_take ? alloc_beats : 9'd0);
-      alloc_free <= alloc_free - (alloc_take ? {1'b0, alloc_beats} : 10'd0) + {8'd0, freed};
+      alloc_slot <= alloc_slot_next;
+      free_slots <= free_slots_next;
+      alloc_free <= (returning_next & (alloc_slot_next == return_tag_next)) ? 10'd0 : free_slots_next;
     end
   end
 
@@ -124,6 +139,21 @@ module sdm_reorder (
     if (host_valid) begin
       host_next_slot <= host_slot + 9'd1;
     end
+  end
+
+  assign returning_next  = host_valid ? ~host_last : returning;
+  assign return_tag_next = (host_valid & host_first) ? host_tag : return_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returning <= 1'b0;
+    end else begin
+      returning <= returning_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag <= return_tag_next;
   end
 
   // INCOMING BEAT

@@ -17,11 +17,11 @@ module sdm_sequencer (
   output logic         record_ready,
 
   // HOST BYTES COVERED BY RECORDS
-  input  logic         cover_pop,          // the block tracker ends a command
-  output logic [28:0]  cover_current,      // of the command in the block tracker
-  output logic         cover_current_final,
-  output logic [28:0]  cover_following,    // of the command after it
-  output logic         cover_following_final,
+  input  logic         cover_pop,          // the block tracker ended a command in the last cycle
+  output logic [28:0]  cover_first,        // of the oldest command not yet popped
+  output logic [28:0]  cover_second,       // of the command after it
+  output logic [28:0]  cover_third,
+  output logic [2:0]   cover_final,        // the total of each is final
 
   // OUTPUT RECORDS
   input  logic         span_in_valid,
@@ -128,50 +128,53 @@ module sdm_sequencer (
   assign incoming.mode     = 3'd0;
 
   // COVERAGE
-  // Host bytes of the read records of each command, kept until the block tracker ends it.
+  // Host bytes of the read records of each command, kept until the block tracker ends it. The
+  // totals shift towards entry 0, so the oldest come straight from registers.
   logic [28:0] covered;
   logic [28:0] totals [4];
-  logic [1:0]  totals_write;
-  logic [1:0]  totals_read;
+  logic [28:0] totals_stay [4];
+  logic [28:0] totals_shift [4];
   logic [2:0]  totals_count;
-  logic [2:0]  totals_count_next;
+  logic [2:0]  totals_count_kept;
   logic        totals_push;
+  logic [28:0] pushed_total;
   logic [28:0] record_bytes;
 
   assign record_bytes      = (record_kind == KIND_READ) ? {16'd0, record_length} : 29'd0;
   assign totals_push       = record_take & (record_kind == KIND_END);
-  // The pops come late from the block tracker, so they only pick between two prepared counts.
-  logic [2:0] totals_count_kept;
-
+  assign pushed_total      = record_first ? 29'd0 : covered;
   assign totals_count_kept = totals_count + {2'd0, totals_push};
-  assign totals_count_next = cover_pop ? totals_count_kept - 3'd1 : totals_count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       covered      <= 29'd0;
-      totals_write <= 2'd0;
-      totals_read  <= 2'd0;
       totals_count <= 3'd0;
     end else begin
       if (record_take) begin
-        covered <= (record_first ? 29'd0 : covered) + record_bytes;
+        covered <= pushed_total + record_bytes;
       end
-      totals_write <= totals_write + {1'b0, totals_push};
-      totals_read  <= totals_read + {1'b0, cover_pop};
-      totals_count <= totals_count_next;
+      totals_count <= cover_pop ? totals_count_kept - 3'd1 : totals_count_kept;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      totals_stay[entry]  = (totals_push & (totals_count == 3'(entry))) ? pushed_total : totals[entry];
+      totals_shift[entry] = (totals_push & (totals_count == 3'(entry + 1))) ? pushed_total
+                                                                             : totals[(entry + 1) % 4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (totals_push) begin
-      totals[totals_write] <= record_first ? 29'd0 : covered;
+    for (int entry = 0; entry < 4; entry++) begin
+      totals[entry] <= cover_pop ? totals_shift[entry] : totals_stay[entry];
     end
   end
 
-  assign cover_current         = (totals_count != 3'd0) ? totals[totals_read] : covered;
-  assign cover_current_final   = (totals_count != 3'd0);
-  assign cover_following       = (totals_count > 3'd1) ? totals[totals_read + 2'd1] : covered;
-  assign cover_following_final = (totals_count > 3'd1);
+  assign cover_first  = (totals_count > 3'd0) ? totals[0] : covered;
+  assign cover_second = (totals_count > 3'd1) ? totals[1] : covered;
+  assign cover_third  = (totals_count > 3'd2) ? totals[2] : covered;
+  assign cover_final  = {totals_count > 3'd2, totals_count > 3'd1, totals_count > 3'd0};
 
   // The ready leaves out the pops of this cycle so it does not wait on the block tracker.
   logic [RECORD_INDEX:0] record_count_next;
@@ -553,21 +556,24 @@ module sdm_sequencer (
   assign span_incoming.last       = span_in_last;
   assign span_incoming.closing    = (span_in_length == 13'd0);
 
-  logic [2:0] span_count_kept;
+  // A take is applied one cycle late, and the head is hidden in that cycle, so the late take of
+  // the block tracker reaches only one flop here. A span then lasts at least two cycles.
+  logic span_taken;
 
-  assign span_count_kept = span_count + {2'd0, span_push};
-  assign span_count_next = span_take ? span_count_kept - 3'd1 : span_count_kept;
+  assign span_count_next = span_count + {2'd0, span_push} - {2'd0, span_taken};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       span_write    <= 2'd0;
       span_read     <= 2'd0;
       span_count    <= 3'd0;
+      span_taken    <= 1'b0;
       span_in_ready <= 1'b0;
     end else begin
       span_write    <= span_write + {1'b0, span_push};
-      span_read     <= span_read + {1'b0, span_take};
+      span_read     <= span_read + {1'b0, span_taken};
       span_count    <= span_count_next;
+      span_taken    <= span_take;
       span_in_ready <= (span_count_next < 3'(SPAN_DEPTH));
     end
   end
@@ -579,7 +585,7 @@ module sdm_sequencer (
   end
 
   assign span_head       = spans[span_read];
-  assign span_valid      = (span_count != 3'd0);
+  assign span_valid      = (span_count != 3'd0) & ~span_taken;
   assign span_lane       = span_head.lane;
   assign span_length     = span_head.length;
   assign span_first_need = span_head.first_need;

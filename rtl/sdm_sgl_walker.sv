@@ -439,7 +439,19 @@ module sdm_sgl_walker (
   logic push_accept;
 
   assign push_accept = push && !work_closed;
-  assign keep_first = entry_valid[0] && !item_pop && !(close_valid && entry[0][ITEM_WIDTH-1] == close_gen);
+  // A pop is applied one cycle late and hides the head in that cycle, so the late decision of the
+  // merge reaches one flop here instead of the selects of the whole queue.
+  logic item_popped;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      item_popped <= 1'b0;
+    end else begin
+      item_popped <= item_pop;
+    end
+  end
+
+  assign keep_first = entry_valid[0] && !item_popped && !(close_valid && entry[0][ITEM_WIDTH-1] == close_gen);
   assign keep_second = entry_valid[1] && !(close_valid && entry[1][ITEM_WIDTH-1] == close_gen);
 
   always_ff @(posedge clk) begin
@@ -472,7 +484,7 @@ module sdm_sgl_walker (
     endcase
   end
 
-  assign item_valid = entry_valid[0];
+  assign item_valid = entry_valid[0] && !item_popped;
   assign {item_gen, item_kind, item_address, item_length, item_bit_bucket,
           item_keyed, item_key, item_descriptor_last, item_walk_last, item_status} = entry[0];
 

@@ -129,10 +129,11 @@ module sdm_tile_ctrl (
 
   // The queue holds two commands besides the pin register. It cannot overflow
   // while commands come at most every other cycle, as the shared logic sends
-  // them, because the datapath takes the table only when a chunk of another
-  // context starts.
+  // them, because the datapath reads the table at most once in three cycles.
+  // The check also waits on the rst_n pin, since the registered reset is
+  // unknown in the first cycle.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!port_reset) begin
       assert (!(command_valid && arrival_valid == 2'b11 && !write_done));
     end
   end

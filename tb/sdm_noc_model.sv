@@ -111,7 +111,7 @@ module sdm_noc_model
         if (beat == beats)
           serving = 0;
       end
-      if (!serving && pulls.size() > 0 && pulls[0].due <= cycle) begin
+      if (!serving && pulls.size() > 0 && pulls[0].due <= cycle && !knobs[TILE].noc_in_hold) begin
         current = pulls.pop_front();
         serving = 1;
         beat = 0;

@@ -990,6 +990,7 @@ package sdm_tb_pkg;
     bit noc_out_hold = 0;
     int noc_in_gap = 0;
     int noc_in_latency = 4;
+    bit noc_in_hold = 0;
   endclass
 
   sdm_knobs knobs [8];

@@ -706,6 +706,7 @@ package sdm_test_pkg;
     wait_idle();
 
     test_completion_order(tile);
+    test_full_reorder(tile);
     test_long_segments(tile);
   endtask
 
@@ -741,6 +742,52 @@ package sdm_test_pkg;
     knobs[tile].wdat_hold = 0;
     watchdog_hold = 0;
     wait_done(c);
+    wait_idle();
+  endtask
+
+  // FULL REORDER BUFFER
+  // Held outputs let the returns of a long command fill every reorder slot, and a held NoC
+  // leaves the pulls of short commands waiting one behind another. Two 4 KB reads fill the
+  // slots, and the reads of 1 to 8 beats behind them each need just the room that is left.
+  task automatic test_full_reorder(int tile);
+    sdm_builder b;
+    phase_name = "full reorder buffer";
+    knobs_fast(tile);
+
+    knobs[tile].noc_out_hold = 1;
+    watchdog_hold = 1;
+    b = new(tile, 6'd18, DIR_H2N, ACT_INSERT, 0, 24);
+    b.data(4096);
+    b.data(4096);
+    for (int i = 0; i < 56; i++)
+      b.data(16 * (i % 8 + 1));
+    b.fill(16);
+    issue(b.finish(16));
+    cycles(700);
+    knobs[tile].noc_out_hold = 0;
+    watchdog_hold = 0;
+    wait_idle();
+
+    knobs[tile].wdat_hold = 1;
+    watchdog_hold = 1;
+    b = new(tile, 6'd19, DIR_N2H, ACT_STRIP, 0, 24);
+    b.fill(512);
+    issue(b.finish(16));
+    cycles(700);
+    knobs[tile].wdat_hold = 0;
+    watchdog_hold = 0;
+    wait_idle();
+
+    knobs[tile].noc_in_hold = 1;
+    watchdog_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      b = new(tile, 6'(10 + i), DIR_N2H, ACT_STRIP, 0, 1);
+      b.fill(512);
+      issue(b.finish(4));
+    end
+    cycles(300);
+    knobs[tile].noc_in_hold = 0;
+    watchdog_hold = 0;
     wait_idle();
   endtask
 
