@@ -147,6 +147,10 @@ For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
 520 bytes or one of 4104 bytes in one request, and only after it has reserved the
 reorder slots for every beat of the request (33 or 257 beats a block). Requests
 are made only for the command being walked, and never more blocks than it has.
+A command's first request waits until its first host write span has gone to the
+datapath, so pulled data never waits in the tile for its write request. After
+an SGL error the tile pulls until the spans already sent are covered, and drops
+pulled data that follows the last span.
 The NoC returns the blocks of each request in order, and requests in order, so
 the tile writes ``noc_in`` beats to the reserved slots as they come, whatever the
 datapath is doing. NoC read data therefore never waits behind ``noc_out``, and a
@@ -347,7 +351,8 @@ cycles alternate between a write phase, which writes one beat to each bank, and 
 read phase, which reads one from each (32 bytes). A beat that lands on the same
 bank as the beat before it waits in a short queue for that bank, and the port's
 ``ready`` falls only when that queue is full. The read pointer advances only over
-requests whose data is complete. A two-row skid follows the SRAM output register,
+requests whose data is complete. A read's tag is its first slot, so no slot is
+offered while the next free slot is the tag of a read that is still returning. A two-row skid follows the SRAM output register,
 so a stall at the align stage never costs a read phase.
 
 Datapath pipeline

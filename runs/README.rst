@@ -81,3 +81,12 @@ has reached yet.
      - not run
      - not run
      - 179,960
+   * - ``tile_place_restaged`` (c1fb8f3)
+     - tile
+     - detailed placement
+     - +52
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,009

@@ -27,10 +27,10 @@ clock tree, routing, GDS and every sign-off check after placement are still open
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 221f447 |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
-| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,205 | `tile_place_met` |
+| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,717 | `tile_place_restaged` (c1fb8f3) |
 | shared-logic cells | about 14,000 planned | 22,359 | `engine_gpl` (6c574bb) |
 | tile utilization | 53% | 52% after detailed placement | `tile_place_met` |
-| tile setup slack after placement, SS | no worse than -44 ps | +10 ps, TNS 0 | `tile_place_met` |
+| tile setup slack after placement, SS | no worse than -44 ps | +52 ps, TNS 0 | `tile_place_restaged` (c1fb8f3) |
 | SLVT share | at most 28% of cells | 23.2% at synthesis | `tile_place_serial_crc` |
 | clock skew and insertion through the hierarchy | 100 ps, 595 ps | not run | |
 | static IR drop | 1.0% tile, 2.0% top | not run | |
