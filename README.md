@@ -70,8 +70,10 @@ KLayout's Python module (`$PYTHON_EXE`) and Python 3.
 CI (`.ci/run`) runs `make model-test`, `make bench-tile`, `make bench-engine`
 (each the bench, then the mutants), `make tile-ci`, the floorplan check against a
 bad settings file, and the two early sign-off runs, and prints `N passed, N
-failed`. In a fresh clone with an empty HOME it passed 7 of 7 steps in 21
-minutes, the engine's mutants taking 12 of them.
+failed`. In a fresh clone with an empty HOME every step passed on commit a7f9993
+in about 20 minutes, the engine's mutants taking 12 of them. The tile's mutants
+catch 26 of 30 drawn and 19 of 20 in control logic, the engine's 29 of 30 and 17
+of 20.
 
 ## Where things are
 
