@@ -44,16 +44,17 @@ tile-floorplan-check:
 
 tile-ci: tile-check
 
-# Abstract and timing views of the placed tile for the engine, one corner a session.
+# Abstract and timing views of the routed tile for the engine, one corner a session, with the
+# parasitics that the final step extracted.
 TILE_VIEWS = $(FLOW_BUILD)/sdm_tile/views
-tile-views: tile-place
+tile-views: tile-finish
 	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) $(TILE_VIEWS)/sdm_tile.lef
 
-$(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/3_place.odb
+$(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/6_final.odb
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
 
 tile-clean:

@@ -1,3 +1,6 @@
+source $::env(POST_CTS_CLOCK_TCL)
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC counts port delays from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
@@ -6,8 +9,14 @@ source $::env(FLOW_SDC_FILE)
 # The flow times the scan paths in functional mode too, so that hold repair covers the chains.
 unset_case_analysis [get_ports scan_en]
 
-# REPAIR
+# CLOCK REPORT
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency -include_internal_latency
+
+# REPAIR
+# Restitched scan links can be long, so slew and load are repaired ahead of timing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 global_connect

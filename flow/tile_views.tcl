@@ -6,6 +6,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model counts an input's driving cell into every arc, the clock's too, so the SDC is read without them.
@@ -16,10 +17,15 @@ set stripped $::env(VIEW_DIR)/sdm_tile_$corner.sdc
 set file [open $stripped w]
 puts $file $constraints
 close $file
+set ::clock_tree_built 1
 read_sdc $stripped
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# CLOCK LATENCY
+# The mean arrival at the registers from an ideal edge at the clk pin. The engine delays its own
+# register tree by this much against the tile pins.
+set file [open $::env(VIEW_DIR)/sdm_tile_clock_$corner.txt w]
+puts $file [format %.1f [mean_clock_arrival clk]]
+close $file
 
 # VIEWS
 write_timing_model -library_name sdm_tile_$corner -cell_name sdm_tile $::env(VIEW_DIR)/sdm_tile_$corner.lib

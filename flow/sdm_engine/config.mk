@@ -59,7 +59,21 @@ export SCAN_FIRST_PORT = 32
 export SCAN_SYNCHRONIZERS = */u_sync/stage_1*
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
 # CLOCK TREE
+export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
+export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 80
+export POST_CTS_CLOCK_TCL = $(ENGINE_FLOW)/clock_trunk.tcl
+export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export TRUNK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+export TRUNK_SPAN = 90
+export TRUNK_OFFSET = 4
+export TILE_CLOCK_FILE = $(TILE_VIEWS)/sdm_tile_clock_slow.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -101,5 +101,16 @@ set half [expr {[llength $shared_ports] / 2}]
 place_row [lrange $shared_ports 0 [expr {$half - 1}]] M5 north [expr {$shared_left - $channel}] [expr {$middle - 0.5}]
 place_row [lrange $shared_ports $half end] M5 north [expr {$middle + 0.5}] [expr {$shared_right + $channel}]
 
-# Scan ports stand below the shared column.
-place_row [concat [ports scan_en] [ports scan_in*] [ports scan_out*]] M5 south $shared_left $shared_right
+# Each tile's scan ports stand below its station channel, and the top's own chains and scan_en below
+# the shared column, so that no scan wire runs along the strip.
+for {set index 0} {$index < 8} {incr index} {
+  lassign [dict get $boxes $index] left bottom right top
+  set station_left [expr {$index < 4 ? $right : $left - $channel}]
+  set names {}
+  for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  place_row $names M5 south $station_left [expr {$station_left + $channel}]
+}
+place_row [concat [ports scan_en] [ports {scan_in?32? scan_in?33? scan_out?32? scan_out?33?}]] M5 south \
+  $shared_left $shared_right

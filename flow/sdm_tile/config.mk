@@ -36,6 +36,10 @@ export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
 export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 
+# REPORTS
+# The stock metrics report stalls for many minutes on the gated clock tree, and the sign-off run reports timing anyway.
+export SKIP_REPORT_METRICS = 1
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/outline.tcl
 export OUTLINE_UTILIZATION = 53
@@ -58,7 +62,15 @@ export SCAN_FIRST_PORT = 0
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 80
+export SRAM_CLOCK_LEVELS = 2
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 

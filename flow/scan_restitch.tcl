@@ -1,0 +1,140 @@
+# CHAINS BY CLOCK ARRIVAL
+# Chains stitched by location alone cross between branches of the built tree at almost every link,
+# and a link into a later-clocked flop needs hold buffers. The chains are stitched again here: flops
+# are grouped by the clock net that reaches them, the groups go in order of falling arrival, and each
+# group is walked by nearest neighbour. Only the link from one group into the next crosses branches,
+# and it runs from a later to an earlier clock.
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set first_port $::env(SCAN_FIRST_PORT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A synchronizer's second stage rides behind its first stage and is no group member of its own.
+set followers {}
+if {[info exists ::env(SCAN_SYNCHRONIZERS)]} {
+  foreach inst [$block getInsts] {
+    if {![string match $::env(SCAN_SYNCHRONIZERS) [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        dict set followers [$inst getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set second_stages [dict values $followers]
+
+# GROUPS
+set groups {}
+set flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $second_stages} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict lappend groups [$clock_net getName] $inst
+  incr flops [expr {[dict exists $followers [$inst getName]] ? 2 : 1}]
+}
+set ranked {}
+dict for {name members} $groups {
+  set sta_pin [get_pins [[lindex $members 0] getName]/CLK]
+  lappend ranked [list [get_property $sta_pin arrival_max_rise] $members]
+}
+set ranked [lsort -real -decreasing -index 0 $ranked]
+
+# ORDER
+# One sequence over every group, cut into equal chains.
+set order {}
+set here {0 0}
+foreach group $ranked {
+  set left [lindex $group 1]
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $left {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    set here [centre $inst]
+    lappend order $inst
+    if {[dict exists $followers [$inst getName]]} { lappend order [dict get $followers [$inst getName]] }
+  }
+}
+
+# RESTITCH
+# Port buffers stay: a chain starts behind the scan_in buffer and ends ahead of the scan_out buffer.
+proc behind_port_buffer {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+set count [llength $order]
+set bounds {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+  set bound [expr {$chain * $count / $chains}]
+  if {[lindex $order $bound] in $second_stages} { incr bound }
+  lappend bounds $bound
+}
+lappend bounds $count
+foreach inst $order { [$inst findITerm SI] disconnect }
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_port + $chain}]
+  set members [lrange $order [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
+  set net [behind_port_buffer [[$block findBTerm "scan_in\[$port\]"] getNet]]
+  foreach inst $members {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set driver [[$scan_out getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $net
+  } else {
+    $scan_out disconnect
+    $scan_out connect $net
+  }
+  puts "Scan: chain $port holds [llength $members] flops"
+}
+
+# Buffers left without a load, from repairs of the old links, go.
+set removed 1
+set total 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+    if {[string match clkload* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    incr total
+  }
+}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "Scan: $count flops restitched, $total dangling buffers removed"
