@@ -95,3 +95,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops and are stitched into two top chains after global placement"
+
+# COVERAGE
+# With one walker the walker index never wraps past zero.
+[[coverage.exclude]]
+module = "sdm_desc_buf"
+text = ["rotation <= rotation == 2'(NUM_WALKERS - 1)"]
+reason = "NUM_WALKERS is 1, so rotation stays 0 and the increment arm cannot be taken"
+
+[[coverage.exclude]]
+module = "sdm_host_req"
+text = ["walker_pointer <= walker_pointer == 2'(NUM_WALKERS - 1)"]
+reason = "NUM_WALKERS is 1, so walker_pointer stays 0 and the increment arm cannot be taken"
+
+[[coverage.exclude]]
+module = "sdm_host_req"
+text = ["default: begin"]
+reason = "the walkers push only the request, skip and end kinds, so the fourth item kind never reaches the merge"

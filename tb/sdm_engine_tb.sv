@@ -506,7 +506,6 @@ module sdm_engine_tb;
   end
 
   // COMPLETION SINK
-  bit cpl_hold = 0;
   bit cpl_waiting;
   bit cpl_heard;
   bit [63:0] cpl_held;

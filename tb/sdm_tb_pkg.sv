@@ -1007,6 +1007,7 @@ package sdm_tb_pkg;
   int desc_latency_max = 10;
   int cpl_ready_percent = 100;
   int cpl_credit_max = 4;
+  bit cpl_hold = 0;               // cpl_ready and tcpl_credit held low
 
   function automatic void knobs_init();
     for (int t = 0; t < 8; t++)

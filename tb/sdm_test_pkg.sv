@@ -634,6 +634,16 @@ package sdm_test_pkg;
     b.data(300);
     b.data(0);
     issue(b.finish_single(0));
+
+    // short SGL ending in a zero-length span
+    b = new(tile, 6'd47, DIR_H2N, ACT_INSERT, 0, 2);
+    b.data(300);
+    b.data(0);
+    issue(b.finish_single(1));
+    b = new(tile, 6'd48, DIR_N2H, ACT_STRIP, 0, 2);
+    b.data(700);
+    b.data(0);
+    issue(b.finish_single(1));
     wait_idle();
 
     // PI checks
@@ -742,6 +752,23 @@ package sdm_test_pkg;
     knobs[tile].wdat_hold = 0;
     watchdog_hold = 0;
     wait_done(c);
+    wait_idle();
+
+    // Short commands finish while the completion side returns no credit, so their
+    // completions queue up behind the two that the credits allow.
+    phase_name = "completion credits held";
+    cpl_hold = 1;
+    watchdog_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      bit dir;
+      dir = 1'(i % 2);
+      b = new(tile, 6'(33 + i), dir, dir ? ACT_STRIP : ACT_INSERT, 0, 1);
+      b.fill(512);
+      issue(b.finish(4));
+    end
+    cycles(600);
+    cpl_hold = 0;
+    watchdog_hold = 0;
     wait_idle();
   endtask
 

@@ -357,7 +357,7 @@ module sdm_tile_tb;
         note_progress();
       end
       tcpl_credit <= 0;
-      if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      if (credit_due.size() > 0 && credit_due[0] <= cycle && !cpl_hold) begin
         void'(credit_due.pop_front());
         completions_held--;
         tcpl_credit <= 1;
