@@ -1,4 +1,5 @@
 include flow/flow.mk
+include tb/checks.mk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT = build/signoff-only

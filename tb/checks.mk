@@ -1,0 +1,66 @@
+SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_BUILD ?= $(or $(FLOW_BUILD),$(SIM_ROOT)/build)
+SIM_OUT ?= $(SIM_BUILD)/sim-checks
+SIM_CELLS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+
+.PHONY: scan-shift-tile scan-shift-engine scan-shift-broken placed-netlists four-state four-state-broken
+
+# SCAN SHIFT
+SCAN_TILE_NETLIST ?= $(SIM_BUILD)/signoff/sdm_tile/layout/final.v
+SCAN_ENGINE_NETLIST ?= $(SIM_BUILD)/signoff/sdm_engine/layout/final.v
+SCAN_SHIFT = python3 $(SIM_ROOT)/tb/scan/scan_shift.py --cells $(SIM_CELLS)
+
+scan-shift-tile:
+	$(SCAN_SHIFT) --top sdm_tile --netlist $(SCAN_TILE_NETLIST) --out $(SIM_OUT)/scan_shift_tile
+
+scan-shift-engine:
+	$(SCAN_SHIFT) --top sdm_engine --netlist $(SCAN_ENGINE_NETLIST) --netlist $(SCAN_TILE_NETLIST) --out $(SIM_OUT)/scan_shift_engine
+
+# The tile netlist with an open link in chain 0, chain 1 fed from the middle of chain 2, chain 2 tied
+# high three quarters along and two flops of chain 3 bypassed. The target fails, as the check must on
+# every chain, and passes only if a chain gets through.
+SCAN_BROKEN = $(SIM_OUT)/scan_shift_broken
+
+scan-shift-broken:
+	mkdir -p $(SCAN_BROKEN)
+	python3 $(SIM_ROOT)/tests/cases/scan_broken_links/break_chains.py $(SCAN_TILE_NETLIST) $(SCAN_BROKEN)/sdm_tile_broken.v \
+		--module sdm_tile --open 0 --cross 1:2 --tie 2:1 --skip 3
+	@$(SCAN_SHIFT) --top sdm_tile --netlist $(SCAN_BROKEN)/sdm_tile_broken.v --out $(SCAN_BROKEN) | tee $(SCAN_BROKEN)/check.log; \
+	caught=$$(grep -c '^FAIL chain [0-9]* (scan_in' $(SCAN_BROKEN)/check.log); \
+	if [ $$caught = 4 ]; then exit 1; fi; \
+	echo "PASS scan shift on the broken netlist: $$caught of 4 chains fail"
+
+# Netlists of the placed tile and of the engine after global placement, for runs before sign-off:
+# make scan-shift-tile SCAN_TILE_NETLIST=build/sim-checks/sdm_tile_placed.v
+placed-netlists:
+	mkdir -p $(SIM_OUT)
+	NETLIST_ODB=$(SIM_BUILD)/sdm_tile/results/asap7/sdm_tile/base/3_place.odb NETLIST_OUT=$(SIM_OUT)/sdm_tile_placed.v \
+		openroad -no_init -exit $(SIM_ROOT)/tb/scan/write_netlist.tcl
+	NETLIST_ODB=$(SIM_BUILD)/sdm_engine/results/asap7/sdm_engine/base/3_3_place_gp.odb NETLIST_OUT=$(SIM_OUT)/sdm_engine_placed.v \
+		openroad -no_init -exit $(SIM_ROOT)/tb/scan/write_netlist.tcl
+
+# FOUR-STATE RESET
+# Shortest rst_n of each level, from the Reset section of the Alappuzha-SDM specification.
+FOUR_STATE_TILE_RESET = 2
+FOUR_STATE_ENGINE_RESET = 8
+FOUR_STATE = python3 $(SIM_ROOT)/tb/reset/four_state.py
+
+four-state:
+	@status=0; \
+	$(FOUR_STATE) --design designs/sdm_tile.json --reset-cycles $(FOUR_STATE_TILE_RESET) --out $(SIM_OUT)/four_state_tile || status=1; \
+	$(FOUR_STATE) --design design.json --reset-cycles $(FOUR_STATE_ENGINE_RESET) --out $(SIM_OUT)/four_state_engine || status=1; \
+	if [ $$status = 0 ]; then echo "PASS four-state: sdm_tile and sdm_engine"; else echo "FAIL four-state"; fi; \
+	exit $$status
+
+# The tile control without the reset of completion_pending, alone and inside the engine. The target
+# fails, as the check must at both levels, and passes only if a level lets the fault through.
+FOUR_STATE_PATCH = $(SIM_ROOT)/tests/cases/four_state_no_reset/completion_pending.patch
+
+four-state-broken:
+	@caught=0; \
+	$(FOUR_STATE) --design designs/sdm_tile.json --reset-cycles $(FOUR_STATE_TILE_RESET) --out $(SIM_OUT)/four_state_broken_tile \
+		--patch $(FOUR_STATE_PATCH) || caught=$$((caught + 1)); \
+	$(FOUR_STATE) --design design.json --reset-cycles $(FOUR_STATE_ENGINE_RESET) --out $(SIM_OUT)/four_state_broken_engine \
+		--patch $(FOUR_STATE_PATCH) || caught=$$((caught + 1)); \
+	if [ $$caught = 2 ]; then echo "FAIL four-state on the broken RTL at both levels"; exit 1; fi; \
+	echo "PASS four-state on the broken RTL at one level at least"
