@@ -1,5 +1,6 @@
 include flow/flow.mk
 include tb/checks.mk
+include flow/checks.mk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT = build/signoff-only

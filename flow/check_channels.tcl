@@ -1,0 +1,70 @@
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set limit 12.0
+set column 40.0
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc stop {message} {
+  puts "FAIL $message"
+  puts "Channel check: FAIL"
+  exit 1
+}
+
+# Macro origins snap to the placement grid, which leaves a planned 12 um channel up to 0.03 um
+# wider. The limit takes 0.05 um for that.
+set snap 0.05
+
+# TILES
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sdm_tile"} continue
+  if {![regexp {^u_tile_([0-7])$} [$inst getName] -> index]} { stop "tile instance [$inst getName] is not one of u_tile_0 to u_tile_7" }
+  dict set tiles $index $inst
+}
+if {[dict size $tiles] != 8} { stop "[dict size $tiles] tiles in [$block getName], not 8" }
+
+# STRIP
+# West to east: tiles 0 to 3, the shared column, tiles 4 to 7. Six channels lie between neighbouring
+# tiles. The fences are released after global placement, so on a later layout the shared column has
+# no edge of its own, and the two channels beside it are measured together with it, against
+# 12 + 40 + 12 um.
+set widest 0.0
+for {set index 1} {$index < 8} {incr index} {
+  set west [[dict get $tiles [expr {$index - 1}]] getBBox]
+  set east [[dict get $tiles $index] getBBox]
+  set west_name u_tile_[expr {$index - 1}]
+  if {[$east yMin] >= [$west yMax] || [$west yMin] >= [$east yMax]} {
+    fail "$west_name and u_tile_$index do not stand in one row"
+    continue
+  }
+  set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  set allowed [expr {$index == 4 ? 2 * $limit + $column : $limit}]
+  set verdict [expr {$gap >= 0.0 && $gap <= $allowed + $snap ? "PASS" : "FAIL"}]
+  set what [expr {$index == 4 ? "two channels and the shared column" : "channel"}]
+  puts [format "%-9s to %-9s %8.3f um, %s (at most %.0f + %.2f snap)  %s" $west_name u_tile_$index $gap $what $allowed $snap $verdict]
+  if {$index != 4} { set widest [expr {max($widest, $gap)}] }
+  if {$gap < 0.0} {
+    fail [format "%s overlaps u_tile_%d by %.3f um" $west_name $index [expr {-$gap}]]
+  } elseif {$verdict eq "FAIL"} {
+    fail [format "%s between %s and u_tile_%d is %.3f um" $what $west_name $index $gap]
+  }
+}
+puts [format "widest channel between tiles %.3f um" $widest]
+
+if {$failures} {
+  puts "Channel check: FAIL"
+  exit 1
+}
+puts "Channel check: PASS"
