@@ -50,9 +50,11 @@ set_output_delay {*}$outside -max 360 $noc_outputs
 set_output_delay {*}$outside -min 0 $noc_outputs
 
 # scan data, south edge
-set_input_delay {*}$outside -max 440 [get_ports scan_in*]
+# The tester holds scan_in steady and does not observe scan_out in this mode. The budget keeps the
+# paths timed, and chains may end anywhere in the shared column.
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 440 [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET

@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Two later changes of the architecture, D1 and D2, were
+fixed plan added S1 to S5. Three later changes of the architecture, D1 to D3, were
 read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
@@ -101,7 +101,7 @@ named here that has not been made yet says so in its row.
        1.6 gives a core of 170 um with two walkers and 164 um with one.
      - medium
      - The banks stand side by side with a 12 um pin channel, so no SRAM column
-       sets the tile height.
+       sets the tile height. Replaced by D3 once the tile proved taller.
      - floorplan check in CI (utilization, orientation, keep-outs); the placed
        tile
    * - R10
@@ -183,3 +183,16 @@ named here that has not been made yet says so in its row.
        keeps the running state in its pipeline. The ordering rule is stated in
        the specification.
      - the ``chunks`` run (A-A chunks of 1, 2 and 4 beats, A-B-A commands)
+   * - D3
+     - The reorder banks side by side (R9) leave bank 1's 400 pins facing a
+       12 um channel that bank 0 closes. An SRAM blocks M1 to M4, so no
+       horizontal wire crosses either bank and every wire must leave at the
+       channel's ends. Global routing of the tile overflowed there (7,901, and
+       783 with channels above and below the pair).
+     - high
+     - The banks stand one above the other on the east edge, pins west. The
+       synthesized tile is 186 um tall, so the 168 um stack fits, and the
+       context table moves to the south edge beside bank 1. Host and NoC pins
+       stay off the edges that SRAMs touch.
+     - global routing of the tile (run ``tile_grt_reorder_channel``); the
+       floorplan check in CI

@@ -483,15 +483,19 @@ instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
 217 um.
 
 Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
-edge and none stands against another's pin edge. The reorder banks stand side by
-side in the north-east corner, both in R0, bank 1 flush with the east edge and a
-12 um pin channel between them, so host read data enters right above them. The
-context table stands on the east edge below them in R0. The prefetch buffers
-stand one above the other in the middle of the west edge, mirrored (MY) to face
-east. Host ports are on the north edge, NoC ports on the south edge, control and
-scan ports on the west edge above and below the prefetch buffers, and ``clk`` at
-the middle of the north edge. Signals use M1 to M5. The grid is M1 and M2 rails
-with M5 straps, and the supply pins are the M5 straps.
+edge and none stands against another's pin edge. An SRAM blocks M1 to M4, so no
+horizontal layer crosses it, and every pin edge must open onto the logic. The
+reorder banks stand one above the other on the east edge, both in R0, bank 0
+flush with the north edge and bank 1 with the south edge. The context table
+stands on the south edge west of bank 1 in R0, with a 12 um channel between them
+that takes the wires of bank 1's lower pins north past the table. A 4 um lane of
+wires only runs along each of these three pin edges. The prefetch buffers stand
+one above the other in the middle of the west edge, mirrored (MY) to face east.
+Host ports are on the north edge west of the reorder banks, NoC ports on the
+south edge west of the context table, control and scan ports on the west edge
+above and below the prefetch buffers, and ``clk`` at the middle of the north
+edge. Signals use M1 to M5. The grid is M1 and M2 rails with M5 straps, and the
+supply pins are the M5 straps.
 
 Top
 ~~~

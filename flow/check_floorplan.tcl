@@ -153,13 +153,32 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Later stages buffer scan_en, so the nets behind its buffers count as scan_en too.
+proc buffered_nets {net} {
+  set found [dict create [$net getName] 1]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        set next [$output getNet]
+        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $found [$next getName]]} continue
+        dict set found [$next getName] 1
+        lappend pending $next
+      }
+    }
+  }
+  return $found
+}
+
 proc check_chains {first count} {
   set block [ord::get_db_block]
   set total 0
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr total }
   }
-  set scan_enable [[$block findBTerm scan_en] getNet]
+  set scan_enable [buffered_nets [[$block findBTerm scan_en] getNet]]
   set seen {}
   set lengths {}
   for {set chain $first} {$chain < $first + $count} {incr chain} {
@@ -199,7 +218,9 @@ proc check_chains {first count} {
     if {[$master isBlock] || ![$master isSequential]} continue
     if {[regexp {^(SDFH|ICG)} [$master getName]]} {
       set enable [$inst findITerm SE]
-      if {[$enable getNet] ne $scan_enable} { fail "[$inst getName] SE is not on scan_en" }
+      if {[$enable getNet] eq "NULL" || ![dict exists $scan_enable [[$enable getNet] getName]]} {
+        fail "[$inst getName] SE is not on scan_en"
+      }
     } else {
       fail "[$inst getName] ([$master getName]) is not a scan flop"
     }
@@ -217,31 +238,31 @@ if {$design eq "sdm_tile"} {
   set core_right [um [$core xMax]]
   set core_top [um [$core yMax]]
 
-  # REORDER PAIR
+  # REORDER BANKS
   lassign [by_name [dict get $macros fakeram_256x128]] bank_0 bank_1
   lassign [box $bank_0] left_0 bottom_0 right_0 top_0
   lassign [box $bank_1] left_1 bottom_1 right_1 top_1
-  foreach bank [list $bank_0 $bank_1] top [list $top_0 $top_1] {
+  foreach bank [list $bank_0 $bank_1] right [list $right_0 $right_1] {
     if {[$bank getOrient] ne "R0"} { fail "[$bank getName] is [$bank getOrient], not R0" }
-    if {![near $top $core_top]} { fail "[$bank getName] is not flush with the north edge" }
+    if {![near $right $core_right]} { fail "[$bank getName] is not flush with the east edge" }
   }
-  if {![near $right_1 $core_right]} { fail "[$bank_1 getName] is not flush with the east edge" }
-  if {![near [expr {$left_1 - $right_0}] 12.0]} {
-    fail [format "the pin channel between the reorder banks is %.2f um, not 12" [expr {$left_1 - $right_0}]]
-  }
-  set channel_found 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[near [um [$box xMin]] $right_0] && [near [um [$box xMax]] $left_1]} { set channel_found 1 }
-  }
-  if {!$channel_found} { fail "no placement blockage covers the pin channel" }
+  if {![near $top_0 $core_top]} { fail "[$bank_0 getName] is not flush with the north edge" }
+  if {![near $bottom_1 $core_bottom]} { fail "[$bank_1 getName] is not flush with the south edge" }
 
   # CONTEXT TABLE
   set context [lindex [dict get $macros fakeram7_64x256] 0]
   lassign [box $context] left bottom right top
   if {[$context getOrient] ne "R0"} { fail "[$context getName] is [$context getOrient], not R0" }
-  if {![near $right $core_right]} { fail "[$context getName] is not flush with the east edge" }
-  if {$top > $bottom_1} { fail "[$context getName] is not below the reorder pair" }
+  if {![near $bottom $core_bottom]} { fail "[$context getName] is not on the south edge" }
+  if {![near [expr {$left_1 - $right}] 12.0]} {
+    fail [format "the channel between the context table and bank 1 is %.2f um, not 12" [expr {$left_1 - $right}]]
+  }
+  set channel_found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[near [um [$box xMin]] $right] && [near [um [$box xMax]] $left_1]} { set channel_found 1 }
+  }
+  if {!$channel_found} { fail "no placement blockage covers the channel beside bank 1" }
 
   # PREFETCH BUFFERS
   lassign [by_name [dict get $macros fakeram7_128x64]] prefetch_0 prefetch_1

@@ -75,6 +75,8 @@ FLAT_TILE_SPEF ?= $(SIGNOFF_BUILD)/sdm_tile/parasitics/$(FLAT_CORNER).spef
 FLAT_ENGINE_SPEF ?= $(SIGNOFF_BUILD)/sdm_engine/parasitics/$(FLAT_CORNER).spef
 FLAT_SDC ?= $(FLOW_ROOT)/constraints/sdm_engine_$(FLAT_MODE).sdc
 FLAT_LOGS ?= $(CHECKS_BUILD)/flat_timing
+FLAT_TILES ?= u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+FLAT_SPEF ?= $(FLAT_LOGS)/sdm_engine_$(FLAT_CORNER).spef
 
 # The platform's NLDM files of each flavour, as its config.mk lists them for a corner. The SRAMs
 # have one library for every corner.
@@ -86,12 +88,21 @@ FLAT_SRAM_LIBS ?= $(foreach sram,fakeram7_64x256 fakeram7_128x64 fakeram_256x128
 FLAT_SS_LIBS ?= $(call flat_cell_libs,SS) $(FLAT_SRAM_LIBS)
 FLAT_FF_LIBS ?= $(call flat_cell_libs,FF) $(FLAT_SRAM_LIBS)
 
+# STITCHED PARASITICS
+# The engine's SPEF and eight copies of the tile's, joined on the tile pins, one file a corner.
+ifneq ($(FLAT_SPEF),)
+$(FLAT_SPEF): $(FLAT_ENGINE_SPEF) $(FLAT_TILE_SPEF) $(FLOW_SCRIPTS)/spef_stitch.py
+	mkdir -p $(dir $@)
+	python3 $(FLOW_SCRIPTS)/spef_stitch.py --engine $(FLAT_ENGINE_SPEF) --tile $(FLAT_TILE_SPEF) \
+		$(addprefix --instance ,$(FLAT_TILES)) --out $@
+endif
+
 # The log keeps the tool's warnings, and the console shows the rest.
-flat-timing:
+flat-timing: $(FLAT_SPEF)
 	mkdir -p $(FLAT_LOGS)
 	FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_THREADS=$(FLAT_THREADS) FLAT_LIBS="$(FLAT_$(FLAT_CORNER)_LIBS)" \
 		FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
-		FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+		FLAT_SPEF=$(FLAT_SPEF) FLAT_SDC=$(FLAT_SDC) \
 		timeout $(FLAT_TIMEOUT) sta -no_init -exit $(FLOW_SCRIPTS)/flat_timing.tcl \
 		> $(FLAT_LOGS)/$(FLAT_CORNER)_$(FLAT_MODE).log 2>&1; \
 		status=$$?; grep -v "^Warning" $(FLAT_LOGS)/$(FLAT_CORNER)_$(FLAT_MODE).log; \
@@ -116,4 +127,4 @@ flat-timing-dry:
 	echo 'read_db $(DRY_TILE_ODB); write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(CHECKS_BUILD)/dry/sdm_tile.v' \
 		| openroad -no_init -exit
 	$(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing-all FLAT_TILE_NETLIST=$(CHECKS_BUILD)/dry/sdm_tile.v \
-		FLAT_ENGINE_NETLIST=$(DRY_ENGINE_NETLIST) FLAT_TILE_SPEF= FLAT_ENGINE_SPEF= FLAT_LOGS=$(CHECKS_BUILD)/dry
+		FLAT_ENGINE_NETLIST=$(DRY_ENGINE_NETLIST) FLAT_SPEF= FLAT_LOGS=$(CHECKS_BUILD)/dry

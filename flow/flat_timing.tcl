@@ -68,24 +68,18 @@ if {[lsort -dictionary $tiles] ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 
 puts "linked sdm_engine: $leaves cells, 8 copies of sdm_tile"
 
 # PARASITICS
-set parasitics 1
-set engine_spef ""
-foreach {name level} {FLAT_TILE_SPEF tile FLAT_ENGINE_SPEF engine} {
-  set path [expr {[info exists ::env($name)] ? [string trim $::env($name)] : ""}]
-  if {$path eq ""} {
-    fail "no $level SPEF ($name), so this is only a dry run without parasitics"
-    set parasitics 0
-  } elseif {![file isfile $path]} {
-    fail "$level SPEF $path does not exist"
-    set parasitics 0
-  } elseif {$level eq "tile"} {
-    foreach tile $tiles { read_spef -path $tile $path }
-    puts "read $path for each tile"
-  } else {
-    read_spef $path
-    set engine_spef $path
-    puts "read $path"
-  }
+# One SPEF of the whole design, stitched from the engine's and the tile's. Reading the tile's SPEF
+# with -path for each copy instead loses the tile side of every net that crosses the tile's edge.
+set spef [expr {[info exists ::env(FLAT_SPEF)] ? [string trim $::env(FLAT_SPEF)] : ""}]
+set parasitics 0
+if {$spef eq ""} {
+  fail "no SPEF (FLAT_SPEF), so this is only a dry run without parasitics"
+} elseif {![file isfile $spef]} {
+  fail "SPEF $spef does not exist"
+} else {
+  read_spef $spef
+  set parasitics 1
+  puts "read $spef"
 }
 
 # CONSTRAINTS
@@ -98,7 +92,18 @@ puts "read $constraints, clocks propagated"
 
 # The SDC's set_load comes after the SPEF, and OpenSTA times those output nets right only once their
 # SPEF is read again.
-if {$engine_spef ne ""} { read_spef $engine_spef }
+if {$parasitics} { read_spef $spef }
+
+# SHIFT MODE
+# The shift SDC holds scan_en at 1 by case analysis, and OpenSTA then drops the rising CLK to GCLK
+# arc of the ASAP7 clock gate (the one arc without a when condition), so every register behind a
+# gate would see only the falling edge. Here scan_en is left free instead. Both of its values are
+# then timed at the shift clock's 10 ns, which covers every shift path and adds the functional ones
+# at that period. The port delays were set with the case in place.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "shift mode: scan_en left free, both of its values timed"
+}
 
 # ANNOTATION
 # As in sign-off, only nets with a load must carry parasitics. A driver without a load (an unused

@@ -13,7 +13,7 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_tile/config.mk WORK_HOME=$
 	$(if $(TILE_VERILOG_FILES),VERILOG_FILES="$(TILE_VERILOG_FILES)")
 TILE_RESULTS = $(FLOW_BUILD)/sdm_tile/results/asap7/sdm_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-finish tile-check tile-ci tile-views tile-clean
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-finish tile-check tile-ci tile-views tile-clean
 tile-synth:
 	$(TILE_ORFS) synth
 tile-floorplan:
@@ -24,6 +24,8 @@ tile-place:
 	$(TILE_ORFS) place
 tile-cts:
 	$(TILE_ORFS) cts
+tile-grt:
+	$(TILE_ORFS) grt
 tile-route:
 	$(TILE_ORFS) route
 tile-finish:

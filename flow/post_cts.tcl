@@ -18,5 +18,8 @@ report_clock_latency -include_internal_latency
 # Restitched scan links can be long, so slew and load are repaired ahead of timing.
 repair_design_helper
 repair_timing_helper
+if {[info exists ::env(MACRO_EVACUATE)] && $::env(MACRO_EVACUATE)} {
+  source [file join [file dirname [info script]] evacuate.tcl]
+}
 detailed_placement
 global_connect

@@ -1,9 +1,10 @@
 # CHAINS BY CLOCK ARRIVAL
 # Chains stitched by location alone cross between branches of the built tree at almost every link,
 # and a link into a later-clocked flop needs hold buffers. The chains are stitched again here: flops
-# are grouped by the clock net that reaches them, the groups go in order of falling arrival, and each
-# group is walked by nearest neighbour. Only the link from one group into the next crosses branches,
-# and it runs from a later to an earlier clock.
+# are grouped by the clock net that reaches them, and the groups are taken in bins of SCAN_ARRIVAL_BIN
+# ps of falling arrival. Inside a bin the groups follow a meander across the die, and each group is
+# walked by nearest neighbour. Links between groups of one bin can run into a clock up to one bin
+# later, links between bins run from a later to an earlier clock.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set first_port $::env(SCAN_FIRST_PORT)
@@ -38,19 +39,34 @@ foreach inst [$block getInsts] {
   dict lappend groups [$clock_net getName] $inst
   incr flops [expr {[dict exists $followers [$inst getName]] ? 2 : 1}]
 }
+set bin $::env(SCAN_ARRIVAL_BIN)
+set band [expr {20 * [$block getDbUnitsPerMicron]}]
 set ranked {}
 dict for {name members} $groups {
   set sta_pin [get_pins [[lindex $members 0] getName]/CLK]
-  lappend ranked [list [get_property $sta_pin arrival_max_rise] $members]
+  set arrival [get_property $sta_pin arrival_max_rise]
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [centre $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set x [expr {$x / [llength $members]}]
+  set row [expr {($y / [llength $members]) / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend ranked [list [expr {-int($arrival / $bin)}] $row $along $members]
 }
-set ranked [lsort -real -decreasing -index 0 $ranked]
+set ranked [lsort -integer -index 2 $ranked]
+set ranked [lsort -integer -index 1 $ranked]
+set ranked [lsort -integer -index 0 $ranked]
 
 # ORDER
 # One sequence over every group, cut into equal chains.
 set order {}
 set here {0 0}
 foreach group $ranked {
-  set left [lindex $group 1]
+  set left [lindex $group 3]
   while {[llength $left]} {
     set best 0
     set best_distance -1

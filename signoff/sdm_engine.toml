@@ -40,8 +40,8 @@ output_ns = [0.0, 0.360]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -53,11 +53,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/post_gpl.tcl
 export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 32
 export SCAN_SYNCHRONIZERS = */u_sync/stage_1*
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL = $(ENGINE_FLOW)/post_resize.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
@@ -68,15 +68,21 @@ export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 80
-export POST_CTS_CLOCK_TCL = $(ENGINE_FLOW)/clock_trunk.tcl
+export POST_CTS_CLOCK_TCL = $(ENGINE_FLOW)/clock_balance.tcl
+export MIN_CLK_ROUTING_LAYER = M6
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
-export TRUNK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-export TRUNK_SPAN = 90
+export TRUNK_SPAN = 120
 export TRUNK_OFFSET = 4
+export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
+export TAP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export TILE_CLOCK_FILE = $(TILE_VIEWS)/sdm_tile_clock_slow.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SCAN_ARRIVAL_BIN = 20
+export MACRO_EVACUATE = 1
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Timing repair after global routing would legalize its buffers over the tiles without the step above.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

@@ -72,6 +72,7 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SCAN_ARRIVAL_BIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

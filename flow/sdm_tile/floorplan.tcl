@@ -24,30 +24,42 @@ proc macro_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# REORDER PAIR
-# North-east corner, pins west. Bank 1 is flush with the east edge, and its pins face a channel that
-# bank 0 leaves free. The channel's 270 signals leave it to the south on M3 and M5.
-set pin_channel 12.0
-lassign [macro_size $reorder_1] reorder_width reorder_height
-set reorder_bottom [expr {$core_top - $reorder_height}]
-set bank_1_left [expr {$core_right - $reorder_width}]
-set bank_0_left [expr {$bank_1_left - $pin_channel - $reorder_width}]
-place_macro -macro_name $reorder_1 -location [list $bank_1_left $reorder_bottom] -orientation R0
-place_macro -macro_name $reorder_0 -location [list $bank_0_left $reorder_bottom] -orientation R0
+# CHANNELS
+# A channel carries wires. The placer would fill it with logic and choke its mouth. The blockages are
+# soft, so that repair buffers may still stand there.
+proc channel_blockage {left bottom right top} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
 
-# The placer would fill the channel with logic and choke its mouth.
-set channel [odb::dbBlockage_create $block \
-  [expr {round(($bank_1_left - $pin_channel) * $dbu)}] [expr {round($reorder_bottom * $dbu)}] \
-  [expr {round($bank_1_left * $dbu)}] [expr {round($core_top * $dbu)}]]
-$channel setSoft
+# REORDER BANKS
+# One above the other on the east edge, both R0 with their pins facing the logic: bank 0 flush with
+# the north edge, bank 1 with the south edge. Side by side, bank 1's pins faced a channel whose 400
+# wires had to leave at its ends, and global routing overflowed there (run tile_grt_reorder_channel).
+# The stack is 168 um, which the tile's height allows.
+lassign [macro_size $reorder_0] reorder_width reorder_height
+set bank_left [expr {$core_right - $reorder_width}]
+place_macro -macro_name $reorder_0 -location [list $bank_left [expr {$core_top - $reorder_height}]] -orientation R0
+place_macro -macro_name $reorder_1 -location [list $bank_left $core_bottom] -orientation R0
+channel_blockage $bank_left [expr {$core_bottom + $reorder_height}] $core_right [expr {$core_top - $reorder_height}]
 
 # CONTEXT TABLE
-# East edge under the reorder pair, leaving a channel for the wires that come out of the pin channel.
-set exit_channel 12.0
+# South edge beside bank 1, pins west. The channel between them takes the wires of bank 1's lower
+# pins north, past the table.
+set bank_channel 12.0
 lassign [macro_size $context] context_width context_height
-place_macro -macro_name $context \
-  -location [list [expr {$core_right - $context_width}] [expr {$reorder_bottom - $exit_channel - $context_height}]] \
-  -orientation R0
+set context_left [expr {$bank_left - $bank_channel - $context_width}]
+place_macro -macro_name $context -location [list $context_left $core_bottom] -orientation R0
+channel_blockage [expr {$bank_left - $bank_channel}] $core_bottom $bank_left [expr {$core_bottom + $context_height}]
+
+# PIN ESCAPE
+# The banks and the context table bring about 400, 400 and 780 pins to their west edges on M4. A lane
+# of wires only along each of those edges lets them fan out before they meet the logic.
+set escape 4.0
+channel_blockage [expr {$bank_left - $escape}] [expr {$core_bottom + $context_height}] $bank_left $core_top
+channel_blockage [expr {$context_left - $escape}] $core_bottom $context_left [expr {$core_bottom + $context_height}]
 
 # PREFETCH BUFFERS
 # Middle of the west edge, mirrored so that their pins face the logic. Bank 0 sits above bank 1.
@@ -69,16 +81,18 @@ set prefetch_keepout 3.0
 
 # NORTH EDGE
 # clk sits at the middle, where it stays when the tile is mirrored. Host write traffic is west of it,
-# and read data east of it, over the reorder pair.
+# and read data east of it, towards the reorder banks but not over them, since no horizontal layer crosses an SRAM.
 set die_middle [expr {$die_right / 2.0}]
 place_row {clk} M5 north [expr {$die_middle - 0.5}] [expr {$die_middle + 0.5}]
 set host [concat [ports host_wdat_*] [ports host_wreq_*] [ports host_rreq_*] [ports host_rdat_*]]
 set half [expr {[llength $host] / 2}]
 place_row [lrange $host 0 [expr {$half - 1}]] M5 north $corner_keepout [expr {$die_middle - 1.0}]
-place_row [lrange $host $half end] M5 north [expr {$die_middle + 1.0}] [expr {$die_right - $corner_keepout}]
+place_row [lrange $host $half end] M5 north [expr {$die_middle + 1.0}] [expr {$bank_left - $corner_keepout}]
 
 # SOUTH EDGE
-place_row [concat [ports noc_in_*] [ports noc_out_*]] M5 south $corner_keepout [expr {$die_right - $corner_keepout}]
+# West of the context table: the table and bank 1 stand on the south edge, and no horizontal layer
+# crosses them.
+place_row [concat [ports noc_in_*] [ports noc_out_*]] M5 south $corner_keepout [expr {$context_left - $corner_keepout}]
 
 # WEST EDGE
 # Control pins stand above and below the prefetch buffers, which block M4 in the middle of the edge.

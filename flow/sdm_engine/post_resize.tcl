@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. evacuate.tcl]
+global_connect
