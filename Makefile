@@ -37,10 +37,26 @@ early-engine: engine-synth
 ci: model-test bench tile-ci early-tile early-engine
 
 # SIGN-OFF
-signoff: signoff-tile signoff-engine
+# Every level from a clean checkout to GDS, the sign-off command on each, then the checks of our own.
+# Each part runs whatever the one before gave, and the target fails at the end if any part failed.
+.PHONY: own-checks
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-tile: tile-finish
 	signoff run signoff/sdm_tile.toml -j 8
 
-signoff-engine: signoff-tile engine-finish
+signoff-engine: engine-finish engine-bumps
 	signoff run signoff/sdm_engine.toml -j 8
+
+OWN_CHECKS = four-state scan-shift-tile scan-shift-engine tile-final-floorplan-check slvt-check channel-check flat-timing-all
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; else echo "FAIL $$check"; status=1; fi; \
+	done; \
+	exit $$status

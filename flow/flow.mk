@@ -46,17 +46,30 @@ tile-floorplan-check:
 
 tile-ci: tile-check
 
-# Abstract and timing views of the routed tile for the engine, one corner a session, with the
-# parasitics that the final step extracted.
+# Abstract and timing views of the tile for the engine, one corner a session: from the routed tile
+# with the parasitics that the final step extracted, or with TILE_VIEW_SOURCE=placed from the placed
+# tile with estimated parasitics, which serves the engine's synthesis in CI.
+TILE_VIEW_SOURCE ?= final
+ifeq ($(TILE_VIEW_SOURCE),placed)
+TILE_VIEWS = $(FLOW_BUILD)/sdm_tile/views-placed
+TILE_VIEW_ODB = $(TILE_RESULTS)/3_place.odb
+TILE_VIEW_SPEF =
+TILE_VIEW_STAGE = tile-place
+else
 TILE_VIEWS = $(FLOW_BUILD)/sdm_tile/views
-tile-views: tile-finish
-	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) $(TILE_VIEWS)/sdm_tile.lef
+TILE_VIEW_ODB = $(TILE_RESULTS)/6_final.odb
+TILE_VIEW_SPEF = $(TILE_RESULTS)/6_final.spef
+TILE_VIEW_STAGE = tile-finish
+endif
+tile-views: $(TILE_VIEW_STAGE)
+	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+		$(TILE_VIEWS)/sdm_tile.lef
 
-$(TILE_VIEWS)/sdm_tile.lef: $(TILE_RESULTS)/6_final.odb
+$(TILE_VIEWS)/sdm_tile.lef: $(TILE_VIEW_ODB)
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
 
 tile-clean:
@@ -67,13 +80,23 @@ ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_engine/config.mk WORK_HO
 	TILE_VIEWS=$(TILE_VIEWS) $(if $(ENGINE_VERILOG_FILES),VERILOG_FILES="$(ENGINE_VERILOG_FILES)")
 ENGINE_RESULTS = $(FLOW_BUILD)/sdm_engine/results/asap7/sdm_engine/base
 
-.PHONY: engine-synth engine-floorplan engine-gpl engine-check engine-bumps engine-clean
+.PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-finish engine-check engine-bumps engine-clean
 engine-synth: tile-views
 	$(ENGINE_ORFS) synth
 engine-floorplan: engine-synth
 	$(ENGINE_ORFS) floorplan
 engine-gpl: engine-floorplan
 	$(ENGINE_ORFS) 3_3_place_gp
+engine-place: engine-synth
+	$(ENGINE_ORFS) place
+engine-cts: engine-synth
+	$(ENGINE_ORFS) cts
+engine-grt: engine-synth
+	$(ENGINE_ORFS) grt
+engine-route: engine-synth
+	$(ENGINE_ORFS) route
+engine-finish: engine-synth
+	$(ENGINE_ORFS) finish
 
 engine-check: engine-gpl
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
@@ -81,9 +104,9 @@ engine-check: engine-gpl
 	CHECK_ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(FLOW_SCRIPTS)/sdm_engine/config.mk \
 		openroad -no_init -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
 
-# Feed points of the drop analysis, for the sign-off configuration.
+# Feed points of the drop analysis, for the sign-off configuration. The file is committed.
 engine-bumps: engine-floorplan
-	BUMP_ODB=$(ENGINE_RESULTS)/2_floorplan.odb BUMP_FILE=$(FLOW_BUILD)/sdm_engine/bumps.toml \
+	BUMP_ODB=$(ENGINE_RESULTS)/2_floorplan.odb BUMP_FILE=$(FLOW_ROOT)/signoff/sdm_engine.bumps.toml \
 		openroad -no_init -exit $(FLOW_SCRIPTS)/sdm_engine/bumps.tcl
 
 engine-clean:

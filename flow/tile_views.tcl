@@ -6,7 +6,12 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model counts an input's driving cell into every arc, the clock's too, so the SDC is read without them.
@@ -19,6 +24,7 @@ puts $file $constraints
 close $file
 set ::clock_tree_built 1
 read_sdc $stripped
+if {$::env(VIEW_SPEF) eq ""} { estimate_parasitics -placement }
 
 # CLOCK LATENCY
 # The mean arrival at the registers from an ideal edge at the clk pin. The engine delays its own

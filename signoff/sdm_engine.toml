@@ -1,4 +1,4 @@
-include = "signoff/sdm_engine.limits.toml"
+include = ["signoff/sdm_engine.limits.toml", "signoff/sdm_engine.bumps.toml"]
 design = "design.json"
 patience = 4
 
