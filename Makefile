@@ -17,14 +17,16 @@ cases:
 # BENCHES, COVERAGE AND MUTANTS
 bench: bench-tile bench-engine
 
-# The mutants run on their own, with their own out folder, after the bench.
+# The mutants and the coverage run on their own, each with its own out folder, after the bench.
 bench-tile:
 	signoff run signoff/sdm_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-bench
 	signoff run signoff/sdm_tile.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-mutants
+	signoff run signoff/sdm_tile.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_tile-coverage
 
 bench-engine:
 	signoff run signoff/sdm_engine.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-bench
 	signoff run signoff/sdm_engine.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-mutants
+	signoff run signoff/sdm_engine.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sdm_engine-coverage
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early-tile: tile-gpl

@@ -514,14 +514,27 @@ carry power only.
 Clock
 -----
 
-One clock. The top clock enters at the middle of the north edge and a balanced
-binary trunk (centre, quarter points, eighth points) in the north margin drives
-the eight tile ``clk`` pins, which arrive within 20 ps of each other at the slow
-corner. The top's own registers get a tree whose latency equals the trunk plus
-the tile's internal latency. The latest register, with the 5% late derate, must
-be within 595 ps of the ``clk`` port: at most 270 ps to the latest tile pin and
-260 ps inside the tile, (270 + 260) x 1.05 = 557 ps. Skew across the hierarchy is
-at most 100 ps. SRAM clock pins hang on the register tree inside the tile.
+One clock. The top clock enters at the middle of the north edge. A root buffer at
+the port drives a balanced binary trunk (centre, quarter points, eighth points)
+in the north margin, with repeaters at most 120 um apart on M6 and M7, to the
+eight tile ``clk`` pins, which arrive within 20 ps of each other at the slow
+corner. Each station's registers hang on a tap of its own tile's trunk leaf, and
+the shared column's on a tap of the root. The tool builds the trees below the
+taps and the clock gates, and delay buffers ahead of each tap then bring its
+registers' mean arrival to the tile pins' arrival plus the tile's own mean
+latency, so that top and tile registers meet at one mean arrival.
+
+Inside the tile the tree is built from SLVT buffers, and every clock gate is an
+x4 SLVT gate. The SRAM clock pins leave the net before the tree is built and
+each joins the register tree by a buffer of its own, two levels above the leaf
+nearest its pin, which clocks it a little ahead of the registers around it and
+eases its 50 ps input hold. After the tree the scan chains are stitched again by
+clock arrival (see Modes), so that few links run into a later clock.
+
+The latest register, with the 5% late derate, must be within 595 ps of the
+``clk`` port: at most 270 ps to the latest tile pin and 260 ps inside the tile,
+(270 + 260) x 1.05 = 557 ps. Skew across the hierarchy is at most 100 ps. Both are
+measured by the flat timing.
 
 Every port delay, at both levels, counts from the mean clock arrival at our own
 registers (``at_mean_arrival clk`` in the constraints), because the neighbours are
@@ -546,7 +559,50 @@ Modes
 Scan is full, with chains kept inside a tile: four chains a tile and two at the
 top, on the scan ports that the interface specification numbers. Every clock
 gate takes ``scan_en`` on its test-enable pin. ASAP7 scan flip-flops have only an
-inverted output, so every chain inverts.
+inverted output, so every chain inverts. Chains are first stitched by location after
+global placement, then again after the clock tree: flops are grouped by the clock
+net that reaches them, the groups are taken in 20 ps bins of falling arrival, in
+a meander inside each bin, and each group by nearest neighbour. The chains of a
+level hold equal counts of flops, within one.
+
+Port budgets
+------------
+
+The RTL was frozen at commit c1fb8f3, whose RTL every later commit carries
+unchanged. A later change of the RTL needs a report, a review finding or a
+failing test as its reason.
+
+The tile's port budgets were written at the freeze as version 1 of the tile's
+constraint set. They count from the mean clock arrival at the tile's registers,
+which the top's clock taps align with the top's registers, so a tile pin sees
+the top's budget plus what lies between the tile and the top's port or station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - input and output delay, version 1
+     - derivation
+   * - ``host_*``
+     - 440 ps
+     - the top's 400 ps plus about 40 ps of top port buffer and wire at SS
+   * - ``noc_*``
+     - 400 ps
+     - the top's 360 ps plus the same 40 ps
+   * - ``tcmd_*``, ``fetch_*``, ``tcpl_*``, ``rst_n``
+     - 120 ps
+     - a station register's clock-to-output and about 20 um of wire
+   * - ``scan_in*``, ``scan_out*`` in ``func``
+     - 120 ps
+     - the same edge as the control bundle
+   * - ``scan_in*``, ``scan_out*`` in ``shift``
+     - 4,400 ps
+     - most of the 10 ns shift period left to the tester and the top
+
+Every minimum delay is 0. Every tile input is registered at the pin and every
+output comes from a flop, so these budgets leave the tile most of the cycle.
+Version 2 follows from the first flat timing of all eight contexts at SS and FF
+in both modes.
 
 Power
 -----

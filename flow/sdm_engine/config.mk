@@ -17,6 +17,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Written from the placed tile, one corner a session.
 export TILE_VIEWS ?= $(PROJECT_ROOT)/build/sdm_tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/sdm_tile.lef
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sdm_tile/results/asap7/sdm_tile/base/6_final.gds
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib
 
 # CORNERS
