@@ -11,7 +11,7 @@ ENGINE_FINAL_ODB ?= $(ENGINE_RESULTS)/6_final.odb
 
 .PHONY: slvt-check channel-check tile-final-floorplan-check
 .PHONY: checks-rejects slvt-check-rejects channel-check-rejects utilization-check-rejects
-.PHONY: flat-timing flat-timing-all flat-timing-dry
+.PHONY: flat-timing flat-timing-all flat-timing-dry stitch-rejects spef-net-dropped-rejects spef-wrong-tile-rejects
 
 # SLVT SHARE
 # The tile, the engine's own cells and the engine with eight tiles, each at most 28% SLVT.
@@ -116,6 +116,31 @@ flat-timing-all:
 			|| failed="$$failed $$corner/$$mode"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi; echo "flat timing passed in all four runs"
+
+# BAD PARASITICS
+# Each target spoils a copy of the tile's SPEF and succeeds only when the stitch or the flat timing
+# rejects it for that reason.
+stitch-rejects: spef-net-dropped-rejects spef-wrong-tile-rejects
+
+SPEF_CASES = $(CHECKS_BUILD)/spef_cases
+spef-net-dropped-rejects:
+	mkdir -p $(SPEF_CASES)/spef_net_dropped
+	python3 $(CHECK_CASES)/spef_net_dropped/drop_net.py $(FLAT_TILE_SPEF) $(SPEF_CASES)/spef_net_dropped/sdm_tile.spef
+	if $(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing FLAT_TILE_SPEF=$(SPEF_CASES)/spef_net_dropped/sdm_tile.spef \
+		FLAT_LOGS=$(SPEF_CASES)/spef_net_dropped > $(SPEF_CASES)/spef_net_dropped.log 2>&1; then \
+		cat $(SPEF_CASES)/spef_net_dropped.log; echo "the flat timing passed spef_net_dropped"; exit 1; fi
+	grep "^FAIL [0-9]* loaded nets lack parasitics" $(SPEF_CASES)/spef_net_dropped.log
+
+spef-wrong-tile-rejects:
+	mkdir -p $(SPEF_CASES)/spef_wrong_tile
+	python3 $(CHECK_CASES)/spef_wrong_tile/rename_port.py $(FLAT_TILE_SPEF) $(SPEF_CASES)/spef_wrong_tile/sdm_tile.spef
+	rm -f $(SPEF_CASES)/spef_wrong_tile/sdm_engine.spef
+	if python3 $(FLOW_SCRIPTS)/spef_stitch.py --engine $(FLAT_ENGINE_SPEF) --tile $(SPEF_CASES)/spef_wrong_tile/sdm_tile.spef \
+		$(addprefix --instance ,$(FLAT_TILES)) --out $(SPEF_CASES)/spef_wrong_tile/sdm_engine.spef \
+		> $(SPEF_CASES)/spef_wrong_tile.log 2>&1; then \
+		cat $(SPEF_CASES)/spef_wrong_tile.log; echo "the stitch took spef_wrong_tile"; exit 1; fi
+	grep "^spef_stitch: error: .* is not a port of sdm_tile" $(SPEF_CASES)/spef_wrong_tile.log
+	test ! -e $(SPEF_CASES)/spef_wrong_tile/sdm_engine.spef
 
 # DRY RUN
 # The placed tile and the synthesized engine, with no clock tree and no parasitics. Every run ends

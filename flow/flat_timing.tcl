@@ -95,14 +95,19 @@ puts "read $constraints, clocks propagated"
 if {$parasitics} { read_spef $spef }
 
 # SHIFT MODE
-# The shift SDC holds scan_en at 1 by case analysis, and OpenSTA then drops the rising CLK to GCLK
-# arc of the ASAP7 clock gate (the one arc without a when condition), so every register behind a
-# gate would see only the falling edge. Here scan_en is left free instead. Both of its values are
-# then timed at the shift clock's 10 ns, which covers every shift path and adds the functional ones
-# at that period. The port delays were set with the case in place.
+# The shift SDC holds scan_en at 1, and OpenSTA then drops the rising CLK to GCLK arc of the ASAP7
+# clock gate (the one arc without a when condition), so the registers behind every gate would see
+# only the falling edge. Here scan_en is left free instead, and both of its values are timed at the
+# shift clock's 10 ns. That covers every shift path and adds the functional ones at that period.
+# The SDC chose its port reference with the case still in place.
+# A free scan_en starts paths to every SE pin. It switches between shift and capture on the tester's
+# clock, as scan_in does, so it takes the scan_in budget.
 if {$mode eq "shift"} {
+  if {![info exists ::outside]} { stop "$constraints sets no port reference (outside)" }
   unset_case_analysis [get_ports scan_en]
-  puts "shift mode: scan_en left free, both of its values timed"
+  set_input_delay {*}$::outside -max 4000 [get_ports scan_en]
+  set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+  puts "shift mode: scan_en left free with the scan_in budget, both of its values timed"
 }
 
 # ANNOTATION
@@ -255,9 +260,9 @@ foreach pin [all_registers -clock_pins] {
   if {$early eq "" || $middle < [lindex $early 0]} { set early [list $middle [get_full_name $pin]] }
   if {$late eq "" || $middle > [lindex $late 0]} { set late [list $middle [get_full_name $pin]] }
 }
-# In shift mode the case analysis on scan_en switches off the rising CLK to GCLK arc of the ASAP7
-# clock gate, the one arc without a when condition. The registers behind it then see only the
-# falling clock edge and go untimed.
+# A register behind a clock gate whose rising arc a case analysis has switched off sees only the
+# falling edge (see SHIFT MODE above).
+puts "registers without a rising clock arrival: [expr {[llength $falling] + [llength $unclocked]}]"
 if {[llength $falling]} {
   fail "[llength $falling] registers see the clock only as a falling edge, [lindex $falling 0] among them"
 }

@@ -32,10 +32,10 @@ def split_node(token, delimiter):
         at = token.rfind(delimiter, 0, end)
         if at <= 0:
             return None
-        slashes = 0
-        while at - slashes > 0 and token[at - slashes - 1] == "\\":
-            slashes += 1
-        if slashes % 2 == 0:
+        backslashes = 0
+        while at - backslashes > 0 and token[at - backslashes - 1] == "\\":
+            backslashes += 1
+        if backslashes % 2 == 0:
             return token[:at], token[at + 1:]
         end = at
 
@@ -168,6 +168,33 @@ class Spef:
         if net is not None:
             raise StitchError(f"{self.path}: the file ends inside *D_NET {net.name}")
 
+    def escape_dividers(self):
+        """Escapes every divider in the names, for a design whose netlist is flat."""
+        divider = self.divider
+
+        def escaped(token):
+            if divider not in token:
+                return token
+            characters = []
+            index = 0
+            while index < len(token):
+                character = token[index]
+                if character == "\\":
+                    characters.append(token[index:index + 2])
+                    index += 2
+                    continue
+                characters.append("\\" + character if character == divider else character)
+                index += 1
+            return "".join(characters)
+
+        for net in self.nets:
+            net.name = escaped(net.name)
+            for entry in net.conn:
+                entry[1] = escaped(entry[1])
+            for entries in net.elements.values():
+                for entry in entries:
+                    entry[:-1] = [escaped(node) for node in entry[:-1]]
+
     def factor(self, keyword, target):
         if keyword not in self.header:
             return 1.0
@@ -205,7 +232,7 @@ class Stitch:
         self.tile = tile
         self.instances = instances
         for keyword in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER"):
-            if engine.header[keyword][1:] != tile.header[keyword][1:]:
+            if "".join(engine.header[keyword][1:]) != "".join(tile.header[keyword][1:]):
                 raise StitchError(f"the files differ in {keyword}, {' '.join(engine.header[keyword][1:])} "
                                   f"and {' '.join(tile.header[keyword][1:])}")
         pin_caps = [flow for spef in (engine, tile) for flow in design_flow(spef) if flow.startswith("PIN_CAP")]
@@ -289,8 +316,7 @@ class Stitch:
         self.unconnected = 0
         self.bare_pins = []
         next_index = {}
-        tile_highest = {name: self.highest_index(net, name) for name, net in
-                        ((net.name, net) for net in self.tile.nets if net.name in self.boundary)}
+        tile_highest = {net.name: self.highest_index(net, net.name) for net in self.tile.nets if net.name in self.boundary}
         for instance in self.instances:
             key_instance = plain(instance)
             renames = self.renames[instance]
@@ -298,8 +324,8 @@ class Stitch:
                 ports = self.boundary.get(net.name)
                 if ports is None:
                     continue
-                joined = {self.pins[(key_instance, plain(port))][0].name: self.pins[(key_instance, plain(port))][0]
-                          for port in ports if (key_instance, plain(port)) in self.pins}
+                pins = [self.pins[(key_instance, plain(port))] for port in ports if (key_instance, plain(port)) in self.pins]
+                joined = {engine_net.name: engine_net for engine_net, spelling in pins}
                 if len(joined) > 1:
                     raise StitchError(f"{self.tile.path}: net {net.name} joins engine nets {', '.join(sorted(joined))} "
                                       f"through {instance}")
@@ -431,6 +457,11 @@ def main():
     try:
         engine = Spef(arguments.engine)
         tile = Spef(arguments.tile)
+
+        # The tile's final netlist is flat, and a divider in one of its names is part of the name.
+        # Left bare behind the instance path, it would send OpenSTA looking for a hierarchy that
+        # is not there.
+        tile.escape_dividers()
         stitch = Stitch(engine, tile, arguments.instance)
         stitch.plan()
         partial = arguments.out + ".partial"
@@ -438,6 +469,8 @@ def main():
             nets = stitch.write(out)
         os.replace(partial, arguments.out)
     except StitchError as error:
+        if os.path.exists(arguments.out + ".partial"):
+            os.remove(arguments.out + ".partial")
         print(f"spef_stitch: error: {error}", file=sys.stderr)
         return 1
 
