@@ -89,14 +89,24 @@ foreach group $ranked {
 }
 
 # RESTITCH
-# Port buffers stay: a chain starts behind the scan_in buffer and ends ahead of the scan_out buffer.
-proc behind_port_buffer {net} {
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-  }
-  return $net
+# Each chain starts behind a buffer at its scan_in port and ends in a new buffer at its scan_out
+# port. The old scan_out driver is not reused: a repair buffer there can also drive the old last
+# flop's functional loads, which must stay on that flop.
+set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+proc port_buffer {bterm input_net output_net name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$::port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$::port_master getHeight])}]
+  set inst [odb::dbInst_create $block $::port_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
 }
+set ::port_master $port_master
+
 set count [llength $order]
 set bounds {0}
 for {set chain 1} {$chain < $chains} {incr chain} {
@@ -109,7 +119,25 @@ foreach inst $order { [$inst findITerm SI] disconnect }
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_port + $chain}]
   set members [lrange $order [lindex $bounds $chain] [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]]
-  set net [behind_port_buffer [[$block findBTerm "scan_in\[$port\]"] getNet]]
+
+  # scan_in: an input buffer that feeds nothing but scan inputs is kept, otherwise a new one goes in
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set port_net [$scan_in getNet]
+  set loads [$port_net getITerms]
+  set net ""
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "SI"} { set net "" ; break }
+    }
+  }
+  if {$net eq ""} {
+    foreach iterm $loads { if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect } }
+    set net [odb::dbNet_create $block "scan_in_${port}_buffered"]
+    port_buffer $scan_in $port_net $net "scan_in_buffer_$port"
+  }
+
   foreach inst $members {
     [$inst findITerm SI] connect $net
     set output [$inst findITerm QN]
@@ -119,16 +147,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $output connect $net
     }
   }
+
+  # scan_out
   set scan_out [$block findBTerm "scan_out\[$port\]"]
-  set driver [[$scan_out getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    $input disconnect
-    $input connect $net
-  } else {
-    $scan_out disconnect
-    $scan_out connect $net
-  }
+  $scan_out disconnect
+  set port_net [odb::dbNet_create $block "scan_out_${port}_port"]
+  $scan_out connect $port_net
+  port_buffer $scan_out $net $port_net "scan_out_buffer_$port"
   puts "Scan: chain $port holds [llength $members] flops"
 }
 

@@ -91,3 +91,14 @@ reason = "NUM_WALKERS is 1, so walker_pointer stays 0 and the increment arm cann
 module = "sdm_host_req"
 text = ["default: begin"]
 reason = "the walkers push only the request, skip and end kinds, so the fourth item kind never reaches the merge"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["tcpl_data[22]", "tcpl_data[23]", "tcpl_data[44]", "tcpl_data[45]", "tcpl_data[46]", "tcpl_data[47]"]
+reason = "the completion record leaves bits 23:22 unused and drives 47:44 as zero (interface specification, Completions)"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_in_last"]
+reason = "the tile pulls exactly the chunk it requested and counts its beats, so the block end that noc_in_last marks is already known"

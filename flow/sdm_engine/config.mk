@@ -80,6 +80,7 @@ export TILE_CLOCK_FILE = $(TILE_VIEWS)/sdm_tile_clock_slow.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export MACRO_EVACUATE = 1
 export HOLD_SLACK_MARGIN = 10
 

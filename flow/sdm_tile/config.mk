@@ -73,6 +73,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
