@@ -3,8 +3,7 @@ Runs
 
 Each row is one run of the flow. Slack and TNS are setup at the slow corner
 with estimated parasitics and ideal clocks unless the stage says otherwise.
-Overflow and DRC are only known from global and detailed routing, which no run
-has reached yet.
+Overflow is global routing's, DRC the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +89,48 @@ has reached yet.
      - not run
      - not run
      - 11,009
+   * - ``tile_cts_chains_by_arrival`` (1ba1440)
+     - tile
+     - clock tree and repair
+     - +6 (propagated clocks)
+     - 0
+     - met with a 10 ps margin, 3,672 hold buffers
+     - not run
+     - not run
+     - not read
+   * - ``tile_grt_reorder_channel``, side by side (1ba1440)
+     - tile
+     - global routing, stopped
+     - not read
+     - not read
+     - not read
+     - 7,901 after 25 iterations
+     - not run
+     - not read
+   * - ``tile_grt_reorder_channel``, stacked (2c1c4fa)
+     - tile
+     - global routing and repair
+     - +0.7 (global-route parasitics)
+     - 0
+     - met with a 10 ps margin, 3,350 hold buffers
+     - 0
+     - not run
+     - not read
+   * - ``tile_signoff_first`` (2c1c4fa)
+     - tile
+     - GDS and whole sign-off run
+     - -29 (sign-off, extracted)
+     - -29
+     - -9 SS, -17 TT, -20 FF
+     - 0
+     - 1
+     - 11,744 (6,657 cells, 5,087 SRAMs)
+   * - ``engine_taps`` (2c1c4fa)
+     - engine
+     - clock tree, repair and global routing
+     - -51 (scan_out in func, before the 200 ps budget)
+     - -65 (7 endpoints)
+     - met with a 10 ps margin, 3,141 hold buffers
+     - 0
+     - not run
+     - not read
