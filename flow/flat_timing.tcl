@@ -197,6 +197,7 @@ proc worst {side args} {
 }
 
 # SLACK
+set worst_paths {}
 foreach side {max min} check {setup hold} {
   foreach name [concat $tiles top] {
     if {$name eq "top"} {
@@ -210,10 +211,30 @@ foreach side {max min} check {setup hold} {
       continue
     }
     lassign [lindex $found 0] slack endpoint
+    lappend worst_paths [list $side $name $endpoint]
     set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%-5s %-8s %8s ns  %s  %s" $check $name [ns $slack] $verdict $endpoint]
   }
+}
+
+# PATH REPORTS
+# The worst path of each context and check, in full, for the diagnosis.
+if {[info exists ::env(FLAT_PATHS)] && [string trim $::env(FLAT_PATHS)] ne ""} {
+  set paths [string trim $::env(FLAT_PATHS)]
+  file delete $paths
+  foreach path $worst_paths {
+    lassign $path side name endpoint
+    set target [get_pins -quiet $endpoint]
+    if {![llength $target]} { set target [get_ports $endpoint] }
+    set file [open $paths a]
+    puts $file "CONTEXT $name"
+    close $file
+    sta::redirect_file_append_begin $paths
+    report_checks -path_delay $side -to $target -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    sta::redirect_file_end
+  }
+  puts "worst paths written to $paths"
 }
 
 # CLOCK THROUGH THE HIERARCHY
@@ -228,6 +249,8 @@ proc active_edge {cell} {
 }
 
 set edges {}
+set counts {}
+set sums {}
 set latest ""
 set early ""
 set late ""
@@ -256,6 +279,9 @@ foreach pin [all_registers -clock_pins] {
   set minimum [sta::time_ui_sta $minimum]
   set maximum [sta::time_ui_sta $maximum]
   set middle [expr {($minimum + $maximum) / 2}]
+  set name [context $pin]
+  dict incr counts $name
+  dict set sums $name [expr {[dict exists $sums $name] ? [dict get $sums $name] + $middle : $middle}]
   if {$latest eq "" || $maximum > [lindex $latest 0]} { set latest [list $maximum [get_full_name $pin]] }
   if {$early eq "" || $middle < [lindex $early 0]} { set early [list $middle [get_full_name $pin]] }
   if {$late eq "" || $middle > [lindex $late 0]} { set late [list $middle [get_full_name $pin]] }
@@ -270,6 +296,11 @@ if {[llength $unclocked]} {
   fail "[llength $unclocked] registers see no clock edge, [lindex $unclocked 0] among them"
 }
 if {$latest eq ""} { stop "no register has a clock arrival" }
+
+# The mean arrival of each context shows how the top's tree lines its registers up with the tiles'.
+dict for {name count} $counts {
+  puts [format "clock mean %-8s %8s ns over %d registers" $name [ns [expr {[dict get $sums $name] / $count}]] $count]
+}
 
 set insertion [lindex $latest 0]
 set verdict [expr {$insertion <= 0.595e-9 ? "PASS" : "FAIL"}]

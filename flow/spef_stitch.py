@@ -168,6 +168,47 @@ class Spef:
         if net is not None:
             raise StitchError(f"{self.path}: the file ends inside *D_NET {net.name}")
 
+    def use_slash_divider(self):
+        """Rewrites the names of a file that divides with another character to divide with "/".
+
+        OpenSTA drops the escape of any character but the file's divider, so a "/" inside a name of a
+        flat netlist survives only as an escaped divider."""
+        divider = self.divider
+        if divider == "/":
+            return
+
+        def rewritten(token):
+            if divider not in token and "/" not in token:
+                return token
+            characters = []
+            index = 0
+            while index < len(token):
+                character = token[index]
+                if character == "\\":
+                    characters.append(token[index:index + 2])
+                    index += 2
+                    continue
+                if character == "/":
+                    characters.append("\\/")
+                elif character == divider:
+                    characters.append("/")
+                else:
+                    characters.append(character)
+                index += 1
+            return "".join(characters)
+
+        for port in self.ports:
+            port[0] = rewritten(port[0])
+        for net in self.nets:
+            net.name = rewritten(net.name)
+            for entry in net.conn:
+                entry[1] = rewritten(entry[1])
+            for entries in net.elements.values():
+                for entry in entries:
+                    entry[:-1] = [rewritten(node) for node in entry[:-1]]
+        self.divider = "/"
+        self.header["*DIVIDER"] = ["*DIVIDER", "/"]
+
     def escape_dividers(self):
         """Escapes every divider in the names, for a design whose netlist is flat."""
         divider = self.divider
@@ -461,6 +502,8 @@ def main():
         # The tile's final netlist is flat, and a divider in one of its names is part of the name.
         # Left bare behind the instance path, it would send OpenSTA looking for a hierarchy that
         # is not there.
+        engine.use_slash_divider()
+        tile.use_slash_divider()
         tile.escape_dividers()
         stitch = Stitch(engine, tile, arguments.instance)
         stitch.plan()

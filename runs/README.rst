@@ -134,3 +134,12 @@ Overflow is global routing's, DRC the router's markers.
      - 0
      - not run
      - not read
+   * - ``flat_timing_first`` (f36712d layouts)
+     - engine with eight tiles, flat
+     - flat timing, SS and FF, both modes
+     - -345 top, -54 worst tile (SS, extracted)
+     - not read
+     - -25 top, -7 worst tile (FF)
+     - 0
+     - 0 (engine), 1 (tile)
+     - not read
