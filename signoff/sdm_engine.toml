@@ -83,11 +83,29 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and enters through the two-flop synchronizer of the reset wrapper"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan shift passes through the synchronizer flops as ordinary chain elements"
+
+# PORTS WITHOUT LOGIC
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]",
+         "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]",
+         "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]", "cpl_data[62]",
+         "cpl_data[63]"]
+reason = "the completion record leaves bits 27:25 unused and drives 63:48 as zero (interface specification, Completions)"
+
+[[allow]]
+what = "constant_output"
+names = ["desc_req_addr[0]", "desc_req_addr[1]", "desc_req_addr[2]", "desc_req_addr[3]"]
+reason = "a segment address is a multiple of 16 (interface specification, SGL descriptor format)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]",
+         "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]",
+         "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]",
+         "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+         "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]"]
+reason = "no field of a command's first beat lies in bits 127:96, and its second beat, a segment or last segment descriptor, has no key there and an ignored subtype (interface specification, Command stream and SGL descriptor format)"
 
 # SCAN
 [[inserted]]
