@@ -9,15 +9,16 @@ under a top that holds the command decoder, dispatch, descriptor fetch arbiter
 and completion merge. It is built in ASAP7 at 1.125 GHz (888 ps) with
 OpenROAD-flow-scripts and our own hook scripts.
 
-<img src="doc/images/sdm_tile_place.png" width="220" alt="placed sdm_tile">
+<img src="doc/images/sdm_tile_routed.png" width="200" alt="routed sdm_tile">
 
-The placed tile (run `tile_place_met`, commit 221f447): reorder banks in the north-east
-corner, context table below them on the east edge, prefetch buffers on the west
-(control) edge.
+The routed tile (run `tile_signoff_first`, commit 2c1c4fa): reorder banks stacked
+on the east edge, the context table on the south edge west of them, the prefetch
+buffers on the west (control) edge.
 
-**Not signed off.** The RTL is complete at full size and the tile is placed; the
-clock tree, routing, GDS and every sign-off check after placement are still open
-(see Status).
+**Not signed off.** Both levels are routed to GDS and have had one whole sign-off
+run each, and the assembled engine has had its first flat timing. Setup misses
+by 29 ps in the tile alone and by 345 ps at the top, and the other misses stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -27,53 +28,61 @@ clock tree, routing, GDS and every sign-off check after placement are still open
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 221f447 |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
-| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,717 | `tile_place_restaged` (c1fb8f3) |
-| shared-logic cells | about 14,000 planned | 22,359 | `engine_gpl` (6c574bb) |
-| tile utilization | 53% | 52% after detailed placement | `tile_place_met` |
-| tile setup slack after placement, SS | no worse than -44 ps | +52 ps, TNS 0 | `tile_place_restaged` (c1fb8f3) |
-| SLVT share | at most 28% of cells | 23.2% at synthesis | `tile_place_serial_crc` |
-| clock skew and insertion through the hierarchy | 100 ps, 595 ps | not run | |
-| static IR drop | 1.0% tile, 2.0% top | not run | |
-| flat timing, eight contexts, SS and FF | no violation | not run | |
+| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,712 synthesized, 44,299 placed | `tile_signoff_first` |
+| shared-logic cells | about 14,000 planned | 22,311 synthesized, 37,801 placed | `engine_signoff_first` |
+| tile utilization | 53% | 52% placed, 55.7% routed | `tile_place_met`, `tile_signoff_first` |
+| setup, SS, each level alone | no violation | -29 ps tile, -343 ps engine | `tile_signoff_first`, `engine_signoff_first` |
+| hold, FF, each level alone | no violation | -20 ps tile, -26 ps engine | `tile_signoff_first`, `engine_signoff_first` |
+| flat timing, eight contexts, SS and FF, both modes | no violation | setup -54 ps worst tile, -345 ps top (SS); hold -7 ps worst tile, -25 ps top (FF) | `flat_timing_first` |
+| clock insertion through the hierarchy | at most 595 ps | 588 ps (SS) | `flat_timing_first` |
+| clock skew through the hierarchy | at most 100 ps | 99 ps (SS), 111 ps (FF) | `flat_timing_first` |
+| clock pin slew | at most 60 ps | 84 ps on 3 tile pins and 59 engine pins | `tile_signoff_first`, `engine_signoff_first` |
+| static IR drop | 1.0% tile, 2.0% top | not judged in the tile; 2.67% VSS, 1.79% VDD at the top | `engine_signoff_first` |
+| SLVT share | at most 28% of cells | 23.2% tile, 8.5% engine, 21.9% assembled (placed) | `slvt-check` on the placed levels |
+| coverage, lines and branches | 90% | 99.5% and 98.7% tile, 99.7% and 99.4% engine | `tile_signoff_first`, `engine_signoff_first` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels; both benches; constraints of both levels
-in both modes; the flow to placement of the tile and global placement of the
-engine; CI.
+directed cases; full RTL of both levels, frozen at commit c1fb8f3 with the tile's
+port budgets as version 1 of its constraint set (specification, Port budgets);
+both benches with coverage; constraints of both levels in both modes; scan at
+both levels; clock trees; routing and GDS of both levels; the first whole
+sign-off run of each level and the first flat timing; CI.
 
-Open: the items in `tb/pending` and `signoff/pending`, and everything after
-placement (clock trees, routing, GDS, sign-off runs, flat timing, the budget
-revision and RTL freeze).
+Open: every row of `signoff/pending`, and the budget revision
+that the first flat timing calls for (`runs/flat_timing_first.rst`).
 
 ## Using it
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5,
-KLayout's Python module (`$PYTHON_EXE`) and Python 3.
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and
+Python 3.
 
 | command | what it does |
 |---|---|
 | `make model-test` | the reference model's unit tests |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make bench` | `signoff run --only lock,design,bench,mutants` on both levels |
-| `make tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-cts`, `tile-route`, `tile-finish` | the tile flow by stage |
-| `make tile-ci` | the tile to global placement, with the placement and floorplan checks |
-| `make engine-synth`, `engine-floorplan`, `engine-gpl`, `engine-check` | the engine flow |
+| `make bench-tile`, `bench-engine` | `signoff run --only lock,design,bench`, then the mutants, then coverage, each in its own folder |
+| `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage |
+| `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own |
+| `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
-| `make tile-image` | the layout picture of a tile stage |
-| `make signoff` | every level from a clean checkout through sign-off |
+| `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks |
+| `make flat-timing-all` | flat timing of the engine with eight tiles, SS and FF, both modes |
+| `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
+| `make tile-image`, `engine-image` | the layout picture of a stage |
 
-CI (`.ci/run`) runs `make model-test`, `make bench-tile`, `make bench-engine`
-(each the bench, then the mutants), `make tile-ci`, the floorplan check against a
-bad settings file, and the two early sign-off runs, and prints `N passed, N
-failed`. In a fresh clone with an empty HOME every step passed on commit a7f9993
-in about 20 minutes, the engine's mutants taking 12 of them. The tile's mutants
-catch 26 of 30 drawn and 19 of 20 in control logic, the engine's 29 of 30 and 17
-of 20.
+CI (`.ci/run`) runs the model tests, both benches with their mutants and
+coverage, the tile to global placement with its floorplan and scan checks, the
+floorplan check against a bad settings file, the four-state check and its bad
+input, and the early sign-off of both levels, and prints `N passed, N failed`. In
+a fresh clone with an empty HOME all nine steps passed on commit 2d4dc71 in
+22 minutes. The tile's mutants catch 26 of 30 drawn and 19 of 20 in control
+logic, the engine's 27 of 30 and 17 of 20.
 
 ## Where things are
 
@@ -81,10 +90,10 @@ of 20.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the two benches, their neighbour models and the SRAM models |
+| `tb/` | the two benches, their neighbour models, the SRAM models and our own simulation checks |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | directed cases, generated by `model/gen_cases.py` |
+| `tests/cases/` | directed cases and the bad inputs of our own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow configuration and hook scripts by level |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | flow configuration and hook scripts by level, our own layout checks and the flat timing |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
