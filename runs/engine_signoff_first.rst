@@ -9,6 +9,13 @@ First whole sign-off run of the engine
     grid, routing, antenna, power, corners, parasitics, sdc, constrained, exceptions; open: gatesim,
     structure, crossings, ir, drc, lvs, slack, clocks, electrical, levels, record
 
+.. image:: ../doc/images/sdm_engine_routed.png
+   :width: 100%
+
+The routed engine of this run (``make engine-image IMAGE_STAGE=6_final``): tiles 0
+to 3 west of the shared column and 4 to 7 east of it, the control bundles
+crossing the tiles on M6, the stations in the channels.
+
 As in the tile's first run, every check under "failed" failed only because its
 pending row was still listed (``nothing fails under the pending row``). The real
 misses:
