@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Arrays are mapped to flops before the memory passes run. Those passes fold read registers into
+# an array and widen or narrow its words, which leaves flops with another element's name or none.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # COARSE SYNTHESIS
 # Keep every module so that cells carry their module's name into the layout.
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
