@@ -272,7 +272,8 @@ if {$design eq "sdm_tile"} {
     if {[$buffer getOrient] ne "MY"} { fail "[$buffer getName] is [$buffer getOrient], not MY" }
     if {![near $left $core_left]} { fail "[$buffer getName] is not on the west edge" }
   }
-  if {![near $bottom_0 $top_1]} { fail "the prefetch buffers are not stacked" }
+  set gap [expr {$bottom_0 - $top_1}]
+  if {$gap < 0.5 || $gap > 2.0} { fail "the prefetch buffers are not stacked 0.5 to 2 um apart ([format %.2f $gap] um)" }
   if {![near [expr {($bottom_1 + $top_0) / 2}] [expr {($core_bottom + $core_top) / 2}] 3.0]} {
     fail "the prefetch buffers are not at the middle of the west edge"
   }

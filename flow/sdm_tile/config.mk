@@ -46,6 +46,9 @@ export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT_RATIO = 1.6
 export OUTLINE_CELL_GROWTH = 0.15     # scan about 8%, repair and the clock tree the rest
 export OUTLINE_MARGIN = 1.08
+# The core that the first synthesis of the frozen RTL gave at 53%. The engine's strip and the tile's
+# pins are laid out around it, so it is held while synthesis moves the cell area by a few um2.
+export OUTLINE_CORE = 115.128 184.41
 export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -74,7 +77,8 @@ export POST_CTS_CLOCK_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold inside a tile a few ps worse than the tile alone reads it.
+export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl

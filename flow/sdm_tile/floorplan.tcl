@@ -63,9 +63,12 @@ channel_blockage [expr {$context_left - $escape}] $core_bottom $context_left [ex
 
 # PREFETCH BUFFERS
 # Middle of the west edge, mirrored so that their pins face the logic. Bank 0 sits above bank 1.
+# Abutted, the M4 shapes along their facing edges broke the spacing rule, so bank 0 stands four rows
+# higher.
 set prefetch_height [lindex [macro_size $prefetch_0] 1]
+set prefetch_gap 1.08
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-place_macro -macro_name $prefetch_0 -location [list $core_left $middle] -orientation MY
+place_macro -macro_name $prefetch_0 -location [list $core_left [expr {$middle + $prefetch_gap}]] -orientation MY
 place_macro -macro_name $prefetch_1 -location [list $core_left [expr {$middle - $prefetch_height}]] -orientation MY
 
 foreach name [list $reorder_0 $reorder_1 $context $prefetch_0 $prefetch_1] {
@@ -96,8 +99,9 @@ place_row [concat [ports noc_in_*] [ports noc_out_*]] M5 south $corner_keepout [
 
 # WEST EDGE
 # Control pins stand above and below the prefetch buffers, which block M4 in the middle of the edge.
+# The upper rows count from where bank 0 stood before the gap, so the abstract's pins did not move.
 set prefetch_bottom [expr {double([[[$block findInst $prefetch_1] getBBox] yMin]) / $dbu}]
-set prefetch_top [expr {double([[[$block findInst $prefetch_0] getBBox] yMax]) / $dbu}]
+set prefetch_top [expr {double([[[$block findInst $prefetch_1] getBBox] yMax]) / $dbu + $prefetch_height}]
 place_row [concat [ports tcmd_*] [ports rst_n] [ports scan_*]] M4 west \
   [expr {$prefetch_top + $prefetch_keepout}] [expr {$die_top - $corner_keepout}]
 place_row [concat [ports fetch_*] [ports tcpl_*]] M4 west \

@@ -29,6 +29,13 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
+
+# A held outline wins over the computed one, since the engine's floorplan is built around it.
+if {[info exists ::env(OUTLINE_CORE)] && [llength $::env(OUTLINE_CORE)] == 2} {
+  lassign $::env(OUTLINE_CORE) width height
+  puts [format "Outline: held at %.2f x %.2f um, %.1f%% of it for the grown cells and the macros" \
+    $width $height [expr {100.0 * ($cell_area * (1.0 + $::env(OUTLINE_CELL_GROWTH)) + $macro_area) / ($width * $height)}]]
+}
 set margin $::env(OUTLINE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
