@@ -157,23 +157,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "Scan: chain $port holds [llength $members] flops"
 }
 
-# Buffers left without a load, from repairs of the old links, go.
-set removed 1
+# Buffers left without a load, from repairs of the old links, go. The resizer removes them, because it
+# keeps the drivers of the netlist in a list of its own, and a cell destroyed behind its back made the
+# next repair_design crash.
 set total 0
-while {$removed} {
-  set removed 0
+estimate_parasitics -placement
+while 1 {
+  set dangling {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
     if {[string match clkload* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
+    set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    incr removed
-    incr total
+    lappend dangling [$inst getName]
   }
+  if {![llength $dangling]} break
+  # A name that the timer does not find would leave the list short, and an empty list removes every buffer.
+  set cells {}
+  foreach name $dangling {
+    lappend cells {*}[get_cells -quiet [string map {/ \\/} $name]]
+  }
+  if {[llength $cells] != [llength $dangling]} { error "Scan: the timer does not find every one of [join $dangling {, }]" }
+  set before [llength [$block getInsts]]
+  rsz::remove_buffers_cmd $cells
+  if {[llength [$block getInsts]] >= $before} { error "Scan: remove_buffers left the dangling buffers [join $dangling {, }]" }
+  incr total [expr {$before - [llength [$block getInsts]]}]
 }
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
