@@ -480,7 +480,9 @@ covers scan flops, repair buffers and the clock tree. The first synthesis of the
 full tile gave ``A`` of about 6,000 um2, so the core is about 119 x 190 um
 instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
 12 um channels and 40 um shared column the strip then grows to about 1,130 x
-217 um.
+217 um. Once the RTL was frozen, its synthesis gave a core of 115.13 x 184.41 um
+(a die of 117.29 x 186.57 um), and the flow holds that outline, because the
+engine's strip and the tile's pins are laid out around it.
 
 Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
 edge and none stands against another's pin edge. An SRAM blocks M1 to M4, so no
@@ -490,7 +492,9 @@ flush with the north edge and bank 1 with the south edge. The context table
 stands on the south edge west of bank 1 in R0, with a 12 um channel between them
 that takes the wires of bank 1's lower pins north past the table. A 4 um lane of
 wires only runs along each of these three pin edges. The prefetch buffers stand
-one above the other in the middle of the west edge, mirrored (MY) to face east.
+one above the other in the middle of the west edge, mirrored (MY) to face east,
+1.08 um apart, since abutted they break the M4 spacing rule at their facing
+edges.
 Host ports are on the north edge west of the reorder banks, NoC ports on the
 south edge west of the context table, control and scan ports on the west edge
 above and below the prefetch buffers, and ``clk`` at the middle of the north
