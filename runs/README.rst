@@ -143,3 +143,12 @@ Overflow is global routing's, DRC the router's markers.
      - 0
      - 0 (engine), 1 (tile)
      - not read
+   * - ``tile_eco_route_attempt`` (2d4dc71 layout)
+     - tile
+     - ECO repair and detailed route, stopped
+     - -39.9 (flow's own extraction)
+     - not read
+     - +2.1 before the ECO
+     - not run
+     - 699,103 at 30% of the first pass
+     - not read
