@@ -66,9 +66,10 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
+# Leaves of 30 sinks over 80 um ran 125 um along a station and reached 84 ps of slew at sign-off.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 80
+	-sink_clustering_size 20 -sink_clustering_max_diameter 40
 export POST_CTS_CLOCK_TCL = $(ENGINE_FLOW)/clock_balance.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
@@ -85,6 +86,7 @@ export MACRO_EVACUATE = 1
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Timing repair after global routing would legalize its buffers over the tiles without the step above.
+# The flow's repair after global routing would legalize its buffers over the tiles, so the hook
+# repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_grt.tcl
