@@ -149,8 +149,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # scan_out
+  # The port's old net keeps the port's name, and any loads that it still has. Written out under that
+  # name, it would become the port bit in the netlist and fight the new buffer, so it is renamed.
   set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_out getName]} {
+    $old_net rename "scan_out_${port}_loads"
+  }
   set port_net [odb::dbNet_create $block "scan_out_${port}_port"]
   $scan_out connect $port_net
   port_buffer $scan_out $net $port_net "scan_out_buffer_$port"
