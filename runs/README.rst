@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow. Slack and TNS are setup at the slow corner
 with estimated parasitics and ideal clocks unless the stage says otherwise.
-Overflow is global routing's, DRC the router's markers.
+Overflow is global routing's, DRC the router's markers. ``signoff.csv`` holds the
+figures of each whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,12 @@ Overflow is global routing's, DRC the router's markers.
      - not run
      - 699,103 at 30% of the first pass
      - not read
+   * - ``tile_signoff_second`` (1b4f91e)
+     - tile
+     - GDS and whole sign-off run
+     - -6 (sign-off, extracted)
+     - -6
+     - -1 TT, -5 FF
+     - 0
+     - 0
+     - 11,844 (6,756 cells, 5,087 SRAMs)
