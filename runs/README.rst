@@ -162,3 +162,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,844 (6,756 cells, 5,087 SRAMs)
+   * - ``engine_signoff_second`` (655462b)
+     - engine
+     - GDS and whole sign-off run
+     - -78 (sign-off, extracted); -94 at global route
+     - not read
+     - -13 TT, -36 FF
+     - 0
+     - 1
+     - not read
+   * - ``flat_timing_second`` (second layouts)
+     - engine with eight tiles, flat
+     - flat timing, SS and FF, both modes
+     - -79 top, -45 worst tile (SS, extracted)
+     - not read
+     - -36 top, -19 worst tile (FF)
+     - 0
+     - 1 (engine), 0 (tile)
+     - not read

@@ -65,9 +65,19 @@ kept the port's name and three and two functional loads. Written to the netlist
 under that name it became the port bit, so the bit had two drivers (structure),
 three registers no longer matched synthesis (equiv, rtl), and every bench run on
 the final netlist failed (gatesim, and with it power and ir). The restitch now
-renames that net (5a61290). With only that rename applied to this routed tile,
-``signoff run --only structure,equiv`` passes both. The tile is not yet rebuilt
-with the fix.
+renames that net (5a61290). The tile is not yet rebuilt with the fix, so a
+copy of this routed tile got only that rename (a one-line odb edit, no cell or
+wire changed) and a whole run of its own, with its own configuration pointing at
+the copy::
+
+    SIGNOFF FAIL sdm_tile (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir,
+    record; open: slack, electrical
+
+Every check under "failed" there failed only for its pending row: structure,
+equiv, rtl (every register and SRAM input proved), the final-netlist benches and
+drc pass, power is 49.4 mW (9.96 mW in the clock) and the static drop 0.39% on
+VSS and 0.34% on VDD from the M5 pins, against 1.0%. Slack and electrical are
+as in the table.
 
 Figures of the run: 40,716 synthesized cells, 45,539 placed, cell area
 6,756 um2 plus 5,087 um2 of SRAMs, utilization 56.2%, wire 370 mm, mean clock

@@ -13,12 +13,13 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 The routed tile (run `tile_signoff_first`, commit 2c1c4fa): reorder banks stacked
 on the east edge, the context table on the south edge west of them, the prefetch
-buffers on the west (control) edge.
+buffers on the west (control) edge. The routed engine is in
+`runs/engine_signoff_first.rst`.
 
-**Not signed off.** Both levels are routed to GDS and have had one whole sign-off
-run each, and the assembled engine has had its first flat timing. Setup misses
-by 29 ps in the tile alone and by 345 ps at the top, and the other misses stand in
-`signoff/pending`.
+**Not signed off.** Both levels are routed to GDS and have had two whole sign-off
+runs each, and the assembled engine has had two flat timings. In the second pass
+setup misses by 6 ps in the tile alone and by 78 ps at the top, and the other
+misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,18 +29,18 @@ by 29 ps in the tile alone and by 345 ps at the top, and the other misses stand 
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 221f447 |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
-| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,712 synthesized, 44,299 placed | `tile_signoff_first` |
+| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,716 synthesized, 45,539 placed | `tile_signoff_second` |
 | shared-logic cells | about 14,000 planned | 22,311 synthesized, 37,801 placed | `engine_signoff_first` |
-| tile utilization | 53% | 52% placed, 55.7% routed | `tile_place_met`, `tile_signoff_first` |
-| setup, SS, each level alone | no violation | -29 ps tile, -343 ps engine | `tile_signoff_first`, `engine_signoff_first` |
-| hold, FF, each level alone | no violation | -20 ps tile, -26 ps engine | `tile_signoff_first`, `engine_signoff_first` |
-| flat timing, eight contexts, SS and FF, both modes | no violation | setup -54 ps worst tile, -345 ps top (SS); hold -7 ps worst tile, -25 ps top (FF) | `flat_timing_first` |
-| clock insertion through the hierarchy | at most 595 ps | 588 ps (SS) | `flat_timing_first` |
-| clock skew through the hierarchy | at most 100 ps | 99 ps (SS), 111 ps (FF) | `flat_timing_first` |
-| clock pin slew | at most 60 ps | 84 ps on 3 tile pins and 59 engine pins | `tile_signoff_first`, `engine_signoff_first` |
-| static IR drop | 1.0% tile, 2.0% top | not judged in the tile; 2.67% VSS, 1.79% VDD at the top | `engine_signoff_first` |
+| tile utilization | 53% | 53.0% at the floorplan, 56.2% routed | `tile_signoff_second` |
+| setup, SS, each level alone | no violation | -6 ps tile, -78 ps engine | `tile_signoff_second`, `engine_signoff_second` |
+| hold, FF, each level alone | no violation | -5 ps tile, -36 ps engine | `tile_signoff_second`, `engine_signoff_second` |
+| flat timing, eight contexts, SS and FF, both modes | no violation | first: setup -54 ps worst tile, -345 ps top (SS), hold -7 and -25 ps (FF); second: setup -45 and -79 ps, hold -19 and -36 ps | `flat_timing_first`, `flat_timing_second` |
+| clock insertion through the hierarchy | at most 595 ps | 588 ps, then 584 ps (SS) | `flat_timing_first`, `flat_timing_second` |
+| clock skew through the hierarchy | at most 100 ps | 99 and 111 ps, then 126 and 110 ps (SS and FF) | `flat_timing_first`, `flat_timing_second` |
+| clock pin slew | at most 60 ps | 47 ps tile; 107 ps on 44 engine pins | `tile_signoff_second`, `engine_signoff_second` |
+| static IR drop | 1.0% tile, 2.0% top | 0.39% tile (its layout with the scan_out rename); 1.95% VSS, 1.49% VDD top | `tile_signoff_second`, `engine_signoff_second` |
 | SLVT share | at most 28% of cells | 23.2% tile, 8.5% engine, 21.9% assembled (placed) | `slvt-check` on the placed levels |
-| coverage, lines and branches | 90% | 99.5% and 98.7% tile, 99.7% and 99.4% engine | `tile_signoff_first`, `engine_signoff_first` |
+| coverage, lines and branches | 90% | 99.5% and 98.7% tile, 99.7% and 99.4% engine | `tile_signoff_second`, `engine_signoff_first` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
@@ -53,7 +54,9 @@ both levels; clock trees; routing and GDS of both levels; the first whole
 sign-off run of each level and the first flat timing; CI.
 
 Open: every row of `signoff/pending`, and the budget revision
-that the first flat timing calls for (`runs/flat_timing_first.rst`).
+that the first flat timing calls for (`runs/flat_timing_first.rst`). The tile's
+scan_out fix (5a61290) and the engine's global-routing change found in
+`runs/engine_signoff_second.rst` wait for the next build of each level.
 
 ## Using it
 
@@ -80,8 +83,8 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit 2d4dc71 in
-22 minutes. The tile's mutants catch 26 of 30 drawn and 19 of 20 in control
+a fresh clone with an empty HOME all nine steps passed on commit f191ac0 in
+21 minutes. The tile's mutants catch 26 of 30 drawn and 19 of 20 in control
 logic, the engine's 27 of 30 and 17 of 20.
 
 ## Where things are
