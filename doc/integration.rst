@@ -49,8 +49,8 @@ carry power only.
 Power
 -----
 
-Power enters on M9 from the chip's bumps, each rail's bumps on a 50 um grid. The
-engine's own static drop is held to 2.0% of the supply from those bumps and each
+Power enters on M9 from the chip's bumps, each rail's bumps on a 50 um grid, each
+bump a pad of about 16 um over one M9 strap of its rail. The engine's own static drop is held to 2.0% of the supply from those bumps and each
 tile's to 1.0% from its M5 pins.
 
 Scan

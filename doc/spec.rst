@@ -613,4 +613,5 @@ Power
 
 The tile's static drop is at most 1.0% of the supply on each rail, from its M5
 pins. The top's is at most 2.0%, from the bumps on M9 (each rail's bumps on a
-50 um grid). Their sum stays within the 3% target. Each SRAM counts as 1.2 mW.
+50 um grid). The analysis feeds each bump's strap at five points 4 um apart,
+along the 16 um of its pad. Their sum stays within the 3% target. Each SRAM counts as 1.2 mW.
