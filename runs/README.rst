@@ -170,7 +170,7 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - -13 TT, -36 FF
      - 0
      - 1
-     - not read
+     - 180,642 (5,583 cells, 175,059 tiles)
    * - ``flat_timing_second`` (second layouts)
      - engine with eight tiles, flat
      - flat timing, SS and FF, both modes

@@ -45,6 +45,14 @@ Detailed routing took 74 minutes and left 1 router marker. Fill and GDS took
 Sign-off
 --------
 
+The run took 60 minutes, drc 58 of them::
+
+    SIGNOFF FAIL sdm_engine (not signed off): 20 passed; failed: routing, ir, drc, lvs, record;
+    open: gatesim, slack, clocks, electrical, levels
+
+Of the failed checks, ir, drc, lvs and record failed only for their stale
+pending rows, and routing for one router marker that had no row.
+
 .. list-table::
    :header-rows: 1
 
@@ -90,3 +98,8 @@ the first cycles before the reset reaches the tile, so the check fires on
 random queue state. The seed 3 and all-ones starts pass, and the synthesized
 netlist passes from every start. The check must wait for the first reset; that
 change to the frozen RTL has not been made.
+
+Figures of the run: 22,311 synthesized cells, 36,945 placed, cell area
+5,583 um2, wire 944 mm, power 38.1 mW of which 16.2 mW in the clock (tiles not
+counted), mean clock arrival 482 ps at SS with 112 ps of skew at the top's
+registers.
