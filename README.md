@@ -83,7 +83,7 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit f191ac0 in
+a fresh clone with an empty HOME all nine steps passed on commit 926c07e in
 21 minutes. The tile's mutants catch 26 of 30 drawn and 19 of 20 in control
 logic, the engine's 27 of 30 and 17 of 20.
 
