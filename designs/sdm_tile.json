@@ -70,7 +70,7 @@
  "flow": {
   "config": "flow/sdm_tile/config.mk",
   "sdc": [
-   "constraints/sdm_tile_func.sdc"
+   "constraints/sdm_tile_func_v2.sdc"
   ]
  },
  "goal": {

@@ -536,9 +536,50 @@ eases its 50 ps input hold. After the tree the scan chains are stitched again by
 clock arrival (see Modes), so that few links run into a later clock.
 
 The latest register, with the 5% late derate, must be within 595 ps of the
-``clk`` port: at most 270 ps to the latest tile pin and 260 ps inside the tile,
-(270 + 260) x 1.05 = 557 ps. Skew across the hierarchy is at most 100 ps. Both are
-measured by the flat timing.
+``clk`` port, and the skew across the hierarchy is at most 100 ps, at SS and FF.
+Both are measured by the flat timing, and they are shared out between the levels
+as below. Arrivals are taken midway between early and late, where the two 5%
+derates cancel, except for the latest insertion.
+
+.. list-table:: Clock budget at SS (FF in parentheses where it binds)
+   :header-rows: 1
+
+   * - share
+     - owner
+     - budget
+     - first flat timing
+   * - ``clk`` port to the tile pins, latest pin
+     - top trunk
+     - 270 ps
+     - 295 ps (tiles 2 and 3)
+   * - spread of the eight tile pins
+     - top trunk
+     - 15 ps
+     - 24 ps
+   * - tile pin to the mean register
+     - tile tree
+     - 220 ps
+     - 218 ps
+   * - spread of the tile's registers
+     - tile tree
+     - 50 ps
+     - 67 ps (tile alone, run ``tile_signoff_second``)
+   * - top registers and stations, mean against the tiles' mean
+     - top tree
+     - within 10 ps
+     - 8 ps early (25 ps at FF)
+   * - spread of the top registers and stations
+     - top tree
+     - 50 ps
+     -
+
+Every tile register then arrives within 32.5 ps of the tiles' mean arrival
+(7.5 ps for the pin and 25 ps inside), and every top register within 35 ps of it
+(10 ps and 25 ps), so the skew is at most 67.5 ps and leaves 32.5 ps. The latest
+register arrives at most 270 + 220 + 25 = 515 ps after the port at the middle of
+its arrival, and 541 ps with the late derate, 54 ps within the limit. Stations
+follow the same split as the rest of the top, and their clock pins must meet the
+60 ps clock slew limit and the port skew limit at station registers.
 
 Every port delay, at both levels, counts from the mean clock arrival at our own
 registers (``at_mean_arrival clk`` in the constraints), because the neighbours are
@@ -605,8 +646,111 @@ the top's budget plus what lies between the tile and the top's port or station.
 
 Every minimum delay is 0. Every tile input is registered at the pin and every
 output comes from a flop, so these budgets leave the tile most of the cycle.
-Version 2 follows from the first flat timing of all eight contexts at SS and FF
-in both modes.
+
+Version 2 of the tile's constraint set (``sdm_tile_func_v2.sdc`` and
+``sdm_tile_shift_v2.sdc``) replaces it. Both versions stay in ``constraints/``.
+Version 2 is derived from the first flat timing (run ``flat_timing_first``), in
+which the flat timing script reported, for each of the eight tile copies and each
+port class, what a tile pin sees in its context: the latest and earliest arrival
+at an input and the required times at an output, counted from the mean clock
+arrival at that copy's registers as the tile's own SDC counts them. The script
+also reports how much of each figure comes from the top's hold buffers on the
+path. Those buffers are left out, because the revised minimum delays make the
+tile repair hold on its side of every pin, once. Each figure is the worst of the
+eight contexts, rounded to 5 ps, plus 5 ps for a maximum and minus 5 ps for a
+minimum. The second flat timing (run ``flat_timing_second``) checks it. Where a
+maximum was later there (reset, host and control outputs), the later figure sets
+the budget. Its earlier minimums come from stations and top registers that ran
+19 to 41 ps ahead of the tiles at FF. The clock split below bounds that offset
+to 10 ps, so those figures do not set the budget, and the flat timing under
+version 2 checks them.
+
+.. list-table:: Port budgets in ps, max and min, from the mean register arrival
+   :header-rows: 1
+
+   * - tile ports
+     - version 1
+     - first flat timing (worst context)
+     - second flat timing
+     - version 2
+   * - host inputs
+     - 440, 0
+     - 443 (tile 7), 4 (tile 3)
+     - 435, -3
+     - 450, -5
+   * - host outputs
+     - 440, 0
+     - 520 (tile 3), 63 (tile 7)
+     - 558, 63
+     - 565, 55
+   * - NoC inputs
+     - 400, 0
+     - 573 (tile 7), 4 (tile 3)
+     - 549, -1
+     - 580, -5
+   * - NoC outputs
+     - 400, 0
+     - 400 (tile 3), 63 (tile 7)
+     - 409, 63
+     - 415, 55
+   * - control inputs (``tcmd_*``, ``fetch_*``, ``tcpl_*``)
+     - 120, 0
+     - 366 (tile 6), 14 (tile 7)
+     - 263, -6
+     - 375, 5
+   * - control outputs
+     - 120, 0
+     - 58 (tile 7), 11 (tile 2)
+     - 81, -7
+     - 90, 5
+   * - ``rst_n``
+     - 120, 0
+     - 225 (tile 4), 61 (tile 3)
+     - 326, 49
+     - 335, 55
+   * - ``scan_in*`` in ``func``
+     - 120, 0
+     - 469 (tile 1), 34 (tile 5)
+     - 379, 25
+     - 475, 25
+   * - ``scan_out*`` in ``func``
+     - 120, 0
+     - 457 (tile 5), 42 (tile 7)
+     - 327, 31
+     - 465, 35
+   * - ``scan_in*``, ``scan_out*`` in ``shift``
+     - 4,400, 0
+     - as in ``func``
+     -
+     - 4,400, 25 and 35
+
+Maximums come from the slow corner and minimums from the fast one. The reasons
+for the changes:
+
+* Host inputs. The first flat timing put ``hostN_wreq_ready`` about 520 ps after
+  the mean, 73 ps of which were hold buffers that the top had added on a path that
+  the tile had already repaired. Without them the worst host input is at 443 ps.
+  The tile's ready inputs now drive only a few registers each (see Tile internal
+  interfaces), so a late budget no longer starves the tile.
+* Outputs. A top output budget counts from the late arrival of the top's
+  reference register, and the tile's from its own early mean, so with the 5%
+  derates a host output has about 520 ps of budget instead of 440 ps. The outputs
+  leave the tile from flops near the pins, so the tile still meets it.
+* NoC and control inputs. Global routing of the first top detoured tile
+  crossings through the margins, so NoC and control inputs arrived up to 573 and
+  366 ps after the mean. Every input is registered at the pin, so the tile takes
+  these as they are, and the top's timing is judged against its own budgets.
+* Minimums. Version 1's 0 ps made the tile repair hold against arrivals that no
+  context gives (station outputs, reset, scan), and on host and NoC inputs the
+  top repaired the same paths again. Version 2 takes what the top delivers, so
+  each path is repaired once, at the level whose delay is short.
+* ``rst_n`` has a class of its own, since it leaves the station's reset register
+  with more fanout than a control signal.
+
+The tile's ``clk`` pin sees, in every context, a rising edge between 245 and
+320 ps after the engine's ``clk`` port at SS (early and late with derates) and
+between 180 and 240 ps at FF. Both flat timings gave 247 to 318 ps and 181 to
+237 ps.
 
 Power
 -----

@@ -251,6 +251,8 @@ proc active_edge {cell} {
 set edges {}
 set counts {}
 set sums {}
+set early_sums {}
+set late_sums {}
 set latest ""
 set early ""
 set late ""
@@ -282,6 +284,8 @@ foreach pin [all_registers -clock_pins] {
   set name [context $pin]
   dict incr counts $name
   dict set sums $name [expr {[dict exists $sums $name] ? [dict get $sums $name] + $middle : $middle}]
+  dict set early_sums $name [expr {[dict exists $early_sums $name] ? [dict get $early_sums $name] + $minimum : $minimum}]
+  dict set late_sums $name [expr {[dict exists $late_sums $name] ? [dict get $late_sums $name] + $maximum : $maximum}]
   if {$latest eq "" || $maximum > [lindex $latest 0]} { set latest [list $maximum [get_full_name $pin]] }
   if {$early eq "" || $middle < [lindex $early 0]} { set early [list $middle [get_full_name $pin]] }
   if {$late eq "" || $middle > [lindex $late 0]} { set late [list $middle [get_full_name $pin]] }
@@ -300,6 +304,164 @@ if {$latest eq ""} { stop "no register has a clock arrival" }
 # The mean arrival of each context shows how the top's tree lines its registers up with the tiles'.
 dict for {name count} $counts {
   puts [format "clock mean %-8s %8s ns over %d registers" $name [ns [expr {[dict get $sums $name] / $count}]] $count]
+}
+
+# PORT BUDGETS
+# What each tile pin sees in its context, in the tile's own frame: an input's arrival and an
+# output's required time, counted from the mean arrival at that tile's registers, as the tile's SDC
+# counts them. A tile pin is no timing node here, so an input takes its latest arrival at a load
+# inside the tile (which counts the tile's own wire too) and its earliest at the driver outside, and
+# an output its required times at the driver inside. Each figure is the worst of the class.
+proc port_class {port} {
+  switch -glob -- $port {
+    host_* { return host }
+    noc_* { return noc }
+    tcmd_* - fetch_* - tcpl_* { return control }
+    scan_* { return scan }
+    rst_n { return reset }
+    clk { return clock }
+  }
+  return ""
+}
+
+proc pin_time {pin property pick} {
+  set found {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} { lappend found [sta::time_ui_sta $value] }
+  }
+  if {![llength $found]} { return "" }
+  return [tcl::mathfunc::$pick {*}$found]
+}
+
+proc keep_worst {name value pick {pin ""}} {
+  upvar budgets budgets
+  if {$value eq ""} return
+  if {![dict exists $budgets $name] || [tcl::mathfunc::$pick $value [lindex [dict get $budgets $name] 0]] == $value} {
+    dict set budgets $name [list $value $pin]
+  }
+}
+
+# The delay (seconds) of the top's hold buffers on the worst path through a pin. The revised
+# budgets leave them out, since the tile repairs hold on its own side of a pin.
+proc top_hold_delay {pin side} {
+  set delay 0.0
+  foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set point_pin [get_property $point pin]
+      set arrival [sta::time_ui_sta [get_property $point arrival]]
+      if {$previous ne "" && [regexp {^hold\d+/} [get_full_name $point_pin]] &&
+          [get_property $point_pin direction] eq "output"} {
+        set delay [expr {$delay + $arrival - $previous}]
+      }
+      set previous $arrival
+    }
+  }
+  return $delay
+}
+
+if {[info exists ::env(FLAT_BUDGETS)] && [string trim $::env(FLAT_BUDGETS)] ne ""} {
+  set period [sta::time_ui_sta 888]
+  set setup_uncertainty [sta::time_ui_sta 27]
+  set hold_uncertainty [sta::time_ui_sta 8]
+  set budgets {}
+  set unread {}
+  foreach tile $tiles {
+    set early_mean [expr {[dict get $early_sums $tile] / [dict get $counts $tile]}]
+    set late_mean [expr {[dict get $late_sums $tile] / [dict get $counts $tile]}]
+    foreach port [get_pins $tile/*] {
+      set name [get_name $port]
+      regsub {\[\d+\]$} $name {} base
+      set class [port_class $base]
+      if {$class eq ""} { stop "tile pin $name belongs to no port class" }
+      set direction [get_property $port direction]
+      set inside {}
+      set outside {}
+      set net [get_nets -quiet $tile/$name]
+      if {![llength $net]} { lappend unread "$tile/$name"; continue }
+      set connected [$net connected_pin_iterator]
+      set leaves {}
+      while {[$connected has_next]} {
+        set leaf [$connected next]
+        if {[$leaf liberty_port] ne "NULL"} { lappend leaves $leaf }
+      }
+      $connected finish
+      foreach leaf $leaves {
+        set leaf_name [get_full_name $leaf]
+        set where [expr {[string match $tile/* $leaf_name] ? "inside" : "outside"}]
+        lappend $where [list $leaf [get_property $leaf direction]]
+      }
+      if {$direction eq "input"} {
+        set drivers [lsearch -all -inline -index 1 -exact $outside output]
+        set loads [lsearch -all -inline -index 1 -exact $inside input]
+        if {![llength $drivers] || ![llength $loads]} { lappend unread "$tile/$name"; continue }
+        if {$class eq "clock"} {
+          foreach load $loads {
+            set latest [get_property [lindex $load 0] arrival_max_rise]
+            set earliest [get_property [lindex $load 0] arrival_min_rise]
+            keep_worst [list $tile clock pin latest] [sta::time_ui_sta $latest] max
+            keep_worst [list $tile clock pin earliest] [sta::time_ui_sta $earliest] min
+          }
+          continue
+        }
+        foreach load $loads {
+          set arrival [pin_time [lindex $load 0] arrival_max max]
+          if {$arrival ne ""} { keep_worst [list $tile $class input max] [expr {$arrival - $late_mean}] max [lindex $load 0] }
+        }
+        foreach driver $drivers {
+          set arrival [pin_time [lindex $driver 0] arrival_min min]
+          if {$arrival ne ""} { keep_worst [list $tile $class input min] [expr {$arrival - $early_mean}] min [lindex $driver 0] }
+        }
+      } else {
+        set drivers [lsearch -all -inline -index 1 -exact $inside output]
+        if {![llength $drivers]} { lappend unread "$tile/$name"; continue }
+        foreach driver $drivers {
+          set pin [lindex $driver 0]
+          set arrival [pin_time $pin arrival_max max]
+          set slack [pin_time $pin slack_max min]
+          if {$arrival ne "" && $slack ne ""} {
+            set required [expr {$arrival + $slack}]
+            keep_worst [list $tile $class output max] [expr {$period + $early_mean - $setup_uncertainty - $required}] max $pin
+          }
+          set arrival [pin_time $pin arrival_min min]
+          set slack [pin_time $pin slack_min min]
+          if {$arrival ne "" && $slack ne ""} {
+            set required [expr {$arrival - $slack}]
+            keep_worst [list $tile $class output min] [expr {$late_mean + $hold_uncertainty - $required}] min $pin
+          }
+        }
+      }
+    }
+  }
+  # Pins that a tile leaves unconnected (a constant scan output in func, say) have no timing.
+  puts "port budgets: [llength $unread] tile pins without a driver or a load left out"
+  foreach name [lrange $unread 0 4] { puts "  left out: $name" }
+  set file [open [string trim $::env(FLAT_BUDGETS)] w]
+  puts $file "context,class,direction,bound,ps,top_hold_ps,without_top_hold_ps,pin"
+  foreach key [lsort [dict keys $budgets]] {
+    lassign [dict get $budgets $key] value pin
+    if {[lindex $key 1] eq "clock"} {
+      puts $file "[join $key ,],[format %.1f [expr {$value * 1e12}]],,,"
+      continue
+    }
+    # The top's hold buffers lie outside the tile pin on every path, so each figure without them
+    # is smaller by their delay, inputs and outputs, max and min alike.
+    set hold [top_hold_delay $pin [lindex $key 3]]
+    set without [expr {$value - $hold}]
+    set row [list [format %.1f [expr {$value * 1e12}]] [format %.1f [expr {$hold * 1e12}]] [format %.1f [expr {$without * 1e12}]]]
+    puts $file "[join $key ,],[join $row ,],[get_full_name $pin]"
+    puts [format "budget %-8s %-8s %-6s %-3s %7s ps, top hold buffers %6s ps, without %7s ps" {*}$key {*}$row]
+  }
+  foreach tile $tiles {
+    puts [format "budget %-8s clock pin %s to %s ps, register mean %s to %s ps" $tile \
+      [format %.1f [expr {[lindex [dict get $budgets [list $tile clock pin earliest]] 0] * 1e12}]] \
+      [format %.1f [expr {[lindex [dict get $budgets [list $tile clock pin latest]] 0] * 1e12}]] \
+      [format %.1f [expr {[dict get $early_sums $tile] / [dict get $counts $tile] * 1e12}]] \
+      [format %.1f [expr {[dict get $late_sums $tile] / [dict get $counts $tile] * 1e12}]]]
+  }
+  close $file
+  puts "port budgets written to [string trim $::env(FLAT_BUDGETS)]"
 }
 
 set insertion [lindex $latest 0]

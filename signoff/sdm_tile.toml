@@ -9,44 +9,47 @@ gds = "build/sdm_tile/results/asap7/sdm_tile/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/sdm_tile_func.sdc"]
+sdc = ["constraints/sdm_tile_func_v2.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sdm_tile_shift.sdc"]
+sdc = ["constraints/sdm_tile_shift_v2.sdc"]
 
-# PORT BUDGETS, VERSION 1
-# From the mean clock arrival at the tile registers: the top's 400 ps plus its port
-# buffer and wire on host pins, 360 ps plus 40 ps on NoC pins, and a station's
-# clock-to-output with about 20 um of wire on control pins.
+# PORT BUDGETS, VERSION 2
+# The worst of the eight contexts in the first flat timing, checked against the second, without the
+# top's hold buffers (the specification's Port budgets section derives each figure).
 [[timing.port]]
 name = ["host_*"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [-0.005, 0.450]
+output_ns = [0.055, 0.565]
 
 [[timing.port]]
 name = ["noc_*"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [-0.005, 0.580]
+output_ns = [0.055, 0.415]
 
 [[timing.port]]
-name = ["tcmd_*", "fetch_*", "tcpl_*", "rst_n"]
-input_ns = [0.0, 0.120]
-output_ns = [0.0, 0.120]
+name = ["tcmd_*", "fetch_*", "tcpl_*"]
+input_ns = [0.005, 0.375]
+output_ns = [0.005, 0.090]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.055, 0.335]
 
 # Scan data shares the west edge with the control bundle. In shift mode a chain
 # link has most of the 10 ns period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.120]
-output_ns = [0.0, 0.120]
+input_ns = [0.025, 0.475]
+output_ns = [0.035, 0.465]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
+input_ns = [0.025, 4.4]
+output_ns = [0.035, 4.4]
 
 # Every tile input comes from a station register or a top port buffer, and every
 # output drives a station input about 20 um away or a top port buffer.

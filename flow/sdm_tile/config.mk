@@ -8,7 +8,7 @@ PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
 
 # SOURCES
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(FLOW_SCRIPTS)/design_files.py $(PROJECT_ROOT)/designs/sdm_tile.json))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/sdm_tile_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sdm_tile_func_v2.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 # SRAMS
