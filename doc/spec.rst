@@ -556,10 +556,10 @@ derates cancel, except for the latest insertion.
      - top trunk
      - 15 ps
      - 24 ps
-   * - tile pin to the mean register
+   * - tile pin to the latest register
      - tile tree
-     - 220 ps
-     - 218 ps
+     - 255 ps
+     - 266 ps (tile 3, a leaf with 84 ps of slew)
    * - spread of the tile's registers
      - tile tree
      - 50 ps
@@ -576,8 +576,11 @@ derates cancel, except for the latest insertion.
 Every tile register then arrives within 32.5 ps of the tiles' mean arrival
 (7.5 ps for the pin and 25 ps inside), and every top register within 35 ps of it
 (10 ps and 25 ps), so the skew is at most 67.5 ps and leaves 32.5 ps. The latest
-register arrives at most 270 + 220 + 25 = 515 ps after the port at the middle of
-its arrival, and 541 ps with the late derate, 54 ps within the limit. Stations
+register arrives at most 270 + 255 = 525 ps after the port at the middle of its
+arrival, and 551 ps with the late derate, 44 ps within the limit. Inside the tile,
+clock gates whose registers arrive more than 10 ps before the mean of the free
+registers get delay buffers ahead of them after the tree is built, which moves
+the early registers up to the rest without delaying the latest. Stations
 follow the same split as the rest of the top, and their clock pins must meet the
 60 ps clock slew limit and the port skew limit at station registers.
 
