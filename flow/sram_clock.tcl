@@ -2,8 +2,11 @@
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the register tree
 # SRAM_CLOCK_LEVELS above the leaf net nearest the pin. The buffer keeps the long stub off the
 # tree's nets and holds the pin's slew.
+# SRAM_CLOCK_LEVELS_BY_MASTER gives other levels to some SRAM masters. Each level up clocks the SRAM
+# about 20 ps (FF) earlier, which pays the 50 ps hold time of its inputs out of their setup slack.
 set block [ord::get_db_block]
-set levels $::env(SRAM_CLOCK_LEVELS)
+set levels_by_master {}
+if {[info exists ::env(SRAM_CLOCK_LEVELS_BY_MASTER)]} { set levels_by_master $::env(SRAM_CLOCK_LEVELS_BY_MASTER) }
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 
 proc box_centre {box} {
@@ -36,6 +39,8 @@ if {![llength $leaves]} { error "Clock: no leaf buffer of the register tree foun
 
 foreach iterm $::sram_clock_pins {
   set sram [$iterm getInst]
+  set master_name [[$sram getMaster] getName]
+  set levels [expr {[dict exists $levels_by_master $master_name] ? [dict get $levels_by_master $master_name] : $::env(SRAM_CLOCK_LEVELS)}]
   lassign [box_centre [$iterm getBBox]] x y
   set best ""
   foreach leaf $leaves {
@@ -47,11 +52,13 @@ foreach iterm $::sram_clock_pins {
   }
   set tap [[$best findITerm Y] getNet]
   set upper $best
-  for {set level 0} {$level < $levels} {incr level} {
+  set level 0
+  while {$level < $levels} {
     set driver [[[$upper findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match "clk*" [[$driver getInst] getName]]} break
     set upper [$driver getInst]
     set tap [[$upper findITerm Y] getNet]
+    incr level
   }
 
   set name "clkbuf_sram_[string map {/ _ . _ [ _ ] _} [$sram getName]]"
@@ -66,6 +73,6 @@ foreach iterm $::sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "Clock: [$sram getName] on $name from [$tap getName], [expr {$best_distance / 1000.0}] um from leaf [$best getName]"
+  puts "Clock: [$sram getName] on $name from [$tap getName], $level levels above leaf [$best getName] at [expr {$best_distance / 1000.0}] um"
 }
 detailed_placement

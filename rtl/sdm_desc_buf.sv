@@ -29,6 +29,7 @@ module sdm_desc_buf #(
 
   // DESCRIPTORS TO THE WALKERS
   output logic [NUM_WALKERS-1:0] desc_valid,
+  output logic [NUM_WALKERS-1:0] desc_offer,
   output logic [127:0]           desc_data,
   output logic                   desc_gen,
   output logic                   desc_segment_end,
@@ -259,9 +260,13 @@ module sdm_desc_buf #(
     end
   end
 
+  // A walker's offer comes from registers alone and covers its desc_valid, so the walker can
+  // load its buffer without waiting for the bypass decision.
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_desc_valid
     assign desc_valid[walker] = (read_valid && read_walker == 2'(walker))
                              || (bypass && rotation == 2'(walker));
+    assign desc_offer[walker] = (read_valid && read_walker == 2'(walker))
+                             || (response_valid && rotation == 2'(walker));
   end
 
   assign desc_data = read_valid ? sram_data : response_data;

@@ -494,7 +494,8 @@ module sdm_host_req #(
   // HOST REQUEST CHANNELS
   sdm_request_skid u_read_skid (
     .clk          (clk),
-    .reset        (port_reset),
+    .reset        (reset),
+    .port_reset   (port_reset),
     .push         (record_transfer && rec_kind == RECORD_READ),
     .push_address (read_address),
     .push_length  (rec_length),
@@ -514,7 +515,8 @@ module sdm_host_req #(
   /* verilator lint_off PINCONNECTEMPTY */
   sdm_request_skid u_write_skid (
     .clk          (clk),
-    .reset        (port_reset),
+    .reset        (reset),
+    .port_reset   (port_reset),
     .push         (request_accept && head_direction && !selected_bit_bucket),
     .push_address (selected_address),
     .push_length  (selected_length),

@@ -1,7 +1,8 @@
-// Two-entry output stage of a host request channel, driving the pins from flops.
+// Two-entry output buffer of a host request channel, driving the pins from its entries.
 module sdm_request_skid (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,         // drops the pin valid from the first cycle rst_n is low
 
   // REQUESTS FROM THE MERGE
   input  logic        push,
@@ -22,53 +23,68 @@ module sdm_request_skid (
   output logic [31:0] out_key
 );
 
-  logic        skid_valid;
-  logic [63:0] skid_address;
-  logic [12:0] skid_length;
-  logic [8:0]  skid_tag;
-  logic        skid_keyed;
-  logic [31:0] skid_key;
-  logic        advance;
+  typedef struct packed {
+    logic [63:0] address;
+    logic [12:0] length;
+    logic [8:0]  tag;
+    logic        keyed;
+    logic [31:0] key;
+  } request_t;
 
-  assign advance = !out_valid || out_ready;
-  assign occupancy = {1'b0, out_valid} + {1'b0, skid_valid};
+  request_t   even;                    // entries written at write pointer 0 and 1
+  request_t   odd;
+  request_t   incoming;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic       pop;
+
+  assign incoming = {push_address, push_length, push_tag, push_keyed, push_key};
+  assign pop = out_valid && out_ready;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign occupancy = count;
+
+  // POINTERS AND COUNT
+  // The pin ready steers only these registers. Entries are written at the write pointer and
+  // never move, so no load enable waits for the ready.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= count_next != 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= skid_valid || push;
-      skid_valid <= skid_valid && push;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      count <= count_next;
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push && !write_pointer) begin
+      even <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && skid_valid) begin
-      out_address <= skid_address;
-      out_length <= skid_length;
-      out_tag <= skid_tag;
-      out_keyed <= skid_keyed;
-      out_key <= skid_key;
-    end else if (advance && push) begin
-      out_address <= push_address;
-      out_length <= push_length;
-      out_tag <= push_tag;
-      out_keyed <= push_keyed;
-      out_key <= push_key;
+    if (push && write_pointer) begin
+      odd <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && (skid_valid || !advance)) begin
-      skid_address <= push_address;
-      skid_length <= push_length;
-      skid_tag <= push_tag;
-      skid_keyed <= push_keyed;
-      skid_key <= push_key;
-    end
-  end
+  assign {out_address, out_length, out_tag, out_keyed, out_key} = read_pointer ? odd : even;
 
 endmodule

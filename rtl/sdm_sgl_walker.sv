@@ -13,6 +13,7 @@ module sdm_sgl_walker (
 
   // DESCRIPTORS
   input  logic         desc_valid,
+  input  logic         desc_offer,             // a descriptor for this walker may be on desc_data
   input  logic [127:0] desc_data,
   input  logic         desc_gen,
   input  logic         desc_segment_end,
@@ -93,6 +94,7 @@ module sdm_sgl_walker (
   logic         buffer_last_segment;
   logic         buffer_closed;
   logic         buffer_load;
+  logic         buffer_free;
   logic         desc_take;
 
   // The buffer also takes a descriptor in the cycle it hands one on, so a walker can catch the
@@ -101,6 +103,7 @@ module sdm_sgl_walker (
   assign desc_take = desc_valid && !(close_valid && close_gen == desc_gen);
   assign buffer_closed = close_valid && close_gen == buffer_gen;
   assign buffer_load = state == IDLE && buffer_valid && !buffer_closed;
+  assign buffer_free = !buffer_valid || state == IDLE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,8 +115,10 @@ module sdm_sgl_walker (
     end
   end
 
+  // The buffer registers load whenever a descriptor is offered and the buffer is free or handing
+  // its descriptor on, so their clock gate starts at flops. The close only decides buffer_valid.
   always_ff @(posedge clk) begin
-    if (desc_take) begin
+    if (desc_offer && buffer_free) begin
       buffer_data <= desc_data;
       buffer_gen <= desc_gen;
       buffer_segment_end <= desc_segment_end;
@@ -177,8 +182,14 @@ module sdm_sgl_walker (
 
   assign work_closed = close_valid && close_gen == work_gen && state != IDLE;
 
+  // Like the buffer, the working registers leave the close out of their load enables. They are
+  // not read in IDLE, so a closed descriptor loaded there does no harm.
+  logic buffer_offer;
+
+  assign buffer_offer = state == IDLE && buffer_valid;
+
   always_ff @(posedge clk) begin
-    if (buffer_load) begin
+    if (buffer_offer) begin
       work_gen <= buffer_gen;
       work_status <= static_status;
       work_link <= type_link;
@@ -231,7 +242,7 @@ module sdm_sgl_walker (
   logic        span_error;
 
   always_ff @(posedge clk) begin
-    if (token_take) begin
+    if (state == WAIT_TOKEN) begin
       difference <= {1'b0, token_remaining[work_gen]} - {1'b0, split_remaining};
       remaining_zero <= token_remaining[work_gen] == 29'd0;
     end
@@ -376,11 +387,12 @@ module sdm_sgl_walker (
   end
 
   // SPAN SPLIT
-  logic request_push;
+  // A chunk steps the split in DECIDE and EMIT whenever the queue has room. In DECIDE every push
+  // other than a request, and every close, returns the walker to IDLE, where the split is not
+  // read, so the step needs no decode of the push.
   logic next_chunk;
 
-  assign request_push = push && push_kind == KIND_REQUEST && !work_closed;
-  assign next_chunk = request_push && !chunk_final;
+  assign next_chunk = (state == DECIDE || state == EMIT) && queue_space && !chunk_final;
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
@@ -389,7 +401,7 @@ module sdm_sgl_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_load) begin
+    if (buffer_offer) begin
       split_remaining <= type_link ? 29'd0 : buffer_length[28:0];
     end else if (next_chunk) begin
       split_remaining <= split_remaining - {16'd0, chunk_length};
@@ -404,7 +416,7 @@ module sdm_sgl_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_load) begin
+    if (buffer_offer) begin
       work_address <= type_bit_bucket ? 64'd0 : buffer_data[63:0];
     end else if (next_chunk) begin
       work_address <= {work_address[63:12] + 52'd1, 12'd0};
@@ -412,7 +424,7 @@ module sdm_sgl_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_load) begin
+    if (buffer_offer) begin
       page_room <= type_bit_bucket ? 13'd4096 : 13'd4096 - {1'b0, buffer_data[11:0]};
     end else if (next_chunk) begin
       page_room <= 13'd4096;

@@ -1,4 +1,4 @@
-// Pin registers and output skids of the host and NoC streams, with the NoC read request merge.
+// Pin registers and two-entry output buffers of the host and NoC streams, with the NoC read request merge.
 module sdm_stream_if (
   input  logic         clk,
   input  logic         rst_n,
@@ -103,7 +103,7 @@ module sdm_stream_if (
     end
   end
 
-  // OUTPUT REGISTERS AND SKIDS
+  // OUTPUT BUFFERS
   typedef struct packed {
     logic [127:0] data;
     logic         rd;
@@ -119,24 +119,30 @@ module sdm_stream_if (
     logic         ends;
   } host_beat_t;
 
-  noc_beat_t  noc_out;
-  noc_beat_t  noc_skid;
+  noc_beat_t  noc_even;              // entries written at write pointer 0 and 1
+  noc_beat_t  noc_odd;
+  noc_beat_t  noc_head;
   noc_beat_t  noc_stage7;
   noc_beat_t  noc_pull;
-  host_beat_t host_out;
-  host_beat_t host_skid;
+  host_beat_t host_even;
+  host_beat_t host_odd;
+  host_beat_t host_head;
   host_beat_t host_stage7;
-  logic       noc_skid_valid;
-  logic       host_skid_valid;
+  logic [1:0] noc_held;              // the odd and even entries hold a beat
+  logic [1:0] host_held;
+  logic       noc_full;
+  logic       host_full;
   logic       noc_drained;
   logic       host_drained;
   logic       end_in_flight;
   logic       end_accepted;          // the beat that ends a command was taken at the last edge
 
-  assign noc_drained   = ~(noc_out_valid & ~noc_out.rd) & ~(noc_skid_valid & ~noc_skid.rd);
-  assign host_drained  = ~host_wdat_valid & ~host_skid_valid;
-  assign end_in_flight = (noc_out_valid & noc_out.ends) | (noc_skid_valid & noc_skid.ends)
-                       | (host_wdat_valid & host_out.ends) | (host_skid_valid & host_skid.ends)
+  assign noc_full      = noc_held[0] & noc_held[1];
+  assign host_full     = host_held[0] & host_held[1];
+  assign noc_drained   = ~(noc_held[0] & ~noc_even.rd) & ~(noc_held[1] & ~noc_odd.rd);
+  assign host_drained  = ~host_held[0] & ~host_held[1];
+  assign end_in_flight = (noc_held[0] & noc_even.ends) | (noc_held[1] & noc_odd.ends)
+                       | (host_held[0] & host_even.ends) | (host_held[1] & host_odd.ends)
                        | end_accepted;
 
   assign noc_stage7  = {stage7_data, 1'b0, stage7_ctx, stage7_last, stage7_end};
@@ -152,7 +158,7 @@ module sdm_stream_if (
   logic        pull_take;
 
   assign pull_take = pull_valid & pull_ready;
-  assign pull_go   = pull_held & ~in_block & ~noc_skid_valid;
+  assign pull_go   = pull_held & ~in_block & ~noc_full;
   assign noc_pull  = {108'h0, pull_held_count, pull_held_block, 1'b1, pull_held_ctx, 1'b1, 1'b0};
 
   always_ff @(posedge clk) begin
@@ -185,9 +191,9 @@ module sdm_stream_if (
   always_comb begin
     beat_ok = 1'b1;
     if (stage7_to_noc) begin
-      beat_ok = ~noc_skid_valid & ~pull_go & host_drained;
+      beat_ok = ~noc_full & ~pull_go & host_drained;
     end else if (stage7_to_host) begin
-      beat_ok = ~host_skid_valid & noc_drained;
+      beat_ok = ~host_full & noc_drained;
     end
   end
 
@@ -198,23 +204,36 @@ module sdm_stream_if (
   assign host_enter   = stage7_leave & stage7_to_host;
 
   // NoC output
-  noc_beat_t noc_entering;
-  logic      noc_free;
+  // A beat stays in the entry it entered until the pin takes it, so the pin ready steers only
+  // the read pointer, the held flags and the pin valid, and never an entry's load enable. The
+  // pin valid falls only when the one beat held leaves and none enters.
+  noc_beat_t  noc_entering;
+  logic       noc_write;
+  logic       noc_read;
+  logic       noc_pop;
+  logic [1:0] noc_held_next;
 
   assign noc_entering = pull_go ? noc_pull : noc_stage7;
-  assign noc_free     = ~noc_out_valid | noc_out_ready;
+  assign noc_pop      = noc_out_valid & noc_out_ready;
+
+  assign noc_held_next[0] = (noc_held[0] & ~(noc_pop & ~noc_read)) | (noc_enter & ~noc_write);
+  assign noc_held_next[1] = (noc_held[1] & ~(noc_pop & noc_read)) | (noc_enter & noc_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      noc_out_valid  <= 1'b0;
-      noc_skid_valid <= 1'b0;
-      in_block       <= 1'b0;
+      noc_held      <= 2'b00;
+      noc_out_valid <= 1'b0;
+      noc_write     <= 1'b0;
+      noc_read      <= 1'b0;
+      in_block      <= 1'b0;
     end else begin
-      if (noc_free) begin
-        noc_out_valid  <= noc_skid_valid | noc_enter;
-        noc_skid_valid <= 1'b0;
-      end else if (noc_enter) begin
-        noc_skid_valid <= 1'b1;
+      noc_held      <= noc_held_next;
+      noc_out_valid <= noc_enter | noc_full | (noc_out_valid & ~noc_out_ready);
+      if (noc_enter) begin
+        noc_write <= ~noc_write;
+      end
+      if (noc_pop) begin
+        noc_read <= ~noc_read;
       end
       if (stage7_leave & stage7_to_noc) begin
         in_block <= ~stage7_last;
@@ -222,67 +241,88 @@ module sdm_stream_if (
     end
   end
 
-  // The control fields of the pin register are reset so that no output is unknown after reset.
+  // The control fields of both entries are reset so that no output is unknown after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      noc_out.rd   <= 1'b0;
-      noc_out.ctx  <= 6'd0;
-      noc_out.last <= 1'b0;
-      noc_out.ends <= 1'b0;
-    end else if (noc_free) begin
-      noc_out <= noc_skid_valid ? noc_skid : noc_entering;
+      noc_even.rd   <= 1'b0;
+      noc_even.ctx  <= 6'd0;
+      noc_even.last <= 1'b0;
+      noc_even.ends <= 1'b0;
+    end else if (noc_enter & ~noc_write) begin
+      noc_even <= noc_entering;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~noc_free & noc_enter) begin
-      noc_skid <= noc_entering;
+    if (!rst_n) begin
+      noc_odd.rd   <= 1'b0;
+      noc_odd.ctx  <= 6'd0;
+      noc_odd.last <= 1'b0;
+      noc_odd.ends <= 1'b0;
+    end else if (noc_enter & noc_write) begin
+      noc_odd <= noc_entering;
     end
   end
 
-  assign noc_out_data = noc_out.data;
-  assign noc_out_rd   = noc_out.rd;
-  assign noc_out_ctx  = noc_out.ctx;
-  assign noc_out_last = noc_out.last;
+  assign noc_head     = noc_read ? noc_odd : noc_even;
+  assign noc_out_data = noc_head.data;
+  assign noc_out_rd   = noc_head.rd;
+  assign noc_out_ctx  = noc_head.ctx;
+  assign noc_out_last = noc_head.last;
 
   // Host write data
-  logic host_free;
+  logic       host_write;
+  logic       host_read;
+  logic       host_pop;
+  logic [1:0] host_held_next;
 
-  assign host_free = ~host_wdat_valid | host_wdat_ready;
+  assign host_pop = host_wdat_valid & host_wdat_ready;
+
+  assign host_held_next[0] = (host_held[0] & ~(host_pop & ~host_read)) | (host_enter & ~host_write);
+  assign host_held_next[1] = (host_held[1] & ~(host_pop & host_read)) | (host_enter & host_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      host_held       <= 2'b00;
       host_wdat_valid <= 1'b0;
-      host_skid_valid <= 1'b0;
+      host_write      <= 1'b0;
+      host_read       <= 1'b0;
     end else begin
-      if (host_free) begin
-        host_wdat_valid <= host_skid_valid | host_enter;
-        host_skid_valid <= 1'b0;
-      end else if (host_enter) begin
-        host_skid_valid <= 1'b1;
+      host_held       <= host_held_next;
+      host_wdat_valid <= host_enter | host_full | (host_wdat_valid & ~host_wdat_ready);
+      if (host_enter) begin
+        host_write <= ~host_write;
+      end
+      if (host_pop) begin
+        host_read <= ~host_read;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_out.strobe <= 16'h0000;
-      host_out.last   <= 1'b0;
-      host_out.ends   <= 1'b0;
-    end else if (host_free) begin
-      host_out <= host_skid_valid ? host_skid : host_stage7;
+      host_even.strobe <= 16'h0000;
+      host_even.last   <= 1'b0;
+      host_even.ends   <= 1'b0;
+    end else if (host_enter & ~host_write) begin
+      host_even <= host_stage7;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~host_free & host_enter) begin
-      host_skid <= host_stage7;
+    if (!rst_n) begin
+      host_odd.strobe <= 16'h0000;
+      host_odd.last   <= 1'b0;
+      host_odd.ends   <= 1'b0;
+    end else if (host_enter & host_write) begin
+      host_odd <= host_stage7;
     end
   end
 
-  assign host_wdat_data = host_out.data;
-  assign host_wdat_strb = host_out.strobe;
-  assign host_wdat_last = host_out.last;
+  assign host_head      = host_read ? host_odd : host_even;
+  assign host_wdat_data = host_head.data;
+  assign host_wdat_strb = host_head.strobe;
+  assign host_wdat_last = host_head.last;
 
   // COMMAND DONE
   // Only one command end is in flight at a time, so its status waits in one register. The ready
@@ -300,8 +340,7 @@ module sdm_stream_if (
     if (!rst_n) begin
       end_accepted <= 1'b0;
     end else begin
-      end_accepted <= (noc_out_valid & noc_out_ready & noc_out.ends)
-                    | (host_wdat_valid & host_wdat_ready & host_out.ends);
+      end_accepted <= (noc_pop & noc_head.ends) | (host_pop & host_head.ends);
     end
   end
 

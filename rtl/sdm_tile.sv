@@ -142,6 +142,7 @@ module sdm_tile #(
 
   // DESCRIPTOR PREFETCH
   logic [NUM_WALKERS-1:0] desc_valid;
+  logic [NUM_WALKERS-1:0] desc_offer;
   logic [NUM_WALKERS-1:0] desc_ready;
   logic [127:0]           desc_data;
   logic                   desc_gen;
@@ -172,6 +173,7 @@ module sdm_tile #(
     .promote              (promote),
     .promote_gen          (promote_gen),
     .desc_valid           (desc_valid),
+    .desc_offer           (desc_offer),
     .desc_data            (desc_data),
     .desc_gen             (desc_gen),
     .desc_segment_end     (desc_segment_end),
@@ -211,6 +213,7 @@ module sdm_tile #(
       .start_token          (walker == 0),
       .start_host_length    (next_host_length),
       .desc_valid           (desc_valid[walker]),
+      .desc_offer           (desc_offer[walker]),
       .desc_data            (desc_data),
       .desc_gen             (desc_gen),
       .desc_segment_end     (desc_segment_end),

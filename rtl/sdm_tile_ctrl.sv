@@ -130,10 +130,22 @@ module sdm_tile_ctrl (
   // The queue holds two commands besides the pin register. It cannot overflow
   // while commands come at most every other cycle, as the shared logic sends
   // them, because the datapath reads the table at most once in three cycles.
-  // The check also waits on the rst_n pin, since the registered reset is
-  // unknown in the first cycle.
+  // The check waits until the registered reset has been high once, since every
+  // register, the reset pin register included, starts unknown in simulation,
+  // and it also waits on the rst_n pin. reset_seen feeds only the check, so
+  // synthesis removes it with the assertion.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!port_reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !port_reset) begin
       assert (!(command_valid && arrival_valid == 2'b11 && !write_done));
     end
   end

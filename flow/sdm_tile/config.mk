@@ -80,8 +80,9 @@ export GATE_BALANCE_TOLERANCE = 10
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
-# Flat timing reads hold inside a tile a few ps worse than the tile alone reads it.
-export HOLD_SLACK_MARGIN = 15
+# The hold check already carries the 8 ps uncertainty and the 5% derates, and version 2's min
+# budgets agree with the top's. The margin covers only the change from placement estimates to routes.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
