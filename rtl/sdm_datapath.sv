@@ -2,6 +2,7 @@
 module sdm_datapath (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_reset,         // high from the first cycle rst_n is low at the pin
 
   // TILE DATA PINS
   input  logic         host_rdat_valid,
@@ -111,6 +112,7 @@ module sdm_datapath (
   sdm_stream_if u_stream_if (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_reset      (port_reset),
     .host_rdat_valid (host_rdat_valid),
     .host_rdat_ready (host_rdat_ready),
     .host_rdat_data  (host_rdat_data),

@@ -31,14 +31,21 @@ module sdm_request_skid (
     logic [31:0] key;
   } request_t;
 
-  request_t   even;                    // entries written at write pointer 0 and 1
-  request_t   odd;
-  request_t   incoming;
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       write_pointer;
-  logic       read_pointer;
-  logic       pop;
+  // Each copy of the read pointer selects 16 bits of the entry on the pins, so no buffer tree
+  // stands between the pointer and the pins. The copies toggle together.
+  localparam int SELECT_GROUP = 16;
+  localparam int REQUEST_BITS = $bits(request_t);
+  localparam int COPIES       = (REQUEST_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  request_t          even;             // entries written at write pointer 0 and 1
+  request_t          odd;
+  request_t          incoming;
+  request_t          head;
+  logic [1:0]        count;
+  logic [1:0]        count_next;
+  logic              write_pointer;
+  logic [COPIES-1:0] read_pointer;
+  logic              pop;
 
   assign incoming = {push_address, push_length, push_tag, push_keyed, push_key};
   assign pop = out_valid && out_ready;
@@ -60,14 +67,14 @@ module sdm_request_skid (
     if (reset) begin
       count <= 2'd0;
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      read_pointer <= '0;
     end else begin
       count <= count_next;
       if (push) begin
         write_pointer <= !write_pointer;
       end
       if (pop) begin
-        read_pointer <= !read_pointer;
+        read_pointer <= ~read_pointer;
       end
     end
   end
@@ -85,6 +92,10 @@ module sdm_request_skid (
     end
   end
 
-  assign {out_address, out_length, out_tag, out_keyed, out_key} = read_pointer ? odd : even;
+  for (genvar index = 0; index < REQUEST_BITS; index++) begin : g_head
+    assign head[index] = read_pointer[index / SELECT_GROUP] ? odd[index] : even[index];
+  end
+
+  assign {out_address, out_length, out_tag, out_keyed, out_key} = head;
 
 endmodule

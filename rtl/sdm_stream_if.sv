@@ -2,6 +2,7 @@
 module sdm_stream_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_reset,         // high from the first cycle rst_n is low at the pin
 
   // HOST READ DATA
   input  logic         host_rdat_valid,
@@ -94,7 +95,7 @@ module sdm_stream_if (
   assign noc_waiting  = noc_pin_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (port_reset) begin
       host_rdat_ready <= 1'b0;
       noc_in_ready    <= 1'b0;
     end else begin
@@ -119,6 +120,14 @@ module sdm_stream_if (
     logic         ends;
   } host_beat_t;
 
+  // Each copy of a read pointer selects 16 payload bits, so no buffer tree stands between the
+  // pointer and the pins. The copies toggle together.
+  localparam int SELECT_GROUP = 16;
+  localparam int NOC_BITS     = $bits(noc_beat_t);
+  localparam int HOST_BITS    = $bits(host_beat_t);
+  localparam int NOC_COPIES   = (NOC_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+  localparam int HOST_COPIES  = (HOST_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
   noc_beat_t  noc_even;              // entries written at write pointer 0 and 1
   noc_beat_t  noc_odd;
   noc_beat_t  noc_head;
@@ -135,7 +144,9 @@ module sdm_stream_if (
   logic       noc_drained;
   logic       host_drained;
   logic       end_in_flight;
-  logic       end_accepted;          // the beat that ends a command was taken at the last edge
+  logic       noc_end_accepted;      // the beat that ends a command was taken at the last edge
+  logic       host_end_accepted;
+  logic       end_accepted;
 
   assign noc_full      = noc_held[0] & noc_held[1];
   assign host_full     = host_held[0] & host_held[1];
@@ -144,6 +155,8 @@ module sdm_stream_if (
   assign end_in_flight = (noc_held[0] & noc_even.ends) | (noc_held[1] & noc_odd.ends)
                        | (host_held[0] & host_even.ends) | (host_held[1] & host_odd.ends)
                        | end_accepted;
+
+  assign end_accepted = noc_end_accepted | host_end_accepted;
 
   assign noc_stage7  = {stage7_data, 1'b0, stage7_ctx, stage7_last, stage7_end};
   assign host_stage7 = {stage7_data, stage7_strobe, stage7_last, stage7_end};
@@ -210,6 +223,7 @@ module sdm_stream_if (
   noc_beat_t  noc_entering;
   logic       noc_write;
   logic       noc_read;
+  logic [NOC_COPIES-1:0] noc_select;  // copies of noc_read for the payload select
   logic       noc_pop;
   logic [1:0] noc_held_next;
 
@@ -219,21 +233,30 @@ module sdm_stream_if (
   assign noc_held_next[0] = (noc_held[0] & ~(noc_pop & ~noc_read)) | (noc_enter & ~noc_write);
   assign noc_held_next[1] = (noc_held[1] & ~(noc_pop & noc_read)) | (noc_enter & noc_write);
 
+  // The pin valid falls from the first cycle of reset, a cycle before the rest of the stream logic.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      noc_out_valid <= 1'b0;
+    end else begin
+      noc_out_valid <= noc_enter | noc_full | (noc_out_valid & ~noc_out_ready);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       noc_held      <= 2'b00;
-      noc_out_valid <= 1'b0;
       noc_write     <= 1'b0;
       noc_read      <= 1'b0;
+      noc_select    <= '0;
       in_block      <= 1'b0;
     end else begin
       noc_held      <= noc_held_next;
-      noc_out_valid <= noc_enter | noc_full | (noc_out_valid & ~noc_out_ready);
       if (noc_enter) begin
         noc_write <= ~noc_write;
       end
       if (noc_pop) begin
-        noc_read <= ~noc_read;
+        noc_read   <= ~noc_read;
+        noc_select <= ~noc_select;
       end
       if (stage7_leave & stage7_to_noc) begin
         in_block <= ~stage7_last;
@@ -264,7 +287,10 @@ module sdm_stream_if (
     end
   end
 
-  assign noc_head     = noc_read ? noc_odd : noc_even;
+  for (genvar index = 0; index < NOC_BITS; index++) begin : g_noc_head
+    assign noc_head[index] = noc_select[index / SELECT_GROUP] ? noc_odd[index] : noc_even[index];
+  end
+
   assign noc_out_data = noc_head.data;
   assign noc_out_rd   = noc_head.rd;
   assign noc_out_ctx  = noc_head.ctx;
@@ -273,6 +299,7 @@ module sdm_stream_if (
   // Host write data
   logic       host_write;
   logic       host_read;
+  logic [HOST_COPIES-1:0] host_select;  // copies of host_read for the payload select
   logic       host_pop;
   logic [1:0] host_held_next;
 
@@ -282,19 +309,27 @@ module sdm_stream_if (
   assign host_held_next[1] = (host_held[1] & ~(host_pop & host_read)) | (host_enter & host_write);
 
   always_ff @(posedge clk) begin
+    if (port_reset) begin
+      host_wdat_valid <= 1'b0;
+    end else begin
+      host_wdat_valid <= host_enter | host_full | (host_wdat_valid & ~host_wdat_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_held       <= 2'b00;
-      host_wdat_valid <= 1'b0;
       host_write      <= 1'b0;
       host_read       <= 1'b0;
+      host_select     <= '0;
     end else begin
       host_held       <= host_held_next;
-      host_wdat_valid <= host_enter | host_full | (host_wdat_valid & ~host_wdat_ready);
       if (host_enter) begin
         host_write <= ~host_write;
       end
       if (host_pop) begin
-        host_read <= ~host_read;
+        host_read   <= ~host_read;
+        host_select <= ~host_select;
       end
     end
   end
@@ -319,7 +354,10 @@ module sdm_stream_if (
     end
   end
 
-  assign host_head      = host_read ? host_odd : host_even;
+  for (genvar index = 0; index < HOST_BITS; index++) begin : g_host_head
+    assign host_head[index] = host_select[index / SELECT_GROUP] ? host_odd[index] : host_even[index];
+  end
+
   assign host_wdat_data = host_head.data;
   assign host_wdat_strb = host_head.strobe;
   assign host_wdat_last = host_head.last;
@@ -336,11 +374,14 @@ module sdm_stream_if (
   assign end_alone = stage7_leave & stage7_end & ~stage7_to_noc & ~stage7_to_host;
   assign done_push = end_accepted | end_alone;
 
+  // One flop for each port, since the two ready pins are on opposite edges of the tile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      end_accepted <= 1'b0;
+      noc_end_accepted  <= 1'b0;
+      host_end_accepted <= 1'b0;
     end else begin
-      end_accepted <= (noc_pop & noc_head.ends) | (host_pop & host_head.ends);
+      noc_end_accepted  <= noc_pop & noc_head.ends;
+      host_end_accepted <= host_pop & host_head.ends;
     end
   end
 

@@ -340,6 +340,7 @@ module sdm_tile #(
   sdm_datapath u_datapath (
     .clk             (clk),
     .rst_n           (!reset),
+    .port_reset      (port_reset),
     .host_rdat_valid (host_rdat_valid),
     .host_rdat_ready (host_rdat_ready),
     .host_rdat_data  (host_rdat_data),
