@@ -288,6 +288,15 @@ depths of its queues in the arbiter and the merge. The shared logic starts with 
 command credits for each tile. Each side returns one credit pulse for each entry
 that it frees.
 
+Each tile channel that takes a ``ready`` (``host_rreq``, ``host_wreq``,
+``host_wdat``, ``noc_out``) ends in a two-entry buffer. An entry is written
+from inside the tile and stays in place until its transfer, and a read pointer
+selects the entry on the pins, so ``valid`` comes from a flop and the payload
+from a 2:1 select of two flops. The ``ready`` input reaches only the buffer's read
+pointer, occupancy and ``valid`` (and on ``host_wdat`` and ``noc_out`` the flop
+that notes an accepted command end), and never a load enable or a clock gate
+enable. The payload is defined only while ``valid`` is high.
+
 Command stream
 --------------
 

@@ -165,6 +165,9 @@ request, burst, descriptor return or NoC request stays open across a reset, and
 every transfer in flight is dropped. SRAM contents are not reset: the valid state
 of every entry lives in flip-flops.
 
+The design has one clock domain and one reset, so a reset of one domain alone,
+resets of several domains together and transfers between clocks do not arise.
+
 ``rst_n`` passes a two-flop synchronizer and a fan-out register in the shared
 logic, a register in each tile's station and the tile's ``rst_n`` pin register.
 Every register has a synchronous reset or none.
@@ -177,6 +180,12 @@ Every register has a synchronous reset or none.
   directly. Reset ends inside the engine 4 to 5 cycles after ``rst_n`` rises.
 * Tile: ``rst_n`` must be low for at least 2 cycles (the pin register and one
   cycle of reset on every register).
+
+Every register starts unknown, so the assertions of the RTL judge nothing until
+the registered reset of their unit has been high once. The only one, in the tile
+control, checks that the command queue never overflows, which holds while
+``tcmd_valid`` is high in at most every other cycle. It is simulation only, and
+synthesis removes it together with the flag that it waits on.
 
 While the logic behind a port is in reset, the port's ``ready`` and every output
 ``valid`` and credit pulse are low. A ``valid`` that the neighbour holds in the
@@ -325,8 +334,8 @@ Tile
    * - ``sdm_ctx_table``
      - the 64x256 context SRAM
    * - ``sdm_stream_if``
-     - pin registers and skid buffers of the host and NoC streams, and the
-       ``noc_out`` merge of data and read requests
+     - pin registers and two-entry output buffers of the host and NoC streams,
+       and the ``noc_out`` merge of data and read requests
 
 Context table
 ~~~~~~~~~~~~~
@@ -386,8 +395,8 @@ Datapath pipeline
      - PI merge, status
      - PI merge, status
    * - 8
-     - ``noc_out`` pin register
-     - ``host_wdat`` pin register
+     - ``noc_out`` output buffer
+     - ``host_wdat`` output buffer
 
 A beat that meets the read phase one cycle late takes 9 cycles.
 
@@ -444,6 +453,47 @@ datapath meet at these interfaces, all registered on the sending side.
      - tile control and datapath
      - one port each, the datapath first
 
+Every tile input goes straight to its pin register, except ``rst_n`` and the
+four ``ready`` inputs. Each channel that takes a ``ready`` (``host_rreq``,
+``host_wreq``, ``host_wdat``, ``noc_out``) ends in a two-entry buffer whose
+entries are written from inside and stay in place until their transfer. A read
+pointer selects the entry on the pins. It is kept as one flop for every 16 bits
+of the entry, all toggling together, so that no buffer tree stands between the
+pointer and the pins. The ``ready`` reaches only these pointer flops, the
+buffer's occupancy and ``valid``, and on ``host_wdat`` and ``noc_out`` a flop of
+its own that notes an accepted command end. It never reaches a load enable or a
+clock gate enable. ``rst_n`` clears every output ``valid``, input ``ready`` and
+credit flop in the first cycle that it is low at the pin, one cycle before the
+registered reset clears the rest. The synthesized netlist of run
+``tile_signoff_third``, traced in OpenSTA without wires, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - registers reached
+     - gates on the longest path
+   * - ``host_rreq_ready``, ``host_wreq_ready``
+     - 11
+     - 4
+   * - ``host_wdat_ready``
+     - 15
+     - 4
+   * - ``noc_out_ready``
+     - 14
+     - 4
+   * - ``rst_n``
+     - 9
+     - 3
+   * - every other input
+     - 1, its pin register
+     - 0
+
+The payload of the four buffered channels leaves through the 2:1 select, 171 ps
+(host requests) to 206 ps (data channels) after an ideal clock edge at the slow
+corner without wires, where an output straight from a flop (``tcmd_credit``) takes
+93 ps.
+
 Floorplan
 ---------
 
@@ -483,6 +533,13 @@ instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
 217 um. Once the RTL was frozen, its synthesis gave a core of 115.13 x 184.41 um
 (a die of 117.29 x 186.57 um), and the flow holds that outline, because the
 engine's strip and the tile's pins are laid out around it.
+
+Tile utilization is the area of every instance but fill and antenna cells
+(standard cells, taps, clock and repair buffers, and the SRAMs) over the core
+area. We read it at the final placement, after the last repair of global routing
+and before detailed routing, and give the routed figure beside it. The floorplan
+check (``tile-final-floorplan-check``) reads the same sum and fails outside
+53 +- 3%.
 
 Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
 edge and none stands against another's pin edge. An SRAM blocks M1 to M4, so no
@@ -616,9 +673,28 @@ level hold equal counts of flops, within one.
 Port budgets
 ------------
 
-The RTL was frozen at commit c1fb8f3, whose RTL every later commit carries
-unchanged. A later change of the RTL needs a report, a review finding or a
-failing test as its reason.
+The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
+a review finding or a failing test as its reason. Five changes followed it, all
+inside the tile:
+
+* The ``ready`` inputs no longer steer load or clock gate enables, which the
+  first flat timing of the assembled engine asked for (``host_wreq_ready`` about
+  520 ps late at the tile pin, and ``host_wdat_ready`` into a clock gate enable).
+* The walker's descriptor and working registers load on enables taken from
+  flops, without the command close, whose path to a clock gate enable missed
+  setup by 6 ps in the second whole sign-off run of the tile.
+* The tile control's assertion waits for the first reset, because gate simulation
+  of the engine stopped on it in the first cycle.
+* Each output buffer keeps a copy of its read pointer for every 16 bits, because
+  one pointer flop behind a buffer tree missed the 565 ps host output budget of
+  version 2 by 5.6 ps at global routing of the third tile run.
+* The stream valids and input readies drop in the first cycle of reset, like the
+  other valids and credits, where they had followed the registered reset one
+  cycle later and could offer or accept a transfer in that cycle. A design
+  review of the ``ready`` change found this.
+
+Both benches pass every test on the changed RTL, and the workload still takes 33
+cycles a block.
 
 The tile's port budgets were written at the freeze as version 1 of the tile's
 constraint set. They count from the mean clock arrival at the tile's registers,
@@ -647,8 +723,10 @@ the top's budget plus what lies between the tile and the top's port or station.
      - 4,400 ps
      - most of the 10 ns shift period left to the tester and the top
 
-Every minimum delay is 0. Every tile input is registered at the pin and every
-output comes from a flop, so these budgets leave the tile most of the cycle.
+Every minimum delay is 0. Every tile input but ``rst_n`` and the ``ready`` inputs
+is registered at the pin, those reach a few registers each (see Tile internal
+interfaces), and every output comes from a flop or a 2:1 select of two, so these
+budgets leave the tile most of the cycle.
 
 Version 2 of the tile's constraint set (``sdm_tile_func_v2.sdc`` and
 ``sdm_tile_shift_v2.sdc``) replaces it. Both versions stay in ``constraints/``.
@@ -738,7 +816,8 @@ for the changes:
 * Outputs. A top output budget counts from the late arrival of the top's
   reference register, and the tile's from its own early mean, so with the 5%
   derates a host output has about 520 ps of budget instead of 440 ps. The outputs
-  leave the tile from flops near the pins, so the tile still meets it.
+  leave the tile through one 2:1 select of two flops, driven by a copy of the
+  read pointer for every 16 bits, so the tile still meets it.
 * NoC and control inputs. Global routing of the first top detoured tile
   crossings through the margins, so NoC and control inputs arrived up to 573 and
   366 ps after the mean. Every input is registered at the pin, so the tile takes
