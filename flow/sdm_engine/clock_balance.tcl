@@ -1,73 +1,147 @@
-# TAP DELAYS
+# CLOCK BALANCE
 # Every register of the top must meet the tile registers at one mean arrival: the tile pins' arrival
-# plus the tile's own mean latency from its pin, which the tile's slow view records. Delay buffers go
-# in ahead of each tap until the mean arrival of its registers reaches that.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# plus the tile's own mean latency from its pin, which the tile's views record for each corner. The
+# leaves are repaired and evened out first, then delay buffers ahead of each tap move its registers.
+set ::clock_parasitics placement
+source [file join [file dirname [info script]] clock_common.tcl]
 set block [ord::get_db_block]
 
-set file [open $::env(TILE_CLOCK_FILE)]
-set tile_latency [string trim [read $file]]
-close $file
-
-# Arrivals are read midway between the early and late derates.
-proc arrival {pin} {
-  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
-}
-
-proc tap_registers {tap} {
-  set pattern [expr {$tap eq "shared" ? "*" : "u_$tap/*"}]
-  set pins {}
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [$pin instance]
-    if {[string match ICG* [get_property $inst ref_name]]} continue
-    set name [get_full_name $inst]
-    if {$tap eq "shared" && [string match u_station_* $name]} continue
-    if {[string match $pattern $name]} { lappend pins $pin }
+# LEAF REPAIR
+# The router takes leaf nets on M2 and M3 like signals, and only the nets above them on M6 and M7, so
+# leaf slews are read with M3's resistance, three times M7's. A register that the tree builder left
+# on a branch net, among the leaf buffers, moves to the nearest leaf below that branch, and a leaf
+# whose slowest pin reads over LEAF_SLEW is split between its buffer and a copy.
+set_wire_rc -clock -layer M3
+update_timing
+set moved 0
+dict for {net pins} [register_leaves] {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend children $inst }
   }
-  return $pins
+  if {![llength $children]} continue
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    foreach child $children {
+      lassign [[$child findITerm A] getAvgXY] found cx cy
+      set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $child] }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+    incr moved
+  }
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [arrival $pin]}] }
-  return [expr {$total / [llength $pins]}]
-}
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+  update_timing
+  set found 0
+  dict for {net pins} [register_leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength $pins] < 2} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clk(tap|gate|feed)_} [$inst getName]]} continue
+    set worst 0.0
+    foreach pin $pins { set worst [expr {max($worst, [pin_slew $pin])}] }
+    if {$worst <= $::env(LEAF_SLEW)} continue
 
-set tile_pins {}
-for {set index 0} {$index < 8} {incr index} {
-  dict set tile_pins $index [arrival [get_pins u_tile_$index/clk]]
-}
-set all_tiles [expr {[tcl::mathop::+ {*}[dict values $tile_pins]] / 8.0}]
+    # Halve the sinks across the longer side of their box.
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set box [$net getTermBBox]
+    set axis [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set keep [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+    set give [lmap item [lrange $sorted $half end] {lindex $item 0}]
 
-set delay_master [[ord::get_db] findMaster $::env(TAP_DELAY_BUFFER)]
-dict for {tap net} $::clock_taps {
-  set target [expr {($tap eq "shared" ? $all_tiles : [dict get $tile_pins [string range $tap end end]]) + $tile_latency}]
-  set registers [tap_registers $tap]
-  set tap_buffer [$net getFirstOutput]
-  set tap_inst [$tap_buffer getInst]
-  lassign [$tap_inst getLocation] x y
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$round"]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$round"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $give {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at $inst [centre $keep]
+    place_at $copy [centre $give]
+    incr found
+  }
+  incr split $found
+  if {!$found} break
+}
+puts "Clock: $moved registers moved from branch nets to leaves, $split leaves split"
+set_wire_rc -clock -layer M7
+
+# LEAF BALANCE
+# The leaves that the tree builder gives one tap differ by up to 30 ps. Each leaf gets delay buffers
+# ahead of its driver until its registers' mean arrival is within half a buffer of the latest leaf of
+# its tap, at most six.
+update_timing
+set step [expr {$::env(TAP_DELAY_STEP)}]
+set leaf_means {}
+dict for {net pins} [register_leaves] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict lappend leaf_means [tap_of [lindex $pins 0]] [list [mean_arrival $pins slow] [$driver getInst]]
+}
+set padded 0
+set pads 0
+dict for {tap leaves} $leaf_means {
+  set means [lsort -real [lmap leaf $leaves {lindex $leaf 0}]]
+  set latest [lindex $means end]
+  puts [format "Clock: tap %s, %d leaves at %.1f to %.1f ps, median %.1f ps" $tap [llength $means] \
+    [lindex $means 0] $latest [lindex $means [expr {[llength $means] / 2}]]]
+  foreach leaf $leaves {
+    lassign $leaf mean inst
+    set count [expr {min(6, int(($latest - $mean) / $step + 0.5))}]
+    if {$count < 1} continue
+    insert_delays [clock_input $inst] $count clkpad
+    incr padded
+    incr pads $count
+  }
+}
+puts "Clock: $pads delay buffers ahead of $padded leaves"
+
+# TAP DELAYS
+# Delay buffers ahead of each tap bring the mean arrival of its registers to within half a buffer of
+# the tile registers' at SS, unless FF already reaches them: buffers and wires scale apart.
+update_timing
+lassign [tap_targets] targets tile_pins
+set registers_of [tap_registers]
+dict for {tap inst} [taps] {
+  if {![dict exists $registers_of $tap]} continue
+  set registers [dict get $registers_of $tap]
+  set target [dict get $targets $tap]
   set inserted 0
-  while {[mean_arrival $registers] < $target - 5} {
-    if {$inserted >= 40} { error "Clock: 40 delay buffers do not bring tap $tap to $target ps" }
-    set input [$tap_inst findITerm A]
-    set feed [$input getNet]
-    $input disconnect
-    set inst [odb::dbInst_create $block $delay_master "clkdelay_${tap}_$inserted"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $feed
-    set delayed [odb::dbNet_create $block "clkdelay_${tap}_${inserted}_net"]
-    $delayed setSigType CLOCK
-    [$inst findITerm Y] connect $delayed
-    $input connect $delayed
-    incr inserted
-    estimate_parasitics -placement
+  lassign [tap_error $registers $target] slow fast
+
+  # Most of the chain goes in at once, and the last buffers one at a time.
+  set count [expr {int(-$slow / $step) - 1}]
+  if {$count > 0 && $fast < 0} {
+    insert_delays [$inst findITerm A] $count clkdelay_$tap
+    set inserted $count
+    update_timing
+    lassign [tap_error $registers $target] slow fast
   }
-  puts [format "Clock: tap %s, %d registers at %.1f ps for %.1f ps, %d delay buffers" \
-    $tap [llength $registers] [mean_arrival $registers] $target $inserted]
+  while {$slow < -$step / 2 && $fast < 0} {
+    if {$inserted >= 20} { error "Clock: 20 delay buffers do not bring tap $tap to its target" }
+    insert_delays [$inst findITerm A] 1 clkdelay_$tap
+    incr inserted
+    update_timing
+    lassign [tap_error $registers $target] slow fast
+  }
+  puts [format "Clock: tap %s, %d registers, %d delay buffers, %+.1f ps at SS and %+.1f ps at FF from the tiles' %.1f and %.1f ps" \
+    $tap [llength $registers] $inserted $slow $fast [dict get $target slow] [dict get $target fast]]
 }
-puts [format "Clock: tile pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $tile_pins]] [tcl::mathfunc::max {*}[dict values $tile_pins]]]
+foreach corner {slow fast} {
+  set pins [dict values [dict get $tile_pins $corner]]
+  puts [format "Clock: tile pins at %.1f to %.1f ps (%s)" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $corner]
+}
 detailed_placement
+source [file join [file dirname [info script]] clock_report.tcl]

@@ -77,16 +77,27 @@ export TRUNK_SPAN = 120
 export TRUNK_OFFSET = 4
 export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
 export TAP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-export TILE_CLOCK_FILE = $(TILE_VIEWS)/sdm_tile_clock_slow.txt
+# Delay of one TAP_DELAY_BUFFER at SS in ps, the step of the clock balance.
+export TAP_DELAY_STEP = 22
+# Leaf slew at SS with M3's resistance, below the 60 ps limit at TT to leave room for the detours of
+# the routes.
+export LEAF_SLEW = 45
+export TILE_CLOCK_SLOW = $(TILE_VIEWS)/sdm_tile_clock_slow.txt
+export TILE_CLOCK_FAST = $(TILE_VIEWS)/sdm_tile_clock_fast.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export MACRO_EVACUATE = 1
-export HOLD_SLACK_MARGIN = 10
+# The hold check already carries the 8 ps uncertainty and the 5% derates, and hold is repaired again
+# on global routes, so the margin is small.
+export HOLD_SLACK_MARGIN = 5
+# Global routes read longer wires than the placement estimate, so repair aims 10% under the slew limit.
+export SLEW_MARGIN = 10
 
 # ROUTING
 # The flow's repair after global routing would legalize its buffers over the tiles, so the hook
 # repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/post_grt.tcl

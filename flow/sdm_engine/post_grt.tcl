@@ -1,35 +1,84 @@
 # REPAIR ON GLOBAL ROUTES
 # The flow's own repair after global routing is skipped, because its legalization would drag the
-# buffers that land over a tile for up to 100 um. The same two repairs run here, each followed by
+# buffers that land over a tile for up to 100 um. The same repairs run here, each followed by
 # moving those buffers off the tiles before legalization.
-set evacuate [file join [file dirname [info script]] .. evacuate.tcl]
+set ::evacuate [file join [file dirname [info script]] .. evacuate.tcl]
 set_propagated_clock [all_clocks]
 
-# Slew and load are repaired on placement parasitics. On global routes every inserted buffer routed
-# its net again, about an hour for the engine's 44,000 drivers. The second round repairs the long
-# segments that moving buffers off the tiles leaves behind.
-estimate_parasitics -placement
-repair_design_helper
-source $evacuate
-estimate_parasitics -placement
-repair_design_helper
-source $evacuate
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+proc reroute {name} {
+  source $::evacuate
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
+}
 
-# Setup only: on global routes the hold repair inserted about 500 buffers in 15 minutes without
-# moving its worst endpoint (-3.9 ps at a station), so hold stays as the tree stage repaired it.
+# CLOCK TRIM
+# The taps were balanced on placement estimates, and on global routes single taps moved by up to 16 ps
+# against their tiles. A tap whose registers' mean arrival at SS is more than half a delay buffer from
+# the tile registers' gets one buffer more, or loses one, unless FF would then move further away.
+set ::clock_parasitics global_routing
+source [file join [file dirname [info script]] clock_common.tcl]
+update_timing
+lassign [tap_targets] targets tile_pins
+set registers_of [tap_registers]
+set step $::env(TAP_DELAY_STEP)
+global_route -start_incremental
+dict for {tap inst} [taps] {
+  if {![dict exists $registers_of $tap]} continue
+  lassign [tap_error [dict get $registers_of $tap] [dict get $targets $tap]] slow fast
+  set input [$inst findITerm A]
+  set change 0
+  if {$slow < -$step / 2 && $fast < 0} {
+    insert_delays $input 1 clktrim_$tap
+    set change 1
+  } elseif {$slow > $step / 2 && $fast > 0} {
+    set delay [[[$input getNet] getFirstOutput] getInst]
+    if {[string match clkdelay_* [$delay getName]]} {
+      set net [$input getNet]
+      $input disconnect
+      $input connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      set change -1
+    }
+  }
+  puts [format "Clock: tap %s at %+.1f ps at SS and %+.1f ps at FF from its tiles on global routes, %+d delay buffer" $tap $slow $fast $change]
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_trim.rpt
+
+# Slew and load are repaired on placement parasitics first, which is quick. The second round repairs
+# the long segments that moving buffers off the tiles leaves behind.
+estimate_parasitics -placement
+repair_design_helper
+source $::evacuate
+estimate_parasitics -placement
+repair_design_helper
+reroute repair_design
+
+# A last round on global routes catches the nets whose routes are longer than the estimate.
+estimate_parasitics -global_routing
+repair_design_helper
+reroute repair_routes
+
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-source $evacuate
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+reroute repair_timing
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+repair_timing_helper -hold
+reroute repair_hold
+
+# REPORT
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "Slack %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+puts "Electrical: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_check_types -max_slew -max_capacitance -violators
+source [file join [file dirname [info script]] clock_report.tcl]
 
 source [file join [file dirname [info script]] .. supply_connect.tcl]

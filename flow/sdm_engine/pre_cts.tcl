@@ -69,6 +69,7 @@ foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_root"} { lappend loads $iterm }
 }
 set ::tile_leaf_nets {}
+set ::pair_nets {}
 foreach half {0 1} {
   set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [centre [lmap pin $half_pins {lindex $pin 0}]]
@@ -77,6 +78,7 @@ foreach half {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [centre [lmap pin $pair_pins {lindex $pin 0}]]
     set pair_net [trunk_span $half_x $pair_x $trunk_y $half_net]
+    dict set ::pair_nets [lindex $pair_pins 0 3] $pair_net
     foreach pin $pair_pins {
       set tile_net [trunk_span $pair_x [lindex $pin 0] $trunk_y $pair_net]
       [lindex $pin 2] connect $tile_net
@@ -87,27 +89,59 @@ foreach half {0 1} {
 puts "Clock: trunk of [expr {$::trunk_count + 1}] buffers to the eight tiles"
 
 # LOCAL TREES
-# Each station's registers hang on a tap of its own tile's trunk leaf, and the shared column's on a
-# tap of the root. The tree builder builds only below the taps and the clock gates. After the trees,
-# delay buffers ahead of each tap bring its registers to the tile registers' mean arrival.
+# Each station's registers hang on a tap of its own tile's trunk leaf. The shared column is fed from
+# the trunk of tiles 4 and 5, by a buffer beside their pair buffer and in parallel with it, so that
+# its registers follow the tile pins at both corners. Hung on the root behind delay buffers, they met
+# the tiles at SS but arrived about 25 ps early at FF. The feed drives the tap of the free registers
+# and one tap for every ten clock gates of a unit, and the gates hang on those taps with no tree
+# above them. The tree builder builds only below the register taps and below the gates.
 set tap_master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
+set tap_offset [expr {2 * [$tap_master getHeight]}]
 set ::clock_taps {}
 for {set index 0} {$index < 8} {incr index} {
   set leaf [dict get $::tile_leaf_nets $index]
   set driver [[$leaf getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  dict set ::clock_taps station_$index [trunk_buffer $x [expr {$y - 2 * [$tap_master getHeight]}] $leaf clktap_station_$index $tap_master]
+  dict set ::clock_taps station_$index [trunk_buffer $x [expr {$y - $tap_offset}] $leaf clktap_station_$index $tap_master]
 }
-dict set ::clock_taps shared [trunk_buffer $root_x [expr {$trunk_y - 2 * [$tap_master getHeight]}] $root clktap_shared $tap_master]
+set pair [[[dict get $::pair_nets 4] getFirstOutput] getInst]
+lassign [$pair getLocation] x y
+set feed [trunk_buffer [expr {$x + [[$pair getMaster] getWidth] / 2}] [expr {$y - $tap_offset}] \
+  [[$pair findITerm A] getNet] clkfeed_shared $::trunk_master]
+dict set ::clock_taps shared [trunk_buffer $root_x [expr {$trunk_y - 2 * $tap_offset}] $feed clktap_shared $tap_master]
 
 set counts {}
+set gates {}
 foreach iterm $loads {
-  set name [[$iterm getInst] getName]
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates [lindex [split $name /] 0] $iterm
+    continue
+  }
   set tap shared
   if {[regexp {^u_station_([0-7])/} $name -> index]} { set tap station_$index }
   $iterm disconnect
   $iterm connect [dict get $::clock_taps $tap]
   dict incr counts $tap
+}
+set ::gate_taps {}
+dict for {unit pins} $gates {
+  set pins [lsort -integer -index 2 [lmap iterm $pins {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
+  set groups [expr {int(ceil([llength $pins] / 10.0))}]
+  set size [expr {int(ceil([llength $pins] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap pin $members {lindex $pin 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pin $members {lindex $pin 2}]] / double([llength $members]))}]
+    set net [trunk_buffer $x $y $feed clkgate_${unit}_$group $::trunk_master]
+    foreach pin $members {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $net
+    }
+    dict set ::gate_taps gates_${unit}_$group $net
+    dict incr counts gates_$unit [llength $members]
+  }
 }
 puts "Clock: sinks on the taps: $counts"
 
