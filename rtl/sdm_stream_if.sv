@@ -14,6 +14,7 @@ module sdm_stream_if (
   // HOST WRITE DATA
   output logic         host_wdat_valid,
   input  logic         host_wdat_ready,
+  input  logic         host_wreq_taken,    // a write request was accepted at the pins
   output logic [127:0] host_wdat_data,
   output logic [15:0]  host_wdat_strb,
   output logic         host_wdat_last,
@@ -308,11 +309,28 @@ module sdm_stream_if (
   assign host_held_next[0] = (host_held[0] & ~(host_pop & ~host_read)) | (host_enter & ~host_write);
   assign host_held_next[1] = (host_held[1] & ~(host_pop & host_read)) | (host_enter & host_write);
 
+  // A beat is offered only once the write request that it belongs to has been accepted. Requests
+  // and beats are both in order, so the head beat's request is accepted while any accepted request
+  // still has beats to send. A write request waits for a span slot of the sequencer, so far fewer
+  // than 64 are open.
+  logic [5:0] requests_open;
+  logic [5:0] requests_open_next;
+
+  assign requests_open_next = requests_open + {5'd0, host_wreq_taken} - {5'd0, host_pop & host_head.last};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_open <= 6'd0;
+    end else begin
+      requests_open <= requests_open_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_reset) begin
       host_wdat_valid <= 1'b0;
     end else begin
-      host_wdat_valid <= host_enter | host_full | (host_wdat_valid & ~host_wdat_ready);
+      host_wdat_valid <= (host_held_next != 2'b00) & (requests_open_next != 6'd0);
     end
   end
 

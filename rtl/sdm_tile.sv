@@ -348,6 +348,7 @@ module sdm_tile #(
     .host_rdat_last  (host_rdat_last),
     .host_wdat_valid (host_wdat_valid),
     .host_wdat_ready (host_wdat_ready),
+    .host_wreq_taken (host_wreq_valid && host_wreq_ready),
     .host_wdat_data  (host_wdat_data),
     .host_wdat_strb  (host_wdat_strb),
     .host_wdat_last  (host_wdat_last),
