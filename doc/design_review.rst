@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Three later changes of the architecture, D1 to D3, were
+fixed plan added S1 to S5. Four later changes of the architecture, D1 to D4, were
 read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
@@ -71,9 +71,17 @@ named here that has not been made yet says so in its row.
      - high
      - ``rst_n`` resets the whole domain, the neighbours' interface logic too,
        and every input ``ready`` is low in reset.
-     - reset runs of both benches: mid-traffic, a transfer in the first cycle
-       after reset, minimum length from a random state, neighbour models reset
-       in the same cycle
+     - ``test=reset`` of both benches, with the neighbour models reset in the
+       same cycle. A reset in traffic cut 3 open commands and 1 returning
+       descriptor fetch at the tile, 24 commands and 1 fetch at the engine, and
+       the traffic after it completed. A command offered in the first cycle
+       after reset completed. The minimum length, counted at the pin as 2
+       rising edges at the tile and 8 at the engine, was used at power-up and
+       for four resets in traffic with random inputs. The run also passes from
+       random register states (seeds 1 to 5) and from all ones, run on the RTL
+       before commit 9822bda, where engine seed 3 failed after the reset on
+       write data ahead of its request. 9822bda fixes that fault. The
+       random-state runs were not repeated on it.
    * - R7
      - Chunks of contexts 5, 9 and 5, two beats each. The third chunk reads the
        context table before the first chunk's write lands, and one bypass
@@ -143,8 +151,15 @@ named here that has not been made yet says so in its row.
      - Reorder slots are reserved for every block of a NoC read before it is
        requested, and ``noc_in`` beats are written there whatever the datapath
        is doing.
-     - strip run with host-to-NoC and NoC-to-host commands mixed on one tile
-       (planned in that run; not yet run)
+     - ``test=noc_to_host`` of both benches: eight commands of alternating
+       direction on one tile against a NoC that serves write beats and read
+       requests from one queue of four in arrival order. ``noc_out`` waited
+       behind a read for 661 cycles in the tile run and 629 on tile 5 of the
+       engine run, and both drained. A copy of the tile that refuses ``noc_in``
+       while ``noc_out`` waits passes every other run of both benches and
+       deadlocks in this one. The 32-cycle ready limit fails it at cycle 3029
+       in the tile run and 3127 in the engine run, and with that limit lifted
+       the watchdog reports it at cycles 6341 and 6453.
    * - S4
      - The top's drop analysis had no load for the tiles: only the shared
        logic's cells loaded the top grid, while the tiles' 8 x 5 x 1.2 mW of
@@ -194,5 +209,25 @@ named here that has not been made yet says so in its row.
        synthesized tile is 186 um tall, so the 168 um stack fits, and the
        context table moves to the south edge beside bank 1. Host and NoC pins
        stay off the edges that SRAMs touch.
-     - global routing of the tile (run ``tile_grt_reorder_channel``); the
-       floorplan check in CI
+     - global routing of the tile (run ``tile_grt_reorder_channel``); a third
+       arrangement, back to back, lost 113 ps of setup at global routing (run
+       ``tile_grt_banks_back_to_back``), so the stack stays as a departure from
+       the requirements; the floorplan check in CI
+   * - D4
+     - The first flat timing of the engine: ``host_wreq_ready`` and
+       ``host_wdat_ready`` enter the tile unregistered and fan out to about 100
+       registers and a clock gate enable, about 520 ps after the tile's mean
+       clock arrival. A tile input budget that suits the end tiles leaves the
+       tile too little of the cycle.
+     - high
+     - Each tile channel with a ``ready`` ends in a two-entry buffer whose
+       entries stay in place until their transfer. The ``ready`` reaches only
+       the read pointer, occupancy and ``valid`` flops (9 to 15 registers, at
+       most 4 gates), and the payload leaves through a 2:1 select driven by a
+       copy of the read pointer for every 16 bits. The walker's load enables
+       come from flops. The reading of this change found that the stream
+       valids and readies followed the registered reset a cycle late, so they
+       now drop in the first cycle of reset.
+     - both benches on the changed RTL; the tile under version 2 of its
+       constraint set (run ``tile_signoff_third``); flat timing under version 2
+       (not yet run)

@@ -238,11 +238,177 @@ same for fetches, and that the NoC returns block requests likewise, since 512
 reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
 
+Full rate from one command to the next also needs each command in time. Its
+first beat leaves on ``noc_out`` 33 + D + R cycles after its last beat is
+accepted on ``cmd_``, where D is the descriptor source's time from the
+``desc_req`` transfer to the first descriptor and R the host's time from the
+``host_rreq`` transfer to the first read beat. The engine takes 16 cycles from
+``cmd_`` to ``desc_req``, 9 from the first descriptor to ``host_rreq`` and 8 from
+the first read beat to ``noc_out``, when nothing ahead of the command holds it
+back. The commands queued ahead of it on its tile must fill those cycles.
+
+A host that sends a context's next command only after that context's completion
+(see Shared logic) sees the completion on ``cpl_`` 9 cycles after the command's
+last beat leaves the tile. With H the host's time from that completion to the
+new command's last beat on ``cmd_``, the new command's first beat leaves
+42 + H + D + R cycles after the last beat of the old one, and the commands of the
+tile's other contexts must fill that time. With two contexts and commands of
+eight 520-byte blocks (264 beats), full rate needs H + D + R of at most 223
+cycles. Reads near the 200-cycle bound leave about 20 cycles for the host and
+the descriptor source together, which a descriptor port shared by eight tiles
+does not always give. Such a host needs more contexts in use, longer commands or
+faster returns.
+
 The bound from a tile's input data port to its output data port is 9 cycles: a
 beat accepted on ``host_rdat`` appears on ``noc_out`` within 9 cycles on an idle
 datapath, and a beat on ``noc_in`` on ``host_wdat`` likewise. A transfer from the
 shared logic to any tile takes 2 cycles (a station, then the tile's pin register),
 against a bound of 4, and the same back.
+
+Test plan
+---------
+
+Two benches test the RTL. ``sdm_tile_tb`` drives one tile from models of its
+station, host and NoC, and ``sdm_engine_tb`` drives the engine with a host and a
+NoC model for each of the eight tiles. Both use the same command builder, the
+same prediction of every port and the same tests, so a test does the same work at
+both levels. Each run is one test (``+test=NAME``, with ``+seed=N`` where a seed
+is given).
+
+Every run compares each request, data beat and completion with the prediction
+made from the command's SGL and data. Every run also checks that:
+
+* a held ``valid`` keeps its payload until it is taken, and write data never goes
+  ahead of its write request,
+* no input ``ready`` stays low for more than 32 cycles with a beat waiting,
+* credits are never overdrawn, and all are back at the end of the run,
+* a completion follows its command's last output beat, in the tile's command
+  order,
+* no command fetches descriptors once a later command has fetched past its first
+  part, and no first part is fetched while three fetches of earlier commands are
+  still returning,
+* every output ``valid`` and input ``ready`` is low while the logic behind it is
+  in reset.
+
+A run that makes no progress for 3,000 cycles fails on its watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bench
+     - exercises
+     - checks
+   * - ``workload``
+     - both
+     - on every tile, one insert command of 96 blocks on 256-byte spans, then two
+       contexts that alternate twelve commands of eight 520-byte blocks, each
+       context sending its next command when its last one completes; host reads
+       return shuffled within 200 cycles
+     - ``cycles_per_block`` at most 33.0, taken over the blocks after the first
+       16; the engine run lists each pause on ``noc_out`` between two commands
+       with the H, D and R of the command after it
+   * - ``workload``, seeds 1 to 5
+     - engine, ``make workload-seeds``
+     - the two-context workload under other host and descriptor timing
+     - as ``workload``, and whether each miss is the host's (see below)
+   * - ``noc_to_host``
+     - both (engine tile 5)
+     - strip and pass of 4096- and 512-byte blocks with unaligned spans, page
+       crossings, a bit bucket and an application tag mask, on stressed
+       neighbours
+     - data and status
+   * - ``noc_to_host``, one-order NoC (review item S3)
+     - both (engine tile 5)
+     - eight commands of alternating direction on one tile, against a NoC that
+       serves write beats and read requests from one queue of four in arrival
+       order
+     - at least one write beat waits behind a read, and every command drains
+   * - ``host_reads``
+     - both (engine tile 2)
+     - one-beat, odd-beat and page-crossing spans, returns gathered six at a
+       time in and out of order, then 48 blocks on 272-byte spans
+     - data, and at most 33 cycles per block on the 272-byte spans
+   * - ``reset``, at power-up
+     - both
+     - the first reset, exactly the minimum length (2 cycles at the tile, 8 at
+       the engine)
+     - ``rst_n`` low at exactly that many rising edges; at the engine, the
+       first ``cmd_ready`` within 6 cycles of ``rst_n`` rising
+   * - ``reset``, in traffic (review item R6)
+     - both
+     - a reset alone, of the minimum length plus 0 to 12 cycles, with commands
+       open on every tile and a descriptor fetch still returning
+     - the traffic issued after it completes
+   * - ``reset``, transfer in the first cycle after reset
+     - both
+     - a reset that cuts traffic, and a command offered in the first cycle that
+       ``rst_n`` is high (engine, ``cmd_``) or that the tile's reset has ended
+       (tile, ``tcmd_``)
+     - the bench offers the command in that cycle, and the command completes
+   * - ``reset``, minimum length from a random state
+     - both
+     - four resets of exactly the minimum length in traffic, with random values
+       on every input while in reset and a command offered in the first cycle
+       after it
+     - as above
+   * - ``reset``, while idle and state after reset
+     - both, state after reset at the engine
+     - a reset with random inputs and nothing open, then traffic; at the
+       engine, commands on templates written before the reset
+     - the traffic completes; at the engine, those commands fail with
+       ``BAD_TEMPLATE``
+   * - ``chunks``
+     - both (engine tile 6)
+     - one context's chunks of 1, 2 and 4 beats in both directions, and a
+       context reused as soon as its completion leaves, within and across
+       directions
+     - data and completion order
+   * - ``errors``
+     - both (engine tile 1, then every tile)
+     - every descriptor type, descriptor, length, segment and PI errors, held
+       outputs and completion credits, a full reorder buffer, long and chained
+       segments; then on every tile queued pulls, prefetch slots, a prefetch
+       behind three parts in flight, SGL errors with the next command
+       prefetched, a completion behind a held last beat, a command start in the
+       cycle of the pop of the command ahead, and a link arriving at the close
+       of its command
+     - status and first block in error, and at most 33 cycles per block on
+       chained segments
+   * - ``latency``
+     - both
+     - one command each way on an idle tile
+     - 9 cycles from input to output data port; the fetch-to-read figure of the
+       tile, and at most 4 cycles more at the engine, the same on every tile
+   * - ``cases``
+     - both
+     - the directed cases of ``tests/cases``, checked also against the model
+     - data, status and requests
+   * - ``random``, seeds 1 to 3
+     - both
+     - 120 random commands at the tile, 100 over the engine's tiles, 20% of them
+       with an SGL or PI error, on stressed neighbours
+     - as every run
+   * - ``config``
+     - engine
+     - template, format, count, SGL1 and packet length checks, malformed
+       packets, a context busy until its completion leaves ``cpl_``, and a
+       template rewritten while a command uses it
+     - decode completions
+
+The engine bench already has twelve runs, the most that sign-off takes, so the
+workload at seeds 1 to 5 runs in a target of its own (``make workload-seeds``),
+which fails where a seed needs more than 33 cycles per block. On the RTL of
+commit 9822bda, seeds 1, 3, 4 and 5 give 33.00 cycles per block. Seed 2 gives 33.08, from one pause of 6 cycles on tile 7 before the
+fourth command, whose H + D + R was 229 cycles (H 5, D 38, R 186) against the 223
+that the Performance section allows. The engine's own share of that handoff was
+the nominal 9 + 16 + 9 + 8 cycles, so the miss is the host's and the descriptor
+source's. No other seed paused, and their largest H + D + R was 217.
+
+The one-order NoC phase is known to catch the fault of review item S3. A copy of
+the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
+both benches and deadlocks in this phase. The 32-cycle ready limit fails it first,
+and with that limit lifted the watchdog does.
 
 Size
 ----
@@ -545,7 +711,17 @@ Every SRAM's pins lie on its west edge on M4, so each faces the logic with that
 edge and none stands against another's pin edge. An SRAM blocks M1 to M4, so no
 horizontal layer crosses it, and every pin edge must open onto the logic. The
 reorder banks stand one above the other on the east edge, both in R0, bank 0
-flush with the north edge and bank 1 with the south edge. The context table
+flush with the north edge and bank 1 with the south edge.
+
+This departs from the requirements, which place the two reorder banks side by
+side. Side by side with a 12 um pin channel, global routing of the tile
+overflowed at the channel's ends (runs ``tile_grt_reorder_channel``). Back to
+back, one bank mirrored so that each faces logic, the tile routed without
+overflow but missed setup by 113 ps and hold by 32 ps after repair at global
+routing, because logic that both banks share is wired around the pair (run
+``tile_grt_banks_back_to_back``). Stacked, the same RTL met both there. The
+banks still hold alternate beats with a row address each, so the read and write
+phases are unchanged. The context table
 stands on the south edge west of bank 1 in R0, with a 12 um channel between them
 that takes the wires of bank 1's lower pins north past the table. A 4 um lane of
 wires only runs along each of these three pin edges. The prefetch buffers stand

@@ -64,3 +64,23 @@ four-state-broken:
 		--patch $(FOUR_STATE_PATCH) || caught=$$((caught + 1)); \
 	if [ $$caught = 2 ]; then echo "FAIL four-state on the broken RTL at both levels"; exit 1; fi; \
 	echo "PASS four-state on the broken RTL at one level at least"
+
+# WORKLOAD SEEDS
+# The engine's workload at seeds 1 to 5, beyond the runs that sign-off takes. Each seed prints its
+# cycles per block, and the target fails if any seed needs more than 33.
+WORKLOAD_SIM = $(SIM_OUT)/workload_seeds
+WORKLOAD_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(SIM_ROOT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: workload-seeds
+workload-seeds:
+	mkdir -p $(WORKLOAD_SIM)
+	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_engine_tb -j 4 \
+		--Mdir $(WORKLOAD_SIM) tb/sram/*.sv $(WORKLOAD_SOURCES) -o sim > $(WORKLOAD_SIM)/build.log 2>&1
+	@status=0; cd $(SIM_ROOT); for seed in 1 2 3 4 5; do \
+		$(WORKLOAD_SIM)/sim +test=workload +seed=$$seed > $(WORKLOAD_SIM)/seed$$seed.log 2>&1; \
+		figure=$$(sed -n 's/^FIGURE cycles_per_block //p' $(WORKLOAD_SIM)/seed$$seed.log | tail -n 1); \
+		if [ -z "$$figure" ]; then echo "FAIL seed $$seed: no cycles_per_block figure"; status=1; \
+		elif awk "BEGIN { exit !($$figure > 33.0) }"; then echo "FAIL seed $$seed: $$figure cycles per block"; status=1; \
+		else echo "PASS seed $$seed: $$figure cycles per block"; fi; \
+		grep -h "pause" $(WORKLOAD_SIM)/seed$$seed.log | head -n 5; \
+	done; exit $$status

@@ -214,6 +214,8 @@ module sdm_engine_tb;
     bit [127:0] data;
     bit         last;
     bit         wait_before;
+    int         serial;               // command that this beat ends, 0 for none
+    int         tile;
   } cmd_beat_t;
 
   typedef struct {
@@ -240,6 +242,7 @@ module sdm_engine_tb;
   int packets_sent;
   int completions_seen;
   bit cmd_driving;
+  bit cmd_fresh;                  // first cycle after reset, which takes no random gap
 
   function automatic bit [127:0] format_packet(int entry, bit valid, bit size4k);
     bit [127:0] beat;
@@ -307,6 +310,8 @@ module sdm_engine_tb;
     beat.data = data;
     beat.last = last;
     beat.wait_before = wait_before;
+    beat.serial = 0;
+    beat.tile = 0;
     cmd_beats.push_back(beat);
   endfunction
 
@@ -338,6 +343,8 @@ module sdm_engine_tb;
     end
     push_beat(command_beat(index, c.tile, c.ctx, c.id, c.count, c.reftag), 0, 0);
     push_beat(sgl1_beat(c), 1, 0);
+    cmd_beats[$].serial = c.serial;
+    cmd_beats[$].tile = c.tile;
     boards[c.tile].add(c);
   endfunction
 
@@ -352,6 +359,7 @@ module sdm_engine_tb;
       packets_sent = 0;
       completions_seen = 0;
       cmd_driving = 0;
+      cmd_fresh = 1;
       if (scramble) begin
         cmd_valid <= 1'(rng_cmd.next());
         cmd_data <= rng_cmd.wide();
@@ -365,6 +373,8 @@ module sdm_engine_tb;
         beat = cmd_beats.pop_front();
         if (!packet_open && beat.data[3:0] == 4'd1)
           packets_sent++;
+        if (beat.serial != 0 && boards[beat.tile].by_serial.exists(beat.serial))
+          boards[beat.tile].by_serial[beat.serial].cmd_cycle = cycle;
         packet_open = !beat.last;
         note_progress();
       end
@@ -372,7 +382,7 @@ module sdm_engine_tb;
         encode(issue_queue.pop_front(), -1);
       if (cmd_driving && cmd_valid && !cmd_ready) begin
       end else if (cmd_beats.size() > 0 && !(cmd_beats[0].wait_before && completions_seen < packets_sent) &&
-                   !rng_cmd.chance(cmd_gap)) begin
+                   (!rng_cmd.chance(cmd_gap) || cmd_fresh)) begin
         cmd_driving = 1;
         cmd_valid <= 1;
         cmd_data <= cmd_beats[0].data;
@@ -383,6 +393,7 @@ module sdm_engine_tb;
         cmd_data <= rng_cmd.wide();
         cmd_last <= 1'(rng_cmd.next());
       end
+      cmd_fresh = 0;
     end
   end
 
@@ -394,6 +405,7 @@ module sdm_engine_tb;
     int              sent;
     longint unsigned requested;
     longint unsigned due;
+    sdm_command      first_of;        // command whose first part this is
   } desc_t;
 
   desc_t desc_open [$];
@@ -410,6 +422,7 @@ module sdm_engine_tb;
       desc_heard = 0;
       desc_returning = 0;
       desc_waiting = 0;
+      fetches_open = 0;
       foreach (tag_busy[i])
         tag_busy[i] = 0;
       if (scramble) begin
@@ -435,6 +448,22 @@ module sdm_engine_tb;
           fail($sformatf("descriptor request address %h is not a multiple of 16", desc_req_addr));
         if (tag_busy[desc_req_tag])
           fail($sformatf("descriptor request tag %h reused while open", desc_req_tag));
+        boards[desc_req_tag[4:2]].check_fetch(desc_req_addr);
+        begin
+          bit [63:0] returning [$];
+          returning.delete();
+          foreach (desc_open[i])
+            if (desc_open[i].tag[4:2] == desc_req_tag[4:2])
+              returning.push_back(desc_open[i].addr);
+          if (desc_returning && desc_current.tag[4:2] == desc_req_tag[4:2])
+            returning.push_back(desc_current.addr);
+          boards[desc_req_tag[4:2]].check_prefetch(desc_req_addr, returning);
+        end
+        d.first_of = boards[desc_req_tag[4:2]].command_at(desc_req_addr);
+        if (d.first_of != null && (d.first_of.fetch_cycle != 0 || desc_req_addr != d.first_of.sgl_addr))
+          d.first_of = null;
+        if (d.first_of != null)
+          d.first_of.fetch_cycle = cycle;
         tag_busy[desc_req_tag] = 1;
         d.addr = desc_req_addr;
         d.count = int'(desc_req_count);
@@ -449,6 +478,8 @@ module sdm_engine_tb;
 
       if (desc_returning && desc_rsp_valid && desc_rsp_ready) begin
         fetch_probe_start(int'(desc_rsp_tag[4:2]));
+        if (desc_current.sent == 0 && desc_current.first_of != null)
+          desc_current.first_of.desc_cycle = cycle;
         desc_current.sent++;
         note_progress();
         if (desc_current.sent == desc_current.count) begin
@@ -501,6 +532,7 @@ module sdm_engine_tb;
         desc_rsp_tag <= 5'(rng_desc.next());
         desc_rsp_last <= 1'(rng_desc.next());
       end
+      fetches_open = desc_open.size() + int'(desc_returning);
       desc_heard = 1;
     end
   end
@@ -570,11 +602,14 @@ module sdm_engine_tb;
         boards[t].reset();
       issue_queue.delete();
       exp_decode.delete();
-      repeat (reset_length)
+      // rst_n is low from time 0, so at the first reset the design has already seen it low
+      // at one edge, and sees it at the next as well.
+      repeat (rst_n ? reset_length : reset_length - 2)
         @(negedge clk);
       rst_n_next = 1;
       neighbour_reset = 0;
       scramble = 0;
+      present_due = reset_present.size() > 0;
       foreach (reset_present[i])
         issue_queue.push_back(reset_present[i]);
       reset_present.delete();
@@ -599,8 +634,24 @@ module sdm_engine_tb;
     return 0;
   endfunction
 
+  int low_edges = 0;
+
   always @(posedge clk) begin
     reset_history = {reset_history[6:0], rst_n};
+    if (!rst_n) begin
+      low_edges++;
+    end else if (low_edges > 0) begin
+      reset_edges = low_edges;
+      low_edges = 0;
+    end
+
+    // The neighbours leave reset with rst_n, so the command source offers its first beat in the
+    // first cycle that rst_n is high.
+    if (present_due && reset_history[1:0] == 2'b01) begin
+      if (!cmd_valid)
+        fail("no command beat offered in the first cycle after reset");
+      present_due = 0;
+    end
     if (reset_history[7:3] == 5'b00000) begin
       if (desc_req_valid || cpl_valid || any_tile_output())
         fail("an output valid or a tile input ready is high while the engine is in reset");
@@ -977,7 +1028,8 @@ module sdm_engine_tb;
     tile_count = 8;
     if (!crc_self_test())
       fail("guard CRC of \"123456789\" is not d0db");
-    reset_design(RESET_MINIMUM + 2, 1, null);
+    // The reset test starts from the power-up state with the shortest reset.
+    reset_design(test_name == "reset" ? RESET_MINIMUM : RESET_MINIMUM + 4, 1, null);
     case (test_name)
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(5);

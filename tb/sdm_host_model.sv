@@ -39,6 +39,7 @@ module sdm_host_model
     bit [8:0]        tag;
     longint unsigned issued;
     longint unsigned due;
+    sdm_command      first_of;        // command whose first read this is
   } read_t;
 
   read_t open_reads [$];
@@ -141,6 +142,13 @@ module sdm_host_model
         fetch_probe_stop(TILE);
       if (heard && rreq_valid && rreq_ready) begin
         read_t r;
+        r.first_of = null;
+        if (boards[TILE].exp_rreq.size() > 0 && boards[TILE].by_serial.exists(boards[TILE].exp_rreq[0].serial))
+          r.first_of = boards[TILE].by_serial[boards[TILE].exp_rreq[0].serial];
+        if (r.first_of != null && r.first_of.read_cycle != 0)
+          r.first_of = null;
+        if (r.first_of != null)
+          r.first_of.read_cycle = cycle;
         foreach (open_reads[i])
           if (open_reads[i].tag == rreq_tag)
             fail($sformatf("tile %0d host read tag %0d reused while open", TILE, rreq_tag));
@@ -169,6 +177,8 @@ module sdm_host_model
       if (heard && returning && rdat_valid && rdat_ready) begin
         probe_start(TILE);
         note_progress();
+        if (beat == 0 && current.first_of != null)
+          current.first_of.data_cycle = cycle;
         beat++;
         if (beat == beats)
           returning = 0;

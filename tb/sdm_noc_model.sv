@@ -27,7 +27,19 @@ module sdm_noc_model
     longint unsigned due;
   } pull_t;
 
+  // With noc_one_order set, write beats and read requests wait in one queue and leave it
+  // strictly in arrival order. A read stays at the head until its last beat is taken on
+  // noc_in, so noc_out stalls once the queue behind it is full.
+  localparam int ORDER_DEPTH = 4;
+
+  typedef struct {
+    bit    read;
+    bit    started;
+    pull_t pull;
+  } order_t;
+
   pull_t pulls [$];
+  order_t order [$];
   pull_t current;
   bit serving;
   int beat;
@@ -54,6 +66,7 @@ module sdm_noc_model
     if (reset) begin
       heard = 0;
       pulls.delete();
+      order.delete();
       serving = 0;
       refused = 0;
       out_waiting = 0;
@@ -72,6 +85,8 @@ module sdm_noc_model
       if (out_waiting && (!out_valid || out_held != {out_data, out_rd, out_ctx, out_last}))
         fail($sformatf("tile %0d noc_out dropped or changed before it was taken", TILE));
       out_waiting = heard && out_valid && !out_ready;
+      if (out_waiting && !out_rd && order.size() > 0 && order[0].read)
+        order_stalls[TILE]++;
       out_held = {out_data, out_rd, out_ctx, out_last};
       if (out_valid && !out_rd)
         probe_stop(TILE);
@@ -85,16 +100,32 @@ module sdm_noc_model
           p.first = int'(out_data[15:0]);
           p.blocks = int'(out_data[19:16]);
           p.due = cycle + 64'(knobs[TILE].noc_in_latency);
-          if (p.cmd != null)
+          if (p.cmd != null && knobs[TILE].noc_one_order) begin
+            order_t entry;
+            entry.read = 1;
+            entry.started = 0;
+            entry.pull = p;
+            order.push_back(entry);
+          end else if (p.cmd != null) begin
             pulls.push_back(p);
+          end
         end else begin
           boards[TILE].check_beat("noc_out", boards[TILE].exp_noc, out_data, 16'h0, 0, out_last,
                                   out_ctx, 1);
           if (out_last && boards[TILE].measure)
             boards[TILE].block_cycles.push_back(cycle);
+          if (knobs[TILE].noc_one_order) begin
+            order_t entry;
+            entry.read = 0;
+            entry.started = 0;
+            order.push_back(entry);
+          end
         end
       end
-      out_ready <= !knobs[TILE].noc_out_hold && rng.chance(knobs[TILE].noc_out_ready);
+      if (knobs[TILE].noc_one_order)
+        out_ready <= !knobs[TILE].noc_out_hold && order.size() < ORDER_DEPTH;
+      else
+        out_ready <= !knobs[TILE].noc_out_hold && rng.chance(knobs[TILE].noc_out_ready);
 
       // NOC INPUT
       if (heard && serving && in_valid && !in_ready) begin
@@ -134,6 +165,20 @@ module sdm_noc_model
         in_valid <= 0;
         in_data <= rng.wide();
         in_last <= 1'(rng.next());
+      end
+
+      // ONE ORDER
+      if (order.size() > 0) begin
+        if (!order[0].read) begin
+          if (rng.chance(knobs[TILE].noc_out_ready))
+            void'(order.pop_front());
+        end else if (!order[0].started) begin
+          order[0].pull.due = cycle + 64'(knobs[TILE].noc_in_latency);
+          order[0].started = 1;
+          pulls.push_back(order[0].pull);
+        end else if (!serving && pulls.size() == 0) begin
+          void'(order.pop_front());
+        end
       end
       heard = 1;
     end

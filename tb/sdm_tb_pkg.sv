@@ -43,6 +43,10 @@ package sdm_tb_pkg;
   localparam int READY_LOW_LIMIT = 32;     // cycles a stream input may refuse a waiting beat
   localparam int HOST_RETURN_BOUND = 200;  // cycles from a host read to the start of its return at full rate
 
+  // Built commands keep their segments in 4 MB of their own from here on, so a fetch address
+  // names its command.
+  localparam bit [63:0] SGL_AREA = 64'h0000_5000_0000_0000;
+
   typedef struct {
     bit [63:0]   addr;
     int unsigned len;
@@ -302,7 +306,17 @@ package sdm_tb_pkg;
     int        output_done;
     longint unsigned output_cycle;     // cycle of the last output beat taken
     int        pulled;
+    int        tile_order;         // position among the commands sent to its tile
     bit        done;
+
+    // handoff timing, cycles of the first transfer of each kind
+    longint unsigned cmd_cycle;        // last beat taken on cmd_
+    longint unsigned fetch_cycle;      // desc_req of the first part
+    longint unsigned desc_cycle;       // its first descriptor
+    longint unsigned read_cycle;       // first host read request
+    longint unsigned data_cycle;       // first beat of that read
+    longint unsigned first_out_cycle;  // first output beat
+    longint unsigned done_cycle;       // completion taken
 
     function new();
       serial = next_serial++;
@@ -314,6 +328,13 @@ package sdm_tb_pkg;
       output_cycle = 0;
       pulled = 0;
       done = 0;
+      cmd_cycle = 0;
+      fetch_cycle = 0;
+      desc_cycle = 0;
+      read_cycle = 0;
+      data_cycle = 0;
+      first_out_cycle = 0;
+      done_cycle = 0;
       dir = DIR_H2N;
       action = ACT_INSERT;
       reftag = rand32();
@@ -812,6 +833,8 @@ package sdm_tb_pkg;
     sdm_command open_cmds [$];     // issued to the tile, not yet completed, in tile order
     sdm_command pull_cmds [$];     // NoC-to-host commands that may still be pulled
     sdm_command by_serial [int];
+    int next_order;
+    int walking_order;             // latest command in tile order that has fetched past its first part
 
     // block-rate measurement
     longint unsigned block_cycles [$];
@@ -823,6 +846,8 @@ package sdm_tb_pkg;
     endfunction
 
     function void reset();
+      next_order = 0;
+      walking_order = 0;
       exp_rreq.delete();
       exp_noc.delete();
       exp_wreq.delete();
@@ -834,6 +859,7 @@ package sdm_tb_pkg;
 
     function void add(sdm_command c);
       by_serial[c.serial] = c;
+      c.tile_order = next_order++;
       open_cmds.push_back(c);
       foreach (c.exp_rreq[i])
         exp_rreq.push_back(c.exp_rreq[i]);
@@ -887,6 +913,9 @@ package sdm_tb_pkg;
         return;
       end
       e = expected.pop_front();
+
+      // Bytes outside the strobe, and lanes 8 to 15 of a block's last NoC beat, carry nothing
+      // (interface specification, Host writes and NoC streams), so they are not compared.
       for (int j = 0; j < 16; j++)
         mask_bits[8 * j +: 8] = {8{e.mask[j]}};
       if (((data ^ e.data) & mask_bits) != 0 || e.last != last || (use_strobe && strobe != e.mask) ||
@@ -897,6 +926,8 @@ package sdm_tb_pkg;
                        e.data, e.mask, e.last, e.ctx, data, strobe, last, ctx,
                        (use_ctx && ctx != e.ctx) ? owner_of(ctx) : ""));
       if (by_serial.exists(e.serial)) begin
+        if (by_serial[e.serial].output_done == 0)
+          by_serial[e.serial].first_out_cycle = cycle;
         by_serial[e.serial].output_left--;
         by_serial[e.serial].output_done++;
         by_serial[e.serial].output_cycle = cycle;
@@ -912,6 +943,7 @@ package sdm_tb_pkg;
       end
       c = open_cmds.pop_front();
       c.done = 1;
+      c.done_cycle = cycle;
       if (c.id != id || c.ctx != ctx || c.exp_status != status || c.exp_first != first)
         fail($sformatf("tile %0d completion of %s: expected id %h ctx %0d status %0d first %0d, seen id %h ctx %0d status %0d first %0d",
                        tile, c.describe(), c.id, c.ctx, c.exp_status, c.exp_first, id, ctx, status, first));
@@ -927,6 +959,57 @@ package sdm_tb_pkg;
           pull_cmds.delete(i);
           break;
         end
+    endfunction
+
+    // Only the next command's first part is fetched ahead of its walk, so once a command has
+    // fetched any other part, no command ahead of it fetches again.
+    function sdm_command command_at(bit [63:0] addr);
+      int serial;
+      if (addr < SGL_AREA || addr - SGL_AREA >= 64'h1 << 40)
+        return null;
+      serial = int'((addr - SGL_AREA) >> 22);
+      if (!by_serial.exists(serial))
+        return null;
+      return by_serial[serial];
+    endfunction
+
+    function void check_fetch(bit [63:0] addr);
+      sdm_command c;
+      c = command_at(addr);
+      if (c == null)
+        return;
+      if (c.tile_order < walking_order)
+        fail($sformatf("tile %0d fetch at %h for %s after a later command fetched past its first part",
+                       tile, addr, c.describe()));
+      else if (addr != c.sgl_addr)
+        walking_order = c.tile_order;
+    endfunction
+
+    // A first part fetched while an earlier command still walks is a prefetch, which needs two
+    // free slots. Fetches still returning hold their slots for certain, so three of them leave
+    // at most one. Commands ended by an SGL error may leave fetches behind and are not counted.
+    function void check_prefetch(bit [63:0] addr, bit [63:0] returning [$]);
+      sdm_command c;
+      int held;
+      c = command_at(addr);
+      if (c == null || addr != c.sgl_addr)
+        return;
+      held = 0;
+      foreach (returning[i]) begin
+        sdm_command owner;
+        owner = command_at(returning[i]);
+        if (owner != null && owner.tile_order < c.tile_order &&
+            !(owner.exp_status >= ST_SGL_BAD_TYPE && owner.exp_status <= ST_SGL_BAD_SEGMENT))
+          held++;
+      end
+      if (held >= 3) begin
+        string list;
+        list = "";
+        foreach (returning[i])
+          list = {list, $sformatf(" %h", returning[i])};
+        fail($sformatf("tile %0d prefetch for %s at %h while %0d slots of earlier commands are still returning:%s",
+                       tile, c.describe(), addr, held, list));
+      end
     endfunction
 
     // NoC read request by rule; returns the command that it belongs to.
@@ -991,9 +1074,11 @@ package sdm_tb_pkg;
     int noc_in_gap = 0;
     int noc_in_latency = 4;
     bit noc_in_hold = 0;
+    bit noc_one_order = 0;        // reads and writes served from one queue in arrival order
   endclass
 
   sdm_knobs knobs [8];
+  int order_stalls [8] = '{default: 0};              // noc_out write beats held behind a NoC read
   longint unsigned return_wait [8] = '{default: 0};   // longest wait of a host read for its return
 
   // descriptor source and completion side, shared by all tiles
@@ -1164,6 +1249,9 @@ package sdm_tb_pkg;
   int reset_length = 8;
   bit reset_scramble = 0;
   sdm_command reset_present [$];
+  bit present_due = 0;            // a transfer must be offered in the first cycle after reset
+  int fetches_open = 0;           // descriptor fetches requested and not fully returned
+  int reset_edges = 0;            // rising edges with rst_n low in the last finished reset
 
   // Latency probes: the cycle at which the input side starts, then the output side answers.
   bit probe_armed [8] = '{default: 0};

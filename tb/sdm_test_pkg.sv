@@ -26,7 +26,7 @@ package sdm_test_pkg;
       c.check_ref = 1;
       c.keyed_ok = 1;
       cursor = {4'(rand32()), 12'h0a0, 48'h0} + (64'(c.serial) << 24) + 64'h10_0000;
-      sgl_base = 64'h0000_5000_0000_0000 + (64'(c.serial) << 22);
+      sgl_base = SGL_AREA + (64'(c.serial) << 22);
     endfunction
 
     // Next span address: 16-byte aligned, or with a random byte offset.
@@ -294,6 +294,12 @@ package sdm_test_pkg;
   // and the first segment fetches of all tiles queue on the one descriptor port.
   localparam int WORKLOAD_WARM_BLOCKS = 16;
 
+  // Host, descriptor and read time that two contexts of eight-block commands cover at full
+  // rate (specification, Performance).
+  localparam int HANDOFF_LIMIT = 223;
+
+  sdm_command workload_cmds [8][$];
+
   // Commands of eight blocks alternate between two contexts on every tile; each context
   // takes its next command as soon as its last one has completed.
   task automatic alternate_contexts(int commands);
@@ -318,7 +324,61 @@ package sdm_test_pkg;
       end
       @(tick);
     end while (busy && fail_count == 0);
+    for (int t = 0; t < tile_count; t++)
+      workload_cmds[t] = issued[t];
   endtask
+
+  // Every pause on noc_out between two commands, with the H, D and R of the command after it
+  // and the engine's own cycles (9, 16, 9 and 8 when nothing holds it back).
+  function automatic void report_handoffs(int tile, longint unsigned measured_from);
+    sdm_command list [$];
+    int pauses;
+    longint paused;
+    longint largest;
+    list = workload_cmds[tile];
+    pauses = 0;
+    paused = 0;
+    largest = 0;
+    for (int i = 2; i < list.size(); i++) begin
+      sdm_command c;
+      sdm_command ahead;
+      sdm_command same;
+      longint pause;
+      longint host;
+      longint desc;
+      longint read;
+      string when;
+      c = list[i];
+      ahead = list[i - 1];
+      same = list[i - 2];
+      if (c.cmd_cycle == 0)
+        continue;
+      pause = longint'(c.first_out_cycle) - longint'(ahead.output_cycle) - 1;
+      host = longint'(c.cmd_cycle) - longint'(same.done_cycle);
+      desc = longint'(c.desc_cycle) - longint'(c.fetch_cycle);
+      read = longint'(c.data_cycle) - longint'(c.read_cycle);
+      if (host + desc + read > largest)
+        largest = host + desc + read;
+      if (pause <= 0)
+        continue;
+      when = " in warm-up";
+      if (ahead.output_cycle >= measured_from) begin
+        pauses++;
+        paused += pause;
+        when = "";
+      end
+      $display("tile %0d handoff to command %0d (ctx %0d)%s: noc_out paused %0d cycles; H %0d D %0d R %0d, H + D + R %0d against %0d; engine %0d + %0d + %0d + %0d cycles",
+               tile, i, c.ctx, when, pause,
+               host, desc, read, host + desc + read, HANDOFF_LIMIT,
+               longint'(same.done_cycle) - longint'(same.output_cycle),
+               longint'(c.fetch_cycle) - longint'(c.cmd_cycle),
+               longint'(c.read_cycle) - longint'(c.desc_cycle),
+               longint'(c.first_out_cycle) - longint'(c.data_cycle));
+    end
+    if (list.size() > 2 && list[2].cmd_cycle != 0)
+      $display("tile %0d alternating contexts: %0d pauses of %0d cycles in all after warm-up, largest H + D + R %0d",
+               tile, pauses, paused, largest);
+  endfunction
 
   task automatic test_workload();
     real worst;
@@ -359,6 +419,8 @@ package sdm_test_pkg;
     for (int t = 0; t < tile_count; t++) begin
       int intervals;
       real value;
+      if (boards[t].block_cycles.size() > WORKLOAD_WARM_BLOCKS)
+        report_handoffs(t, boards[t].block_cycles[WORKLOAD_WARM_BLOCKS]);
       value = measure_result(t, WORKLOAD_WARM_BLOCKS, intervals);
       $display("workload tile %0d alternating contexts: %0.2f cycles per block over %0d blocks", t, value, intervals);
       if (intervals < 64)
@@ -406,6 +468,30 @@ package sdm_test_pkg;
     b.fill(700, 1);
     issue(b.finish(16));
     wait_idle();
+
+    // Directions alternate on a NoC that serves reads and writes in one order, so each pull
+    // meets the last blocks of the command ahead of it on noc_out.
+    phase_name = "mixed directions on a one-order noc";
+    knobs_fast(tile);
+    knobs[tile].noc_one_order = 1;
+    knobs[tile].noc_out_ready = 70;
+    knobs[tile].noc_in_latency = 12;
+    knobs[tile].noc_in_gap = 10;
+    order_stalls[tile] = 0;
+    for (int i = 0; i < 8; i++) begin
+      bit dir;
+      bit [1:0] action;
+      dir = 1'(i % 2);
+      action = (i % 4 >= 2) ? ACT_PASS : dir ? ACT_STRIP : ACT_INSERT;
+      b = new(tile, 6'(40 + i), dir, action, i == 5, i == 5 ? 1 : 2 + i % 3);
+      b.fill(i % 3 == 0 ? 256 : 700, i % 3 == 2);
+      issue(b.finish(6));
+    end
+    wait_idle();
+    $display("tile %0d one-order NoC held noc_out writes behind a read for %0d cycles", tile, order_stalls[tile]);
+    if (order_stalls[tile] == 0)
+      fail("the one-order NoC never held a write beat behind a read");
+    knobs[tile].noc_one_order = 0;
   endtask
 
   // HOST READS
@@ -718,6 +804,367 @@ package sdm_test_pkg;
     test_completion_order(tile);
     test_full_reorder(tile);
     test_long_segments(tile);
+    test_every_tile();
+  endtask
+
+  // EVERY TILE
+  // The engine's tiles are separate instances, so these phases run on all of them at once.
+  task automatic test_every_tile();
+    test_queued_pulls();
+    test_prefetch_slots();
+    test_prefetch_three_parts();
+    test_error_prefetch();
+    test_segment_errors();
+    test_pi_errors();
+    test_held_last_beat();
+    test_start_on_pop();
+    test_link_at_close();
+  endtask
+
+  // A nine-block command pulls twice. Behind three short commands on a held noc_in, its second
+  // pull is the fourth that waits for data, and on a held noc_out both of its pulls wait behind
+  // the requests of the short commands. Host-to-NoC commands go first.
+  task automatic test_queued_pulls();
+    sdm_builder b;
+
+    // Host-to-NoC commands of one to four blocks queue on a held noc_out, so the datapath holds
+    // the totals of three commands when the first leaves.
+    phase_name = "host-to-noc commands queued on a held noc_out";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      knobs[t].noc_out_hold = 1;
+      for (int i = 0; i < 4; i++) begin
+        b = new(t, 6'(16 + i), DIR_H2N, i % 2 ? ACT_PASS : ACT_INSERT, 0, i + 1);
+        b.fill(256 + 32 * i, i == 3);
+        issue(b.finish(8));
+      end
+    end
+    watchdog_hold = 1;
+    cycles(300);
+    for (int t = 0; t < tile_count; t++)
+      knobs[t].noc_out_hold = 0;
+    watchdog_hold = 0;
+    wait_idle();
+
+    for (int side = 0; side < 2; side++) begin
+      phase_name = side == 0 ? "pulls queued on a held noc_in" : "pulls queued on a held noc_out";
+      for (int t = 0; t < tile_count; t++) begin
+        knobs_fast(t);
+        knobs[t].noc_in_hold = (side == 0);
+        knobs[t].noc_out_hold = (side == 1);
+      end
+      watchdog_hold = 1;
+      for (int t = 0; t < tile_count; t++) begin
+        for (int i = 0; i < 3; i++) begin
+          b = new(t, 6'(10 + i), DIR_N2H, ACT_STRIP, 0, 1);
+          b.fill(512);
+          issue(b.finish(4));
+        end
+        b = new(t, 6'd13, DIR_N2H, ACT_STRIP, 0, 9);
+        b.fill(4096);
+        issue(b.finish(4));
+        for (int i = 0; i < 2; i++) begin
+          b = new(t, 6'(14 + i), DIR_N2H, ACT_STRIP, 0, 1);
+          b.fill(512);
+          issue(b.finish(4));
+        end
+      end
+      cycles(300);
+      for (int t = 0; t < tile_count; t++) begin
+        knobs[t].noc_in_hold = 0;
+        knobs[t].noc_out_hold = 0;
+      end
+      watchdog_hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // A segment of 19 descriptors links to one of 60 while the next command's first segment has
+  // 100, so the prefetch must leave the current command a slot.
+  task automatic test_prefetch_slots();
+    sdm_builder b;
+    phase_name = "prefetch slots";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      b = new(t, 6'd24, DIR_H2N, ACT_INSERT, 0, 10);
+      for (int i = 0; i < 78; i++)
+        b.data(64);
+      b.data(128);
+      issue(b.finish_sizes('{19, 60}));
+      b = new(t, 6'd25, DIR_N2H, ACT_STRIP, 0, 10);
+      for (int i = 0; i < 99; i++)
+        b.data(48);
+      b.data(368);
+      issue(b.finish_sizes('{100}));
+      b = new(t, 6'd26, DIR_H2N, ACT_PASS, 0, 4);
+      b.fill(65);
+      issue(b.finish_sizes('{7, 25}));
+    end
+    wait_idle();
+  endtask
+
+  // A last segment of 80 descriptors holds three slots while a slow descriptor source returns
+  // its parts, and the next command must not prefetch into the fourth. One to four one-part
+  // commands ahead of it move the slots that it takes.
+  task automatic test_prefetch_three_parts();
+    sdm_builder b;
+    phase_name = "prefetch behind three parts in flight";
+    for (int t = 0; t < tile_count; t++)
+      knobs_fast(t);
+    desc_latency_min = 30;
+    desc_latency_max = 40;
+    for (int round = 0; round < 4; round++) begin
+      for (int t = 0; t < tile_count; t++) begin
+        for (int i = 0; i <= round; i++) begin
+          b = new(t, 6'(32 + i), DIR_H2N, ACT_INSERT, 0, 1);
+          b.fill(512);
+          issue(b.finish(4));
+        end
+        b = new(t, 6'd36, DIR_H2N, ACT_INSERT, 0, 10);
+        b.fill(64);
+        issue(b.finish(80));
+        b = new(t, 6'd37, DIR_N2H, ACT_STRIP, 0, 1);
+        b.fill(512);
+        issue(b.finish(4));
+      end
+      wait_idle();
+    end
+    desc_latency_min = 2;
+  endtask
+
+  // A walk that stops on an SGL error closes its generation while the first part of the next
+  // command may still be arriving in a prefetch slot, and the part that ends the first segment
+  // may arrive in the cycle of the close. The first segment grows by one descriptor every other
+  // time, and a spare command after every third pair moves the slot and the generation that the
+  // next error meets. The second pass repeats it on stressed neighbours, which moves the first
+  // beat of each command against the end of the command ahead.
+  task automatic test_error_prefetch();
+    sdm_builder b;
+    int next_context [8];
+    for (int pass = 0; pass < 2; pass++) begin
+      phase_name = pass == 0 ? "sgl errors with the next command prefetched"
+                             : "sgl errors with the next command prefetched, stressed";
+      for (int t = 0; t < tile_count; t++) begin
+        if (pass == 0)
+          knobs_fast(t);
+        else
+          knobs_stress(t);
+        next_context[t] = 0;
+      end
+      for (int i = 0; i < 24; i++) begin
+        for (int t = 0; t < tile_count; t++) begin
+          bit dir;
+          bit [1:0] action;
+          dir = 1'(i % 2);
+          action = dir ? ACT_STRIP : ACT_INSERT;
+          b = new(t, 6'(next_context[t]++), dir, action, 0, 2);
+          for (int k = 0; k <= i % 3; k++)
+            b.data(32 + 48 * ((i + k) % 4), k == 1);
+          b.raw({4'(5 + i % 11), 4'h0, 24'h0, 32'd64, 64'h0});
+          b.fill(32);
+          issue(b.finish(i % 2 == 0 ? 40 : 3 + i / 2));
+          for (int k = 0; k < (i % 3 == 2 ? 2 : 1); k++) begin
+            b = new(t, 6'(next_context[t]++), dir, action, 0, 1);
+            b.fill(32);
+            issue(b.finish(12));
+          end
+        end
+      end
+      wait_idle();
+    end
+  endtask
+
+  // Bad links and short segments behind commands of the other direction. A host-to-NoC command
+  // that stops inside its first block must drop that block, also when its first beat reaches the
+  // block tracker one cycle after the command ahead ends.
+  task automatic test_segment_errors();
+    sdm_builder b;
+    int lengths [3] = '{0, 24, 65552};
+    phase_name = "segment errors on every tile";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_stress(t);
+      for (int k = 0; k < 3; k++) begin
+        b = new(t, 6'(43 + k), DIR_N2H, ACT_STRIP, 0, 2);
+        b.data(700);
+        b.raw(desc_link(1, b.sgl_base + 64'h1000, 32'(lengths[k])));
+        issue(b.finish_single(0));
+      end
+      b = new(t, 6'd46, DIR_H2N, ACT_INSERT, 0, 2);
+      b.data(300);
+      b.data(0);
+      issue(b.finish_single(0));
+      b = new(t, 6'd47, DIR_H2N, ACT_INSERT, 0, 2);
+      b.data(300);
+      b.data(0);
+      issue(b.finish_single(1));
+      b = new(t, 6'd48, DIR_N2H, ACT_STRIP, 0, 2);
+      b.data(700);
+      b.data(0);
+      issue(b.finish_single(1));
+    end
+    wait_idle();
+  endtask
+
+  // The last write beats of a command wait on a held host_wdat while the next command, a single
+  // host beat, reaches the output. Beats are then let through one at a time until only the last
+  // one waits, and the next command's end must stay behind it. The first command has an odd and
+  // then an even number of beats, so its last beat waits in either entry of the output buffer.
+  // The second command's beat is ended by an SGL error, or is the last of a pass block whose
+  // other bytes go to a bit bucket.
+  task automatic test_held_last_beat();
+    sdm_builder b;
+    sdm_command first [8];
+    bit held [8];
+    bit waiting;
+    phase_name = "completion behind a held last beat";
+    for (int round = 0; round < 8; round++) begin
+      int layout;
+      bit pass;
+      bit error_end;
+      layout = round % 4;
+      pass = layout < 2;
+      error_end = round >= 4;
+      for (int t = 0; t < tile_count; t++) begin
+        knobs_fast(t);
+        held[t] = 0;
+        b = new(t, 6'(20 + 2 * layout), DIR_N2H, pass ? ACT_PASS : ACT_STRIP, 0, 1);
+        case (layout)
+          0: b.data(520);
+          1: begin
+            b.data(8);
+            b.data(8);
+            b.data(504);
+          end
+          2: begin
+            b.data(8);
+            b.data(504);
+          end
+          default: b.data(512);
+        endcase
+        first[t] = b.finish_single(1);
+        issue(first[t]);
+        if (error_end) begin
+          b = new(t, 6'(21 + 2 * layout), DIR_N2H, ACT_STRIP, 0, 1);
+          b.data(16);
+          b.raw({4'(6 + layout), 4'h0, 24'h0, 32'd16, 64'h0});
+        end else begin
+          b = new(t, 6'(21 + 2 * layout), DIR_N2H, ACT_PASS, 0, 1);
+          b.bucket(504);
+          b.data(16);
+        end
+        issue(b.finish_single(1));
+      end
+      watchdog_hold = 1;
+      do begin
+        waiting = 0;
+        for (int t = 0; t < tile_count; t++)
+          if (!held[t] && first[t].output_left <= 3) begin
+            knobs[t].wdat_hold = 1;
+            held[t] = 1;
+          end else if (!held[t]) begin
+            waiting = 1;
+          end
+        @(tick);
+      end while (waiting && fail_count == 0);
+      cycles(150);
+
+      // One cycle of ready takes one beat.
+      do begin
+        waiting = 0;
+        for (int t = 0; t < tile_count; t++)
+          if (first[t].output_left > 1) begin
+            knobs[t].wdat_hold = 0;
+            waiting = 1;
+          end
+        @(tick);
+        for (int t = 0; t < tile_count; t++)
+          knobs[t].wdat_hold = 1;
+        cycles(3);
+      end while (waiting && fail_count == 0);
+      cycles(100);
+      for (int t = 0; t < tile_count; t++)
+        knobs[t].wdat_hold = 0;
+      watchdog_hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  // Two commands open in the request queue hold back the start of a third until the first
+  // leaves. When the second is one descriptor ended by an error, it can leave in the cycle in
+  // which the third starts, and the third must still take its own block count. The start of the
+  // first command moves by a cycle each round.
+  task automatic test_start_on_pop();
+    sdm_builder b;
+    phase_name = "command start against the pop of the command ahead";
+    for (int t = 0; t < tile_count; t++)
+      knobs_fast(t);
+    for (int round = 0; round < 12; round++) begin
+      for (int t = 0; t < tile_count; t++) begin
+        b = new(t, 6'd28, round % 2 ? DIR_N2H : DIR_H2N, round % 2 ? ACT_STRIP : ACT_INSERT, 0, 1 + round % 3);
+        b.fill(512);
+        issue(b.finish(4));
+        b = new(t, 6'd29, DIR_H2N, ACT_INSERT, 0, 3);
+        b.raw({4'(5 + round), 4'h0, 24'h0, 32'd512, 64'h0});
+        issue(b.finish_single(1));
+        b = new(t, 6'd30, DIR_N2H, ACT_STRIP, 0, 1 + (round + 1) % 2);
+        b.fill(512);
+        issue(b.finish(4));
+      end
+      wait_idle();
+      cycles(round);
+    end
+  endtask
+
+  // An SGL error closes a command while the part that ends its first segment, with a link, is
+  // still arriving, and the link must not be followed. The error comes after 4, 8 or 12 spans,
+  // the second part grows by one descriptor each time, and the descriptor source interleaves
+  // the two parts, so some link arrives in the cycle of the close. A link decoded in that cycle
+  // would only load fetch fields that the next load of its generation rewrites, and hold back
+  // a prefetch by one cycle, so the ports show the close and not the decode.
+  task automatic test_link_at_close();
+    sdm_builder b;
+    phase_name = "link arriving at the close of its command";
+    for (int t = 0; t < tile_count; t++)
+      knobs_fast(t);
+    desc_interleave = 30;
+    desc_gap = 10;
+    for (int lead = 4; lead <= 12; lead += 4)
+      for (int size = 1; size <= 31; size++) begin
+        for (int t = 0; t < tile_count; t++) begin
+          b = new(t, 6'(size), DIR_H2N, ACT_INSERT, 0, 2);
+          for (int i = 0; i < lead; i++)
+            b.data(16);
+          b.raw({4'(5 + size % 11), 4'h0, 24'h0, 32'd16, 64'h0});
+          while (b.descriptors.size() < 31 + size)
+            b.data(16);
+          b.raw(desc_link(1, b.sgl_base + 64'h1000, 32'd16));
+          issue(b.finish_single(0));
+        end
+        if (size % 8 == 0)
+          wait_idle();
+      end
+    wait_idle();
+  endtask
+
+  // The first block in error is the second or third, so it is not the block that ends the
+  // command.
+  task automatic test_pi_errors();
+    int bad [int];
+    phase_name = "pi errors on every tile";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      bad.delete();
+      bad[1] = 1;
+      issue(pi_case(t, 6'd50, DIR_N2H, ACT_STRIP, 3, bad));
+      bad.delete();
+      bad[2] = 2;
+      bad[3] = 1;
+      issue(pi_case(t, 6'd51, DIR_N2H, ACT_PASS, 4, bad));
+      bad.delete();
+      bad[1] = 3;
+      issue(pi_case(t, 6'd52, DIR_H2N, ACT_PASS, 3, bad));
+    end
+    wait_idle();
   endtask
 
   // COMPLETION ORDER
@@ -819,6 +1266,9 @@ package sdm_test_pkg;
   endtask
 
   // LONG AND CHAINED SEGMENTS
+  // With one walker the token comes back to the walker by the edge at which it could next wait
+  // for it, and no descriptor of a command reaches the walker before the command starts, so the
+  // token's valid flag is never low when the walker looks at it.
   task automatic test_long_segments(int tile);
     sdm_builder b;
     sdm_command first;
@@ -942,29 +1392,77 @@ package sdm_test_pkg;
         issue(random_command(t, 6'(16 + i), 0));
   endtask
 
+  // The design sees rst_n rise one edge after the sequence releases it, and the count is
+  // taken at the edge after that.
+  task automatic check_reset_length(int expected);
+    cycles(3);
+    if (reset_edges != expected)
+      fail($sformatf("rst_n was low at %0d rising edges instead of %0d", reset_edges, expected));
+  endtask
+
+  // Waits a bounded time for a descriptor fetch that has not fully returned.
+  task automatic wait_fetch_open();
+    for (int i = 0; i < 1000 && fetches_open == 0 && fail_count == 0; i++)
+      @(tick);
+    if (fetches_open == 0)
+      fail("no descriptor fetch open for the reset to cut");
+  endtask
+
+  // A reset that a phase places in traffic must find commands open.
+  function automatic void check_cut(string what);
+    int open;
+    open = issue_queue.size();
+    for (int t = 0; t < tile_count; t++)
+      open += boards[t].open_cmds.size();
+    $display("%s: reset with %0d commands open or queued, %0d descriptor fetches open", what, open, fetches_open);
+    if (open == 0)
+      fail("the reset found no traffic to cut");
+  endfunction
+
   task automatic test_reset(int minimum);
     sdm_command present;
+    int length;
+    phase_name = "reset at power-up";
+    check_reset_length(minimum);
+
+    // The reset cuts a descriptor fetch, whose descriptors must not reach the commands after it.
     phase_name = "reset in traffic";
     for (int t = 0; t < tile_count; t++)
       knobs_stress(t);
     start_traffic(3);
-    cycles(rand_range(150, 400));
-    present = random_command(0, 6'd40, 0);
-    reset_design(minimum + rand_range(0, 12), 0, present);
-    wait_idle();
+    cycles(rand_range(0, 60));
+    wait_fetch_open();
+    check_cut(phase_name);
+    length = minimum + rand_range(0, 12);
+    reset_design(length, 0, null);
+    check_reset_length(length);
     start_traffic(2);
     wait_idle();
 
+    phase_name = "transfer in the first cycle after reset";
+    start_traffic(3);
+    cycles(rand_range(0, 60));
+    wait_fetch_open();
+    check_cut(phase_name);
+    present = random_command(0, 6'd40, 0);
+    length = minimum + rand_range(0, 12);
+    reset_design(length, 0, present);
+    check_reset_length(length);
+    wait_idle();
+
     for (int round = 0; round < 4; round++) begin
-      phase_name = $sformatf("minimum reset %0d", round);
-      start_traffic(2);
-      cycles(rand_range(0, 300));
+      phase_name = $sformatf("minimum reset from a random state %0d", round);
+      start_traffic(3);
+      cycles(rand_range(0, 150));
+      check_cut(phase_name);
       present = random_command(rand_range(0, tile_count - 1), 6'd41, 0);
       reset_design(minimum, 1, present);
+      check_reset_length(minimum);
       wait_idle();
     end
     phase_name = "reset while idle";
     reset_design(minimum, 1, null);
+    check_reset_length(minimum);
     start_traffic(2);
     wait_idle();
   endtask

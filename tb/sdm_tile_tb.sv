@@ -221,6 +221,7 @@ module sdm_tile_tb;
         slot_busy[i] = 0;
       completions_held = 0;
       credit_due.delete();
+      fetches_open = 0;
       if (scramble) begin
         tcmd_valid <= 1'(rng.next());
         tcmd_data <= {rng.next64(), rng.wide()};
@@ -278,6 +279,18 @@ module sdm_tile_tb;
           fail($sformatf("fetch request address %h is not a multiple of 16", fetch_req_addr));
         if (slot_busy[fetch_req_slot])
           fail($sformatf("fetch request into slot %0d while its last fetch is still returning", fetch_req_slot));
+        boards[0].check_fetch(fetch_req_addr);
+        begin
+          bit [63:0] returning [$];
+          returning.delete();
+          foreach (arbiter_queue[i])
+            returning.push_back(arbiter_queue[i].addr);
+          foreach (fetch_taken[i])
+            returning.push_back(fetch_taken[i].addr);
+          if (fetch_returning)
+            returning.push_back(fetch_current.addr);
+          boards[0].check_prefetch(fetch_req_addr, returning);
+        end
         f.addr = fetch_req_addr;
         f.count = int'(fetch_req_count);
         f.slot = fetch_req_slot;
@@ -344,6 +357,7 @@ module sdm_tile_tb;
         fetch_rsp_slot <= 2'(rng.next());
         fetch_rsp_last <= 1'(rng.next());
       end
+      fetches_open = arbiter_queue.size() + fetch_taken.size() + int'(fetch_returning);
 
       // COMPLETIONS
       if (tcpl_valid) begin
@@ -384,11 +398,14 @@ module sdm_tile_tb;
       for (int t = 0; t < 8; t++)
         boards[t].reset();
       issue_queue.delete();
-      repeat (reset_length)
+      // rst_n is low from time 0, so at the first reset the design has already seen it low
+      // at one edge, and sees it at the next as well.
+      repeat (rst_n ? reset_length : reset_length - 2)
         @(negedge clk);
       rst_n_next = 1;
       neighbour_reset = 0;
       scramble = 0;
+      present_due = reset_present.size() > 0;
       foreach (reset_present[i])
         issue_queue.push_back(reset_present[i]);
       reset_present.delete();
@@ -401,9 +418,23 @@ module sdm_tile_tb;
   // Outputs are judged quiet from the second edge after rst_n is seen low (pin register, then
   // one cycle of reset) until the tile has seen rst_n high twice.
   bit [7:0] reset_history = 8'hff;
+  int low_edges = 0;
 
   always @(posedge clk) begin
     reset_history = {reset_history[6:0], rst_n};
+    if (!rst_n) begin
+      low_edges++;
+    end else if (low_edges > 0) begin
+      reset_edges = low_edges;
+      low_edges = 0;
+    end
+
+    // The station offers its first command in the first cycle after the tile's reset ends.
+    if (present_due && reset_history[2:0] == 3'b011) begin
+      if (!tcmd_valid)
+        fail("no command offered in the first cycle after reset");
+      present_due = 0;
+    end
     if (!reset_history[2]) begin
       if (tcmd_credit || fetch_req_valid || tcpl_valid || host_rreq_valid || host_wreq_valid ||
           host_wdat_valid || noc_out_valid)
@@ -498,7 +529,8 @@ module sdm_tile_tb;
     tile_count = 1;
     if (!crc_self_test())
       fail("guard CRC of \"123456789\" is not d0db");
-    reset_design(RESET_MINIMUM + 2, 1, null);
+    // The reset test starts from the power-up state with the shortest reset.
+    reset_design(test_name == "reset" ? RESET_MINIMUM : RESET_MINIMUM + 4, 1, null);
     case (test_name)
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(0);
