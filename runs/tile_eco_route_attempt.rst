@@ -36,3 +36,32 @@ drives them later than the budget's minimum of 0 assumes.
 
 Not done: an ECO that re-sources the SDC on the routed tree, and a full reroute
 after it.
+
+Second attempt, with incremental global routing
+-----------------------------------------------
+
+On the routed tile of commit 4befabe (four threads, a copy), a scripted step
+extracted the routes, read the SPEF for each corner on its own, read the SDC
+again on the routed tree and reported::
+
+    worst slack max 19.08
+    worst slack min -11.20
+
+It then opened an incremental global route, repaired slew, setup and hold (one
+hold endpoint short, 12 hold buffers, 1 cell resized), legalized only the new
+and resized cells with every other cell locked, and closed the incremental route.
+The 46 nets on changed cells had no wire left by then. ``detailed_route`` still
+took up the whole tile::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 646061 violations.
+
+and was stopped there. Without a prior global route in the session, closing the
+incremental route gave every net new guides, so the router routed every net
+again over the wires that were still there. The step stays out of the flow.
+
+The one hold miss on the routed tile is ``tcmd_data[126]`` into
+``u_tile_ctrl/command_data[126]`` at FF, -11.45 ps: its pin register hangs on a
+leaf whose buffer reads 46 ps, 35 ps after the register of the mean arrival,
+against the +5 ps minimum input delay. Global routing had left it above the 5 ps
+repair margin.
