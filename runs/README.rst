@@ -180,3 +180,39 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 1 (engine), 0 (tile)
      - not read
+   * - ``tile_grt_banks_back_to_back`` (4befabe)
+     - tile
+     - global routing and repair
+     - -113 after repair (flow's figure)
+     - not read
+     - -32.5 after repair
+     - 0
+     - not run
+     - not read
+   * - ``tile_grt_output_select``, one pointer flop (4befabe)
+     - tile
+     - detailed routing
+     - -5.6 at global routing (host outputs); +19.1 routed (extracted, SS)
+     - -57 at global routing
+     - -11.5 routed (FF, one port input)
+     - 0
+     - 0
+     - not read
+   * - ``tile_grt_output_select``, pointer copies (d65d1c9)
+     - tile
+     - global routing, stopped in detailed routing
+     - -8.0 at global routing (host outputs)
+     - -171
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``engine_grt_crossings`` (placed-tile views)
+     - engine
+     - global routing and repair
+     - +5.7 (global-route parasitics)
+     - 0
+     - +4.3 FF
+     - 0
+     - not run
+     - not read
