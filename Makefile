@@ -1,6 +1,7 @@
 include flow/flow.mk
 include tb/checks.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT = build/signoff-only

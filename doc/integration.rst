@@ -1,62 +1,424 @@
 Integration notes
 =================
 
-The engine is delivered as one hardened top (``sdm_engine``) that contains eight
-copies of the hardened tile (``sdm_tile``). The chip sees only the engine.
+The engine (``sdm_engine``) is delivered as one hardened top that holds eight
+copies of the hardened tile (``sdm_tile``) in a row. The chip sees only the
+engine. The tile's views are handed over as well, because the engine's own
+timing reads the tile as an abstract and a flat check of the assembly needs its
+netlist and parasitics.
 
-Clock and reset
----------------
-
-``clk`` is the only clock. It enters at the middle of the north edge and must
-be synchronous with the host controller, the descriptor source and the NoC, whose
-registers are clocked at the same insertion delay as ours (at most 595 ps from
-the ``clk`` pin to the latest register at the slow corner). The port budgets
-count from that mean arrival.
-
-``rst_n`` is asynchronous and active low, and must be held for at least 8
-cycles of a running ``clk``. The host controller, the descriptor source and the
-NoC must reset their interface logic in the same period, because the engine
-drops every transfer in flight.
-
-Port budgets
-------------
+``make handoff`` writes every view into ``build/handoff/`` from the final
+databases of both levels (``6_final.odb`` and ``6_final.gds``), together with
+``manifest.csv``, which gives each file's size, SHA-256, the stage database it
+came from with the time that database was written, and the commit of the
+checkout (``git describe --always --dirty``).
+The folder is never committed. ``HANDOFF_LEVELS=sdm_tile`` writes the tile's part
+alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - input and output delay, from the mean clock arrival
-   * - ``host*``
-     - 400 ps
-   * - ``cmd_*``, ``desc_*``, ``cpl_*``
-     - 440 ps
-   * - ``noc*``
-     - 360 ps
+   * - file
+     - contents
+   * - ``sdm_tile/sdm_tile.gds``, ``sdm_engine/sdm_engine.gds``
+     - layouts, the engine's with the tile merged in
+   * - ``sdm_tile/sdm_tile.v``, ``sdm_engine/sdm_engine.v``
+     - final netlists, without taps, fill and decaps
+   * - ``sdm_tile/sdm_tile_CORNER.spef``, ``sdm_engine/sdm_engine_CORNER.spef``
+     - parasitics extracted at ``slow``, ``typical`` and ``fast``
+   * - ``sdm_tile/abstract/sdm_tile.lef``
+     - tile abstract
+   * - ``sdm_tile/abstract/sdm_tile_CORNER.lib``
+     - tile timing model, one corner a session
+   * - ``sdm_tile/abstract/sdm_tile_CORNER.sdc``, ``sdm_tile_clock_CORNER.txt``
+     - the SDC that each model was written from, and the tile's mean clock latency
+   * - ``constraints/``
+     - SDC of both levels in ``func`` and ``shift``, the tile's in versions 1 and 2
 
-The engine pins are driven by and drive buffers about the size of
-``BUFx4_ASAP7_75t_L``, with 10 fF of load.
+The corners ``slow``, ``typical`` and ``fast`` are the ASAP7 SS, TT and FF
+libraries. The platform's extraction rules have one RC corner, so the three SPEFs
+of a level carry the same parasitics and differ only in their headers. Every SDC
+sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. A reader without
+it must set the reference register of the port delays by hand.
 
-Placement and pins
-------------------
+Outlines and placement
+----------------------
 
-The engine is a strip about five times as long as tall, placed between the host
-interface controller on the north and the NoC on the south. The command,
-descriptor and completion ports sit on the north edge above the centre, each
-tile's host ports on the north edge above that tile, and each tile's NoC ports
-and the scan ports on the south edge. Signals route on M1 to M7. M8 and M9
-carry power only.
+.. list-table::
+   :header-rows: 1
 
-Power
+   * - level
+     - die (um)
+     - core (um)
+     - derivation
+   * - ``sdm_tile``
+     - 117.29 x 186.57
+     - 115.13 x 184.41
+     - 53% utilization of the frozen RTL's cells and SRAMs (specification, Floorplan)
+   * - ``sdm_engine``
+     - about 1,098.3 x 210.6
+     - 1.08 um inside the die
+     - eight tiles, eight 12 um channels, a 40 um shared column, 12 um margins
+
+The engine die is rounded up to whole sites and rows, and its area was
+231,303 um2 in run ``engine_signoff_second``. From west to east the engine holds
+tiles 0 to 3, the shared column and tiles 4 to 7, starting 12 um from the west
+edge with a 12 um channel after every tile. Every tile stands 12 um above the
+south edge. Tiles 0 to 3 are mirrored (MY) and tiles 4 to 7 are in R0, so every
+tile's control edge, and the station in the channel beside it, faces the shared
+column.
+
+Pins
+----
+
+The tile's pins are on the die edge of its own frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - north, middle
+     - ``clk``
+     - M5
+   * - north
+     - ``host_*``, west of the reorder banks
+     - M5
+   * - south
+     - ``noc_*``, west of the context table
+     - M5
+   * - west, above the prefetch buffers
+     - ``tcmd_*``, ``rst_n``, ``scan_*``
+     - M4
+   * - west, below the prefetch buffers
+     - ``fetch_*``, ``tcpl_*``
+     - M4
+
+The tile routes signals on M1 to M5 and keeps M6 and above free, where the
+engine's signals cross it on M6 and M7. The engine's pins are all on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north, middle of the shared column
+     - ``clk``
+   * - north, above the shared column and its two channels
+     - ``cmd_*``, ``desc_*``, ``cpl_*``, ``rst_n``
+   * - north, above tile N
+     - ``hostN_*``, straight above the tile's own pins, so reversed on a mirrored tile
+   * - south, below tile N
+     - ``nocN_*``, straight below the tile's own pins
+   * - south, below station N's channel
+     - ``scan_in`` and ``scan_out`` bits ``4N`` to ``4N+3``
+   * - south, below the shared column
+     - ``scan_en``, ``scan_in`` and ``scan_out`` bits 32 and 33
+
+Supplies
+--------
+
+Both levels have one domain, ``VDD`` and ``VSS``.
+
+* Tile. M1 and M2 rails, and M5 straps 0.12 um wide on a 2.976 um pitch over the
+  logic and the SRAMs. The M5 straps are the tile's supply pins.
+* Engine. Rails and M5 straps over its own rows, and M6 to M9 straps over the
+  whole strip. The engine's M6 straps cross the tiles' M5 straps and connect to
+  them. M8 and M9 carry power only. The M9 straps (1.6 um wide) are the engine's
+  supply pins: each rail's straps are 50 um apart and the two rails 25 um from
+  each other.
+* Bumps. Each rail's bumps are on a 50 um grid, each a pad of about 16 um over
+  one M9 strap of its rail. The drop analysis feeds each strap at five points
+  4 um apart along the pad.
+
+The static drop target of 3% of the supply is shared out between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - measured from
+   * - tile
+     - 1.0%
+     - its M5 pins
+   * - engine
+     - 2.0%
+     - the bumps on M9
+   * - together
+     - 3.0%
+     -
+
+Each SRAM counts as 1.2 mW in the analysis.
+
+Clock
 -----
 
-Power enters on M9 from the chip's bumps, each rail's bumps on a 50 um grid, each
-bump a pad of about 16 um over one M9 strap of its rail. The engine's own static drop is held to 2.0% of the supply from those bumps and each
-tile's to 1.0% from its M5 pins.
+``clk`` is the only clock and enters at the engine's north edge. The neighbours
+must be synchronous with it and clock their registers at the same insertion
+delay as ours, because every port budget counts from the mean clock arrival at
+our registers.
+
+The latest register of either level, with the 5% late derate, must be within
+595 ps of the ``clk`` port, and the skew across the hierarchy must be at most
+100 ps, at SS and FF. The clock pin slew is at most 60 ps. The specification's
+Clock section shares these out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - owner
+     - budget at SS
+   * - ``clk`` port to the latest tile ``clk`` pin
+     - engine trunk
+     - 270 ps
+   * - spread of the eight tile pins
+     - engine trunk
+     - 15 ps
+   * - tile pin to the latest register
+     - tile tree
+     - 255 ps
+   * - spread of the tile's registers
+     - tile tree
+     - 50 ps
+   * - engine registers and stations, mean against the tiles' mean
+     - engine tree
+     - within 10 ps
+   * - spread of the engine's registers and stations
+     - engine tree
+     - 50 ps
+
+With these shares the skew is at most 67.5 ps and the latest register 551 ps with
+the late derate. Each tile ``clk`` pin sees a rising edge between 245 and 320 ps
+after the engine's ``clk`` port at SS, and between 180 and 240 ps at FF (early
+and late, with derates). The engine delays its own register taps by the tile's
+mean latency, which ``sdm_tile_clock_CORNER.txt`` records for each corner.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - ``scan_en``
+   * - ``func``
+     - 888 ps
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 1
+
+Port budgets
+------------
+
+Input and output delays count from the mean clock arrival at the registers of
+the level. The engine's pins are driven by, and drive, buffers about the size of
+``BUFx4_ASAP7_75t_L`` with 10 fF of load. Every minimum delay is 0.
+
+.. list-table:: Engine budgets in ps
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``host*``
+     - 400
+     - 400
+   * - ``cmd_*``, ``desc_*``, ``cpl_*``
+     - 440
+     - 440
+   * - ``noc*``
+     - 360
+     - 360
+   * - ``scan_in*``, ``scan_out*``
+     - 200
+     - 4,000
+   * - ``rst_n``
+     - asynchronous, at most 888 ps to the first synchronizer stage
+     - as in ``func``
+
+The tile's pins are driven by ``BUFx4_ASAP7_75t_L`` and load 4 fF. Version 1 of
+the tile's budgets was set at the RTL freeze from the engine's budgets. The first
+flat timing of the assembly (run ``flat_timing_first``) showed what each tile pin
+sees in its context. The worst of the eight contexts, without the engine's hold
+buffers, rounded to 5 ps and widened by 5 ps, became version 2, which the tile
+is now built and signed off against. Both versions stay in ``constraints/``.
+
+.. list-table:: Tile budgets in ps, max and min
+   :header-rows: 1
+
+   * - tile ports
+     - version 1
+     - first flat timing, worst context
+     - version 2
+   * - host inputs
+     - 440, 0
+     - 443 (tile 7), 4 (tile 3)
+     - 450, -5
+   * - host outputs
+     - 440, 0
+     - 520 (tile 3), 63 (tile 7)
+     - 565, 55
+   * - NoC inputs
+     - 400, 0
+     - 573 (tile 7), 4 (tile 3)
+     - 580, -5
+   * - NoC outputs
+     - 400, 0
+     - 400 (tile 3), 63 (tile 7)
+     - 415, 55
+   * - control inputs (``tcmd_*``, ``fetch_*``, ``tcpl_*``)
+     - 120, 0
+     - 366 (tile 6), 14 (tile 7)
+     - 375, 5
+   * - control outputs
+     - 120, 0
+     - 58 (tile 7), 11 (tile 2)
+     - 90, 5
+   * - ``rst_n``
+     - 120, 0
+     - 225 (tile 4), 61 (tile 3)
+     - 335, 55
+   * - ``scan_in*`` in ``func``
+     - 120, 0
+     - 469 (tile 1), 34 (tile 5)
+     - 475, 25
+   * - ``scan_out*`` in ``func``
+     - 120, 0
+     - 457 (tile 5), 42 (tile 7)
+     - 465, 35
+   * - ``scan_in*``, ``scan_out*`` in ``shift``
+     - 4,400, 0
+     - as in ``func``
+     - 4,400, 25 and 35
+
+Where the second flat timing (run ``flat_timing_second``) gave a later maximum
+(host outputs, control outputs, ``rst_n``), that figure set version 2. The
+reasons for each change are in the specification's Port budgets section.
 
 Scan
 ----
 
-The engine has 34 scan chains: bits ``4N`` to ``4N+3`` of ``scan_in`` and
-``scan_out`` belong to tile ``N`` and bits 32 and 33 to the shared logic. Shift
-runs at 100 MHz with ``scan_en`` high. The chains invert, because the ASAP7 scan
-flip-flop has only an inverted output.
+The engine has 34 scan chains, four in each tile and two in the shared logic.
+Bits ``4N`` to ``4N+3`` of ``scan_in`` and ``scan_out`` belong to tile ``N`` and
+bits 32 and 33 to the shared logic. Tile chain ``k`` (0 to 3) is engine chain
+``4N+k``. Shift runs at 100 MHz with ``scan_en`` high. Every chain inverts,
+because the ASAP7 scan flip-flop has only an inverted output. The chains of a
+level hold equal counts of flops, within one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops in each
+   * - 0 to 31, four in each tile
+     - (to be filled from run ``tile_signoff_NAME``)
+   * - 32 and 33, shared logic
+     - (to be filled from run ``engine_signoff_NAME``)
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It must be held low for at least 8
+cycles of a running ``clk``. It passes a two-flop synchronizer and a fan-out
+register in the shared logic and a register in each station, so the internal
+reset reaches the tile pins 4 cycles after ``rst_n`` falls (5 when the first
+synchronizer stage goes metastable), and holds every register in reset for at
+least 3 cycles. Reset ends inside the engine 4 to 5 cycles after ``rst_n``
+rises, and the engine's first ``ready`` rises at most 6 cycles after that edge.
+A tile alone needs ``rst_n`` low for at least 2 cycles.
+
+The host controller, the descriptor source and the NoC must reset their
+interface logic in the same period, because the engine drops every transfer in
+flight. SRAM contents are not reset.
+
+Estimates
+---------
+
+These figures are estimates, and a receiver should keep margin against them:
+
+* Every path into or out of an SRAM. The SRAM views are characterised at the
+  typical corner only, so their arcs take a 10% derate either way at every
+  corner instead of a slow or fast view.
+* The engine's own sign-off timing, which reads each tile as its abstract
+  Liberty. The model's tables depend on the output load only, so a change in
+  slew at a tile input or at its ``clk`` pin is not seen. The model has one
+  clock-to-output delay for each pin, that of the latest path, so where an
+  output is a select of two flops its earliest path is much shorter than the
+  model says and hold at that output is optimistic. Its setup and hold checks
+  at the inputs hold the tile's clock insertion as a fixed figure, which the
+  engine's 5% derates do not reach, so they are optimistic by a few percent of
+  that insertion. Hold at the tile pins must therefore be judged by the flat
+  timing. The abstract check below measures how far the abstract is from flat
+  timing.
+* The tile's clock latency that the engine's taps are balanced to, which is the
+  mean of the tile alone from an ideal edge at its ``clk`` pin.
+* SS and FF parasitics, which are the one nominal RC corner of the platform.
+* The engine's drop with the tiles, in which every tile draws the power of the
+  tile's own sign-off run.
+
+Abstract check
+--------------
+
+``make abstract-check`` times the engine's paths into and out of every tile at SS
+and FF in ``func``, once with the tile's Liberty and once flat with the tile's
+netlist and SPEF stitched into the engine's. Both views count port delays from
+the same reference register. For every tile pin the worst setup and hold slack of
+the paths through it is compared, and each port class (host, NoC, control, scan,
+reset) reports its largest difference in the context where it is worst. A class
+fails beyond 10 ps, which is just above the 8 ps hold uncertainty, the margin that
+a hold path closed against the abstract is sure to keep. ``make
+abstract-check-rejects`` shows that the fast Liberty read at SS fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - largest difference at SS
+     - largest difference at FF
+   * - host
+     - (to be filled from run ``abstract_check_NAME``)
+     - (to be filled from run ``abstract_check_NAME``)
+   * - NoC
+     - (to be filled from run ``abstract_check_NAME``)
+     - (to be filled from run ``abstract_check_NAME``)
+   * - control
+     - (to be filled from run ``abstract_check_NAME``)
+     - (to be filled from run ``abstract_check_NAME``)
+   * - scan
+     - (to be filled from run ``abstract_check_NAME``)
+     - (to be filled from run ``abstract_check_NAME``)
+   * - reset
+     - (to be filled from run ``abstract_check_NAME``)
+     - (to be filled from run ``abstract_check_NAME``)
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - tile sign-off verdict
+     - (to be filled from run ``tile_signoff_NAME``)
+   * - engine sign-off verdict
+     - (to be filled from run ``engine_signoff_NAME``)
+   * - commit of the hand-off (``manifest.csv``)
+     - (to be filled from run ``handoff_NAME``)
+   * - flat timing, setup at SS and hold at FF, both modes
+     - (to be filled from run ``flat_timing_NAME``)
+   * - clock insertion and skew through the hierarchy
+     - (to be filled from run ``flat_timing_NAME``)
+   * - static drop, tile
+     - (to be filled from run ``tile_signoff_NAME``)
+   * - static drop, engine
+     - (to be filled from run ``engine_signoff_NAME``)
+   * - abstract against flat timing
+     - (to be filled from run ``abstract_check_NAME``)
+   * - open items, the rows of ``signoff/pending`` at that commit
+     - (to be filled from run ``engine_signoff_NAME``)
