@@ -11,52 +11,59 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 <img src="doc/images/sdm_tile_routed.png" width="200" alt="routed sdm_tile">
 
-The routed tile (run `tile_signoff_first`, commit 2c1c4fa): reorder banks stacked
+The routed tile (run `tile_signoff_third`, commit 9822bda): reorder banks stacked
 on the east edge, the context table on the south edge west of them, the prefetch
-buffers on the west (control) edge. The routed engine is in
-`runs/engine_signoff_first.rst`.
+buffers on the west (control) edge. The requirements place the two reorder banks
+side by side; side by side they overflowed at global routing, and back to back
+they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
+item D3). The tile is also larger than planned: about 40,800 cells synthesized
+against about 22,000, with one SGL walker.
 
-**Not signed off.** Both levels are routed to GDS and have had two whole sign-off
-runs each, and the assembled engine has had two flat timings. In the second pass
-setup misses by 6 ps in the tile alone and by 78 ps at the top, and the other
-misses stand in `signoff/pending`.
+**Not signed off.** The tile has had three whole sign-off runs and meets setup
+under version 2 of its constraint set, but misses hold by 4 ps at FF on 84
+control inputs and clock pin slew on one leaf. The engine is being rebuilt on
+the third tile; its figures below are still those of its second run. The open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload`, commit 221f447 |
-| 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 221f447 |
+| throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload`, commit 9822bda |
+| throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at seeds 1, 3, 4, 5; 33.08 at seed 2 (host and descriptor timing, specification Performance) | `make workload-seeds`, commit 9822bda |
+| 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 9822bda |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
-| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,716 synthesized, 45,539 placed | `tile_signoff_second` |
+| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,806 synthesized | `tile_signoff_third` |
 | shared-logic cells | about 14,000 planned | 22,311 synthesized, 37,801 placed | `engine_signoff_first` |
-| tile utilization | 53% | 53.0% at the floorplan, 56.2% routed | `tile_signoff_second` |
-| setup, SS, each level alone | no violation | -6 ps tile, -78 ps engine | `tile_signoff_second`, `engine_signoff_second` |
-| hold, FF, each level alone | no violation | -5 ps tile, -36 ps engine | `tile_signoff_second`, `engine_signoff_second` |
-| flat timing, eight contexts, SS and FF, both modes | no violation | first: setup -54 ps worst tile, -345 ps top (SS), hold -7 and -25 ps (FF); second: setup -45 and -79 ps, hold -19 and -36 ps | `flat_timing_first`, `flat_timing_second` |
-| clock insertion through the hierarchy | at most 595 ps | 588 ps, then 584 ps (SS) | `flat_timing_first`, `flat_timing_second` |
-| clock skew through the hierarchy | at most 100 ps | 99 and 111 ps, then 126 and 110 ps (SS and FF) | `flat_timing_first`, `flat_timing_second` |
-| clock pin slew | at most 60 ps | 47 ps tile; 107 ps on 44 engine pins | `tile_signoff_second`, `engine_signoff_second` |
-| static IR drop | 1.0% tile, 2.0% top | 0.39% tile (its layout with the scan_out rename); 1.95% VSS, 1.49% VDD top | `tile_signoff_second`, `engine_signoff_second` |
+| tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.7% at final placement and routed | `tile_signoff_third`, `tile_hold_classes` |
+| setup, SS, each level alone | no violation | +8.6 ps tile; -78 ps engine | `tile_signoff_third`, `engine_signoff_second` |
+| hold, FF, each level alone | no violation | -4.0 ps tile (84 control inputs); -36 ps engine | `tile_signoff_third`, `engine_signoff_second` |
+| tile hold buffers | as few as the margins need | 1,864 (4,485 in the second run) | `tile_signoff_third`, `tile_hold_classes` |
+| flat timing, eight contexts, SS and FF, both modes | no violation | second: setup -45 and -79 ps, hold -19 and -36 ps (tile, top); not yet run under version 2 | `flat_timing_second` |
+| clock insertion through the hierarchy | at most 595 ps | 584 ps (SS); latest top register 597 ps at global routing of the engine's rebuild | `flat_timing_second`, `engine_signoff_third` (global routing) |
+| clock skew through the hierarchy | at most 100 ps | 126 and 110 ps (SS and FF) | `flat_timing_second` |
+| clock pin slew | at most 60 ps | 135 ps on 6 tile pins of one leaf; 107 ps on 44 engine pins | `tile_signoff_third`, `engine_signoff_second` |
+| static IR drop | 1.0% tile, 2.0% top | 0.40% VDD, 0.35% VSS tile; 1.95% VSS, 1.49% VDD top | `tile_signoff_third`, `engine_signoff_second` |
 | SLVT share | at most 28% of cells | 23.2% tile, 8.5% engine, 21.9% assembled (placed) | `slvt-check` on the placed levels |
-| coverage, lines and branches | 90% | 99.5% and 98.7% tile, 99.7% and 99.4% engine | `tile_signoff_second`, `engine_signoff_first` |
+| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_first` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels, frozen at commit c1fb8f3 with the tile's
-port budgets as version 1 of its constraint set (specification, Port budgets);
-both benches with coverage; constraints of both levels in both modes; scan at
-both levels; clock trees; routing and GDS of both levels; the first whole
-sign-off run of each level and the first flat timing; CI.
+directed cases; full RTL of both levels, frozen at commit c1fb8f3, with five
+tile changes since, each with its reason (specification, Port budgets); both
+benches with coverage and mutants; the tile's constraint set in version 1 and
+version 2, derived from the first flat timing; constraints of the engine in both
+modes; scan at both levels; clock trees; routing and GDS of both levels; three
+whole sign-off runs of the tile; CI.
 
-Open: every row of `signoff/pending`, and the budget revision
-that the first flat timing calls for (`runs/flat_timing_first.rst`). The tile's
-scan_out fix (5a61290) and the engine's global-routing change found in
-`runs/engine_signoff_second.rst` wait for the next build of each level.
+Open: every row of `signoff/pending`. The engine's rebuild on the third tile
+(crossings on M6 and M7, the shared column's clock fed beside tiles 4 and 5) and
+its sign-off, the flat timing under version 2, and the tile's clock insertion
+(46 ps over its share, `runs/tile_clock_insertion.rst`) are the next work.
 
 ## Using it
 
@@ -78,6 +85,9 @@ Python 3.
 | `make flat-timing-all` | flat timing of the engine with eight tiles, SS and FF, both modes |
 | `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
 | `make tile-image`, `engine-image` | the layout picture of a stage |
+| `make workload-seeds` | the engine's workload at seeds 1 to 5 |
+| `make hold-classes` | the hold buffers of a database by class |
+| `make handoff`, `abstract-check` | the hand-off views of both levels with a manifest, and the tile abstract against the flat tile |
 
 CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
