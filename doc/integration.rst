@@ -316,9 +316,10 @@ level hold equal counts of flops, within one.
    * - chains
      - flops in each
    * - 0 to 31, four in each tile
-     - (to be filled from run ``tile_signoff_NAME``)
+     - 2,048 or 2,049 (8,194 scan flops, run ``tile_signoff_third``)
    * - 32 and 33, shared logic
-     - (to be filled from run ``engine_signoff_NAME``)
+     - half of the engine's own flops each (7,828 restitched after the clock
+       tree of the engine's rebuild)
 
 Reset
 -----
@@ -380,21 +381,13 @@ abstract-check-rejects`` shows that the fast Liberty read at SS fails.
    * - class
      - largest difference at SS
      - largest difference at FF
-   * - host
-     - (to be filled from run ``abstract_check_NAME``)
-     - (to be filled from run ``abstract_check_NAME``)
-   * - NoC
-     - (to be filled from run ``abstract_check_NAME``)
-     - (to be filled from run ``abstract_check_NAME``)
-   * - control
-     - (to be filled from run ``abstract_check_NAME``)
-     - (to be filled from run ``abstract_check_NAME``)
-   * - scan
-     - (to be filled from run ``abstract_check_NAME``)
-     - (to be filled from run ``abstract_check_NAME``)
-   * - reset
-     - (to be filled from run ``abstract_check_NAME``)
-     - (to be filled from run ``abstract_check_NAME``)
+   * - every class
+     - not yet run on the engine's layout
+     - not yet run on the engine's layout
+
+On the routed tile under a stand-in top the check already failed every class on
+hold at outputs, by up to 259 ps on ``noc_out``, from the one clock-to-output
+arc a pin described under Estimates, and by about 20 ps on inputs.
 
 Status
 ------
@@ -405,20 +398,25 @@ Status
    * - item
      - result
    * - tile sign-off verdict
-     - (to be filled from run ``tile_signoff_NAME``)
+     - not signed off: setup met by 8.6 ps, hold 4.0 ps short at FF on 84
+       control inputs, clock pin slew 135 ps on one leaf (run
+       ``tile_signoff_third``, commit 9822bda)
    * - engine sign-off verdict
-     - (to be filled from run ``engine_signoff_NAME``)
-   * - commit of the hand-off (``manifest.csv``)
-     - (to be filled from run ``handoff_NAME``)
+     - not signed off (run ``engine_signoff_second``); the rebuild on the third
+       tile has not had its sign-off run yet
+   * - hand-off folder (``manifest.csv``)
+     - built for the tile alone on a routed copy; not yet built for both levels
    * - flat timing, setup at SS and hold at FF, both modes
-     - (to be filled from run ``flat_timing_NAME``)
+     - not yet run under version 2; the second flat timing missed setup by 79 ps
+       at the top and 45 ps in a tile, hold by 36 and 19 ps
    * - clock insertion and skew through the hierarchy
-     - (to be filled from run ``flat_timing_NAME``)
+     - 584 ps and 126 ps in the second flat timing; not yet measured on the
+       rebuild
    * - static drop, tile
-     - (to be filled from run ``tile_signoff_NAME``)
+     - 0.40% VDD, 0.35% VSS from the M5 pins (run ``tile_signoff_third``)
    * - static drop, engine
-     - (to be filled from run ``engine_signoff_NAME``)
+     - 1.95% VSS, 1.49% VDD (run ``engine_signoff_second``)
    * - abstract against flat timing
-     - (to be filled from run ``abstract_check_NAME``)
-   * - open items, the rows of ``signoff/pending`` at that commit
-     - (to be filled from run ``engine_signoff_NAME``)
+     - not yet run on the engine's layout
+   * - open items
+     - the rows of ``signoff/pending``
