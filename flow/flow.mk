@@ -123,12 +123,12 @@ tile-image:
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_BUILD)/images/sdm_tile_$(IMAGE_STAGE).def $(IMAGE_LEFS) \
 		$(FLOW_BUILD)/images/sdm_tile_$(IMAGE_STAGE).png 560 880
 
-# The tiles are drawn as their abstracts. Cell outlines, the rails and the M8 and M9 grid would cover the
-# strip, so they are left out, and so are the top's wires on M6 and M7, which cross the inner six tiles
-# and would draw them unlike the two end tiles.
+# The tiles and cells are drawn as named frames over the top's own wiring, so that every tile looks
+# the same. The rails and the M8 and M9 grid would cover the strip, so they are left out, and so are the
+# top's wires on M6 and M7, which cross the inner six tiles only.
 .PHONY: engine-image
 engine-image:
 	mkdir -p $(FLOW_BUILD)/images
 	echo "read_db $(ENGINE_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_BUILD)/images/sdm_engine_$(IMAGE_STAGE).def" | openroad -no_init -exit
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_BUILD)/images/sdm_engine_$(IMAGE_STAGE).def \
-		$(IMAGE_LEFS),$(TILE_VIEWS)/sdm_tile.lef $(FLOW_BUILD)/images/sdm_engine_$(IMAGE_STAGE).png 1600 330 M1,V1,M2,M6,V6,M7,V7,M8,V8,M9,V9,OUTLINE
+		$(IMAGE_LEFS),$(TILE_VIEWS)/sdm_tile.lef $(FLOW_BUILD)/images/sdm_engine_$(IMAGE_STAGE).png 1600 330 M1,V1,M2,M6,V6,M7,V7,M8,V8,M9,V9,OUTLINE 1

@@ -4,6 +4,7 @@ import pya
 
 database_def, lef_list, image, width, height = sys.argv[1:6]
 hidden = sys.argv[6].split(",") if len(sys.argv) > 6 else []
+levels = int(sys.argv[7]) if len(sys.argv) > 7 else None
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -15,7 +16,11 @@ lefdef.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(database_def, options, True)
-view.max_hier()
+# With a level count, cells below it are drawn as named frames.
+if levels is None:
+    view.max_hier()
+else:
+    view.max_hier_levels = levels
 
 # Layers are named like "M9.PIN" or "M9 (33/0)", so the name before the first dot or space counts.
 layers = view.begin_layers()
