@@ -398,10 +398,10 @@ if {[info exists ::env(FLAT_BUDGETS)] && [string trim $::env(FLAT_BUDGETS)] ne "
         if {![llength $drivers] || ![llength $loads]} { lappend unread "$tile/$name"; continue }
         if {$class eq "clock"} {
           foreach load $loads {
-            set latest [get_property [lindex $load 0] arrival_max_rise]
-            set earliest [get_property [lindex $load 0] arrival_min_rise]
-            keep_worst [list $tile clock pin latest] [sta::time_ui_sta $latest] max
-            keep_worst [list $tile clock pin earliest] [sta::time_ui_sta $earliest] min
+            set pin_late [get_property [lindex $load 0] arrival_max_rise]
+            set pin_early [get_property [lindex $load 0] arrival_min_rise]
+            keep_worst [list $tile clock pin latest] [sta::time_ui_sta $pin_late] max
+            keep_worst [list $tile clock pin earliest] [sta::time_ui_sta $pin_early] min
           }
           continue
         }
