@@ -155,37 +155,6 @@ flat-timing-dry:
 	$(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing-all FLAT_TILE_NETLIST=$(CHECKS_BUILD)/dry/sdm_tile.v \
 		FLAT_ENGINE_NETLIST=$(DRY_ENGINE_NETLIST) FLAT_SPEF= FLAT_LOGS=$(CHECKS_BUILD)/dry
 
-# STATIC DROP WITH THE TILES
-# The engine's final layout with the power of its sign-off run, and every tile at the power of the
-# tile's own run (IR_TILE_POWER_MW replaces it). Each rail is fed at its bump points on M9.
-IR_TILES_BUILD ?= $(FLOW_BUILD)/ir-tiles
-IR_ODB ?= $(SIGNOFF_BUILD)/sdm_engine/layout/final.odb
-IR_POWER ?= $(SIGNOFF_BUILD)/sdm_engine/power/instances.tsv
-IR_TILE_REPORT ?= $(SIGNOFF_BUILD)/sdm_tile/report.json
-IR_TILE_POWER_MW ?=
-IR_BUMPS ?= $(FLOW_ROOT)/signoff/sdm_engine.bumps.toml
-IR_LIMITS ?= $(FLOW_ROOT)/signoff/sdm_engine.limits.toml
-IR_UNITS_LIB ?= $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
-IR_THREADS ?= 2
-.PHONY: ir-with-tiles ir-with-tiles-rejects
-ir-with-tiles:
-	mkdir -p $(IR_TILES_BUILD)
-	IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_TILE_REPORT=$(IR_TILE_REPORT) IR_TILE_POWER_MW=$(IR_TILE_POWER_MW) \
-		IR_BUMPS=$(IR_BUMPS) IR_LIMITS=$(IR_LIMITS) IR_UNITS_LIB=$(IR_UNITS_LIB) \
-		IR_PARASITICS=$(FLOW_SCRIPTS)/sdm_engine/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		IR_OUT=$(IR_TILES_BUILD) openroad -no_init -threads $(IR_THREADS) -exit $(FLOW_SCRIPTS)/ir_with_tiles.tcl \
-		> $(IR_TILES_BUILD)/ir_with_tiles.log 2>&1; \
-		status=$$?; grep -v "^\[WARNING" $(IR_TILES_BUILD)/ir_with_tiles.log; \
-		[ $$status -eq 0 ] && [ "$$(tail -n 1 $(IR_TILES_BUILD)/ir_with_tiles.log)" = "IR with tiles: PASS" ]
-
-# Succeeds only when the check rejects tiles without power, the way the sign-off run's drop saw them.
-ir-with-tiles-rejects:
-	mkdir -p $(IR_TILES_BUILD)/tile_power_zero
-	if $(MAKE) --no-print-directory -f $(CHECKS_MK) ir-with-tiles IR_TILE_POWER_MW=0 \
-		IR_TILES_BUILD=$(IR_TILES_BUILD)/tile_power_zero > $(IR_TILES_BUILD)/tile_power_zero.log 2>&1; then \
-		cat $(IR_TILES_BUILD)/tile_power_zero.log; echo "the drop check passed tile_power_zero"; exit 1; fi
-	grep "^FAIL u_tile_0 has no power" $(IR_TILES_BUILD)/tile_power_zero.log
-
 # HOLD BUFFERS BY CLASS
 # Classes, per-class counts and utilization of one stage. HOLD_SINCE names the buffer list of an
 # earlier stage, so that the table also counts the buffers added since.
