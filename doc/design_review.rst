@@ -168,7 +168,10 @@ named here that has not been made yet says so in its row.
      - The engine's sign-off takes each tile's power from the tile's own run,
        SRAMs included, at the tile's M5 pins. The figure is written into the
        engine's configuration once the tile's power is measured.
-     - the engine's ``ir`` check (not yet run)
+     - the engine's ``ir`` check: in run ``engine_signoff_third`` each
+       ``sdm_tile`` counts with the 48.23 mW of the tile's own run, and the drop
+       peaks over the tiles (6.43% VSS at ``u_tile_6``, 4.80% VDD at
+       ``u_tile_0``, limit 2%), so the top grid over the tiles is short
    * - S5
      - A chained segment is fetched only after its link is decoded, so with a
        60-cycle round trip a 16-descriptor segment takes 304 cycles, 38 a block.
