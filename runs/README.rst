@@ -216,3 +216,30 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - not read
+   * - ``tile_signoff_third`` (9822bda)
+     - tile
+     - GDS and whole sign-off run
+     - +8.6 (sign-off, extracted)
+     - 0
+     - -4.0 FF (84 endpoints)
+     - 0
+     - 0
+     - 11,753 (6,666 cells, 5,087 SRAMs)
+   * - ``engine_signoff_third`` (9822bda)
+     - engine
+     - GDS and whole sign-off run
+     - +11.0 (sign-off, extracted)
+     - 0
+     - -21.8 FF (394 endpoints at tile pins)
+     - 0
+     - not read at the time of writing
+     - not read
+   * - ``flat_timing_third`` (third layouts)
+     - engine with eight tiles, flat
+     - flat timing, SS and FF
+     - -7 top, +9 worst tile (SS, extracted)
+     - not read
+     - -5 top, -22 worst tile (FF)
+     - 0
+     - 0 (engine), 0 (tile)
+     - not read
