@@ -13,17 +13,20 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 The routed tile (run `tile_signoff_third`, commit 9822bda): reorder banks stacked
 on the east edge, the context table on the south edge west of them, the prefetch
-buffers on the west (control) edge. The requirements place the two reorder banks
+buffers on the west (control) edge. The routed engine is
+`doc/images/sdm_engine_routed.png` (run `engine_signoff_third`). The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**Not signed off.** The tile has had three whole sign-off runs and meets setup
-under version 2 of its constraint set, but misses hold by 4 ps at FF on 84
-control inputs and clock pin slew on one leaf. The engine is being rebuilt on
-the third tile; its figures below are still those of its second run. The open
-items stand in `signoff/pending`.
+**Not signed off.** Both levels have had three whole sign-off runs, and the
+assembled engine three flat timings. Under version 2 of the tile's constraint
+set both levels meet setup alone, and the flat timing meets setup in every tile
+and skew through the hierarchy. Hold misses at FF at the tiles' input pins (4 ps
+in the tile alone, 22 ps flat), the latest clock insertion is 606 ps against
+595, and the engine's static drop with the tiles' power is 6.4% against 2%. The
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,17 +38,17 @@ items stand in `signoff/pending`.
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,806 synthesized | `tile_signoff_third` |
-| shared-logic cells | about 14,000 planned | 22,311 synthesized, 37,801 placed | `engine_signoff_first` |
+| shared-logic cells | about 14,000 planned | 35,587 in the final layout, 381,723 with the eight tiles | `slvt-check` on `engine_signoff_third` |
 | tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.7% at final placement and routed | `tile_signoff_third`, `tile_hold_classes` |
-| setup, SS, each level alone | no violation | +8.6 ps tile; -78 ps engine | `tile_signoff_third`, `engine_signoff_second` |
-| hold, FF, each level alone | no violation | -4.0 ps tile (84 control inputs); -36 ps engine | `tile_signoff_third`, `engine_signoff_second` |
+| setup, SS, each level alone | no violation | +8.6 ps tile; +11.0 ps engine | `tile_signoff_third`, `engine_signoff_third` |
+| hold, FF, each level alone | no violation | -4.0 ps tile (84 control inputs); -21.8 ps engine (394 tile input pins, through the abstract) | `tile_signoff_third`, `engine_signoff_third` |
 | tile hold buffers | as few as the margins need | 1,864 (4,485 in the second run) | `tile_signoff_third`, `tile_hold_classes` |
-| flat timing, eight contexts, SS and FF, both modes | no violation | second: setup -45 and -79 ps, hold -19 and -36 ps (tile, top); not yet run under version 2 | `flat_timing_second` |
-| clock insertion through the hierarchy | at most 595 ps | 584 ps (SS); latest top register 597 ps at global routing of the engine's rebuild | `flat_timing_second`, `engine_signoff_third` (global routing) |
-| clock skew through the hierarchy | at most 100 ps | 126 and 110 ps (SS and FF) | `flat_timing_second` |
-| clock pin slew | at most 60 ps | 135 ps on 6 tile pins of one leaf; 107 ps on 44 engine pins | `tile_signoff_third`, `engine_signoff_second` |
-| static IR drop | 1.0% tile, 2.0% top | 0.40% VDD, 0.35% VSS tile; 1.95% VSS, 1.49% VDD top | `tile_signoff_third`, `engine_signoff_second` |
-| SLVT share | at most 28% of cells | 23.2% tile, 8.5% engine, 21.9% assembled (placed) | `slvt-check` on the placed levels |
+| flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, -7 ps top (SS); hold -22 ps tiles, -5 ps top (FF) | `flat_timing_third` |
+| clock insertion through the hierarchy | at most 595 ps | 606 ps (SS), a late gated branch of tile 3 | `flat_timing_third` |
+| clock skew through the hierarchy | at most 100 ps | 90 and 83 ps (SS and FF) | `flat_timing_third` |
+| clock pin slew | at most 60 ps | 135 ps on 6 tile pins of one leaf; engine passes | `tile_signoff_third`, `engine_signoff_third` |
+| static IR drop | 1.0% tile, 2.0% top | 0.40% VDD, 0.35% VSS tile; 6.43% VSS, 4.80% VDD top with each tile at 48.23 mW | `tile_signoff_third`, `engine_signoff_third` |
+| SLVT share | at most 28% of cells | 20.2% tile, 9.7% engine, 19.2% assembled | `slvt-check` on the final layouts of the third runs |
 | coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_first` |
 
 Every figure names the run that made it; the records are in `runs/`.
@@ -58,12 +61,13 @@ tile changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the tile's constraint set in version 1 and
 version 2, derived from the first flat timing; constraints of the engine in both
 modes; scan at both levels; clock trees; routing and GDS of both levels; three
-whole sign-off runs of the tile; CI.
+whole sign-off runs of each level and three flat timings; CI.
 
-Open: every row of `signoff/pending`. The engine's rebuild on the third tile
-(crossings on M6 and M7, the shared column's clock fed beside tiles 4 and 5) and
-its sign-off, the flat timing under version 2, and the tile's clock insertion
-(46 ps over its share, `runs/tile_clock_insertion.rst`) are the next work.
+Open: every row of `signoff/pending`. The next work is the tile's clock
+insertion (46 ps over its share, `runs/tile_clock_insertion.rst`), the clock
+alignment of top and tiles at FF that sets the hold misses at the tile pins, the
+top's power grid over the tiles, and a routed-database ECO that does not reroute
+the whole level (`runs/tile_eco_route_attempt.rst`).
 
 ## Using it
 
