@@ -232,7 +232,7 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - -21.8 FF (394 endpoints at tile pins)
      - 0
-     - not read at the time of writing
+     - 0 (``drc`` passes)
      - not read
    * - ``flat_timing_third`` (third layouts)
      - engine with eight tiles, flat

@@ -63,4 +63,12 @@ registers, by up to 22 ps, from the tiles' clocks running 10 to 29 ps after the
 top's at FF. The drop now carries the tiles' current, which review item S4 asked
 for, and misses; the top grid over the tiles needs its own analysis.
 
-Not read at the time of writing: the run's ``drc`` and its verdict.
+The run took 57 minutes, ``drc`` 53 of them, and passed ``drc``, ``lvs``,
+``bench``, ``equiv``, ``rtl``, ``coverage`` (lines 99.7%, branches 99.4%) and
+``mutants``::
+
+    SIGNOFF FAIL sdm_engine (not signed off): 22 passed; failed: gatesim, routing,
+    ir, clocks; open: slack, electrical, levels
+
+``gatesim``, ``routing`` and ``clocks`` failed only for their pending rows from
+the second run, which had nothing under them; the rows are gone.

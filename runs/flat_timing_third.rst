@@ -59,4 +59,7 @@ tiles 0 and 7 (264 against 242 ps early at SS), over its 15 ps share. The latest
 insertion is a late gated branch of tile 3, which the record
 ``tile_clock_insertion`` explains.
 
-Not yet read: ``shift`` at SS and FF (see the run table when they finish).
+In ``shift`` at SS every setup path passes, skew is 90 ps and insertion 606 ps
+as in ``func``, and hold misses by 48 ps at the top on a scan enable pin
+(``u_fetch_arb/entry_addr[247]/SE``); every tile passes hold. ``shift`` at FF had
+not finished when this record was written.

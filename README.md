@@ -49,7 +49,7 @@ open items stand in `signoff/pending`.
 | clock pin slew | at most 60 ps | 135 ps on 6 tile pins of one leaf; engine passes | `tile_signoff_third`, `engine_signoff_third` |
 | static IR drop | 1.0% tile, 2.0% top | 0.40% VDD, 0.35% VSS tile; 6.43% VSS, 4.80% VDD top with each tile at 48.23 mW | `tile_signoff_third`, `engine_signoff_third` |
 | SLVT share | at most 28% of cells | 20.2% tile, 9.7% engine, 19.2% assembled | `slvt-check` on the final layouts of the third runs |
-| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_first` |
+| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_third` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
