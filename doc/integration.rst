@@ -402,20 +402,25 @@ Status
        control inputs, clock pin slew 135 ps on one leaf (run
        ``tile_signoff_third``, commit 9822bda)
    * - engine sign-off verdict
-     - not signed off (run ``engine_signoff_second``); the rebuild on the third
-       tile has not had its sign-off run yet
+     - not signed off: setup met by 11.0 ps, hold 21.8 ps short at FF at tile
+       input pins read through the abstract, 30 pins over the slew limit, static
+       drop 6.4% with the tiles' power (run ``engine_signoff_third``, commit
+       9822bda)
    * - hand-off folder (``manifest.csv``)
      - built for the tile alone on a routed copy; not yet built for both levels
    * - flat timing, setup at SS and hold at FF, both modes
-     - not yet run under version 2; the second flat timing missed setup by 79 ps
-       at the top and 45 ps in a tile, hold by 36 and 19 ps
+     - run ``flat_timing_third``: setup +9 ps in every tile and -7 ps at the
+       top at SS, hold -22 ps at the tiles' NoC pin registers and -5 ps at the
+       top at FF in ``func``; hold -48 ps on a top scan enable pin at SS in
+       ``shift``
    * - clock insertion and skew through the hierarchy
-     - 584 ps and 126 ps in the second flat timing; not yet measured on the
-       rebuild
+     - latest insertion 606 ps at SS (limit 595), skew 90 ps at SS and 83 ps at
+       FF (run ``flat_timing_third``)
    * - static drop, tile
      - 0.40% VDD, 0.35% VSS from the M5 pins (run ``tile_signoff_third``)
    * - static drop, engine
-     - 1.95% VSS, 1.49% VDD (run ``engine_signoff_second``)
+     - 6.43% VSS, 4.80% VDD with each tile at 48.23 mW (run
+       ``engine_signoff_third``), limit 2.0%
    * - abstract against flat timing
      - not yet run on the engine's layout
    * - open items
