@@ -61,5 +61,5 @@ insertion is a late gated branch of tile 3, which the record
 
 In ``shift`` at SS every setup path passes, skew is 90 ps and insertion 606 ps
 as in ``func``, and hold misses by 48 ps at the top on a scan enable pin
-(``u_fetch_arb/entry_addr[247]/SE``); every tile passes hold. ``shift`` at FF had
-not finished when this record was written.
+(``u_fetch_arb/entry_addr[247]/SE``); every tile passes hold. In ``shift`` at FF hold misses by 36 ps on the same
+pin and by up to 20 ps at the tiles' NoC pin registers, as in ``func``.

@@ -97,9 +97,12 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit 926c07e in
-21 minutes. The tile's mutants catch 26 of 30 drawn and 19 of 20 in control
-logic, the engine's 27 of 30 and 17 of 20.
+a fresh clone with an empty HOME all nine steps passed on commit 5a90236 in
+19 minutes. In the third sign-off runs the tile's mutants catch 28 of 30
+drawn and 20 of 20 in control logic, the engine's 30 of 30 and 19 of 20. The two
+tile survivors are explained as equivalent next to their tests; the engine's
+survivor (a link decoded in the cycle its command closes, in ``u_desc_buf``)
+still needs a test that tells it apart.
 
 ## Where things are
 
