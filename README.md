@@ -101,7 +101,7 @@ a fresh clone with an empty HOME all nine steps passed on commit 5a90236 in
 19 minutes. In the third sign-off runs the tile's mutants catch 28 of 30
 drawn and 20 of 20 in control logic, the engine's 30 of 30 and 19 of 20. The two
 tile survivors are explained as equivalent next to their tests; the engine's
-survivor (a link decoded in the cycle its command closes, in ``u_desc_buf``)
+survivor (a link decoded in the cycle its command closes, in `u_desc_buf`)
 still needs a test that tells it apart.
 
 ## Where things are
