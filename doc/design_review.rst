@@ -232,5 +232,6 @@ named here that has not been made yet says so in its row.
        valids and readies followed the registered reset a cycle late, so they
        now drop in the first cycle of reset.
      - both benches on the changed RTL; the tile under version 2 of its
-       constraint set (run ``tile_signoff_third``); flat timing under version 2
-       (not yet run)
+       constraint set (run ``tile_signoff_third``, setup met by 8.6 ps); flat
+       timing under version 2 (run ``flat_timing_third``, every tile's setup met
+       at SS)
