@@ -8,7 +8,8 @@ SIM_CELLS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 # SCAN SHIFT
 SCAN_TILE_NETLIST ?= $(SIM_BUILD)/signoff/sdm_tile/layout/final.v
 SCAN_ENGINE_NETLIST ?= $(SIM_BUILD)/signoff/sdm_engine/layout/final.v
-SCAN_SHIFT = python3 $(SIM_ROOT)/tb/scan/scan_shift.py --cells $(SIM_CELLS)
+SCAN_JOBS ?= 2
+SCAN_SHIFT = python3 $(SIM_ROOT)/tb/scan/scan_shift.py --cells $(SIM_CELLS) --jobs $(SCAN_JOBS)
 
 scan-shift-tile:
 	$(SCAN_SHIFT) --top sdm_tile --netlist $(SCAN_TILE_NETLIST) --out $(SIM_OUT)/scan_shift_tile

@@ -1,9 +1,8 @@
 // Zero-delay models of the ASAP7 scan flip-flops and clock gates.
 `timescale 1ns / 1ps
 
-// The kit's sequential models are built from UDPs and run four to five times slower in Icarus, which
-// would take the engine's flush past three hours. Their QN also changes in the clock edge's own time
-// step, a race behind a deep clock tree in a zero-delay run. These models update through nonblocking
+// The kit's sequential models are built from UDPs and change QN in the clock edge's own time step, a
+// race behind a deep clock tree in a zero-delay run. These models update through nonblocking
 // assignments instead. The kit's combinational models are used as they are.
 
 // SCAN FLOPS

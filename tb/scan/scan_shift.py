@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check: flushes a pattern through every chain of a netlist in Icarus.
+"""Scan shift check: flushes a pattern through every chain of a netlist in Verilator.
 
 usage: scan_shift.py --top sdm_tile --netlist TILE.v --out DIR
        scan_shift.py --top sdm_engine --netlist ENGINE.v --netlist TILE.v --out DIR
@@ -9,8 +9,10 @@ import argparse
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -35,7 +37,8 @@ def parse_arguments():
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=7200, help="seconds for compile and for the run each")
+    parser.add_argument("--jobs", type=int, default=2, help="threads of the Verilator build")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the build and for the run each")
     return parser.parse_args()
 
 
@@ -95,10 +98,14 @@ def patterns(chains, cycles, seed):
 
 def run(command, log, timeout):
     """An empty string when the command succeeds, else what went wrong."""
+    # The build runs make and the compiler below Verilator, so a time-out ends the whole group.
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             return f"timed out after {timeout} s"
     return f"exit {status}" if status else ""
 
@@ -107,12 +114,10 @@ def judge(index, observed, sources, expected, share):
     """One line on what chain `index` delivered, and whether that is right."""
     cycles = len(observed)
     window = observed[cycles - WINDOW_BITS:]
-    if set(window) <= set("xz"):
-        return False, "scan_out is X or Z at the end of the flush (undriven, or a link is open)"
-    if set(window) - set("01"):
-        return False, "scan_out still carries X or Z at the end of the flush"
+
+    # Verilator has two states, so an open link shows as a constant rather than as X.
     if len(set(window)) == 1:
-        return False, f"stuck at {window[0]}"
+        return False, f"stuck at {window[0]} (a tied or open link)"
 
     flipped = window.translate(str.maketrans("01", "10"))
     matches = []
@@ -207,34 +212,49 @@ def main():
             handle.write("".join(sources[chain][cycle] for chain in reversed(range(chains))) + "\n")
     dut_include(top, out)
     netlists = simulation_netlists(arguments.netlist, out)
-    kit = [os.path.join(arguments.cells, name) for name in KIT_MODELS]
-    missing = [path for path in kit if not os.path.isfile(path)]
+    models = ([os.path.join(HERE, "scan_shift_tb.sv"), os.path.join(HERE, "scan_cells.v")]
+              + [os.path.join(arguments.cells, name) for name in KIT_MODELS]
+              + [os.path.join(ROOT, "tb", "sram", name) for name in SRAM_MODELS])
+    missing = [path for path in models if not os.path.isfile(path)]
     if missing:
-        print(f"FAIL scan shift {arguments.top}: cell models missing: {', '.join(missing)}")
+        print(f"FAIL scan shift {arguments.top}: models missing: {', '.join(missing)}")
         return 1
-    srams = [os.path.join(ROOT, "tb", "sram", name) for name in SRAM_MODELS]
-    binary = os.path.join(out, "scan_shift.vvp")
-    compile_log = os.path.join(out, "compile.log")
-    status = run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", "-I", out,
-                  f"-DSCAN_CHAINS={chains}", f"-DSCAN_CYCLES={cycles}",
-                  os.path.join(HERE, "scan_shift_tb.sv"), os.path.join(HERE, "scan_cells.v")]
-                 + kit + srams + netlists, compile_log, arguments.timeout)
-    if status:
-        print(f"FAIL scan shift {arguments.top}: iverilog {status}, see {compile_log}")
-        return 1
+
+    # Verilator drops the kit's specify blocks, which hold zero delays only.
+    build = os.path.join(out, "verilated")
+    binary = os.path.join(build, "scan_shift")
     trace_file = os.path.join(out, "trace.txt")
+    for stale in (binary, trace_file):
+        if os.path.exists(stale):
+            os.remove(stale)
+    build_log = os.path.join(out, "build.log")
+    started = time.monotonic()
+    status = run(["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--top-module", "scan_shift_tb",
+                  "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", f"-I{out}",
+                  f"-DSCAN_CHAINS={chains}", f"-DSCAN_CYCLES={cycles}", "--Mdir", build, "-o", "scan_shift"]
+                 + models + netlists, build_log, arguments.timeout)
+    built = time.monotonic()
+    if status or not os.path.isfile(binary):
+        print(f"FAIL scan shift {arguments.top}: Verilator build {status or 'gave no binary'}, see {build_log}")
+        return 1
     run_log = os.path.join(out, "run.log")
-    status = run(["vvp", "-n", binary, f"+pattern={pattern_file}", f"+trace={trace_file}"], run_log, arguments.timeout)
+    status = run([binary, f"+pattern={pattern_file}", f"+trace={trace_file}"], run_log, arguments.timeout)
     with open(run_log) as handle:
         finished = f"{cycles} cycles shifted" in handle.read()
     if status or not finished:
-        print(f"FAIL scan shift {arguments.top}: vvp {status or 'ended'} before the last cycle, see {run_log}")
+        print(f"FAIL scan shift {arguments.top}: simulation {status or 'ended'} before the last cycle, see {run_log}")
         return 1
+    print(f"scan shift {arguments.top}: built in {built - started:.0f} s, shifted in {time.monotonic() - built:.1f} s")
     with open(trace_file) as handle:
         lines = handle.read().split()
-    if len(lines) != cycles or any(len(line) != chains for line in lines):
-        print(f"FAIL scan shift {arguments.top}: trace has {len(lines)} lines, expected {cycles} of {chains} bits")
+    if len(lines) != cycles:
+        print(f"FAIL scan shift {arguments.top}: trace has {len(lines)} lines, expected {cycles}")
         return 1
+    shape = re.compile(f"[01]{{{chains}}}")
+    for number, line in enumerate(lines, 1):
+        if not shape.fullmatch(line):
+            print(f"FAIL scan shift {arguments.top}: trace line {number} is not {chains} bits of 0 and 1")
+            return 1
 
     # VERDICT BY CHAIN
     # Chains of one level are balanced, so the even share stands in for the length of a chain whose
@@ -243,7 +263,7 @@ def main():
     share = None if blocks else (total // chains, -(-total // chains))
     bad = 0
     for index in range(chains):
-        observed = "".join(line[chains - 1 - index] for line in lines).lower()
+        observed = "".join(line[chains - 1 - index] for line in lines)
         chain = traced.get(index)
         expected = chain if chain is not None and not chain.errors else None
         good, text = judge(index, observed, sources, expected, share)

@@ -31,6 +31,10 @@ module scan_shift_tb;
     end
     $readmemb(pattern_file, pattern);
     trace = $fopen(trace_file, "w");
+    if (trace == 0) begin
+      $display("scan_shift_tb: cannot write %s", trace_file);
+      $fatal(1);
+    end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       scan_in = pattern[cycle];
