@@ -375,6 +375,14 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        of its command
      - status and first block in error, and at most 33 cycles per block on
        chained segments
+   * - ``errors``, link after the close
+     - both (every tile in turn)
+     - a command closed by an SGL error while the source holds back the link
+       that ends its segment, first to find the longest hold at which the link
+       is still followed, then with the next command sent so that its first
+       fetch falls 0 to 10 cycles after a link held two or three cycles longer
+     - the link is not followed, and the next command's first fetch takes as
+       many cycles from its command as on an idle tile
    * - ``latency``
      - both
      - one command each way on an idle tile

@@ -405,6 +405,7 @@ module sdm_engine_tb;
     int              sent;
     longint unsigned requested;
     longint unsigned due;
+    int              held;
     sdm_command      first_of;        // command whose first part this is
   } desc_t;
 
@@ -471,6 +472,7 @@ module sdm_engine_tb;
         d.sent = 0;
         d.requested = cycle;
         d.due = cycle + rng_desc.range(desc_latency_min, desc_latency_max);
+        d.held = 0;
         desc_open.push_back(d);
         note_progress();
       end
@@ -521,6 +523,10 @@ module sdm_engine_tb;
         end
       end
       if (desc_returning && desc_rsp_valid && !desc_rsp_ready) begin
+      end else if (desc_returning && desc_current.sent == desc_current.count - 1 &&
+                   desc_current.held < desc_last_hold) begin
+        desc_current.held++;
+        desc_rsp_valid <= 0;
       end else if (desc_returning && !rng_desc.chance(desc_gap)) begin
         desc_rsp_valid <= 1;
         desc_rsp_data <= host_memory.read_word(desc_current.addr + 64'(16 * desc_current.sent));

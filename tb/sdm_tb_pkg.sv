@@ -306,6 +306,7 @@ package sdm_tb_pkg;
     int        output_done;
     longint unsigned output_cycle;     // cycle of the last output beat taken
     int        pulled;
+    int        fetches;            // descriptor fetches of its segments
     int        tile_order;         // position among the commands sent to its tile
     bit        done;
 
@@ -327,6 +328,7 @@ package sdm_tb_pkg;
       output_done = 0;
       output_cycle = 0;
       pulled = 0;
+      fetches = 0;
       done = 0;
       cmd_cycle = 0;
       fetch_cycle = 0;
@@ -978,6 +980,7 @@ package sdm_tb_pkg;
       c = command_at(addr);
       if (c == null)
         return;
+      c.fetches++;
       if (c.tile_order < walking_order)
         fail($sformatf("tile %0d fetch at %h for %s after a later command fetched past its first part",
                        tile, addr, c.describe()));
@@ -1090,6 +1093,8 @@ package sdm_tb_pkg;
   int cmd_gap = 0;                // chance of a gap on the command stream, within packets too
   int desc_latency_min = 2;
   int desc_latency_max = 10;
+  int desc_last_hold = 0;         // cycles held before the last descriptor of every return
+  bit tcmd_steady = 0;            // the tile bench's station sends commands without random gaps
   int cpl_ready_percent = 100;
   int cpl_credit_max = 4;
   bit cpl_hold = 0;               // cpl_ready and tcpl_credit held low

@@ -819,6 +819,7 @@ package sdm_test_pkg;
     test_held_last_beat();
     test_start_on_pop();
     test_link_at_close();
+    test_link_after_close();
   endtask
 
   // A nine-block command pulls twice. Behind three short commands on a held noc_in, its second
@@ -1120,7 +1121,7 @@ package sdm_test_pkg;
   // the second part grows by one descriptor each time, and the descriptor source interleaves
   // the two parts, so some link arrives in the cycle of the close. A link decoded in that cycle
   // would only load fetch fields that the next load of its generation rewrites, and hold back
-  // a prefetch by one cycle, so the ports show the close and not the decode.
+  // a prefetch by one cycle, which the next phase times.
   task automatic test_link_at_close();
     sdm_builder b;
     phase_name = "link arriving at the close of its command";
@@ -1144,6 +1145,124 @@ package sdm_test_pkg;
           wait_idle();
       end
     wait_idle();
+  endtask
+
+  // LINK AFTER THE CLOSE
+  // A command ends on an SGL error after eight spans, and the source holds back the link that
+  // ends its only part. A link that arrives before the close is followed. One that arrives once
+  // the command has closed is not, so it must not delay the first fetch of the next command.
+  // Each tile first searches for the longest hold at which the link is still followed. The next
+  // command is then sent so that its first fetch, on time, leaves 0 to 10 cycles after a link
+  // held two or three cycles longer, and it must take as many cycles from its command as on an
+  // idle tile. A link held one cycle longer is decoded in the cycle before the close and may keep
+  // the prefetch back for that cycle, so it is not checked.
+  localparam int CLOSE_LEAD_SPANS = 8;
+  localparam int CLOSE_HOLD_LIMIT = 40;
+  localparam int CLOSE_OFFSET_LAST = 10;
+
+  function automatic sdm_command closing_command(int tile);
+    sdm_builder b;
+    b = new(tile, 6'd54, DIR_H2N, ACT_INSERT, 0, 1);
+    for (int i = 0; i < CLOSE_LEAD_SPANS; i++)
+      b.data(16);
+    b.raw({4'd9, 4'h0, 24'h0, 32'd16, 64'h0});
+    b.raw(desc_link(1, b.sgl_base + 64'h1000, 32'd16));
+    return b.finish_single(0);
+  endfunction
+
+  function automatic sdm_command following_command(int tile);
+    sdm_builder b;
+    b = new(tile, 6'd55, DIR_H2N, ACT_INSERT, 0, 1);
+    b.data(512);
+    return b.finish_single(1);
+  endfunction
+
+  // The send delay and the reference latency place the next command's first fetch offset cycles
+  // after the link arrives.
+  task automatic close_trial(int tile, int hold, bit send_next, int offset, int reference, int send_delay,
+                             output sdm_command closing, output sdm_command next);
+    longint send_cycle;
+    desc_last_hold = hold;
+    closing = closing_command(tile);
+    next = null;
+    issue(closing);
+    if (send_next) begin
+      while (closing.desc_cycle == 0 && fail_count == 0)
+        @(tick);
+      send_cycle = longint'(closing.desc_cycle) + CLOSE_LEAD_SPANS + 1 + hold + offset - reference - send_delay;
+      if (send_cycle < longint'(cycle))
+        fail($sformatf("tile %0d: the next command was due at cycle %0d, before the first descriptor of %s",
+                       tile, send_cycle, closing.describe()));
+      while (longint'(cycle) < send_cycle && fail_count == 0)
+        @(tick);
+      next = following_command(tile);
+      issue(next);
+    end
+    wait_idle();
+    desc_last_hold = 0;
+  endtask
+
+  task automatic test_link_after_close();
+    sdm_command closing;
+    sdm_command next;
+    phase_name = "link after the close of its command";
+    tcmd_steady = 1;
+    for (int t = 0; t < tile_count && fail_count == 0; t++) begin
+      int low;
+      int high;
+      int reference;
+      int send_delay;
+      int trials;
+      longint unsigned sent;
+      knobs_fast(t);
+
+      // Longest hold with the link followed
+      close_trial(t, 0, 0, 0, 0, 0, closing, next);
+      if (closing.fetches < 2)
+        fail($sformatf("tile %0d: the link of %s is not followed even without a hold", t, closing.describe()));
+      close_trial(t, CLOSE_HOLD_LIMIT, 0, 0, 0, 0, closing, next);
+      if (closing.fetches > 1)
+        fail($sformatf("tile %0d: the link of %s is followed after a hold of %0d cycles", t, closing.describe(),
+                       CLOSE_HOLD_LIMIT));
+      low = 0;
+      high = CLOSE_HOLD_LIMIT;
+      while (high - low > 1 && fail_count == 0) begin
+        int middle;
+        middle = (low + high) / 2;
+        close_trial(t, middle, 0, 0, 0, 0, closing, next);
+        if (closing.fetches > 1)
+          low = middle;
+        else
+          high = middle;
+      end
+
+      // Reference on the idle tile
+      cycles(10);
+      next = following_command(t);
+      sent = cycle;
+      issue(next);
+      wait_idle();
+      reference = int'(next.fetch_cycle - next.cmd_cycle);
+      send_delay = int'(next.cmd_cycle - sent);
+
+      trials = 0;
+      for (int hold = low + 2; hold <= low + 3; hold++)
+        for (int offset = 0; offset <= CLOSE_OFFSET_LAST && fail_count == 0; offset++) begin
+          close_trial(t, hold, 1, offset, reference, send_delay, closing, next);
+          trials++;
+          if (closing.fetches > 1)
+            fail($sformatf("tile %0d: the link of %s held %0d cycles is followed, though the search found none followed past %0d",
+                           t, closing.describe(), hold, low));
+          else if (next.fetch_cycle == 0 || next.fetch_cycle - next.cmd_cycle != longint'(reference))
+            fail($sformatf("tile %0d: the first fetch of %s left %0d cycles after its command, %0d on an idle tile, with the link of the closed command ahead held %0d cycles (%0d past the last one followed)",
+                           t, next.describe(), longint'(next.fetch_cycle) - longint'(next.cmd_cycle), reference,
+                           hold, hold - low));
+        end
+      if (fail_count == 0)
+        $display("tile %0d: link followed up to a hold of %0d cycles; first fetch of the next command %0d cycles after it, on an idle tile and in %0d trials behind a closed link",
+                 t, low, reference, trials);
+    end
+    tcmd_steady = 0;
   endtask
 
   // The first block in error is the second or third, so it is not the block that ends the

@@ -195,6 +195,8 @@ module sdm_tile_tb;
     int              sent;
     longint unsigned requested;
     longint unsigned due;
+    int              held;
+    sdm_command      first_of;        // command whose first part this is
   } fetch_t;
 
   int tcmd_credits;
@@ -252,10 +254,11 @@ module sdm_tile_tb;
       tcmd_valid <= 0;
       tcmd_data <= {rng.next64(), rng.wide()};
       if (station_age > 0 && !tcmd_sent && issue_queue.size() > 0 && tcmd_credits > 0 &&
-          (station_age == 1 || !rng.chance(command_gap))) begin
+          (station_age == 1 || !rng.chance(command_gap) || tcmd_steady)) begin
         sdm_command c;
         c = issue_queue.pop_front();
         boards[0].add(c);
+        c.cmd_cycle = cycle + 1;
         tcmd_valid <= 1;
         tcmd_data <= c.tcmd();
         tcmd_credits--;
@@ -297,6 +300,12 @@ module sdm_tile_tb;
         f.sent = 0;
         f.requested = cycle;
         f.due = cycle + rng.range(1, 4);
+        f.held = 0;
+        f.first_of = boards[0].command_at(fetch_req_addr);
+        if (f.first_of != null && (f.first_of.fetch_cycle != 0 || fetch_req_addr != f.first_of.sgl_addr))
+          f.first_of = null;
+        if (f.first_of != null)
+          f.first_of.fetch_cycle = cycle;
         slot_busy[fetch_req_slot] = 1;
         arbiter_queue.push_back(f);
         note_progress();
@@ -340,7 +349,13 @@ module sdm_tile_tb;
           fetch_returning = 1;
         end
       end
-      if (fetch_returning && !rng.chance(desc_gap)) begin
+      if (fetch_returning && fetch_current.sent == fetch_current.count - 1 &&
+          fetch_current.held < desc_last_hold) begin
+        fetch_current.held++;
+        fetch_rsp_valid <= 0;
+      end else if (fetch_returning && !rng.chance(desc_gap)) begin
+        if (fetch_current.sent == 0 && fetch_current.first_of != null)
+          fetch_current.first_of.desc_cycle = cycle + 1;
         fetch_rsp_valid <= 1;
         fetch_rsp_data <= host_memory.read_word(fetch_current.addr + 64'(16 * fetch_current.sent));
         fetch_rsp_slot <= fetch_current.slot;
