@@ -770,7 +770,14 @@ registers' mean arrival to the tile pins' arrival plus the tile's own mean
 latency, so that top and tile registers meet at one mean arrival.
 
 Inside the tile the tree is built from SLVT buffers, and every clock gate is an
-x4 SLVT gate. The SRAM clock pins leave the net before the tree is built and
+x4 SLVT gate. The tool builds the register tree without latency balancing, and
+the clock gates then leave its leaves for a feed of their own from the root: one
+buffer for each region of the core, and one more for the gates whose own subtree
+is slowest. A gated branch so ends near the free registers instead of a gate and a
+subtree after them. The free registers take one delay buffer ahead of the tree's
+first level, and gates whose registers still arrive early take delay buffers
+ahead of them. Leaves whose slowest clock pin would exceed 45 ps at SS on M3 are
+split before the balance. The SRAM clock pins leave the net before the tree is built and
 each joins the register tree by a buffer of its own, two levels above the leaf
 nearest its pin, which clocks it a little ahead of the registers around it and
 eases its 50 ps input hold. After the tree the scan chains are stitched again by
@@ -818,10 +825,7 @@ Every tile register then arrives within 32.5 ps of the tiles' mean arrival
 (7.5 ps for the pin and 25 ps inside), and every top register within 35 ps of it
 (10 ps and 25 ps), so the skew is at most 67.5 ps and leaves 32.5 ps. The latest
 register arrives at most 270 + 255 = 525 ps after the port at the middle of its
-arrival, and 551 ps with the late derate, 44 ps within the limit. Inside the tile,
-clock gates whose registers arrive more than 10 ps before the mean of the free
-registers get delay buffers ahead of them after the tree is built, which moves
-the early registers up to the rest without delaying the latest. Stations
+arrival, and 551 ps with the late derate, 44 ps within the limit. Stations
 follow the same split as the rest of the top, and their clock pins must meet the
 60 ps clock slew limit and the port skew limit at station registers.
 

@@ -76,3 +76,8 @@ foreach iterm $::sram_clock_pins {
   puts "Clock: [$sram getName] on $name from [$tap getName], $level levels above leaf [$best getName] at [expr {$best_distance / 1000.0}] um"
 }
 detailed_placement
+
+# An SRAM left off the tree would be untimed and pass every check but equivalence.
+foreach iterm $::sram_clock_pins {
+  if {[$iterm getNet] eq "NULL"} { error "Clock: [[$iterm getInst] getName] has no clock" }
+}

@@ -243,3 +243,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0 (engine), 0 (tile)
      - not read
+   * - ``tile_signoff_fourth`` (9822bda, new clock tree)
+     - tile
+     - GDS and whole sign-off run
+     - +9.7 (sign-off, extracted)
+     - 0
+     - -0.06 FF (1 endpoint)
+     - 0
+     - 0
+     - 11,780 (6,693 cells, 5,087 SRAMs)

@@ -52,3 +52,13 @@ Estimated from the measured stage delays:
 None of these has been built. They need a new tree and global routing, and the
 engine's taps follow the tile's mean latency, so both levels move together. FF
 was not read.
+
+Built
+-----
+
+The tree was rebuilt along these lines in run ``tile_signoff_fourth``, with a
+different answer to the slow gates than the table's last row: every gate takes
+its clock from a feed of its own near the root instead of from a higher level
+of the register tree, which had loaded the upper levels. On the placed tile the
+latest register came down from 325 ps to 245 ps (SS, with the driving cell), and
+the routed tile's views give a mean latency of 179.3 ps at SS against 248.8 ps.

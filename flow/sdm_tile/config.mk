@@ -67,22 +67,31 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Without -no_insertion_delay the tree builder delays the whole register tree to its slowest gated
+# branch (28 delay buffers, 82 ps). Leaves of 80 um reached 135 ps of clock slew at TT once routed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 80
+	-sink_clustering_size 30 -sink_clustering_max_diameter 50
 export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_CLOCK_TCL = $(TILE_FLOW)/clock_balance.tcl
 export GATE_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+# Delay of one GATE_DELAY_BUFFER with its wire at SS in ps, as placed and as routed.
+export GATE_DELAY_STEP = 24
 export GATE_BALANCE_TOLERANCE = 10
+export GATE_FEED_BUFFER = BUFx24_ASAP7_75t_SL
+export GATE_FEED_DIRECT = 85
+# Leaf slew at SS with M3's resistance, below the 60 ps limit at TT to leave room for route detours.
+export LEAF_SLEW = 45
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # The hold check already carries the 8 ps uncertainty and the 5% derates, and version 2's min
-# budgets agree with the top's. The margin covers only the change from placement estimates to routes.
-export HOLD_SLACK_MARGIN = 5
+# budgets agree with the top's. The margin covers the change from global routes to extracted routes,
+# which cost 9 ps on the fetch_rsp_data inputs in run tile_signoff_third.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
