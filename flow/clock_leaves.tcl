@@ -1,7 +1,7 @@
 # LEAF SPLIT
 # The router takes leaf nets on M2 and M3 like signals, so leaf slews are read with M3's resistance.
-# A leaf whose slowest register clock pin reads over the limit (ps at SS) is split across the longer
-# side of its sinks' box between its buffer and a copy, and each is placed at the centre of its half.
+# A leaf with sinks far from its buffer, or whose slowest register clock pin reads over the limit (ps
+# at SS), is split between its buffer and a copy, and each is placed at the centre of its sinks.
 proc leaf_slew {pin} {
   return [[lindex [$pin vertices] 0] slew_scenes_string rise [list [sta::find_scene slow]] max 0 3]
 }
@@ -36,7 +36,7 @@ proc clock_leaves {} {
   return $leaves
 }
 
-proc split_slow_leaves {limit keep_pattern} {
+proc split_slow_leaves {limit reach keep_pattern} {
   set block [ord::get_db_block]
   set_wire_rc -clock -layer M3
   set split 0
@@ -49,17 +49,27 @@ proc split_slow_leaves {limit keep_pattern} {
       if {$driver eq "NULL" || [llength $pins] < 2} continue
       set inst [$driver getInst]
       if {![string match BUF* [[$inst getMaster] getName]] || [regexp $keep_pattern [$inst getName]]} continue
-      set worst 0.0
-      foreach pin $pins { set worst [expr {max($worst, [leaf_slew $pin])}] }
-      if {$worst <= $limit} continue
-
+      # Sinks more than reach um from the buffer go to the copy, or else, on a slow leaf, the far half
+      # of the sinks' box.
       set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-      set box [$net getTermBBox]
-      set axis [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin] ? 1 : 2}]
-      set sorted [lsort -integer -index $axis [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
-      set half [expr {[llength $sorted] / 2}]
-      set keep [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
-      set give [lmap item [lrange $sorted $half end] {lindex $item 0}]
+      lassign [[$inst findITerm Y] getAvgXY] found dx dy
+      set keep {}
+      set give {}
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        if {abs($px - $dx) + abs($py - $dy) > $reach * 1000} { lappend give $iterm } else { lappend keep $iterm }
+      }
+      if {![llength $give] || ![llength $keep]} {
+        set worst 0.0
+        foreach pin $pins { set worst [expr {max($worst, [leaf_slew $pin])}] }
+        if {$worst <= $limit} continue
+        set box [$net getTermBBox]
+        set axis [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+        set half [expr {[llength $sorted] / 2}]
+        set keep [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+        set give [lmap item [lrange $sorted $half end] {lindex $item 0}]
+      }
 
       set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$round"]
       [$copy findITerm A] connect [[$inst findITerm A] getNet]
@@ -78,4 +88,23 @@ proc split_slow_leaves {limit keep_pattern} {
     if {!$found} break
   }
   return $split
+}
+
+# DUMMY LOADS
+# The tree builder balances leaf loads with inverters that legalization can leave far from their net,
+# where one stretched a three-register leaf by 86 um and its clock slew to 96 ps at TT.
+proc drop_far_loads {reach} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkload* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    lassign [$input getAvgXY] found lx ly
+    lassign [[$net getFirstOutput] getAvgXY] found dx dy
+    if {abs($lx - $dx) + abs($ly - $dy) <= $reach * 1000} continue
+    odb::dbInst_destroy $inst
+    incr dropped
+  }
+  return $dropped
 }

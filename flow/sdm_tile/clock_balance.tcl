@@ -107,9 +107,10 @@ proc report_branches {label} {
 
 # LEAVES AND SRAMS
 source [file join [file dirname [info script]] .. clock_leaves.tcl]
-set split [split_slow_leaves $::env(LEAF_SLEW) {^clk(feed|delay)}]
+set dropped [drop_far_loads $::env(LEAF_REACH)]
+set split [split_slow_leaves $::env(LEAF_SLEW) $::env(LEAF_REACH) {^clk(feed|delay)}]
 set_wire_rc -clock -layer M5
-puts "Clock: $split leaves split"
+puts "Clock: $dropped dummy loads dropped, $split leaves split"
 source $::env(SRAM_CLOCK_TCL)
 
 update_clock

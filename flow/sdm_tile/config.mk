@@ -85,6 +85,8 @@ export GATE_FEED_BUFFER = BUFx24_ASAP7_75t_SL
 export GATE_FEED_DIRECT = 85
 # Leaf slew at SS with M3's resistance, below the 60 ps limit at TT to leave room for route detours.
 export LEAF_SLEW = 45
+# Sinks and dummy loads further than this from their leaf buffer, in um, go to a copy of it.
+export LEAF_REACH = 25
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
