@@ -109,39 +109,75 @@ dict for {tap leaves} $leaf_means {
 puts "Clock: $pads delay buffers ahead of $padded leaves"
 
 # TAP DELAYS
-# Delay buffers ahead of each tap bring the mean arrival of its registers to within half a buffer of
-# the tile registers' at SS, unless FF already reaches them: buffers and wires scale apart.
-update_timing
-lassign [tap_targets] targets tile_pins
-set registers_of [tap_registers]
-dict for {tap inst} [taps] {
-  if {![dict exists $registers_of $tap]} continue
-  set registers [dict get $registers_of $tap]
-  set target [dict get $targets $tap]
+# Delay buffers ahead of each tap bring the mean arrival of its registers to no earlier than the tile
+# registers' at FF. Ports count from the top's mean, and the tiles' input pins lost up to 22 ps of hold
+# at FF with the top 10 to 29 ps early there. Delay buffers scale between corners more than the
+# trunk's wires do, so SS then lands later than the tiles, which the setup of paths into the tiles
+# can take. One buffer moves FF by about 15 ps, so the chain goes one buffer past the point where FF
+# is no longer early, and its buffers are then swapped for faster ones (TAP_TRIM_BUFFERS, fastest
+# first) as long as FF stays no earlier than the tiles.
+# Taps on one feed load each other and legalization moves the new buffers, so a second pass repeats
+# the balance after detailed placement.
+set ::trim_masters [lmap name $::env(TAP_TRIM_BUFFERS) {[ord::get_db] findMaster $name}]
+proc balance_tap {tap inst registers target} {
+  set step $::env(TAP_DELAY_STEP)
+  set input [$inst findITerm A]
   set inserted 0
   lassign [tap_error $registers $target] slow fast
 
-  # Most of the chain goes in at once, and the last buffers one at a time.
+  # Most of the chain goes in at once, sized at SS, and the last buffers one at a time.
   set count [expr {int(-$slow / $step) - 1}]
   if {$count > 0 && $fast < 0} {
-    insert_delays [$inst findITerm A] $count clkdelay_$tap
+    insert_delays $input $count clkdelay_$tap
     set inserted $count
     update_timing
     lassign [tap_error $registers $target] slow fast
   }
-  while {$slow < -$step / 2 && $fast < 0} {
+  while {$fast < 0} {
     if {$inserted >= 20} { error "Clock: 20 delay buffers do not bring tap $tap to its target" }
-    insert_delays [$inst findITerm A] 1 clkdelay_$tap
+    insert_delays $input 1 clkdelay_$tap
     incr inserted
     update_timing
     lassign [tap_error $registers $target] slow fast
   }
-  puts [format "Clock: tap %s, %d registers, %d delay buffers, %+.1f ps at SS and %+.1f ps at FF from the tiles' %.1f and %.1f ps" \
-    $tap [llength $registers] $inserted $slow $fast [dict get $target slow] [dict get $target fast]]
+
+  # A swap leaves the nets as they are, so the estimate stands and only the arrivals are updated.
+  set swapped 0
+  foreach delay [delay_chain $inst] {
+    set master [$delay getMaster]
+    foreach faster $::trim_masters {
+      if {$faster eq $master} break
+      $delay swapMaster $faster
+      sta::worst_slack_cmd max
+      lassign [tap_error $registers $target] trial_slow trial_fast
+      if {$trial_fast >= 0} {
+        lassign [list $trial_slow $trial_fast] slow fast
+        incr swapped
+        break
+      }
+      $delay swapMaster $master
+    }
+  }
+  sta::worst_slack_cmd max
+  return [list $inserted $swapped $slow $fast]
+}
+
+foreach pass {1 2} {
+  update_timing
+  lassign [tap_targets] targets tile_pins
+  set registers_of [tap_registers]
+  dict for {tap inst} [taps] {
+    if {![dict exists $registers_of $tap]} continue
+    set target [dict get $targets $tap]
+    lassign [balance_tap $tap $inst [dict get $registers_of $tap] $target] inserted swapped slow fast
+    puts [format "Clock: pass %d, tap %s, %d delay buffers (%d new, %d swapped), %+.1f ps at SS and %+.1f ps at FF from the tiles' %.1f and %.1f ps%s" \
+      $pass $tap [llength [delay_chain $inst]] $inserted $swapped $slow $fast [dict get $target slow] [dict get $target fast] \
+      [expr {$slow > $::env(TAP_LATE) ? ", over TAP_LATE at SS" : ""}]]
+  }
+  detailed_placement
 }
 foreach corner {slow fast} {
   set pins [dict values [dict get $tile_pins $corner]]
   puts [format "Clock: tile pins at %.1f to %.1f ps (%s)" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $corner]
 }
-detailed_placement
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -155,3 +155,14 @@ proc tap_error {registers targets} {
   foreach corner {slow fast} { lappend errors [expr {[mean_arrival $registers $corner] - [dict get $targets $corner]}] }
   return $errors
 }
+
+# The delay buffers ahead of a tap, nearest first.
+proc delay_chain {tap} {
+  set chain {}
+  set driver [[[$tap findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $chain
+}

@@ -30,6 +30,8 @@ foreach corner {slow fast} {
     [tcl::mathfunc::min {*}[dict values $pins]] [tcl::mathfunc::max {*}[dict values $pins]] $tiles $latency]
   puts [format "Clock report %s: %d top registers at %.1f to %.1f ps, mean %.1f ps (%+.1f ps from the tiles' mean)" $corner \
     [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean [expr {$mean - $tiles}]]
+  puts [format "Clock report %s: top mean %+.1f ps from the earliest tile's registers and %+.1f ps from the latest" $corner \
+    [expr {$mean - [tcl::mathfunc::min {*}$tile_means]}] [expr {$mean - [tcl::mathfunc::max {*}$tile_means]}]]
 
   # Stations against the top mean, as the port skew check reads them
   set worst 0.0
@@ -42,6 +44,23 @@ foreach corner {slow fast} {
     }
   }
   puts [format "Clock report %s: station register furthest from the top mean %+.1f ps (%s)" $corner $worst $worst_pin]
+}
+
+# Paths into the tiles
+# The top runs later than the tiles at SS by design, which these setup paths pay for, and hold at FF is
+# what the alignment protects.
+set tile_inputs {}
+foreach pin [get_pins -filter "direction == input" u_tile_*/*] {
+  if {![string match */clk [get_full_name $pin]]} { lappend tile_inputs $pin }
+}
+foreach {corner side check} {slow max setup fast min hold} {
+  foreach {source from} [list "from a port" {} "from a top register" [list -from $registers]] {
+    set ends [find_timing_paths -path_delay $side {*}$from -to $tile_inputs -scenes $corner -group_path_count 1]
+    if {![llength $ends]} continue
+    set end [lindex $ends 0]
+    puts [format "Clock report %s: worst %s slack into a tile %s %.1f ps (%s to %s)" $corner $check $source \
+      [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
 }
 
 # Latest insertion with the late derate, tile registers counted at their mean

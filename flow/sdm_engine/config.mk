@@ -75,10 +75,17 @@ export MIN_CLK_ROUTING_LAYER = M6
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TRUNK_SPAN = 120
 export TRUNK_OFFSET = 4
+# Trunk spacing as a multiple of the minimum on M6 and M7, so that no signal takes the next track.
+export TRUNK_SPACING = 3
 export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
 export TAP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 # Delay of one TAP_DELAY_BUFFER at SS in ps, the step of the clock balance.
 export TAP_DELAY_STEP = 22
+# Faster buffers that take the place of delay buffers to trim a tap at FF, fastest first.
+export TAP_TRIM_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL \
+	BUFx2_ASAP7_75t_SL
+# How much later than the tile registers the top's may come at SS, in ps, where they are aligned at FF.
+export TAP_LATE = 15
 # Leaf slew at SS with M3's resistance, below the 60 ps limit at TT to leave room for the detours of
 # the routes.
 export LEAF_SLEW = 45

@@ -69,7 +69,6 @@ foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_root"} { lappend loads $iterm }
 }
 set ::tile_leaf_nets {}
-set ::pair_nets {}
 foreach half {0 1} {
   set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [centre [lmap pin $half_pins {lindex $pin 0}]]
@@ -78,7 +77,6 @@ foreach half {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [centre [lmap pin $pair_pins {lindex $pin 0}]]
     set pair_net [trunk_span $half_x $pair_x $trunk_y $half_net]
-    dict set ::pair_nets [lindex $pair_pins 0 3] $pair_net
     foreach pin $pair_pins {
       set tile_net [trunk_span $pair_x [lindex $pin 0] $trunk_y $pair_net]
       [lindex $pin 2] connect $tile_net
@@ -88,28 +86,42 @@ foreach half {0 1} {
 }
 puts "Clock: trunk of [expr {$::trunk_count + 1}] buffers to the eight tiles"
 
-# LOCAL TREES
-# Each station's registers hang on a tap of its own tile's trunk leaf. The shared column is fed from
-# the trunk of tiles 4 and 5, by a buffer beside their pair buffer and in parallel with it, so that
-# its registers follow the tile pins at both corners. Hung on the root behind delay buffers, they met
-# the tiles at SS but arrived about 25 ps early at FF. The feed drives the tap of the free registers
-# and one tap for every ten clock gates of a unit, and the gates hang on those taps with no tree
-# above them. The tree builder builds only below the register taps and below the gates.
+# STATION AND COLUMN FEEDS
+# A tile's clk pin is the only load of its driver. Each station has a feed buffer of its own beside
+# its tile's driver and on the same net, so the four pair nets carry the same loads. The station taps
+# used to hang on the tile drivers' nets, which then ran 115 um to the station channel on whatever
+# layers the router chose (60 um of M2 for tile 3), and tile 3's pin came 16 to 23 ps after tiles 0
+# and 7 on the routed engine. The shared column hangs on station 4's feed, so that it follows the tile
+# pins at both corners without loading a tile's branch. Behind the root and a chain of delay buffers
+# it had met the tiles at SS and come about 25 ps early at FF.
 set tap_master [[ord::get_db] findMaster $::env(TAP_BUFFER)]
 set tap_offset [expr {2 * [$tap_master getHeight]}]
 set ::clock_taps {}
+set station_feeds {}
 for {set index 0} {$index < 8} {incr index} {
-  set leaf [dict get $::tile_leaf_nets $index]
-  set driver [[$leaf getFirstOutput] getInst]
+  set driver [[[dict get $::tile_leaf_nets $index] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  dict set ::clock_taps station_$index [trunk_buffer $x [expr {$y - $tap_offset}] $leaf clktap_station_$index $tap_master]
+  set x [expr {$x + [[$driver getMaster] getWidth] / 2}]
+  set feed [trunk_buffer $x [expr {$y - $tap_offset}] [[$driver findITerm A] getNet] clkfeed_station_$index $::trunk_master]
+  dict set station_feeds $index $feed
+  dict set ::clock_taps station_$index [trunk_buffer $x [expr {$y - 2 * $tap_offset}] $feed clktap_station_$index $tap_master]
 }
-set pair [[[dict get $::pair_nets 4] getFirstOutput] getInst]
-lassign [$pair getLocation] x y
-set feed [trunk_buffer [expr {$x + [[$pair getMaster] getWidth] / 2}] [expr {$y - $tap_offset}] \
-  [[$pair findITerm A] getNet] clkfeed_shared $::trunk_master]
+set feed [trunk_buffer $root_x [expr {$trunk_y - $tap_offset}] [dict get $station_feeds 4] clkfeed_shared $::trunk_master]
 dict set ::clock_taps shared [trunk_buffer $root_x [expr {$trunk_y - 2 * $tap_offset}] $feed clktap_shared $tap_master]
 
+# Routed, the trunk's M6 spans read 0.10 to 0.20 fF/um, depending on the signal wires beside them,
+# and the spans next to the shared column were up to 10 ps slower than the outer ones. The trunk and
+# the feeds therefore keep the tracks beside them free (TRUNK_SPACING times the minimum spacing).
+create_ndr -name clock_trunk -spacing [list M6:M7 *$::env(TRUNK_SPACING)]
+set rule [$block findNonDefaultRule clock_trunk]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk(trunk|feed)_} [$inst getName]]} { [[$inst findITerm Y] getNet] setNonDefaultRule $rule }
+}
+
+# LOCAL TREES
+# The shared feed drives the tap of the free registers and one tap for every ten clock gates of a
+# unit, and the gates hang on those taps with no tree above them. The tree builder builds only below
+# the register taps and below the gates.
 set counts {}
 set gates {}
 foreach iterm $loads {
