@@ -125,6 +125,13 @@ proc balance_tap {tap inst registers target} {
   set inserted 0
   lassign [tap_error $registers $target] slow fast
 
+  # A tap that is early again first gets its swapped buffers back.
+  if {$fast < 0} {
+    foreach delay [delay_chain $inst] { $delay swapMaster $::delay_master }
+    sta::worst_slack_cmd max
+    lassign [tap_error $registers $target] slow fast
+  }
+
   # Most of the chain goes in at once, sized at SS, and the last buffers one at a time.
   set count [expr {int(-$slow / $step) - 1}]
   if {$count > 0 && $fast < 0} {

@@ -48,14 +48,17 @@ foreach corner {slow fast} {
 
 # Paths into the tiles
 # The top runs later than the tiles at SS by design, which these setup paths pay for, and hold at FF is
-# what the alignment protects.
+# what the alignment protects. Port budgets follow the built tree only after the balance, so ports are
+# read on global routes.
 set tile_inputs {}
 foreach pin [get_pins -filter "direction == input" u_tile_*/*] {
   if {![string match */clk [get_full_name $pin]]} { lappend tile_inputs $pin }
 }
+set sources [list "from a top register" $registers]
+if {$::clock_parasitics eq "global_routing"} { lappend sources "from a port" [all_inputs -no_clocks] }
 foreach {corner side check} {slow max setup fast min hold} {
-  foreach {source from} [list "from a port" {} "from a top register" [list -from $registers]] {
-    set ends [find_timing_paths -path_delay $side {*}$from -to $tile_inputs -scenes $corner -group_path_count 1]
+  foreach {source from} $sources {
+    set ends [find_timing_paths -path_delay $side -from $from -to $tile_inputs -scenes $corner -group_path_count 1]
     if {![llength $ends]} continue
     set end [lindex $ends 0]
     puts [format "Clock report %s: worst %s slack into a tile %s %.1f ps (%s to %s)" $corner $check $source \

@@ -86,6 +86,8 @@ export TAP_TRIM_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_
 	BUFx2_ASAP7_75t_SL
 # How much later than the tile registers the top's may come at SS, in ps, where they are aligned at FF.
 export TAP_LATE = 15
+# Delay of one TAP_DELAY_BUFFER at FF in ps.
+export TAP_FAST_STEP = 15
 # Leaf slew at SS with M3's resistance, below the 60 ps limit at TT to leave room for the detours of
 # the routes.
 export LEAF_SLEW = 45

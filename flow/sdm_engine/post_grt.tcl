@@ -14,24 +14,24 @@ proc reroute {name} {
 
 # CLOCK TRIM
 # The taps were balanced on placement estimates, and on global routes single taps moved by up to 16 ps
-# against their tiles. A tap whose registers' mean arrival at SS is more than half a delay buffer from
-# the tile registers' gets one buffer more, or loses one, unless FF would then move further away.
+# against their tiles. As in the balance, FF decides: a tap that is early at FF gets one buffer more,
+# and one that is later at FF than a buffer's step there, and late at SS by more than TAP_LATE, loses
+# one.
 set ::clock_parasitics global_routing
 source [file join [file dirname [info script]] clock_common.tcl]
 update_timing
 lassign [tap_targets] targets tile_pins
 set registers_of [tap_registers]
-set step $::env(TAP_DELAY_STEP)
 global_route -start_incremental
 dict for {tap inst} [taps] {
   if {![dict exists $registers_of $tap]} continue
   lassign [tap_error [dict get $registers_of $tap] [dict get $targets $tap]] slow fast
   set input [$inst findITerm A]
   set change 0
-  if {$slow < -$step / 2 && $fast < 0} {
+  if {$fast < 0} {
     insert_delays $input 1 clktrim_$tap
     set change 1
-  } elseif {$slow > $step / 2 && $fast > 0} {
+  } elseif {$fast > $::env(TAP_FAST_STEP) && $slow > $::env(TAP_LATE)} {
     set delay [[[$input getNet] getFirstOutput] getInst]
     if {[string match clkdelay_* [$delay getName]]} {
       set net [$input getNet]
