@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Four later changes of the architecture, D1 to D4, were
+fixed plan added S1 to S5. Five later changes of the architecture, D1 to D5, were
 read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
@@ -235,3 +235,21 @@ named here that has not been made yet says so in its row.
        constraint set (run ``tile_signoff_third``, setup met by 8.6 ps); flat
        timing under version 2 (run ``flat_timing_third``, every tile's setup met
        at SS)
+   * - D5
+     - A host-to-NoC insert of one 512-byte block from 24 data descriptors of
+       16 bytes, then a descriptor of a bad type. The sequencer holds 16
+       records and 2 items, so the block's first beat cannot wait for all its
+       records and is released early. The error then left 18 beats of the
+       block on ``noc_out`` without ``noc_out_last``, and the next command's
+       first block ran on from them.
+     - high
+     - A block that has started on ``noc_out`` when an SGL error cuts it is
+       completed with zero bytes, with PI as its action gives, and is the
+       completion's first block in error. A block that has not started is
+       dropped as before. The reading of this change worked 108 directed and
+       1,800 random cut cases and found no fault; it made the interface's
+       wording say that the choice between the two is the tile's, and that the
+       completion also waits for the fill.
+     - both benches on the changed RTL, ``errors`` with its partial-block
+       phases and the whole-block check of every run; the tile has not been
+       rebuilt with it (run ``tile_signoff_fourth`` predates it)

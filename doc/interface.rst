@@ -451,6 +451,16 @@ the host-side length has been reached; a bit bucket in a write; a key that is no
 allowed; a bad link; a span that runs past the host-side length. A zero-length
 bit bucket or keyed block is checked like any other.
 
+In a host-to-NoC command the NoC still receives whole blocks only. A block that
+the error leaves incomplete either does not appear on ``noc_out`` or appears
+whole, depending on whether the tile had started it when the error reached it,
+which can be many cycles before its first beat leaves the tile. A block that has
+started is completed with zero bytes in place of the bytes that were never read,
+and no host request is made for them. Its PI is
+generated over the filled data for insert, and is zero for pass-through where no
+PI bytes arrived. Either way the completion names that block as the first block
+in error.
+
 .. list-table::
    :header-rows: 1
 
@@ -498,7 +508,9 @@ NoC streams
 
 The NoC side carries whole logical blocks with their PI, each block starting on a
 beat: 33 beats for 520 bytes and 257 for 4104 bytes, the last beat holding 8 valid
-bytes in lanes 0 to 7. ``noc_*_last`` marks a block's last beat.
+bytes in lanes 0 to 7. ``noc_*_last`` marks a block's last beat. A block that the
+tile starts on ``noc_out`` always runs to its last beat, also when an SGL error
+ends the walk inside it (see SGL errors).
 
 Host to NoC. The tile sends each block of the command in order on ``noc_out`` with
 ``noc_out_rd`` low and ``noc_out_ctx`` set to the tile's context number.
@@ -575,7 +587,8 @@ A command is completed exactly once. Its completion leaves the tile only after t
 command's last data beat has been accepted at the tile's output port
 (``noc_out`` or ``host_wdat``), so the host never sees a completion ahead of its
 data. A command whose walk ends in an SGL error completes after the beats of the
-spans before the error.
+spans before the error, and after the last beat of a block that it completes with
+zero bytes.
 
 The tile completes its commands in the order it received them. Completions of
 different tiles leave ``cpl_`` in an order that the round robin of the merge

@@ -136,8 +136,13 @@ or 4104 bytes, as the interface specification states). A span that runs past tha
 length is an error, not a truncation.
 
 When the walk stops on an SGL error, requests already issued complete. In a
-host-to-NoC command, the bytes of a block that stays incomplete are dropped, so
-the NoC only sees whole blocks. In a NoC-to-host command, no further blocks are
+host-to-NoC command the NoC only sees whole blocks. A block waits at its first
+beat until the records of all its bytes are known, and is dropped if the error
+leaves it incomplete. The datapath queues 16 records and 2 items, so a block that
+needs more records than that could never start this way. It starts instead as
+soon as the request unit has to wait for the datapath, and if the error then cuts
+it, the tile completes it with zero bytes as the interface specification
+describes under SGL errors. In a NoC-to-host command, no further blocks are
 pulled, and pulled data that no span takes is dropped.
 
 NoC pull
@@ -287,6 +292,11 @@ made from the command's SGL and data. Every run also checks that:
 * no command fetches descriptors once a later command has fetched past its first
   part, and no first part is fetched while three fetches of earlier commands are
   still returning,
+* ``noc_out`` carries whole blocks only, of 33 or 257 beats with ``noc_out_last``
+  on the last, and a block that an SGL error cuts is either missing or whole,
+  with zero bytes after those that arrived and PI as under SGL errors in the
+  interface specification (the bench takes it as started when its first beat
+  goes out before the command's completion),
 * every output ``valid`` and input ``ready`` is low while the logic behind it is
   in reset.
 
@@ -383,6 +393,20 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        fetch falls 0 to 10 cycles after a link held two or three cycles longer
      - the link is not followed, and the next command's first fetch takes as
        many cycles from its command as on an idle tile
+   * - ``errors``, partial blocks after an SGL error
+     - both (every tile at once)
+     - host-to-NoC insert and pass and NoC-to-host strip and pass commands
+       whose walk stops on each SGL error in turn, after 8 to 33 spans of 16
+       bytes, 255 to 258 such spans or 4 to 17 larger ones at 4096 bytes, or
+       spans of other sizes that end inside a block. A good command of the
+       same kind follows each, and the 512-byte cases are repeated on
+       stressed neighbours. Three span patterns also run with ``noc_out``
+       held for 80 cycles after each beat from 16 to 31 of a block, the walk
+       ending with the last span or one descriptor later.
+     - a cut block is dropped, or completed with zero bytes if it had started,
+       and on every tile each pass sees both, the completion gives the error
+       with the cut block (host bytes moved over the block size) as the first
+       block in error, and the next command's data and status are correct
    * - ``latency``
      - both
      - one command each way on an idle tile
@@ -862,7 +886,7 @@ Port budgets
 ------------
 
 The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
-a review finding or a failing test as its reason. Five changes followed it, all
+a review finding or a failing test as its reason. Six changes followed it, all
 inside the tile:
 
 * The ``ready`` inputs no longer steer load or clock gate enables, which the
@@ -880,6 +904,11 @@ inside the tile:
   other valids and credits, where they had followed the registered reset one
   cycle later and could offer or accept a transfer in that cycle. A design
   review of the ``ready`` change found this.
+* A host-to-NoC block that starts before the records of all its bytes are known
+  is completed with zero bytes when an SGL error cuts it. The tile had left such
+  a block open on ``noc_out``, which also broke the framing of the next command's
+  first block. A command of one 512-byte block whose SGL held 24 data descriptors
+  of 16 bytes and then one of type 9 showed it in simulation.
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.

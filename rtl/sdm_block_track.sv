@@ -50,6 +50,7 @@ module sdm_block_track (
   output logic [3:0]   steer_rotate_left,  // input rotation of the leftover
   output logic [3:0]   steer_acc_rotate,   // accumulator rotation of the leftover
   output logic [15:0]  steer_acc_mask,     // output lanes taken from the accumulator
+  output logic [15:0]  steer_take_mask,    // output lanes taken from the input beat
   output logic [15:0]  steer_left_mask,    // leftover lanes taken from the accumulator
   output logic         steer_dir,
   output logic [5:0]   steer_ctx,
@@ -93,6 +94,8 @@ module sdm_block_track (
   logic        span_is_last;
   logic        span_is_closing;
   logic        spans_done;
+  logic        filling;          // the open block is completed with zero bytes
+  logic        fill_drained;     // the accumulator bytes have left with the first fill beat
 
   // STEERING ENTRIES
   typedef struct packed {
@@ -103,6 +106,7 @@ module sdm_block_track (
     logic [3:0]  rotate_left;
     logic [3:0]  acc_rotate;
     logic [15:0] acc_mask;
+    logic [15:0] take_mask;
     logic [15:0] left_mask;
     logic        dir;
     logic [5:0]  ctx;
@@ -266,6 +270,31 @@ module sdm_block_track (
   assign gate_open = (out_beat != 9'd0) | gate_covered | (bypass & ~gate_final);
   assign gate_drop = (out_beat == 9'd0) & ~gate_covered & gate_final;
 
+  // BLOCK FILL
+  // A block that the bypass let out before its records were known is completed with zero bytes
+  // when an SGL error cuts it, so the NoC still sees whole blocks. The fill is decided from
+  // registers only and stays off the offset loop.
+  logic block_open;
+  logic fill_start;
+  logic fill_open;
+  logic host_fill;
+
+  assign block_open = (out_beat != 9'd0);
+  assign fill_start = ~dir & end_known & block_open & ~(out_beat_last & (insert | acc_covers));
+  assign fill_open  = filling & block_open;
+
+  // Both flags fall one cycle after the block closes. The only step possible in that cycle is the
+  // command's end, which ignores the accumulator's leftover count, so the flags need no command end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling      <= 1'b0;
+      fill_drained <= 1'b0;
+    end else begin
+      filling      <= fill_start | fill_open;
+      fill_drained <= (can_step & host_fill) | (fill_drained & block_open);
+    end
+  end
+
   // Host to NoC steps
   logic host_pi;
   logic host_acc;
@@ -273,7 +302,8 @@ module sdm_block_track (
   logic host_emit;
 
   assign host_pi   = ~dir & out_beat_last & insert;
-  assign host_acc  = ~dir & out_beat_last & pass & acc_covers;
+  assign host_fill = fill_open & ~host_pi;
+  assign host_acc  = (~dir & out_beat_last & pass & acc_covers) | host_fill;
   assign host_in   = ~dir & ~host_pi & ~host_acc & beat & (gate_open | gate_drop | ~sum_covers);
   assign host_emit = host_pi | host_acc | (host_in & sum_covers & gate_open);
 
@@ -330,7 +360,8 @@ module sdm_block_track (
 
   // An end rides on the step that completes the command, or goes alone when no step is left.
   assign end_attach = (emit | take_beat) & (end_known | beat_ends) & complete_after;
-  assign end_alone  = end_known & ~emit & ~take_beat & (~dir | spans_done | span_drop);
+  assign end_alone  = end_known & ~emit & ~take_beat
+                    & (dir ? (spans_done | span_drop) : ~block_open);
   assign step       = can_step & (emit | take_beat | end_alone);
 
   logic command_end;
@@ -361,7 +392,7 @@ module sdm_block_track (
 
   always_comb begin
     blocks_after = blocks_done;
-    if (~dir & host_emit & out_beat_last) begin
+    if (~dir & host_emit & out_beat_last & ~filling) begin
       blocks_after = blocks_done + 16'd1;
     end else if (noc_emit & host_wrap) begin
       blocks_after = blocks_done + 16'd1;
@@ -490,7 +521,8 @@ module sdm_block_track (
   assign planned.rotate          = rotation;
   assign planned.rotate_left     = rotation + need[3:0];
   assign planned.acc_rotate      = need[3:0];
-  assign planned.acc_mask        = below({1'b0, acc_bytes});
+  assign planned.acc_mask        = fill_drained ? 16'h0000 : below({1'b0, acc_bytes});
+  assign planned.take_mask       = fill_open ? 16'h0000 : ~below({1'b0, acc_bytes});
   assign planned.left_mask       = below(left_bytes);
   assign planned.dir             = dir;
   assign planned.ctx             = ctx;
@@ -542,6 +574,7 @@ module sdm_block_track (
   assign steer_rotate_left     = head.rotate_left;
   assign steer_acc_rotate      = head.acc_rotate;
   assign steer_acc_mask        = head.acc_mask;
+  assign steer_take_mask       = head.take_mask;
   assign steer_left_mask       = head.left_mask;
   assign steer_dir             = head.dir;
   assign steer_ctx             = head.ctx;

@@ -336,6 +336,7 @@ module sdm_datapath (
   logic [3:0]   steer_rotate_left;
   logic [3:0]   steer_acc_rotate;
   logic [15:0]  steer_acc_mask;
+  logic [15:0]  steer_take_mask;
   logic [15:0]  steer_left_mask;
   logic         steer_dir;
   logic [5:0]   steer_ctx;
@@ -397,6 +398,7 @@ module sdm_datapath (
     .steer_rotate_left     (steer_rotate_left),
     .steer_acc_rotate      (steer_acc_rotate),
     .steer_acc_mask        (steer_acc_mask),
+    .steer_take_mask       (steer_take_mask),
     .steer_left_mask       (steer_left_mask),
     .steer_dir             (steer_dir),
     .steer_ctx             (steer_ctx),
@@ -450,6 +452,7 @@ module sdm_datapath (
     .steer_rotate_left      (steer_rotate_left),
     .steer_acc_rotate       (steer_acc_rotate),
     .steer_acc_mask         (steer_acc_mask),
+    .steer_take_mask        (steer_take_mask),
     .steer_left_mask        (steer_left_mask),
     .steer_dir              (steer_dir),
     .steer_ctx              (steer_ctx),

@@ -13,6 +13,7 @@ module sdm_shifter (
   input  logic [3:0]   steer_rotate_left,
   input  logic [3:0]   steer_acc_rotate,
   input  logic [15:0]  steer_acc_mask,
+  input  logic [15:0]  steer_take_mask,
   input  logic [15:0]  steer_left_mask,
   input  logic         steer_dir,
   input  logic [5:0]   steer_ctx,
@@ -66,6 +67,20 @@ module sdm_shifter (
     rotate  = amount[3] ? {by_four[63:0], by_four[127:64]} : by_four;
   endfunction
 
+  // Both lane masks are registered, and a block fill clears both to send zero bytes without a
+  // gate in the data path.
+  function automatic logic [127:0] lane_merge(input logic [15:0] first_mask,
+                                              input logic [127:0] first,
+                                              input logic [15:0] second_mask,
+                                              input logic [127:0] second);
+    logic [127:0] result;
+    for (int lane = 0; lane < 16; lane++) begin
+      result[8 * lane +: 8] = ({8{first_mask[lane]}} & first[8 * lane +: 8])
+                            | ({8{second_mask[lane]}} & second[8 * lane +: 8]);
+    end
+    lane_merge = result;
+  endfunction
+
   function automatic logic [127:0] lane_select(input logic [15:0] mask, input logic [127:0] when_set,
                                                input logic [127:0] when_clear);
     logic [127:0] result;
@@ -88,7 +103,7 @@ module sdm_shifter (
   assign input_rotated = rotate(skid_head, steer_rotate);
   assign left_rotated  = rotate(skid_head, steer_rotate_left);
   assign acc_rotated   = rotate(accumulator, steer_acc_rotate);
-  assign merged        = lane_select(steer_acc_mask, accumulator, input_rotated);
+  assign merged        = lane_merge(steer_acc_mask, accumulator, steer_take_mask, input_rotated);
   assign leftover      = lane_select(steer_left_mask, acc_rotated, left_rotated);
 
   always_ff @(posedge clk) begin

@@ -45,6 +45,7 @@ module sdm_noc_model
   int beat;
   int beats;
   int refused;
+  int pause_left;
   bit heard;                      // the last cycle's own outputs were live
   bit out_waiting;
   bit [135:0] out_held;
@@ -69,6 +70,7 @@ module sdm_noc_model
       order.delete();
       serving = 0;
       refused = 0;
+      pause_left = 0;
       out_waiting = 0;
       if (scramble) begin
         out_ready <= 1'(rng.next());
@@ -110,8 +112,12 @@ module sdm_noc_model
             pulls.push_back(p);
           end
         end else begin
+          boards[TILE].check_block_beat(out_ctx, out_last);
           boards[TILE].check_beat("noc_out", boards[TILE].exp_noc, out_data, 16'h0, 0, out_last,
                                   out_ctx, 1);
+          if (knobs[TILE].noc_out_pause_beat != 0 &&
+              boards[TILE].block_beats[out_ctx] == knobs[TILE].noc_out_pause_beat)
+            pause_left = knobs[TILE].noc_out_pause_cycles;
           if (out_last && boards[TILE].measure)
             boards[TILE].block_cycles.push_back(cycle);
           if (knobs[TILE].noc_one_order) begin
@@ -122,10 +128,12 @@ module sdm_noc_model
           end
         end
       end
+      if (pause_left > 0)
+        pause_left--;
       if (knobs[TILE].noc_one_order)
         out_ready <= !knobs[TILE].noc_out_hold && order.size() < ORDER_DEPTH;
       else
-        out_ready <= !knobs[TILE].noc_out_hold && rng.chance(knobs[TILE].noc_out_ready);
+        out_ready <= !knobs[TILE].noc_out_hold && pause_left == 0 && rng.chance(knobs[TILE].noc_out_ready);
 
       // NOC INPUT
       if (heard && serving && in_valid && !in_ready) begin

@@ -61,6 +61,7 @@ package sdm_tb_pkg;
     bit         last;
     bit [5:0]   ctx;
     int         serial;
+    bit         fill;      // beat of a cut block, due only once the tile has started it
   } sdm_beat_t;
 
   // RUN STATE
@@ -297,11 +298,13 @@ package sdm_tb_pkg;
 
     sdm_req_t  exp_rreq [$];
     sdm_beat_t exp_noc [$];
+    sdm_beat_t exp_fill [$];       // the block that an SGL error cuts, completed with zero bytes
     sdm_req_t  exp_wreq [$];
     sdm_beat_t exp_wdat [$];
     bit [3:0]  exp_status;
     bit [15:0] exp_first;
     int        blocks_full;
+    bit        fill_settled;       // the cut block was seen to start on noc_out, or not
     int        output_left;
     int        output_done;
     longint unsigned output_cycle;     // cycle of the last output beat taken
@@ -324,6 +327,7 @@ package sdm_tb_pkg;
       exp_status = ST_OK;
       exp_first = 0;
       blocks_full = 0;
+      fill_settled = 0;
       output_left = 0;
       output_done = 0;
       output_cycle = 0;
@@ -596,6 +600,40 @@ package sdm_tb_pkg;
         end
     endfunction
 
+    // PI of a block as insert generates it.
+    function void insert_pi(ref bit [7:0] block [], input int index);
+      bit [15:0] crc;
+      bit [31:0] ref_tag;
+      crc = 0;
+      for (int i = 0; i < data_bytes(); i++)
+        crc = crc_byte(crc, block[i]);
+      ref_tag = reftag + 32'(index);
+      block[data_bytes()] = crc[15:8];
+      block[data_bytes() + 1] = crc[7:0];
+      block[data_bytes() + 2] = apptag[15:8];
+      block[data_bytes() + 3] = apptag[7:0];
+      block[data_bytes() + 4] = ref_tag[31:24];
+      block[data_bytes() + 5] = ref_tag[23:16];
+      block[data_bytes() + 6] = ref_tag[15:8];
+      block[data_bytes() + 7] = ref_tag[7:0];
+    endfunction
+
+    function void push_noc_block(ref sdm_beat_t beats [$], input bit [7:0] block [], input bit fill);
+      for (int k = 0; k < beats_per_block(); k++) begin
+        sdm_beat_t beat;
+        beat.data = '0;
+        beat.mask = (k == beats_per_block() - 1) ? 16'h00ff : 16'hffff;
+        for (int j = 0; j < 16; j++)
+          if (beat.mask[j])
+            beat.data[8 * j +: 8] = block[16 * k + j];
+        beat.last = (k == beats_per_block() - 1);
+        beat.ctx = ctx;
+        beat.serial = serial;
+        beat.fill = fill;
+        beats.push_back(beat);
+      end
+    endfunction
+
     // SGL walk and the data that every port must show.
     function void predict();
       bit [63:0] seg_addr;
@@ -615,6 +653,7 @@ package sdm_tb_pkg;
 
       exp_rreq.delete();
       exp_noc.delete();
+      exp_fill.delete();
       exp_wreq.delete();
       exp_wdat.delete();
       total = host_length();
@@ -713,22 +752,9 @@ package sdm_tb_pkg;
           bit [7:0] block [];
           block = new[ext_bytes()];
           if (action == ACT_INSERT) begin
-            bit [15:0] crc;
-            bit [31:0] ref_tag;
-            crc = 0;
-            for (int i = 0; i < data_bytes(); i++) begin
+            for (int i = 0; i < data_bytes(); i++)
               block[i] = stream[b * data_bytes() + i];
-              crc = crc_byte(crc, block[i]);
-            end
-            ref_tag = reftag + 32'(b);
-            block[data_bytes()] = crc[15:8];
-            block[data_bytes() + 1] = crc[7:0];
-            block[data_bytes() + 2] = apptag[15:8];
-            block[data_bytes() + 3] = apptag[7:0];
-            block[data_bytes() + 4] = ref_tag[31:24];
-            block[data_bytes() + 5] = ref_tag[23:16];
-            block[data_bytes() + 6] = ref_tag[15:8];
-            block[data_bytes() + 7] = ref_tag[7:0];
+            insert_pi(block, b);
           end else begin
             for (int i = 0; i < ext_bytes(); i++)
               block[i] = stream[b * ext_bytes() + i];
@@ -737,18 +763,22 @@ package sdm_tb_pkg;
               pi_first = b;
             end
           end
-          for (int k = 0; k < beats_per_block(); k++) begin
-            sdm_beat_t beat;
-            beat.data = '0;
-            beat.mask = (k == beats_per_block() - 1) ? 16'h00ff : 16'hffff;
-            for (int j = 0; j < 16; j++)
-              if (beat.mask[j])
-                beat.data[8 * j +: 8] = block[16 * k + j];
-            beat.last = (k == beats_per_block() - 1);
-            beat.ctx = ctx;
-            beat.serial = serial;
-            exp_noc.push_back(beat);
-          end
+          push_noc_block(exp_noc, block, 0);
+        end
+
+        // CUT BLOCK
+        // The bytes that arrived are followed by zero bytes. Insert generates PI over the filled
+        // data, and pass sends PI bytes only as far as they arrived.
+        if (sgl_status != ST_OK && pos % host_block() != 0) begin
+          bit [7:0] block [];
+          int base;
+          block = new[ext_bytes()];
+          base = blocks_full * host_block();
+          for (int i = 0; i < int'(pos) - base; i++)
+            block[i] = stream[base + i];
+          if (action == ACT_INSERT)
+            insert_pi(block, blocks_full);
+          push_noc_block(exp_fill, block, 1);
         end
       end else begin
         int offset;
@@ -837,6 +867,10 @@ package sdm_tb_pkg;
     sdm_command by_serial [int];
     int next_order;
     int walking_order;             // latest command in tile order that has fetched past its first part
+    int block_beats [64];          // noc_out write beats since the last block end, by context
+    int command_beats [64];        // noc_out write beats of the open command, by context
+    int fills_seen;                // cut blocks completed with zero bytes
+    int drops_seen;                // cut blocks that never started
 
     // block-rate measurement
     longint unsigned block_cycles [$];
@@ -845,11 +879,17 @@ package sdm_tb_pkg;
     function new(int index);
       tile = index;
       measure = 0;
+      fills_seen = 0;
+      drops_seen = 0;
     endfunction
 
     function void reset();
       next_order = 0;
       walking_order = 0;
+      foreach (block_beats[i]) begin
+        block_beats[i] = 0;
+        command_beats[i] = 0;
+      end
       exp_rreq.delete();
       exp_noc.delete();
       exp_wreq.delete();
@@ -867,6 +907,8 @@ package sdm_tb_pkg;
         exp_rreq.push_back(c.exp_rreq[i]);
       foreach (c.exp_noc[i])
         exp_noc.push_back(c.exp_noc[i]);
+      foreach (c.exp_fill[i])
+        exp_noc.push_back(c.exp_fill[i]);
       foreach (c.exp_wreq[i])
         exp_wreq.push_back(c.exp_wreq[i]);
       foreach (c.exp_wdat[i])
@@ -904,11 +946,56 @@ package sdm_tb_pkg;
       return "";
     endfunction
 
+    // CUT BLOCKS
+    // A cut block is due only if the tile started it before its walk stopped, which the port shows
+    // as its first beat ahead of the command's completion. The next command's first beat differs
+    // in context, or failing that in data.
+    function void settle_fill(ref sdm_beat_t expected [$], input bit [127:0] data, input bit [5:0] ctx);
+      sdm_command c;
+      int beats;
+      bit started;
+      bit [127:0] mask_bits;
+      if (!by_serial.exists(expected[0].serial))
+        return;
+      c = by_serial[expected[0].serial];
+      if (c.fill_settled)
+        return;
+      beats = 0;
+      while (beats < expected.size() && expected[beats].fill && expected[beats].serial == c.serial)
+        beats++;
+      for (int j = 0; j < 16; j++)
+        mask_bits[8 * j +: 8] = {8{expected[0].mask[j]}};
+      started = (ctx == c.ctx);
+      if (started && beats < expected.size() && expected[beats].ctx == ctx)
+        started = ((data ^ expected[0].data) & mask_bits) == 0;
+      c.fill_settled = 1;
+      if (started) begin
+        fills_seen++;
+        c.output_left += beats;
+      end else begin
+        drops_seen++;
+        repeat (beats)
+          void'(expected.pop_front());
+      end
+    endfunction
+
+    function void drop_fill(sdm_command c);
+      if (c.fill_settled || c.exp_fill.size() == 0)
+        return;
+      c.fill_settled = 1;
+      drops_seen++;
+      for (int i = exp_noc.size() - 1; i >= 0; i--)
+        if (exp_noc[i].fill && exp_noc[i].serial == c.serial)
+          exp_noc.delete(i);
+    endfunction
+
     function void check_beat(string channel, ref sdm_beat_t expected [$], input bit [127:0] data,
                              input bit [15:0] strobe, input bit use_strobe, input bit last,
                              input bit [5:0] ctx, input bit use_ctx);
       sdm_beat_t e;
       bit [127:0] mask_bits;
+      if (expected.size() > 0 && expected[0].fill)
+        settle_fill(expected, data, ctx);
       if (expected.size() == 0) begin
         fail($sformatf("tile %0d unexpected %s beat %h last %0d ctx %0d%s", tile, channel, data, last, ctx,
                        use_ctx ? owner_of(ctx) : ""));
@@ -946,6 +1033,7 @@ package sdm_tb_pkg;
       c = open_cmds.pop_front();
       c.done = 1;
       c.done_cycle = cycle;
+      drop_fill(c);
       if (c.id != id || c.ctx != ctx || c.exp_status != status || c.exp_first != first)
         fail($sformatf("tile %0d completion of %s: expected id %h ctx %0d status %0d first %0d, seen id %h ctx %0d status %0d first %0d",
                        tile, c.describe(), c.id, c.ctx, c.exp_status, c.exp_first, id, ctx, status, first));
@@ -956,11 +1044,50 @@ package sdm_tb_pkg;
                        tile, c.describe(), c.output_left));
       else if (c.output_done > 0 && c.output_cycle >= cycle)
         fail($sformatf("tile %0d completion of %s in the cycle of its last output beat", tile, c.describe()));
+      if (c.dir == DIR_H2N && block_beats[c.ctx] != 0)
+        fail($sformatf("tile %0d completion of %s with %0d beats of an incomplete block on noc_out",
+                       tile, c.describe(), block_beats[c.ctx]));
+      block_beats[c.ctx] = 0;
+      command_beats[c.ctx] = 0;
       for (int i = 0; i < pull_cmds.size(); i++)
         if (pull_cmds[i] == c) begin
           pull_cmds.delete(i);
           break;
         end
+    endfunction
+
+    // The NoC takes whole blocks only, each ended by noc_out_last on its 33rd or 257th beat. After
+    // an SGL error it takes the blocks that the spans before the error fill, and the block that
+    // the error cuts if the tile has started it.
+    function void check_block_beat(bit [5:0] ctx, bit last);
+      sdm_command c;
+      int beats;
+      int blocks;
+      // A directed case may queue a later command on the same context, so the oldest is taken.
+      c = null;
+      foreach (open_cmds[i])
+        if (c == null && open_cmds[i].ctx == ctx && open_cmds[i].dir == DIR_H2N)
+          c = open_cmds[i];
+      block_beats[ctx]++;
+      command_beats[ctx]++;
+      if (c == null) begin
+        fail($sformatf("tile %0d noc_out beat on ctx %0d, which has no host-to-NoC command open", tile, ctx));
+        return;
+      end
+      beats = c.beats_per_block();
+      blocks = int'(c.count);
+      if (c.exp_status >= ST_SGL_BAD_TYPE && c.exp_status <= ST_SGL_BAD_SEGMENT)
+        blocks = int'(c.exp_first) + (c.exp_fill.size() > 0 ? 1 : 0);
+      if (command_beats[ctx] > blocks * beats)
+        fail($sformatf("tile %0d noc_out beat %0d of a block on ctx %0d is past the %0d blocks due from %s",
+                       tile, block_beats[ctx], ctx, blocks, c.describe()));
+      else if (last && block_beats[ctx] != beats)
+        fail($sformatf("tile %0d noc_out block of %0d beats on ctx %0d, where a block has %0d",
+                       tile, block_beats[ctx], ctx, beats));
+      else if (!last && block_beats[ctx] == beats)
+        fail($sformatf("tile %0d noc_out beat %0d of a block on ctx %0d without noc_out_last", tile, beats, ctx));
+      if (last)
+        block_beats[ctx] = 0;
     endfunction
 
     // Only the next command's first part is fetched ahead of its walk, so once a command has
@@ -1074,6 +1201,8 @@ package sdm_tb_pkg;
     bit wdat_hold = 0;
     int noc_out_ready = 100;
     bit noc_out_hold = 0;
+    int noc_out_pause_beat = 0;   // noc_out held after this beat of every block, 0 for never
+    int noc_out_pause_cycles = 0;
     int noc_in_gap = 0;
     int noc_in_latency = 4;
     bit noc_in_hold = 0;

@@ -815,11 +815,237 @@ package sdm_test_pkg;
     test_prefetch_three_parts();
     test_error_prefetch();
     test_segment_errors();
+    test_partial_blocks();
     test_pi_errors();
     test_held_last_beat();
     test_start_on_pop();
     test_link_at_close();
     test_link_after_close();
+  endtask
+
+  // PARTIAL BLOCKS
+  // A walk that stops on an SGL error moves the spans before the descriptor in error. In a
+  // host-to-NoC command the block that the error cuts reaches noc_out only if the tile had
+  // started it, and then as a whole block with zero bytes in place of the missing ones. In a
+  // NoC-to-host command only the spans before the error are written. Each case is followed on
+  // its tile by a good command of the same kind, whose first block must not take bytes left over
+  // from the case.
+  localparam int PARTIAL_KINDS = 6;
+
+  // Status of an error kind: 0 bad type, 1 bit bucket in a write (a bad type in a read), 2 key not
+  // allowed, 3 link inside a last segment, 4 span past the host-side length, 5 spans that end short.
+  function automatic bit [3:0] partial_status(int kind, bit dir);
+    case (kind)
+      0: return ST_SGL_BAD_TYPE;
+      1: return dir == DIR_H2N ? ST_SGL_BIT_BUCKET : ST_SGL_BAD_TYPE;
+      2: return ST_SGL_KEY_NOT_ALLOWED;
+      3: return ST_SGL_BAD_SEGMENT;
+      default: return ST_SGL_LENGTH_MISMATCH;
+    endcase
+  endfunction
+
+  // The command has one or two blocks more than its spans fill, so every kind applies at its
+  // place in the walk.
+  function automatic sdm_command partial_case(int tile, bit [5:0] ctx, bit dir, bit [1:0] action,
+                                              bit size4k, int spans, int size, bit unaligned, int kind);
+    sdm_builder b;
+    sdm_command c;
+    int host_block;
+    int moved;
+    int count;
+    bit chained;
+    host_block = action == ACT_PASS ? (size4k ? 4104 : 520) : (size4k ? 4096 : 512);
+    moved = spans * size;
+    count = moved / host_block + 1 + (spans + kind) % 2;
+    b = new(tile, ctx, dir, action, size4k, count);
+    for (int i = 0; i < spans; i++)
+      b.data(size, unaligned);
+    chained = (kind != 3 && kind != 5 && spans % 3 == 0);
+    case (kind)
+      0: b.raw({4'(5 + (spans + size) % 11), 4'h0, 24'h0, 32'(size), 64'h0});
+      1: begin
+        if (dir == DIR_H2N)
+          b.bucket(size);
+        else
+          b.raw({4'd9, 4'h0, 24'h0, 32'(size), 64'h0});
+      end
+      2: begin
+        b.c.keyed_ok = 0;
+        b.keyed(size, 32'hc0de_0000 + 32'(spans));
+      end
+      3: begin
+        b.raw(desc_link(1, b.sgl_base + 64'h10000, 32'd16));
+        b.data(size);
+      end
+      4: b.data(count * host_block - moved + 1 + size % 64, unaligned);
+      default: ;
+    endcase
+    c = chained ? b.finish(7 + spans % 5) : b.finish_single(1);
+
+    // The interface gives the status, and the first block in error as the bytes moved over the
+    // host-side block size.
+    if (c.exp_status != partial_status(kind, dir) || c.exp_first != 16'(moved / host_block))
+      fail($sformatf("tile %0d partial case of %0d spans of %0d bytes, kind %0d: the prediction gives status %0d first %0d, the interface %0d and %0d",
+                     tile, spans, size, kind, c.exp_status, c.exp_first, partial_status(kind, dir), moved / host_block));
+    if (dir == DIR_H2N && c.exp_noc.size() != moved / host_block * c.beats_per_block())
+      fail($sformatf("tile %0d partial case of %0d spans of %0d bytes: %0d noc_out beats predicted for %0d whole blocks",
+                     tile, spans, size, c.exp_noc.size(), moved / host_block));
+    if (dir == DIR_H2N && c.exp_fill.size() != (moved % host_block != 0 ? c.beats_per_block() : 0))
+      fail($sformatf("tile %0d partial case of %0d spans of %0d bytes: %0d beats predicted for the cut block",
+                     tile, spans, size, c.exp_fill.size()));
+    return c;
+  endfunction
+
+  function automatic sdm_command partial_next(int tile, bit [5:0] ctx, bit dir, bit [1:0] action, bit size4k);
+    sdm_builder b;
+    b = new(tile, ctx, dir, action, size4k, size4k ? 1 : 2);
+    b.fill(size4k ? 1000 : 200, 1);
+    return b.finish(6);
+  endfunction
+
+  typedef struct {
+    bit dir;
+    bit [1:0] action;
+    bit size4k;
+    int spans;
+    int size;
+    bit unaligned;
+    int kind;                     // -1 to take every kind in turn
+  } partial_t;
+
+  task automatic test_partial_blocks();
+    partial_t cases [$];
+    int around [9] = '{8, 15, 17, 23, 24, 25, 31, 32, 33};
+    int early [8][3] = '{'{5, 100, 1}, '{1, 511, 0}, '{3, 170, 1}, '{2, 260, 0}, '{7, 72, 1}, '{1, 496, 0},
+                         '{3, 344, 1}, '{1, 1000, 1}};
+    int short_spans [5][3] = '{'{24, 17, 0}, '{30, 15, 1}, '{20, 21, 1}, '{40, 11, 0}, '{57, 16, 0}};
+    int spans_4k [4] = '{8, 15, 16, 17};
+    int near_end [3] = '{255, 256, 257};
+    int read_spans [4] = '{15, 24, 32, 33};
+    int held [3][3] = '{'{32, 16, 0}, '{40, 13, 1}, '{24, 17, 0}};
+    int next_context [8];
+    int fills_before [8];
+    int drops_before [8];
+    int turn;
+
+    // 512-byte blocks on 16-byte spans: bad type, then every other kind
+    foreach (around[i])
+      cases.push_back('{DIR_H2N, ACT_INSERT, 0, around[i], 16, 0, 0});
+    foreach (around[i])
+      cases.push_back('{DIR_H2N, ACT_INSERT, 0, around[i], 16, 0, 1 + i % (PARTIAL_KINDS - 1)});
+    foreach (around[i])
+      cases.push_back('{DIR_H2N, ACT_PASS, 0, around[i], 16, 0, -1});
+
+    // spans of other sizes that end a block early
+    foreach (early[i]) begin
+      cases.push_back('{DIR_H2N, ACT_INSERT, 0, early[i][0], early[i][1], early[i][2], -1});
+      cases.push_back('{DIR_H2N, ACT_PASS, 0, early[i][0], early[i][1], early[i][2], -1});
+    end
+
+    // More spans than the datapath queues records, so the cut block starts, and a cut that is
+    // not on a beat boundary, so its first fill beat still carries bytes
+    foreach (short_spans[i]) begin
+      cases.push_back('{DIR_H2N, ACT_INSERT, 0, short_spans[i][0], short_spans[i][1], short_spans[i][2], -1});
+      cases.push_back('{DIR_H2N, ACT_PASS, 0, short_spans[i][0], short_spans[i][1], short_spans[i][2], -1});
+    end
+
+    // 4096-byte blocks
+    foreach (spans_4k[i])
+      cases.push_back('{DIR_H2N, ACT_INSERT, 1, spans_4k[i], 256, 0, 0});
+    foreach (near_end[i]) begin
+      cases.push_back('{DIR_H2N, ACT_INSERT, 1, near_end[i], 16, 0, -1});
+      cases.push_back('{DIR_H2N, ACT_PASS, 1, near_end[i] + 1, 16, 0, -1});
+    end
+    cases.push_back('{DIR_H2N, ACT_PASS, 1, 4, 1000, 1, -1});
+    cases.push_back('{DIR_H2N, ACT_PASS, 1, 5, 1000, 1, -1});
+
+    // NoC to host
+    foreach (read_spans[i]) begin
+      cases.push_back('{DIR_N2H, ACT_STRIP, 0, read_spans[i], 16, 0, -1});
+      cases.push_back('{DIR_N2H, ACT_PASS, 0, read_spans[i], 16, 0, -1});
+    end
+    foreach (spans_4k[i])
+      cases.push_back('{DIR_N2H, ACT_STRIP, 1, spans_4k[i], 256, 1, -1});
+    cases.push_back('{DIR_N2H, ACT_STRIP, 0, 3, 170, 1, -1});
+
+    // The second pass repeats the 512-byte cases on stressed neighbours, with the kinds moved on.
+    for (int pass = 0; pass < 2; pass++) begin
+      phase_name = pass == 0 ? "partial blocks after an sgl error"
+                             : "partial blocks after an sgl error, stressed";
+      for (int t = 0; t < tile_count; t++) begin
+        if (pass == 0)
+          knobs_fast(t);
+        else
+          knobs_stress(t);
+        next_context[t] = 0;
+        fills_before[t] = boards[t].fills_seen;
+        drops_before[t] = boards[t].drops_seen;
+      end
+      turn = pass;
+      foreach (cases[i]) begin
+        int kind;
+        if (pass == 1 && cases[i].size4k)
+          continue;
+        kind = cases[i].kind;
+        if (kind < 0) begin
+          kind = turn % PARTIAL_KINDS;
+          turn++;
+        end
+        for (int t = 0; t < tile_count; t++) begin
+          issue(partial_case(t, 6'(next_context[t]), cases[i].dir, cases[i].action, cases[i].size4k,
+                             cases[i].spans, cases[i].size, cases[i].unaligned, kind));
+          issue(partial_next(t, 6'(next_context[t] + 1), cases[i].dir, cases[i].action, cases[i].size4k));
+          next_context[t] = (next_context[t] + 2) % 64;
+        end
+        if (next_context[0] % 16 == 0)
+          wait_idle();
+      end
+      wait_idle();
+
+      // Cut blocks of 24 or more 16-byte spans need more records than the datapath queues, so
+      // they start early and are filled, while those of 8 spans wait and are dropped.
+      for (int t = 0; t < tile_count; t++) begin
+        int filled;
+        int dropped;
+        filled = boards[t].fills_seen - fills_before[t];
+        dropped = boards[t].drops_seen - drops_before[t];
+        $display("tile %0d %s: %0d cut blocks filled, %0d dropped", t, phase_name, filled, dropped);
+        if (filled == 0 || dropped == 0)
+          fail($sformatf("tile %0d saw %0d filled and %0d dropped cut blocks, where both must occur",
+                         t, filled, dropped));
+      end
+    end
+
+    // HELD NOC OUTPUT
+    // The port stops for a while at one beat of every block, so the planning of a block's last
+    // beats stalls while the walk reaches the error. Spans that end on a block boundary must
+    // then still close a whole block, and the first beat of a fill must still carry the bytes
+    // left over.
+    phase_name = "partial blocks after an sgl error, noc_out held";
+    for (int t = 0; t < tile_count; t++) begin
+      fills_before[t] = boards[t].fills_seen;
+      drops_before[t] = boards[t].drops_seen;
+    end
+    // Spans that end short make the end known with the last span, the other kinds one
+    // descriptor later.
+    for (int beat = 16; beat < 32; beat++) begin
+      foreach (held[i])
+        for (int late = 0; late < 2; late++)
+          for (int t = 0; t < tile_count; t++) begin
+            knobs_fast(t);
+            knobs[t].noc_out_pause_beat = beat;
+            knobs[t].noc_out_pause_cycles = 80;
+            issue(partial_case(t, 6'(4 * i + 2 * late), DIR_H2N, i == 1 ? ACT_PASS : ACT_INSERT, 0,
+                               held[i][0], held[i][1], held[i][2], late ? (beat + i) % 5 : 5));
+            issue(partial_next(t, 6'(4 * i + 2 * late + 1), DIR_H2N, i == 1 ? ACT_PASS : ACT_INSERT, 0));
+          end
+      wait_idle();
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      $display("tile %0d %s: %0d cut blocks filled, %0d dropped", t, phase_name,
+               boards[t].fills_seen - fills_before[t], boards[t].drops_seen - drops_before[t]);
+    end
   endtask
 
   // A nine-block command pulls twice. Behind three short commands on a held noc_in, its second
