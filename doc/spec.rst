@@ -787,11 +787,18 @@ One clock. The top clock enters at the middle of the north edge. A root buffer a
 the port drives a balanced binary trunk (centre, quarter points, eighth points)
 in the north margin, with repeaters at most 120 um apart on M6 and M7, to the
 eight tile ``clk`` pins, which arrive within 20 ps of each other at the slow
-corner. Each station's registers hang on a tap of its own tile's trunk leaf, and
-the shared column's on a tap of the root. The tool builds the trees below the
-taps and the clock gates, and delay buffers ahead of each tap then bring its
-registers' mean arrival to the tile pins' arrival plus the tile's own mean
-latency, so that top and tile registers meet at one mean arrival.
+corner. The trunk's last buffer for a tile drives that tile's pin alone. Each
+station has a feed buffer of its own on the same pair net, so the four pair nets
+carry equal loads, and the shared column hangs on station 4's feed. The trunk and
+feed nets are routed at three times the minimum spacing on M6 and M7, because
+coupling on the spans beside the shared column made tile 3's pin 16 to 23 ps late
+once routed. The tool builds the trees below the taps and the clock gates, and
+delay buffers ahead of each tap then bring its registers' mean arrival to the
+tile pins' arrival plus the tile's own mean latency, so that top and tile
+registers meet at one mean arrival. Buffers and wires scale apart between the
+corners, so the taps are aligned at FF, where a top that runs early costs hold
+at the tiles' input pins, and may then run up to 15 ps late at SS, which the
+setup of paths into the tiles can take.
 
 Inside the tile the tree is built from SLVT buffers, and every clock gate is an
 x4 SLVT gate. The tool builds the register tree without latency balancing, and
@@ -838,7 +845,7 @@ derates cancel, except for the latest insertion.
      - 67 ps (tile alone, run ``tile_signoff_second``)
    * - top registers and stations, mean against the tiles' mean
      - top tree
-     - within 10 ps
+     - 0 to 10 ps late at FF, at most 15 ps late at SS
      - 8 ps early (25 ps at FF)
    * - spread of the top registers and stations
      - top tree
@@ -1056,5 +1063,12 @@ Power
 
 The tile's static drop is at most 1.0% of the supply on each rail, from its M5
 pins. The top's is at most 2.0%, from the bumps on M9 (each rail's bumps on a
-50 um grid). The analysis feeds each bump's strap at five points 4 um apart,
-along the 16 um of its pad. Their sum stays within the 3% target. Each SRAM counts as 1.2 mW.
+50 um grid). Their sum stays within the 3% target.
+
+Above its own M5 rows the top has M6 straps in VSS and VDD pairs every 10.8 um,
+M7 straps of 0.544 um every 10.8 um a rail, M8 pairs of 2.0 um every 7.2 um and
+M9 straps of 1.5 um that alternate between the rails every 2.5 um, so that three
+straps of a pad's rail lie under every 16 um bump pad. The drop analysis feeds
+each of them at five points 4 um apart. The sign-off analysis draws a tile's
+whole current from the middle of its M5 pins, so one wide M6 pair and one M8
+pair run along that line over every tile. Each SRAM counts as 1.2 mW.
