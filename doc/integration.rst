@@ -124,13 +124,14 @@ Both levels have one domain, ``VDD`` and ``VSS``.
 * Tile. M1 and M2 rails, and M5 straps 0.12 um wide on a 2.976 um pitch over the
   logic and the SRAMs. The M5 straps are the tile's supply pins.
 * Engine. Rails and M5 straps over its own rows, and M6 to M9 straps over the
-  whole strip. The engine's M6 straps cross the tiles' M5 straps and connect to
-  them. M8 and M9 carry power only. The M9 straps (1.6 um wide) are the engine's
-  supply pins: each rail's straps are 50 um apart and the two rails 25 um from
-  each other.
+  whole strip. The engine's M6 straps, in VSS and VDD pairs every 10.8 um, cross
+  the tiles' M5 straps and connect to them, and one wider M6 pair and one M8
+  pair run along the middle of the tiles' M5 pins. M8 and M9 carry power only.
+  The M9 straps (1.5 um wide, the rails alternating every 2.5 um) are the
+  engine's supply pins.
 * Bumps. Each rail's bumps are on a 50 um grid, each a pad of about 16 um over
-  one M9 strap of its rail. The drop analysis feeds each strap at five points
-  4 um apart along the pad.
+  three M9 straps of its rail. The drop analysis feeds each of them at five
+  points 4 um apart along the pad.
 
 The static drop target of 3% of the supply is shared out between the levels:
 
@@ -398,14 +399,18 @@ Status
    * - item
      - result
    * - tile sign-off verdict
-     - not signed off: setup met by 8.6 ps, hold 4.0 ps short at FF on 84
-       control inputs, clock pin slew 135 ps on one leaf (run
-       ``tile_signoff_third``, commit 9822bda)
+     - not signed off: setup met by 9.7 ps, hold 0.06 ps short at FF on one
+       NoC pin register, 7 pins over the slew limit, clock pin slew 95.6 ps on
+       one pin and port skew 46.8 ps on 4 port registers (run
+       ``tile_signoff_fourth``, RTL of commit 9822bda)
    * - engine sign-off verdict
-     - not signed off: setup met by 11.0 ps, hold 21.8 ps short at FF at tile
-       input pins read through the abstract, 30 pins over the slew limit, static
-       drop 6.4% with the tiles' power (run ``engine_signoff_third``, commit
-       9822bda)
+     - not signed off: setup met, hold 15.2 ps short at FF on 31 descriptor-port
+       endpoints, 27 pins over the slew limit in the completion merge; every tile
+       input pin meets hold and the static drop is within its limit (run
+       ``engine_signoff_fourth``, on the tile of ``tile_signoff_third``)
+   * - RTL after the layouts
+     - commit 00bc2f9 completes a host-to-NoC block cut by an SGL error (review
+       item D5); neither level has been rebuilt with it
    * - hand-off folder (``manifest.csv``)
      - built for the tile alone on a routed copy; not yet built for both levels
    * - flat timing, setup at SS and hold at FF, both modes
@@ -417,10 +422,10 @@ Status
      - latest insertion 606 ps at SS (limit 595), skew 90 ps at SS and 83 ps at
        FF (run ``flat_timing_third``)
    * - static drop, tile
-     - 0.40% VDD, 0.35% VSS from the M5 pins (run ``tile_signoff_third``)
+     - 0.35% VDD, 0.35% VSS from the M5 pins (run ``tile_signoff_fourth``)
    * - static drop, engine
-     - 6.43% VSS, 4.80% VDD with each tile at 48.23 mW (run
-       ``engine_signoff_third``), limit 2.0%
+     - 0.84% VSS, 0.80% VDD with the tiles' power (run
+       ``engine_signoff_fourth``), limit 2.0%
    * - abstract against flat timing
      - not yet run on the engine's layout
    * - open items

@@ -252,3 +252,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,780 (6,693 cells, 5,087 SRAMs)
+   * - ``engine_signoff_fourth`` (df67d52, third tile)
+     - engine
+     - GDS and whole sign-off run
+     - met (sign-off, extracted)
+     - 0
+     - -15.2 FF (31 endpoints at the descriptor port)
+     - 0
+     - 0
+     - not read

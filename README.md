@@ -11,22 +11,24 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 <img src="doc/images/sdm_tile_routed.png" width="200" alt="routed sdm_tile">
 
-The routed tile (run `tile_signoff_third`, commit 9822bda): reorder banks stacked
-on the east edge, the context table on the south edge west of them, the prefetch
-buffers on the west (control) edge. The routed engine is
+The routed tile (run `tile_signoff_fourth`, RTL of commit 9822bda): reorder banks
+stacked on the east edge, the context table on the south edge west of them, the
+prefetch buffers on the west (control) edge. The routed engine is
 `doc/images/sdm_engine_routed.png` (run `engine_signoff_third`). The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**Not signed off.** Both levels have had three whole sign-off runs, and the
-assembled engine three flat timings. Under version 2 of the tile's constraint
-set both levels meet setup alone, and the flat timing meets setup in every tile
-and skew through the hierarchy. Hold misses at FF at the tiles' input pins (4 ps
-in the tile alone, 22 ps flat), the latest clock insertion is 606 ps against
-595, and the engine's static drop with the tiles' power is 6.4% against 2%. The
-open items stand in `signoff/pending`.
+**Not signed off.** The tile has had four whole sign-off runs and the engine
+four, the last of them on the third tile's views. The fourth tile run, with a
+new clock tree, misses only by a hold of 0.06 ps on one endpoint, 7 pins over
+the slew limit and two clock leaves; the fourth engine run meets static drop
+(0.84%, from 6.43%), clocks and hold at the tile pins, and misses hold on 31
+descriptor-port endpoints and slew on 27 pins of the completion merge. The RTL
+changed after both layouts (commit 00bc2f9: a host-to-NoC block that an SGL error
+cuts after it started is completed with zero bytes, review item D5), so both
+levels are to be rebuilt. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,15 +41,15 @@ open items stand in `signoff/pending`.
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,806 synthesized | `tile_signoff_third` |
 | shared-logic cells | about 14,000 planned | 35,587 in the final layout, 381,723 with the eight tiles | `slvt-check` on `engine_signoff_third` |
-| tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.7% at final placement and routed | `tile_signoff_third`, `tile_hold_classes` |
-| setup, SS, each level alone | no violation | +8.6 ps tile; +11.0 ps engine | `tile_signoff_third`, `engine_signoff_third` |
-| hold, FF, each level alone | no violation | -4.0 ps tile (84 control inputs); -21.8 ps engine (394 tile input pins, through the abstract) | `tile_signoff_third`, `engine_signoff_third` |
-| tile hold buffers | as few as the margins need | 1,864 (4,485 in the second run) | `tile_signoff_third`, `tile_hold_classes` |
+| tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.5% at final placement and routed | `tile_signoff_fourth` |
+| setup, SS, each level alone | no violation | +9.7 ps tile; met in the engine | `tile_signoff_fourth`, `engine_signoff_fourth` |
+| hold, FF, each level alone | no violation | -0.06 ps tile (1 NoC pin register); -15.2 ps engine (31 descriptor-port endpoints; every tile input pin meets hold) | `tile_signoff_fourth`, `engine_signoff_fourth` |
+| tile hold buffers | as few as the margins need | 1,818 (4,485 in the second run) | `tile_signoff_fourth` |
 | flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, -7 ps top (SS); hold -22 ps tiles, -5 ps top (FF) | `flat_timing_third` |
-| clock insertion through the hierarchy | at most 595 ps | 606 ps (SS), a late gated branch of tile 3 | `flat_timing_third` |
+| clock insertion through the hierarchy | at most 595 ps | 606 ps (SS), a late gated branch of tile 3; the fourth tile's mean latency is 69 ps lower, not yet timed flat | `flat_timing_third`, `tile_signoff_fourth` |
 | clock skew through the hierarchy | at most 100 ps | 90 and 83 ps (SS and FF) | `flat_timing_third` |
-| clock pin slew | at most 60 ps | 135 ps on 6 tile pins of one leaf; engine passes | `tile_signoff_third`, `engine_signoff_third` |
-| static IR drop | 1.0% tile, 2.0% top | 0.40% VDD, 0.35% VSS tile; 6.43% VSS, 4.80% VDD top with each tile at 48.23 mW | `tile_signoff_third`, `engine_signoff_third` |
+| clock pin slew | at most 60 ps | 95.6 ps on 1 tile pin; engine passes | `tile_signoff_fourth`, `engine_signoff_fourth` |
+| static IR drop | 1.0% tile, 2.0% top | 0.35% VDD, 0.35% VSS tile; 0.84% VSS, 0.80% VDD top with the tiles' power | `tile_signoff_fourth`, `engine_signoff_fourth` |
 | SLVT share | at most 28% of cells | 20.2% tile, 9.7% engine, 19.2% assembled | `slvt-check` on the final layouts of the third runs |
 | coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_third` |
 
@@ -56,18 +58,21 @@ Every figure names the run that made it; the records are in `runs/`.
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels, frozen at commit c1fb8f3, with five
+directed cases; full RTL of both levels, frozen at commit c1fb8f3, with six
 tile changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the tile's constraint set in version 1 and
 version 2, derived from the first flat timing; constraints of the engine in both
-modes; scan at both levels; clock trees; routing and GDS of both levels; three
-whole sign-off runs of each level and three flat timings; CI.
+modes; scan at both levels, with the scan shift through every chain of both
+final netlists; clock trees; routing and GDS of both levels; four whole sign-off
+runs of each level and three flat timings; the top's grid (static drop within
+its limit); CI.
 
-Open: every row of `signoff/pending`. The next work is the tile's clock
-insertion (46 ps over its share, `runs/tile_clock_insertion.rst`), the clock
-alignment of top and tiles at FF that sets the hold misses at the tile pins, the
-top's power grid over the tiles, and a routed-database ECO that does not reroute
-the whole level (`runs/tile_eco_route_attempt.rst`).
+Open: every row of `signoff/pending`. The next work is a rebuild of both levels
+on the RTL of commit 00bc2f9, the two clock leaves of `u_stream_if` and the slew
+pins of the tile, the descriptor-port hold and the slew of the completion merge
+in the engine, flat timing of the new pair, and the routed-database ECO step
+(`runs/tile_eco_route_third.rst`), which has repaired and rerouted but not yet
+finished a route.
 
 ## Using it
 
@@ -97,12 +102,15 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit 5a90236 in
-19 minutes. In the third sign-off runs the tile's mutants catch 28 of 30
-drawn and 20 of 20 in control logic, the engine's 30 of 30 and 19 of 20. The two
-tile survivors are explained as equivalent next to their tests; the engine's
-survivor (a link decoded in the cycle its command closes, in `u_desc_buf`)
-still needs a test that tells it apart.
+a fresh clone with an empty HOME all nine steps passed on commit 00bc2f9 in
+23 minutes on a loaded machine. On that RTL the tile's mutants catch 28 of 30
+drawn and 20 of 20 in control logic, the engine's 30 of 30 and 20 of 20. The tile's
+two survivors on this RTL (`token_valid[1]` in `sdm_sgl_walker`, line 216, and
+`stage6_count_mask[7]` in `sdm_shifter`, line 130) have not been read yet and
+need a better test or a written reason. One hand-made
+mutant of the new fill logic (`host_fill` without `~host_pi`) survives the
+bench; by reading it only moves the command's end by a cycle, which is not
+proven.
 
 ## Where things are
 
