@@ -255,7 +255,7 @@ figures of each whole sign-off run, written by ``signoff run --record``.
    * - ``engine_signoff_fourth`` (df67d52, third tile)
      - engine
      - GDS and whole sign-off run
-     - met (sign-off, extracted)
+     - +28.0 (sign-off, extracted)
      - 0
      - -15.2 FF (31 endpoints at the descriptor port)
      - 0

@@ -30,6 +30,14 @@ Flow
 Verdict
 -------
 
+::
+
+    SIGNOFF FAIL sdm_engine (not signed off): 24 passed; failed: ir; open: slack, electrical, levels
+
+``ir`` failed only because its pending row from the third run now has nothing
+under it; its own items passed, and the row is gone. ``levels`` stays open
+because the tile inside has no passing run of its own.
+
 .. list-table::
    :header-rows: 1
 
@@ -48,10 +56,14 @@ Verdict
      - 30 pins, worst 443 ps
      - 27 pins, worst 389 ps, all ``u_cpl_merge/entry_context`` and
        ``entry_identifier`` D pins; 4 at TT
+   * - setup, SS
+     - +11.0 ps
+     - +28.0 ps
    * - clocks (tree, clock pin slew, port skew)
      - pass
      - pass
-   * - bench, coverage, equiv, gatesim, lvs, routing, power, crossings
+   * - bench, coverage, mutants, equiv, gatesim, drc, lvs, routing, power,
+       crossings
      - pass
      - pass
 
@@ -59,8 +71,13 @@ The hold misses are a top input port into a register of the fetch arbiter, whose
 tap now runs later than the top's mean arrival, against which the port's minimum
 delay of 0 counts. The flow repaired hold on global routes with the mean chosen
 there, and the routed tree moved it. The slew misses are the same nets of the
-completion merge as in the third run, so they do not come from the tile views;
-their cause has not been read yet.
+completion merge as in the third run, so they do not come from the tile views.
+Read on the routed database: ``entry_context[95]`` in the shared column
+(x = 557 um) takes its D from a BUFx3 at x = 702 um, 144 um away across tile 4.
+Repeaters may stand only in the channels, so the spans over a tile are as long
+as the tile is wide, and the repair on global routes sized them for the estimate.
+The next run should give those repeaters a stronger drive, or one in each
+channel that the net crosses.
 
 Not run: flat timing (the third tile's sign-off outputs were overwritten, and the
 fourth tile does not match this engine's balance), and the abstract check.

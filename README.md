@@ -42,7 +42,7 @@ levels are to be rebuilt. The open items stand in `signoff/pending`.
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,806 synthesized | `tile_signoff_third` |
 | shared-logic cells | about 14,000 planned | 35,587 in the final layout, 381,723 with the eight tiles | `slvt-check` on `engine_signoff_third` |
 | tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.5% at final placement and routed | `tile_signoff_fourth` |
-| setup, SS, each level alone | no violation | +9.7 ps tile; met in the engine | `tile_signoff_fourth`, `engine_signoff_fourth` |
+| setup, SS, each level alone | no violation | +9.7 ps tile; +28.0 ps engine | `tile_signoff_fourth`, `engine_signoff_fourth` |
 | hold, FF, each level alone | no violation | -0.06 ps tile (1 NoC pin register); -15.2 ps engine (31 descriptor-port endpoints; every tile input pin meets hold) | `tile_signoff_fourth`, `engine_signoff_fourth` |
 | tile hold buffers | as few as the margins need | 1,818 (4,485 in the second run) | `tile_signoff_fourth` |
 | flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, -7 ps top (SS); hold -22 ps tiles, -5 ps top (FF) | `flat_timing_third` |
