@@ -166,3 +166,27 @@ Not checked
 * The hold repair took every endpoint below 5 ps, 197 of them against
   sign-off's 84 misses, scan shift paths included since the scan enable is free
   in the repair. Setup after the 242 buffers was not read.
+
+On the routed tile of ``tile_signoff_fourth``
+---------------------------------------------
+
+The step ran twice more, 8 threads, on a copy of that tile's routed database
+(``make -f flow/flow.mk -f flow/eco.mk tile-eco TILE_ECO_CORES=8``). Its own
+extraction read the sign-off figures closely (setup +9.55 ps, hold +0.10 ps
+against sign-off's -0.06 ps)::
+
+    ECO before repair: 9 register clock pins above 45 ps at the slowest corner
+    ECO: 1 clock leaves split
+    [INFO RSZ-0038] Inserted 16 buffers in 13 nets.
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    ECO: 82 nets to route again, 38 wires removed
+
+Detailed routing stopped in its third iteration on DRT-1231 at
+``u_host_req/u_write_skid/odd[112]`` SI, a scan link the repair had not touched.
+A second run also routed the nets of every cell within 2 um of a new or moved
+cell (2,368 cells, 3,306 nets): its iterations read 7,059 and 845 markers, and it
+stopped on the same pin. That change was not kept. Three runs have now ended on
+DRT-1231 at an untouched scan pin (SE once, SI twice), so the next attempt
+should look at what blocks that pin's access (the new cells placed beside it,
+padding around new cells in the legalization) rather than at which nets are
+rerouted.
