@@ -261,3 +261,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - not read
+   * - ``tile_eco_route_third`` (ECO step, third and fourth tiles)
+     - tile
+     - repair and incremental route, stopped in detailed routing
+     - +9.55 before (own extraction)
+     - 0
+     - +0.10 before (own extraction)
+     - 0
+     - 618 and 845 markers when DRT-1231 stopped it
+     - not read
