@@ -101,8 +101,10 @@ export MACRO_EVACUATE = 1
 # The hold check already carries the 8 ps uncertainty and the 5% derates, and hold is repaired again
 # on global routes, so the margin is small.
 export HOLD_SLACK_MARGIN = 5
-# Global routes read longer wires than the placement estimate, so repair aims 10% under the slew limit.
-export SLEW_MARGIN = 10
+# In engine_signoff_fourth the routed slew of the wires across a tile came out 1.15 to 1.74 times the
+# global route's estimate (place17971/A: 217 ps estimated, 378 ps routed), so repair aims 45% under the
+# limit.
+export SLEW_MARGIN = 45
 
 # ROUTING
 # The flow's repair after global routing would legalize its buffers over the tiles, so the hook

@@ -65,9 +65,28 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup
 reroute repair_timing
 
+# HOLD AT MINIMUM CAPACITANCE
+# The platform's layer values are a correlation on dense blocks. The top's long wires run through
+# sparse margins and the shared column, where extraction gives far less: in engine_signoff_fourth the
+# desc_rsp wires ran 136 um on M3 at 0.085 fF/um against the platform's 0.154, so their hold looked met
+# here by 6 ps and missed at sign-off by 15 ps. Hold is repaired with the lowest capacitance per um that
+# the extraction of that run gave on nets lying on one layer (5th percentile), and the platform values
+# come back for everything after. Resistance stays at the platform's value, which extraction matched
+# (31.7 ohm/um on that M3 wire against 36.3).
+foreach {layer resistance capacitance} {
+  M2 4.62311E-02 0.132
+  M3 3.63251E-02 0.085
+  M4 2.03083E-02 0.128
+  M5 1.93005E-02 0.097
+  M6 1.18619E-02 0.096
+  M7 1.25311E-02 0.123
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 estimate_parasitics -global_routing
 repair_timing_helper -hold
 reroute repair_hold
+source $::env(LAYER_PARASITICS_FILE)
 
 # REPORT
 estimate_parasitics -global_routing
