@@ -94,6 +94,10 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # budgets agree with the top's. The margin covers the change from global routes to extracted routes,
 # which cost 9 ps on the fetch_rsp_data inputs in run tile_signoff_third.
 export HOLD_SLACK_MARGIN = 10
+# In tile_signoff_fourth the 7 pins over the slew limit came out 1.15 to 1.2 times the global route's
+# estimate (g_walker[0].u_walker/buffer_data[102]/D: 287 ps estimated, 340 ps routed), so repair aims
+# 20% under the limit.
+export SLEW_MARGIN = 20
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
