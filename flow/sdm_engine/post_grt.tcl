@@ -15,13 +15,16 @@ proc reroute {name} {
 # CLOCK TRIM
 # The taps were balanced on placement estimates, and on global routes single taps moved by up to 16 ps
 # against their tiles. As in the balance, FF decides: a tap that is early at FF gets one buffer more,
-# and one that is later at FF than a buffer's step there, and late at SS by more than TAP_LATE, loses
-# one.
+# and in one that is later at FF than a buffer's step there, and late at SS by more than TAP_LATE, the
+# nearest delay buffer that is not yet the fastest becomes the fastest trim buffer. Taking the buffer
+# out instead crashed the router in detailed_placement, on the net destroyed inside the incremental
+# route.
 set ::clock_parasitics global_routing
 source [file join [file dirname [info script]] clock_common.tcl]
 update_timing
 lassign [tap_targets] targets tile_pins
 set registers_of [tap_registers]
+set fastest [[ord::get_db] findMaster [lindex $::env(TAP_TRIM_BUFFERS) 0]]
 global_route -start_incremental
 dict for {tap inst} [taps] {
   if {![dict exists $registers_of $tap]} continue
@@ -32,17 +35,15 @@ dict for {tap inst} [taps] {
     insert_delays $input 1 clktrim_$tap
     set change 1
   } elseif {$fast > $::env(TAP_FAST_STEP) && $slow > $::env(TAP_LATE)} {
-    set delay [[[$input getNet] getFirstOutput] getInst]
-    if {[string match clkdelay_* [$delay getName]]} {
-      set net [$input getNet]
-      $input disconnect
-      $input connect [[$delay findITerm A] getNet]
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $net
+    foreach delay [delay_chain $inst] {
+      if {[$delay getMaster] eq $fastest} continue
+      $delay swapMaster $fastest
       set change -1
+      break
     }
   }
-  puts [format "Clock: tap %s at %+.1f ps at SS and %+.1f ps at FF from its tiles on global routes, %+d delay buffer" $tap $slow $fast $change]
+  puts [format "Clock: tap %s at %+.1f ps at SS and %+.1f ps at FF from its tiles on global routes, %s" $tap $slow $fast \
+    [dict get {1 "one delay buffer more" 0 "unchanged" -1 "one delay buffer made the fastest"} $change]]
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_trim.rpt

@@ -69,6 +69,12 @@ foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_root"} { lappend loads $iterm }
 }
 set ::tile_leaf_nets {}
+
+# The tile's registers sit 70 ps closer behind its clk pin since its fourth run, and the shared
+# column's taps then came 56 ps (SS) and 31 ps (FF) after them with no delay buffer left to take out.
+# A chain of TILE_PIN_DELAY delay buffers ahead of every tile pin moves the tiles back to the column.
+# The station feeds stay ahead of the chain, and the balance gives the stations their own delay.
+set delay_master [[ord::get_db] findMaster $::env(TAP_DELAY_BUFFER)]
 foreach half {0 1} {
   set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [centre [lmap pin $half_pins {lindex $pin 0}]]
@@ -79,8 +85,12 @@ foreach half {0 1} {
     set pair_net [trunk_span $half_x $pair_x $trunk_y $half_net]
     foreach pin $pair_pins {
       set tile_net [trunk_span $pair_x [lindex $pin 0] $trunk_y $pair_net]
-      [lindex $pin 2] connect $tile_net
       dict set ::tile_leaf_nets [lindex $pin 3] $tile_net
+      for {set stage 0} {$stage < $::env(TILE_PIN_DELAY)} {incr stage} {
+        set x [expr {[lindex $pin 0] + ($stage + 1) * [$::trunk_master getWidth]}]
+        set tile_net [trunk_buffer $x $trunk_y $tile_net clkpin_[lindex $pin 3]_$stage $delay_master]
+      }
+      [lindex $pin 2] connect $tile_net
     }
   }
 }
