@@ -499,7 +499,8 @@ beats meet in one SRAM bank.
 
 Host writes. The write data follows the write requests in order, with
 ``host_wdat_last`` on the last beat of each. Beats are aligned as for reads, and
-``host_wdat_strb`` marks the request's bytes. A write request may be issued
+``host_wdat_strb`` marks the request's bytes. Bytes whose strobe bit is low are
+driven as zero, and the host can rely on that. A write request may be issued
 before its data is ready, and a data beat is offered only once its write request
 has been accepted.
 

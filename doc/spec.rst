@@ -285,6 +285,7 @@ made from the command's SGL and data. Every run also checks that:
 
 * a held ``valid`` keeps its payload until it is taken, and write data never goes
   ahead of its write request,
+* every byte of a write beat whose ``host_wdat_strb`` bit is low is zero,
 * no input ``ready`` stays low for more than 32 cycles with a beat waiting,
 * credits are never overdrawn, and all are back at the end of the run,
 * a completion follows its command's last output beat, in the tile's command

@@ -49,6 +49,7 @@ module sdm_host_model
   int beats;
   int writes_accepted;
   int writes_finished;
+  int write_beat;                 // beats taken of the current write
   int refused;
   bit heard;                      // the last cycle's own outputs were live
 
@@ -113,6 +114,7 @@ module sdm_host_model
       returning = 0;
       writes_accepted = 0;
       writes_finished = 0;
+      write_beat = 0;
       refused = 0;
       rreq_waiting = 0;
       wreq_waiting = 0;
@@ -231,6 +233,11 @@ module sdm_host_model
       // WRITE DATA
       if (wdat_waiting && (!wdat_valid || wdat_held != {wdat_data, wdat_strb, wdat_last}))
         fail($sformatf("tile %0d host_wdat dropped or changed before it was taken", TILE));
+      if (heard && wdat_valid && !wdat_waiting)
+        for (int j = 0; j < 16; j++)
+          if (!wdat_strb[j] && wdat_data[8 * j +: 8] != 8'h00)
+            fail($sformatf("tile %0d host write %0d beat %0d: byte %0d is %h with its strobe bit low",
+                           TILE, writes_finished, write_beat, j, wdat_data[8 * j +: 8]));
       wdat_waiting = heard && wdat_valid && !wdat_ready;
       wdat_held = {wdat_data, wdat_strb, wdat_last};
       if (wdat_valid)
@@ -240,8 +247,11 @@ module sdm_host_model
           fail($sformatf("tile %0d host write data ahead of its write request", TILE));
         boards[TILE].check_beat("host write data", boards[TILE].exp_wdat, wdat_data, wdat_strb, 1,
                                 wdat_last, 6'h0, 0);
-        if (wdat_last)
+        write_beat++;
+        if (wdat_last) begin
           writes_finished++;
+          write_beat = 0;
+        end
         note_progress();
       end
       wdat_ready <= !knobs[TILE].wdat_hold && rng.chance(knobs[TILE].wdat_ready);

@@ -1612,8 +1612,9 @@ package sdm_test_pkg;
 
   // LONG AND CHAINED SEGMENTS
   // With one walker the token comes back to the walker by the edge at which it could next wait
-  // for it, and no descriptor of a command reaches the walker before the command starts, so the
-  // token's valid flag is never low when the walker looks at it.
+  // for it, and no descriptor of a command reaches the walker before the command starts. The
+  // token's valid flag is low at the walker only after an SGL error, where the walker holds the
+  // next descriptor until the close.
   task automatic test_long_segments(int tile);
     sdm_builder b;
     sdm_command first;
