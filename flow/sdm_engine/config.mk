@@ -81,9 +81,11 @@ export TAP_BUFFER = BUFx12f_ASAP7_75t_SL
 export TAP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 # Delay of one TAP_DELAY_BUFFER at SS in ps, the step of the clock balance.
 export TAP_DELAY_STEP = 22
-# Delay buffers ahead of every tile clk pin: two move the tiles by about 44 ps at SS and 30 ps at FF,
-# what the shared column's taps lacked against the fourth tile.
-export TILE_PIN_DELAY = 2
+# Delay buffers ahead of every tile clk pin. Two moved the tile pins by 58 ps at SS and 35 ps at FF
+# at clock tree synthesis, and the shared tap then took a delay buffer of its own to stay no earlier
+# than the tiles at FF, so the second buffer only added 29 ps of insertion at SS. One leaves the shared
+# tap about 27 ps late at SS and 14 ps at FF without delay buffers.
+export TILE_PIN_DELAY = 1
 # Faster buffers that take the place of delay buffers to trim a tap at FF, fastest first.
 export TAP_TRIM_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL \
 	BUFx2_ASAP7_75t_SL
