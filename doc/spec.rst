@@ -788,7 +788,9 @@ One clock. The top clock enters at the middle of the north edge. A root buffer a
 the port drives a balanced binary trunk (centre, quarter points, eighth points)
 in the north margin, with repeaters at most 120 um apart on M6 and M7, to the
 eight tile ``clk`` pins, which arrive within 20 ps of each other at the slow
-corner. The trunk's last buffer for a tile drives that tile's pin alone. Each
+corner. The trunk's last buffer for a tile drives that tile's pin through one
+delay buffer, which keeps the tile registers from running ahead of the shared
+column's, whose own tree is the deepest of the top. Each
 station has a feed buffer of its own on the same pair net, so the four pair nets
 carry equal loads, and the shared column hangs on station 4's feed. The trunk and
 feed nets are routed at three times the minimum spacing on M6 and M7, because

@@ -5,9 +5,12 @@
 set ::evacuate [file join [file dirname [info script]] .. evacuate.tcl]
 set_propagated_clock [all_clocks]
 
-proc reroute {name} {
-  source $::evacuate
+# The repairs run inside the incremental route, so that the router knows every net they make. A net
+# made outside it crashed the router in the next detailed_placement (signal 11 in addDirtyNet).
+proc reroute {name repairs} {
   global_route -start_incremental
+  uplevel 1 $repairs
+  source $::evacuate
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_$name.rpt
 }
@@ -50,21 +53,24 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Slew and load are repaired on placement parasitics first, which is quick. The second round repairs
 # the long segments that moving buffers off the tiles leaves behind.
-estimate_parasitics -placement
-repair_design_helper
-source $::evacuate
-estimate_parasitics -placement
-repair_design_helper
-reroute repair_design
+reroute repair_design {
+  estimate_parasitics -placement
+  repair_design_helper
+  source $::evacuate
+  estimate_parasitics -placement
+  repair_design_helper
+}
 
 # A last round on global routes catches the nets whose routes are longer than the estimate.
-estimate_parasitics -global_routing
-repair_design_helper
-reroute repair_routes
+reroute repair_routes {
+  estimate_parasitics -global_routing
+  repair_design_helper
+}
 
-estimate_parasitics -global_routing
-repair_timing_helper -setup
-reroute repair_timing
+reroute repair_timing {
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+}
 
 # HOLD AT MINIMUM CAPACITANCE
 # The platform's layer values are a correlation on dense blocks. The top's long wires run through
@@ -74,20 +80,21 @@ reroute repair_timing
 # the extraction of that run gave on nets lying on one layer (5th percentile), and the platform values
 # come back for everything after. Resistance stays at the platform's value, which extraction matched
 # (31.7 ohm/um on that M3 wire against 36.3).
-foreach {layer resistance capacitance} {
-  M2 4.62311E-02 0.132
-  M3 3.63251E-02 0.085
-  M4 2.03083E-02 0.128
-  M5 1.93005E-02 0.097
-  M6 1.18619E-02 0.096
-  M7 1.25311E-02 0.123
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+reroute repair_hold {
+  foreach {layer resistance capacitance} {
+    M2 4.62311E-02 0.132
+    M3 3.63251E-02 0.085
+    M4 2.03083E-02 0.128
+    M5 1.93005E-02 0.097
+    M6 1.18619E-02 0.096
+    M7 1.25311E-02 0.123
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  estimate_parasitics -global_routing
+  repair_timing_helper -hold
+  source $::env(LAYER_PARASITICS_FILE)
 }
-estimate_parasitics -global_routing
-repair_timing_helper -hold
-reroute repair_hold
-source $::env(LAYER_PARASITICS_FILE)
 
 # REPORT
 estimate_parasitics -global_routing
