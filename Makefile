@@ -50,7 +50,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-tile: tile-finish
+signoff-tile: tile-closed
 	signoff run signoff/sdm_tile.toml -j 8 --record
 
 signoff-engine: engine-finish engine-bumps

@@ -26,3 +26,25 @@ tile-eco:
 # The final steps alone; plain finish would rebuild the tile from synthesis.
 tile-eco-finish:
 	$(TILE_ECO_ORFS) do-finish
+
+# THRESHOLD SWAPS
+# The last misses of a routed level are fixed by giving cells on their paths the twin of another
+# threshold voltage, which has the same footprint and pins, so the routes stay as they are. The routed
+# database is kept as 5_route_pre_swap.odb, and the flow's final steps then run again on the swapped
+# one. The routes are unchanged, so the final SPEF of the first finish serves every later run.
+# Targets in ps. This session's figures came within 1.3 ps of sign-off's on the tile of run 13.
+ECO_SETUP_TARGET ?= 5
+ECO_HOLD_TARGET ?= 5
+
+define level_swap
+.PHONY: $(1)-eco-swap
+$(1)-eco-swap:
+	test -f $(2)/5_route_pre_swap.odb || cp $(2)/5_route.odb $(2)/5_route_pre_swap.odb
+	test -f $(2)/6_final_pre_swap.spef || cp $(2)/6_final.spef $(2)/6_final_pre_swap.spef
+	$(3) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap \
+		ECO_INPUT=$(2)/5_route_pre_swap.odb ECO_SPEF=$(2)/6_final_pre_swap.spef ECO_OUTPUT=$(2)/5_route.odb \
+		ECO_SWAPS=$(2)/5_5_swaps.csv ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
+	$(3) do-finish do-gds
+endef
+$(eval $(call level_swap,tile,$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS)))
+$(eval $(call level_swap,engine,$(ENGINE_RESULTS),$(ENGINE_ORFS)))

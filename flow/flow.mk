@@ -59,7 +59,7 @@ else
 TILE_VIEWS = $(FLOW_BUILD)/sdm_tile/views
 TILE_VIEW_ODB = $(TILE_RESULTS)/6_final.odb
 TILE_VIEW_SPEF = $(TILE_RESULTS)/6_final.spef
-TILE_VIEW_STAGE = tile-finish
+TILE_VIEW_STAGE = tile-closed
 endif
 tile-views: $(TILE_VIEW_STAGE)
 	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk FLOW_BUILD=$(FLOW_BUILD) TILE_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
@@ -71,6 +71,11 @@ $(TILE_VIEWS)/sdm_tile.lef: $(TILE_VIEW_ODB)
 		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
+
+# The routed tile with the threshold swaps of the ECO step, which then finishes it again.
+.PHONY: tile-closed
+tile-closed: tile-finish
+	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk -f $(FLOW_SCRIPTS)/eco.mk FLOW_BUILD=$(FLOW_BUILD) tile-eco-swap
 
 tile-clean:
 	rm -rf $(FLOW_BUILD)/sdm_tile
