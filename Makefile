@@ -53,7 +53,7 @@ signoff:
 signoff-tile: tile-closed
 	signoff run signoff/sdm_tile.toml -j 8 --record
 
-signoff-engine: engine-finish engine-bumps
+signoff-engine: engine-closed engine-bumps
 	signoff run signoff/sdm_engine.toml -j 8 --record
 
 OWN_CHECKS = four-state scan-shift-tile scan-shift-engine tile-final-floorplan-check slvt-check channel-check flat-timing-all

@@ -111,7 +111,41 @@ foreach end [failing min fast $::targets(min)] {
 foreach end [failing max slow $::targets(max)] {
   try_swaps [lindex $end 0] max slow 1 min fast $::targets(min)
 }
+
+# SLEW
+# A pin over its slew limit gets the faster twins of its net's driver, which drive harder, as long as
+# its slew falls and hold keeps its worst and total slack.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+foreach name [slew_violators] {
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  while {[set twin [twin $inst 1]] ne "NULL"} {
+    set before [get_property [get_pins $name] slew_max]
+    lassign [worst min fast] hold hold_total
+    set master [$inst getMaster]
+    $inst swapMaster $twin
+    set after [get_property [get_pins $name] slew_max]
+    lassign [worst min fast] new_hold new_total
+    if {!($after < $before && $new_total >= $hold_total - 0.01 && $new_hold >= min($hold, $::targets(min)))} {
+      $inst swapMaster $master
+      break
+    }
+    puts [format "ECO: %s %s -> %s, slew at %s %.1f -> %.1f ps" [$inst getName] [$master getName] [$twin getName] \
+      $name $before $after]
+    lappend ::swapped [list [$inst getName] [$master getName] [$twin getName]]
+  }
+}
 report_state "after [llength $::swapped] swaps"
+puts "ECO: [llength [slew_violators]] pins over their slew limit"
 foreach {side corner} {max slow min fast} {
   foreach end [failing $side $corner $::targets($side)] {
     puts [format "ECO: %s %s still at %.1f ps" {*}[linsert $end 1 $side]]

@@ -114,6 +114,11 @@ engine-bumps: engine-floorplan
 	BUMP_ODB=$(ENGINE_RESULTS)/2_floorplan.odb BUMP_FILE=$(FLOW_ROOT)/signoff/sdm_engine.bumps.toml \
 		openroad -no_init -exit $(FLOW_SCRIPTS)/sdm_engine/bumps.tcl
 
+# The routed engine with the threshold swaps of the ECO step, which then finishes it again.
+.PHONY: engine-closed
+engine-closed: engine-finish
+	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk -f $(FLOW_SCRIPTS)/eco.mk FLOW_BUILD=$(FLOW_BUILD) engine-eco-swap
+
 engine-clean:
 	rm -rf $(FLOW_BUILD)/sdm_engine
 
