@@ -270,3 +270,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 618 and 845 markers when DRT-1231 stopped it
      - not read
+   * - ``tile_signoff_fifth`` (00bc2f9, slew margin, threshold-swap ECO)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +5.6 (sign-off, extracted; -9.7 before the ECO)
+     - 0
+     - +5.5 FF (-5.6 on 4 endpoints before the ECO)
+     - 0
+     - 0
+     - 11,956 (6,868 cells, 5,088 SRAMs)

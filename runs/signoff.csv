@@ -14,15 +14,15 @@ sdm_engine,synth_cells,22336
 sdm_engine,timed_endpoints,49656
 sdm_engine,wire_length_um,825220
 sdm_tile,bench_cycles_per_block,33
-sdm_tile,cell_area_um2,6693.21
+sdm_tile,cell_area_um2,6868
 sdm_tile,core_area_um2,21230.8
 sdm_tile,die_area_um2,21882.4
 sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
-sdm_tile,hold_slack_ns,-6e-05
+sdm_tile,hold_slack_ns,0.005501
 sdm_tile,period_ns,0.888
-sdm_tile,power_mw,47.5687
-sdm_tile,setup_slack_ns,0.009722
-sdm_tile,synth_cells,40806
-sdm_tile,timed_endpoints,35486
-sdm_tile,wire_length_um,359992
+sdm_tile,power_mw,48.7979
+sdm_tile,setup_slack_ns,0.005629
+sdm_tile,synth_cells,40861
+sdm_tile,timed_endpoints,35622
+sdm_tile,wire_length_um,362255
