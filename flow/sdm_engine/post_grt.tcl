@@ -77,9 +77,11 @@ reroute repair_timing {
 # sparse margins and the shared column, where extraction gives far less: in engine_signoff_fourth the
 # desc_rsp wires ran 136 um on M3 at 0.085 fF/um against the platform's 0.154, so their hold looked met
 # here by 6 ps and missed at sign-off by 15 ps. Hold is repaired with the lowest capacitance per um that
-# the extraction of that run gave on nets lying on one layer (5th percentile), and the platform values
-# come back for everything after. Resistance stays at the platform's value, which extraction matched
-# (31.7 ohm/um on that M3 wire against 36.3).
+# the extraction of that run gave on nets lying on one layer (5th percentile), at FF only, and the
+# platform values come back for everything after. Resistance stays at the platform's value, which
+# extraction matched (31.7 ohm/um on that M3 wire against 36.3). With the low values at SS as well, the
+# repair judged setup on them and put 60 ps hold buffers on the ready inputs (desc_req_ready), which
+# missed setup by up to 24 ps at SS once the platform values were back (engine run 16).
 reroute repair_hold {
   foreach {layer resistance capacitance} {
     M2 4.62311E-02 0.132
@@ -89,7 +91,7 @@ reroute repair_hold {
     M6 1.18619E-02 0.096
     M7 1.25311E-02 0.123
   } {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance $capacitance
   }
   estimate_parasitics -global_routing
   repair_timing_helper -hold
