@@ -87,7 +87,8 @@ Python 3.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench-tile`, `bench-engine` | `signoff run --only lock,design,bench`, then the mutants, then coverage, each in its own folder |
 | `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage |
-| `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own |
+| `make tile-closed`, `engine-closed` | the routed level, then the ECO step (threshold-voltage swaps on the routed database, `flow/eco_swap.tcl`) and the final steps again |
+| `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step |
 | `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
 | `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks |
@@ -103,14 +104,16 @@ coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
 a fresh clone with an empty HOME all nine steps passed on commit 00bc2f9 in
-23 minutes on a loaded machine. On that RTL the tile's mutants catch 28 of 30
-drawn and 20 of 20 in control logic, the engine's 30 of 30 and 20 of 20. The tile's
-two survivors on this RTL (`token_valid[1]` in `sdm_sgl_walker`, line 216, and
-`stage6_count_mask[7]` in `sdm_shifter`, line 130) have not been read yet and
-need a better test or a written reason. One hand-made
-mutant of the new fill logic (`host_fill` without `~host_pi`) survives the
-bench; by reading it only moves the command's end by a cycle, which is not
-proven.
+23 minutes on a loaded machine. The tile's mutants catch 29 of 30 drawn and 20
+of 20 in control logic (run `tile_signoff_fifth`), the engine's 30 of 30 and 20 of
+20 (commit 00bc2f9). The check that write bytes outside the strobe are zero
+catches the shifter mutant that survived before. The walker's `token_valid[1]`
+stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
+mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
+copy of the RTL through the tile bench. Both change only what the specification
+leaves free (one more prefetch after an SGL error; the idle cycles between a cut
+block and the next command), so no test tells them apart; `tb/checks.rst` gives
+the traffic that shows each.
 
 ## Where things are
 
