@@ -830,36 +830,46 @@ derates cancel, except for the latest insertion.
      - owner
      - budget
      - first flat timing
+     - fourth flat timing
    * - ``clk`` port to the tile pins, latest pin
      - top trunk
-     - 270 ps
+     - 290 ps
      - 295 ps (tiles 2 and 3)
+     - 288 ps (tile 4)
    * - spread of the eight tile pins
      - top trunk
      - 15 ps
      - 24 ps
+     - 6 ps
    * - tile pin to the latest register
      - tile tree
      - 255 ps
      - 266 ps (tile 3, a leaf with 84 ps of slew)
+     - 253 ps (tile 4)
    * - spread of the tile's registers
      - tile tree
      - 50 ps
      - 67 ps (tile alone, run ``tile_signoff_second``)
+     - not measured
    * - top registers and stations, mean against the tiles' mean
      - top tree
      - 0 to 10 ps late at FF, at most 15 ps late at SS
      - 8 ps early (25 ps at FF)
+     - 16 to 22 ps late (6 to 12 ps at FF)
    * - spread of the top registers and stations
      - top tree
      - 50 ps
      -
+     - not measured
 
-Every tile register then arrives within 32.5 ps of the tiles' mean arrival
-(7.5 ps for the pin and 25 ps inside), and every top register within 35 ps of it
-(10 ps and 25 ps), so the skew is at most 67.5 ps and leaves 32.5 ps. The latest
-register arrives at most 270 + 255 = 525 ps after the port at the middle of its
-arrival, and 551 ps with the late derate, 44 ps within the limit. Stations
+The trunk's share was 270 ps until the delay buffer ahead of each tile pin
+(30 ps at SS) went in. Every tile register then arrives within 32.5 ps of the
+tiles' mean arrival (7.5 ps for the pin and 25 ps inside), and every top register
+within 35 ps of it (10 ps and 25 ps), so the skew is at most 67.5 ps and leaves
+32.5 ps. The latest register arrives at most 290 + 255 = 545 ps after the port at
+the middle of its arrival, and 572 ps with the late derate, 23 ps within the
+limit. The fourth flat timing measured 568 ps and a skew of 83 ps at SS, with the
+top 16 to 22 ps later than the tiles there, more than its share. Stations
 follow the same split as the rest of the top, and their clock pins must meet the
 60 ps clock slew limit and the port skew limit at station registers.
 
