@@ -380,11 +380,34 @@ abstract-check-rejects`` shows that the fast Liberty read at SS fails.
    :header-rows: 1
 
    * - class
-     - largest difference at SS
-     - largest difference at FF
-   * - every class
-     - not yet run on the engine's layout
-     - not yet run on the engine's layout
+     - largest difference at SS (setup, hold)
+     - largest difference at FF (setup, hold)
+   * - host
+     - +32.8 ps (``u_tile_2/host_wreq_ready``), +172.9 ps (``u_tile_1/host_rreq_key[15]``)
+     - +19.2 ps, +109.0 ps (the same pins)
+   * - NoC
+     - +37.0 ps (``u_tile_4/noc_in_data[107]``), +158.9 ps (``u_tile_1/noc_out_data[109]``)
+     - +21.6 ps, +98.0 ps
+   * - control
+     - +51.2 ps (``u_tile_0/tcmd_data[8]``), +30.5 ps (``u_tile_1/tcpl_data[6]``)
+     - -31.7 ps, +22.0 ps
+   * - scan
+     - +118.8 ps, -73.3 ps (``u_tile_2/scan_in[1]``)
+     - +78.0 ps, -34.3 ps
+   * - reset
+     - +52.8 ps, -10.0 ps (``u_tile_1/rst_n``)
+     - +34.0 ps, -6.3 ps
+
+A positive difference is slack that the abstract shows and the flat tile does not.
+These are the figures of the engine of ``engine_signoff_fifth`` with the tile of
+``tile_signoff_fifth`` (``make handoff`` and ``make abstract-check`` at commit
+1ff0230 with those databases); every class fails the 10 ps bar at both corners.
+The abstract is optimistic for hold at the tile's outputs by up to 173 ps at SS
+and 109 ps at FF, because it describes each output by one clock-to-output arc,
+and for setup at inputs by up to 51 ps. The engine closed against it still
+missed hold by up to 10 ps at FF at the stations in the flat timing
+(``flat_timing_fourth``), so a top built against this abstract needs the flat
+timing, not the Liberty alone, for its hold at the tiles' outputs.
 
 On the routed tile under a stand-in top the check already failed every class on
 hold at outputs, by up to 259 ps on ``noc_out``, from the one clock-to-output
@@ -399,34 +422,32 @@ Status
    * - item
      - result
    * - tile sign-off verdict
-     - not signed off: setup met by 9.7 ps, hold 0.06 ps short at FF on one
-       NoC pin register, 7 pins over the slew limit, clock pin slew 95.6 ps on
-       one pin and port skew 46.8 ps on 4 port registers (run
-       ``tile_signoff_fourth``, RTL of commit 9822bda)
+     - SIGNOFF PASS (run ``tile_signoff_fifth``, RTL of commit 00bc2f9, after the
+       threshold-swap ECO step; recorded at commit 94144c4): setup +5.6 ps,
+       hold +5.5 ps, no pin over the slew limit
    * - engine sign-off verdict
-     - not signed off: setup met, hold 15.2 ps short at FF on 31 descriptor-port
-       endpoints, 27 pins over the slew limit in the completion merge; every tile
-       input pin meets hold and the static drop is within its limit (run
-       ``engine_signoff_fourth``, on the tile of ``tile_signoff_third``)
+     - SIGNOFF PASS on that tile (run ``engine_signoff_fifth``, in an export of
+       commit 1ff0230, after the same ECO step): setup +12.7 ps, hold +4.6 ps,
+       levels passed on the tile's run
    * - RTL after the layouts
-     - commit 00bc2f9 completes a host-to-NoC block cut by an SGL error (review
-       item D5); neither level has been rebuilt with it
+     - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)
-     - built for the tile alone on a routed copy; not yet built for both levels
+     - built for both levels from the final databases of the two runs above
+       (``make handoff``, 26 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - run ``flat_timing_third``: setup +9 ps in every tile and -7 ps at the
-       top at SS, hold -22 ps at the tiles' NoC pin registers and -5 ps at the
-       top at FF in ``func``; hold -48 ps on a top scan enable pin at SS in
-       ``shift``
+     - run ``flat_timing_fourth``: SS ``func`` passes; hold -91 ps (SS) and
+       -76 ps (FF) in ``shift`` at the top's scan-enable pins of ``u_fetch_arb``,
+       -10 ps at FF at the stations on the tiles' ``fetch_req_addr`` outputs and
+       -5 ps on one top scan link
    * - clock insertion and skew through the hierarchy
-     - latest insertion 606 ps at SS (limit 595), skew 90 ps at SS and 83 ps at
-       FF (run ``flat_timing_third``)
+     - latest insertion 568 ps at SS and 429 ps at FF (limit 595), skew 83 ps and
+       82 ps (run ``flat_timing_fourth``)
    * - static drop, tile
-     - 0.35% VDD, 0.35% VSS from the M5 pins (run ``tile_signoff_fourth``)
+     - 0.40% VSS, 0.39% VDD from the M5 pins (run ``tile_signoff_fifth``)
    * - static drop, engine
-     - 0.84% VSS, 0.80% VDD with the tiles' power (run
-       ``engine_signoff_fourth``), limit 2.0%
+     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_fifth``),
+       limit 2.0%; 1.96% for the two levels together
    * - abstract against flat timing
-     - not yet run on the engine's layout
+     - fails every class at SS and FF (above)
    * - open items
      - the rows of ``signoff/pending``

@@ -279,3 +279,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,956 (6,868 cells, 5,088 SRAMs)
+   * - ``engine_signoff_fifth`` (engine run 16 on the fifth tile, threshold-swap ECO)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +12.7 (sign-off, extracted; -24.4 on global routes, -6.4 before the ECO)
+     - 0
+     - +4.6 FF (-3.8 before the ECO)
+     - 0
+     - 0
+     - 5,941 (own cells)
+   * - ``flat_timing_fourth`` (engine run 16 and ``tile_signoff_fifth``)
+     - engine with eight tiles
+     - flat timing, SS and FF, both modes
+     - +9 (tiles), +29 (top), SS ``func``
+     - 0
+     - -91 SS ``shift`` (top ``SE`` pins), -10 FF (stations)
+     - not run
+     - not run
+     - not read

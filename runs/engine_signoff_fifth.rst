@@ -103,3 +103,56 @@ the step's 5 ps target. On the routed engine of ``engine_signoff_fourth`` the
 same step had read the 27 slew pins at the figures that sign-off reported
 (377.6 ps at ``place17971/A``) and its hold at -14.7 ps against sign-off's
 -15.2 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/sdm_engine.toml -j 8 --record`` in an export of commit
+1ff0230 with the layout above and the tile's sign-off run beside it:
+**SIGNOFF PASS**, 28 checks passed. The lock check read N/A in the export and
+passed in the checkout (``--only lock``). A first start of the same run was
+stopped after 13 minutes, because its electrical and slack checks passed under
+rows of ``signoff/pending`` that would have failed the verdict as stale; the rows
+were removed and the run started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``engine_signoff_fourth``
+     - this run
+   * - setup, SS
+     - +28.0 ps
+     - +12.7 ps (``desc_req_ready`` to ``u_fetch_arb/g_queue[5].full[0]``)
+   * - hold, FF
+     - -15.2 ps, 31 endpoints
+     - +4.6 ps
+   * - pins over the slew limit
+     - 27 (worst 389 ps)
+     - 0 (worst 269 ps, SS)
+   * - clock pin slew, TT (limit 60 ps)
+     - passed
+     - 38.6 ps
+   * - port skew, SS (limit 44.4 ps)
+     - passed
+     - 23.8 ps
+   * - static drop, VSS and VDD (limit 2%)
+     - 0.84%, 0.80%
+     - 1.56%, 1.28%
+   * - power, workload at TT, tiles included
+     - not comparable (the levels check was open)
+     - 426.4 mW
+   * - levels
+     - open (third tile)
+     - passed on ``tile_signoff_fifth``
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The drop rose by 0.7 points on both rails, with the worst points over tiles 1 and
+5 at mid-height; we have not read why. The tile's own 0.40% and this 1.56% add
+to 1.96% against the 3% target. Our own checks on the final layouts passed: SLVT
+9.5% of the engine's own cells and 17.7% assembled, channels at most 12.024 um,
+the four-state check, and the scan shift through every chain of both final
+netlists (tile 43 s, engine 173 s). The flat timing of this pair is
+``flat_timing_fourth``.

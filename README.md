@@ -11,24 +11,27 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 <img src="doc/images/sdm_tile_routed.png" width="200" alt="routed sdm_tile">
 
-The routed tile (run `tile_signoff_fourth`, RTL of commit 9822bda): reorder banks
+The routed tile (run `tile_signoff_fifth`, RTL of commit 00bc2f9): reorder banks
 stacked on the east edge, the context table on the south edge west of them, the
 prefetch buffers on the west (control) edge. The routed engine is
-`doc/images/sdm_engine_routed.png` (run `engine_signoff_third`). The requirements place the two reorder banks
+`doc/images/sdm_engine_routed.png` (run `engine_signoff_fifth`). The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
-item D3). The tile is also larger than planned: about 40,800 cells synthesized
+item D3). The tile is also larger than planned: about 40,900 cells synthesized
 against about 22,000, with one SGL walker.
 
-**Not signed off.** The tile has had four whole sign-off runs and the engine
-four, the last of them on the third tile's views. The fourth tile run, with a
-new clock tree, misses only by a hold of 0.06 ps on one endpoint, 7 pins over
-the slew limit and two clock leaves; the fourth engine run meets static drop
-(0.84%, from 6.43%), clocks and hold at the tile pins, and misses hold on 31
-descriptor-port endpoints and slew on 27 pins of the completion merge. The RTL
-changed after both layouts (commit 00bc2f9: a host-to-NoC block that an SGL error
-cuts after it started is completed with zero bytes, review item D5), so both
-levels are to be rebuilt. The open items stand in `signoff/pending`.
+**Not signed off.** Both levels pass sign-off on their own: `signoff run` gave
+SIGNOFF PASS for `sdm_tile` (run `tile_signoff_fifth`, recorded at commit
+94144c4) and for `sdm_engine` on that tile (run `engine_signoff_fifth`, on an
+export of commit 1ff0230; its lock check passed in the checkout), each after the
+ECO step of threshold-voltage swaps on its routed database. The design is not
+signed off, because checks of our own still fail: the flat timing of the pair
+misses hold in `shift` by 91 ps at the top's scan-enable pins, which no hold
+repair saw, and at FF by up to 10 ps at the stations, where the tile's abstract
+is optimistic; the abstract check fails every port class by more than 10 ps; and
+the tile fills 56.7% of its core at the final layout against 53 +- 3%. These
+runs were made by hand from exports, so `make signoff` from a clean checkout has
+not yet reproduced them. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,19 +42,19 @@ levels are to be rebuilt. The open items stand in `signoff/pending`.
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 9822bda |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
-| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,806 synthesized | `tile_signoff_third` |
-| shared-logic cells | about 14,000 planned | 35,587 in the final layout, 381,723 with the eight tiles | `slvt-check` on `engine_signoff_third` |
-| tile utilization (cells and SRAMs over the core) | 53% | 52.1% placed, 55.5% at final placement and routed | `tile_signoff_fourth` |
-| setup, SS, each level alone | no violation | +9.7 ps tile; +28.0 ps engine | `tile_signoff_fourth`, `engine_signoff_fourth` |
-| hold, FF, each level alone | no violation | -0.06 ps tile (1 NoC pin register); -15.2 ps engine (31 descriptor-port endpoints; every tile input pin meets hold) | `tile_signoff_fourth`, `engine_signoff_fourth` |
-| tile hold buffers | as few as the margins need | 1,818 (4,485 in the second run) | `tile_signoff_fourth` |
-| flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, -7 ps top (SS); hold -22 ps tiles, -5 ps top (FF) | `flat_timing_third` |
-| clock insertion through the hierarchy | at most 595 ps | 606 ps (SS), a late gated branch of tile 3; the fourth tile's mean latency is 69 ps lower, not yet timed flat | `flat_timing_third`, `tile_signoff_fourth` |
-| clock skew through the hierarchy | at most 100 ps | 90 and 83 ps (SS and FF) | `flat_timing_third` |
-| clock pin slew | at most 60 ps | 95.6 ps on 1 tile pin; engine passes | `tile_signoff_fourth`, `engine_signoff_fourth` |
-| static IR drop | 1.0% tile, 2.0% top | 0.35% VDD, 0.35% VSS tile; 0.84% VSS, 0.80% VDD top with the tiles' power | `tile_signoff_fourth`, `engine_signoff_fourth` |
-| SLVT share | at most 28% of cells | 20.2% tile, 9.7% engine, 19.2% assembled | `slvt-check` on the final layouts of the third runs |
-| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_third`, `engine_signoff_third` |
+| tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,861 synthesized | `tile_signoff_fifth` |
+| shared-logic cells | about 14,000 planned | 37,682 in the final layout, 399,402 with the eight tiles | `slvt-check` on `engine_signoff_fifth` |
+| tile utilization (cells and SRAMs over the core) | 53% | 52.4% placed, 56.7% at the final layout (outside 53 +- 3) | `tile_signoff_fifth` |
+| setup, SS, each level alone | no violation | +5.6 ps tile; +12.7 ps engine | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| hold, FF, each level alone | no violation | +5.5 ps tile; +4.6 ps engine | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| tile hold buffers | as few as the margins need | 2,385 (1,818 in the fourth run, 4,485 in the second) | `tile_signoff_fifth` |
+| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | SS `func` passes (setup +9 ps tiles, +29 ps top); hold -91 ps SS `shift` at the top's scan-enable pins, -10 ps FF at the stations, -5 ps FF on one top scan link | `flat_timing_fourth` |
+| clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_fourth` |
+| clock skew through the hierarchy | at most 100 ps | 83 and 82 ps (SS and FF) | `flat_timing_fourth` |
+| clock pin slew | at most 60 ps | 38.0 ps tile, 38.6 ps engine (TT) | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.40% VSS, 0.39% VDD tile; 1.56% VSS, 1.28% VDD top with the tiles' power | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| SLVT share | at most 28% of cells | 18.6% tile, 9.5% engine, 17.7% assembled | `slvt-check` on the final layouts of the fifth runs |
+| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_fifth`, `engine_signoff_fifth` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
@@ -63,16 +66,18 @@ tile changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the tile's constraint set in version 1 and
 version 2, derived from the first flat timing; constraints of the engine in both
 modes; scan at both levels, with the scan shift through every chain of both
-final netlists; clock trees; routing and GDS of both levels; four whole sign-off
-runs of each level and three flat timings; the top's grid (static drop within
-its limit); CI.
+final netlists; clock trees, and the clock through the hierarchy (insertion and
+skew in the fourth flat timing); routing and GDS of both levels; SIGNOFF PASS of
+each level (`tile_signoff_fifth`, `engine_signoff_fifth`); the hand-off folder of
+both levels (`make handoff`); CI.
 
-Open: every row of `signoff/pending`. The next work is a rebuild of both levels
-on the RTL of commit 00bc2f9, the two clock leaves of `u_stream_if` and the slew
-pins of the tile, the descriptor-port hold and the slew of the completion merge
-in the engine, flat timing of the new pair, and the routed-database ECO step
-(`runs/tile_eco_route_third.rst`), which has repaired and rerouted but not yet
-finished a route.
+Open: every row of `signoff/pending`. The next work is the hold of `scan_en` at
+the top (the flow gives the port the `scan_in` budget before hold repair, then a
+new engine route), hold margin at the stations on the tiles' outputs, where the
+abstract is optimistic, the ready and credit inputs of the shared ports (setup
++12.7 ps, and the reason hold repair at low capacitance now stays at FF), the
+tile's utilization at the final layout, a `make signoff` from a clean checkout to
+reproduce both levels, and release 1.0.
 
 ## Using it
 
