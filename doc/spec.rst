@@ -1068,8 +1068,9 @@ for the changes:
 
 The tile's ``clk`` pin sees, in every context, a rising edge between 245 and
 320 ps after the engine's ``clk`` port at SS (early and late with derates) and
-between 180 and 240 ps at FF. Both flat timings gave 247 to 318 ps and 181 to
-237 ps.
+between 180 and 240 ps at FF. The first two flat timings gave 247 to 318 ps and
+181 to 237 ps, and the fourth, with a delay buffer ahead of each pin and the
+tile's faster tree, 262 to 309 ps and 190 to 226 ps.
 
 Power
 -----
