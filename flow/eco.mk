@@ -32,7 +32,7 @@ tile-eco-finish:
 # threshold voltage, which has the same footprint and pins, so the routes stay as they are. The routed
 # database is kept as 5_route_pre_swap.odb, and the flow's final steps then run again on the swapped
 # one. The routes are unchanged, so the final SPEF of the first finish serves every later run.
-# Targets in ps. This session's figures came within 1.3 ps of sign-off's on the tile of run 13.
+# Targets in ps. The step's own timing came within 1.3 ps of sign-off's on the tile of run 13.
 ECO_SETUP_TARGET ?= 5
 ECO_HOLD_TARGET ?= 5
 

@@ -100,7 +100,7 @@ proc report_state {stage} {
 
 # SWAPS
 # Hold is fixed first with slower twins, then setup with faster ones. Each side aims at a target above
-# zero, which covers the step from this session's timing to sign-off's.
+# zero, which covers the step from this timing to sign-off's.
 set ::targets(max) $::env(ECO_SETUP_TARGET)
 set ::targets(min) $::env(ECO_HOLD_TARGET)
 set ::swapped {}
