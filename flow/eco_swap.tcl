@@ -16,6 +16,12 @@ read_extracted
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+if {[info exists ::env(TILE_EARLY_DERATE)]} {
+  set_timing_derate -early $::env(TILE_EARLY_DERATE) -cell_delay [get_lib_cells */sdm_tile]
+}
 read_extracted
 
 # TWINS

@@ -106,6 +106,15 @@ export MACRO_EVACUATE = 1
 # The hold check already carries the 8 ps uncertainty and the 5% derates, and hold is repaired again
 # on global routes, so the margin is small.
 export HOLD_SLACK_MARGIN = 5
+# scan_en takes scan_in's minimum budget in hold repair after global routing and in the ECO step.
+export SCAN_ENABLE_HOLD = 1
+# Early derate of the tile's arcs in hold repair after global routing and in the ECO step, in place of
+# sign-off's 0.95. The tile's view describes each output by its latest path, and at FF the flat timing
+# found the stations' hold on fetch_req_addr 15 ps worse than the view did (flat_timing_fourth: -10 ps
+# against +4.6 ps), and the abstract check up to 22 ps on the control outputs, whose arcs are about
+# 210 ps at FF. 0.85 takes 21 ps from those arcs, and on the engine of that run it gave -13.5 ps at
+# worst on fetch_req_addr at FF and no negative hold slack at SS.
+export TILE_EARLY_DERATE = 0.85
 # In engine_signoff_fourth the routed slew of the wires across a tile came out 1.15 to 1.74 times the
 # global route's estimate (place17971/A: 217 ps estimated, 378 ps routed), so repair aims 45% under the
 # limit.

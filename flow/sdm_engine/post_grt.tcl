@@ -5,6 +5,16 @@
 set ::evacuate [file join [file dirname [info script]] .. evacuate.tcl]
 set_propagated_clock [all_clocks]
 
+# SCAN ENABLE
+# The flow frees scan_en so that the chains are timed, but a port without an input delay starts no
+# path, so its own paths to the SE pins were never repaired, and the fourth flat timing found hold at
+# -91 ps (SS, shift) on u_fetch_arb. scan_en switches on the tester's clock, as scan_in does, so it
+# takes scan_in's minimum budget. Setup stays free, since scan_en is steady in both modes.
+if {$::env(SCAN_ENABLE_HOLD)} {
+  source /opt/signoff/sdc.tcl
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+}
+
 # The repairs run inside the incremental route, so that the router knows every net they make. A net
 # made outside it crashed the router in the next detailed_placement (signal 11 in addDirtyNet).
 proc reroute {name repairs} {
@@ -82,6 +92,8 @@ reroute repair_timing {
 # extraction matched (31.7 ohm/um on that M3 wire against 36.3). With the low values at SS as well, the
 # repair judged setup on them and put 60 ps hold buffers on the ready inputs (desc_req_ready), which
 # missed setup by up to 24 ps at SS once the platform values were back (engine run 16).
+# The tile's view gives each output one clock-to-output arc, that of its latest path, so hold from a
+# tile output is repaired against a tile that is earlier by TILE_EARLY_DERATE (see config.mk).
 reroute repair_hold {
   foreach {layer resistance capacitance} {
     M2 4.62311E-02 0.132
@@ -93,8 +105,10 @@ reroute repair_hold {
   } {
     set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance $capacitance
   }
+  set_timing_derate -early $::env(TILE_EARLY_DERATE) -cell_delay [get_lib_cells */sdm_tile]
   estimate_parasitics -global_routing
   repair_timing_helper -hold
+  set_timing_derate -early 0.95 -cell_delay [get_lib_cells */sdm_tile]
   source $::env(LAYER_PARASITICS_FILE)
 }
 
