@@ -150,7 +150,12 @@ were removed and the run started again.
      - 30 of 30, 20 of 20
 
 The drop rose by 0.7 points on both rails, with the worst points over tiles 1 and
-5 at mid-height; we have not read why. The tile's own 0.40% and this 1.56% add
+5 at mid-height. It agrees with the estimate of the grid study (run
+``engine_ir_grid``: about 1.5% on VSS and 1.3% on VDD for this grid), where a third
+of the drop on VSS is the tile's own M5 pin between its mid-height and the wide
+M6 pair. The fourth run's 0.84% lies below that estimate, and its sign-off folder
+no longer exists, so we cannot say which tile currents it drew (this run's
+``ir/VSS.log`` gives 426 mW in total, the tiles included). The tile's own 0.40% and this 1.56% add
 to 1.96% against the 3% target. Our own checks on the final layouts passed: SLVT
 9.5% of the engine's own cells and 17.7% assembled, channels at most 12.024 um,
 the four-state check, and the scan shift through every chain of both final
