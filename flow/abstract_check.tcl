@@ -1,27 +1,5 @@
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-
-proc stop {message} {
-  puts "FAIL $message"
-  puts "Abstract check: FAIL"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
-  return [string trim $::env($name)]
-}
-
-proc input_file {name} {
-  set path [setting $name]
-  if {![file isfile $path]} { stop "$name: $path does not exist" }
-  return $path
-}
+set check_title "Abstract check"
+source [file join [file dirname [info script]] check_common.tcl]
 
 # The largest difference between the two views that a port class may show, in ps. The top is
 # closed against the abstract, and a hold path that passes there is sure of no more margin than

@@ -3,23 +3,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit 12.0
 set column 40.0
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
+set check_title "Channel check"
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc um {value} {
   global dbu
   return [expr {double($value) / $dbu}]
-}
-
-proc stop {message} {
-  puts "FAIL $message"
-  puts "Channel check: FAIL"
-  exit 1
 }
 
 # Macro origins snap to the placement grid, which leaves a planned 12 um channel up to 0.03 um

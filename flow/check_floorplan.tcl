@@ -1,13 +1,8 @@
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
+set check_title "Floorplan check"
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -24,7 +19,7 @@ foreach line [split [read $file] \n] {
   if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
 }
 close $file
-proc setting {name} {
+proc planned {name} {
   global settings
   if {![dict exists $settings $name]} { return "" }
   return [dict get $settings $name]
@@ -37,8 +32,8 @@ set tech [[ord::get_db] getTech]
 
 # ROUTING LAYERS
 set top_layer [dict get {sdm_tile M5 sdm_engine M7} $design]
-if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
-  fail "MAX_ROUTING_LAYER is '[setting MAX_ROUTING_LAYER]', the $design routes up to $top_layer"
+if {[planned MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is '[planned MAX_ROUTING_LAYER]', the $design routes up to $top_layer"
 }
 set routing [$tech findRoutingLayer [$block getMaxRoutingLayer]]
 if {$routing eq "NULL" || [$routing getName] ne $top_layer} {
@@ -75,8 +70,8 @@ proc box {inst} {
 }
 
 # Each macro keeps rows, and so legal cells, this far away.
-set halo_x [expr {[setting MACRO_ROWS_HALO_X] eq "" ? 2.0 : [setting MACRO_ROWS_HALO_X]}]
-set halo_y [expr {[setting MACRO_ROWS_HALO_Y] eq "" ? 2.0 : [setting MACRO_ROWS_HALO_Y]}]
+set halo_x [expr {[planned MACRO_ROWS_HALO_X] eq "" ? 2.0 : [planned MACRO_ROWS_HALO_X]}]
+set halo_y [expr {[planned MACRO_ROWS_HALO_Y] eq "" ? 2.0 : [planned MACRO_ROWS_HALO_Y]}]
 
 proc check_keepouts {} {
   global halo_x halo_y
@@ -230,7 +225,7 @@ proc check_chains {first count} {
 if {$design eq "sdm_tile"} {
   # TILE OUTLINE
   if {abs($utilization - 53.0) > 3.0} { fail [format "utilization %.1f%% is outside 53 +- 3" $utilization] }
-  if {[setting OUTLINE_UTILIZATION] != 53} { fail "OUTLINE_UTILIZATION is '[setting OUTLINE_UTILIZATION]', not 53" }
+  if {[planned OUTLINE_UTILIZATION] != 53} { fail "OUTLINE_UTILIZATION is '[planned OUTLINE_UTILIZATION]', not 53" }
   set aspect [expr {double([$core dy]) / [$core dx]}]
   if {abs($aspect - 1.6) > 0.05} { fail [format "core aspect %.2f is not 1.6" $aspect] }
   set core_left [um [$core xMin]]
@@ -289,7 +284,7 @@ if {$design eq "sdm_tile"} {
   if {![near [um $middle] [um [expr {([$die xMin] + [$die xMax]) / 2}]] 0.5]} { fail "clk is not at the middle of the north edge" }
 
   check_chains 0 4
-  if {[setting SCAN_CHAINS] != 4} { fail "SCAN_CHAINS is '[setting SCAN_CHAINS]', not 4" }
+  if {[planned SCAN_CHAINS] != 4} { fail "SCAN_CHAINS is '[planned SCAN_CHAINS]', not 4" }
 }
 
 if {$design eq "sdm_engine"} {
@@ -368,7 +363,7 @@ if {$design eq "sdm_engine"} {
   check_pin_side scan_* south
 
   check_chains 32 2
-  if {[setting SCAN_CHAINS] != 2} { fail "SCAN_CHAINS is '[setting SCAN_CHAINS]', not 2" }
+  if {[planned SCAN_CHAINS] != 2} { fail "SCAN_CHAINS is '[planned SCAN_CHAINS]', not 2" }
 }
 
 if {$failures} {

@@ -2,13 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
+set check_title "Placed check"
+source [file join [file dirname [info script]] check_common.tcl]
 
 # CONSTRAINTS
 # A pattern that matches nothing is only a warning in OpenSTA, so the read is captured and searched.

@@ -1,12 +1,7 @@
 set limit 28.0
 set memories {fakeram*}
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
+set check_title "SLVT check"
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc flavour {master} {
   foreach {suffix name} {_SL SLVT _L LVT _R RVT _SRAM SRAM} {
@@ -83,9 +78,7 @@ set blocks {}
 set block_paths [expr {[info exists ::env(CHECK_BLOCK_ODBS)] ? $::env(CHECK_BLOCK_ODBS) : ""}]
 foreach path $block_paths {
   if {![file exists $path]} {
-    puts "FAIL block database $path does not exist"
-    puts "SLVT check: FAIL"
-    exit 1
+    stop "block database $path does not exist"
   }
   set database [odb::dbDatabase_create]
   odb::read_db $database $path

@@ -1,27 +1,5 @@
-set failures 0
-
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-
-proc stop {message} {
-  puts "FAIL $message"
-  puts "Flat timing: FAIL"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { stop "$name is not set" }
-  return [string trim $::env($name)]
-}
-
-proc input_file {name} {
-  set path [setting $name]
-  if {![file isfile $path]} { stop "$name: $path does not exist" }
-  return $path
-}
+set check_title "Flat timing"
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc ns {seconds} {
   return [format "%.3f" [expr {$seconds * 1e9}]]
