@@ -432,6 +432,11 @@ if {[info exists ::env(FLAT_BUDGETS)] && [string trim $::env(FLAT_BUDGETS)] ne "
     puts [format "budget %-8s %-8s %-6s %-3s %7s ps, top hold buffers %6s ps, without %7s ps" {*}$key {*}$row]
   }
   foreach tile $tiles {
+    if {![dict exists $budgets [list $tile clock pin earliest]] || ![dict exists $budgets [list $tile clock pin latest]] \
+        || ![dict exists $counts $tile]} {
+      fail "$tile: no clock arrival at its clk pin or registers"
+      continue
+    }
     puts [format "budget %-8s clock pin %s to %s ps, register mean %s to %s ps" $tile \
       [format %.1f [expr {[lindex [dict get $budgets [list $tile clock pin earliest]] 0] * 1e12}]] \
       [format %.1f [expr {[lindex [dict get $budgets [list $tile clock pin latest]] 0] * 1e12}]] \
