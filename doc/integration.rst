@@ -356,7 +356,10 @@ These figures are estimates, and a receiver should keep margin against them:
   model says and hold at that output is optimistic. Its setup and hold checks
   at the inputs hold the tile's clock insertion as a fixed figure, which the
   engine's 5% derates do not reach, so they are optimistic by a few percent of
-  that insertion. Hold at the tile pins must therefore be judged by the flat
+  that insertion. The arcs are nominal: the slow and fast views of the tile of
+  ``tile_signoff_fifth``, written once more with the derates taken out of the
+  view session's constraints, came out the same as the hand-off views apart
+  from their header, so the view writer does not read the derates. Hold at the tile pins must therefore be judged by the flat
   timing. The abstract check below measures how far the abstract is from flat
   timing.
 * The tile's clock latency that the engine's taps are balanced to, which is the
