@@ -192,7 +192,7 @@ Clock section shares these out:
      - 50 ps
 
 With these shares the skew is at most 67.5 ps and the latest register 572 ps with
-the late derate. The fourth flat timing measured 568 ps and 83 ps at SS, with the
+the late derate. The fourth and fifth flat timings measured 568 ps and 83 ps at SS, with the
 engine's registers 16 to 22 ps later than the tiles'. Each tile ``clk`` pin saw a
 rising edge between 262 and 309 ps after the engine's ``clk`` port at SS and
 between 190 and 226 ps at FF (early and late, with derates), inside the window
@@ -391,28 +391,31 @@ abstract-check-rejects`` shows that the fast Liberty read at SS fails.
      - +32.8 ps (``u_tile_2/host_wreq_ready``), +172.9 ps (``u_tile_1/host_rreq_key[15]``)
      - +19.2 ps, +109.0 ps (the same pins)
    * - NoC
-     - +37.0 ps (``u_tile_4/noc_in_data[107]``), +158.9 ps (``u_tile_1/noc_out_data[109]``)
-     - +21.6 ps, +98.0 ps
+     - +36.9 ps (``u_tile_4/noc_in_data[107]``), +158.9 ps (``u_tile_1/noc_out_data[109]``)
+     - +21.6 ps, +98.1 ps
    * - control
      - +51.2 ps (``u_tile_0/tcmd_data[8]``), +30.5 ps (``u_tile_1/tcpl_data[6]``)
      - -31.7 ps, +22.0 ps
    * - scan
-     - +118.8 ps, -73.3 ps (``u_tile_2/scan_in[1]``)
+     - +118.7 ps, -73.2 ps (``u_tile_2/scan_in[1]``)
      - +78.0 ps, -34.3 ps
    * - reset
      - +52.8 ps, -10.0 ps (``u_tile_1/rst_n``)
      - +34.0 ps, -6.3 ps
 
 A positive difference is slack that the abstract shows and the flat tile does not.
-These are the figures of the engine of ``engine_signoff_fifth`` with the tile of
+These are the figures of the engine of ``engine_signoff_sixth`` with the tile of
 ``tile_signoff_fifth`` (``make handoff`` and ``make abstract-check`` at commit
-1ff0230 with those databases); every class fails the 10 ps bar at both corners.
+2a0f074 with those databases); every class fails the 10 ps bar at both corners.
+The engine of ``engine_signoff_fifth`` gave the same figures within 0.1 ps.
 The abstract is optimistic for hold at the tile's outputs by up to 173 ps at SS
 and 109 ps at FF, because it describes each output by one clock-to-output arc,
-and for setup at inputs by up to 51 ps. The engine closed against it still
-missed hold by up to 10 ps at FF at the stations in the flat timing
-(``flat_timing_fourth``), so a top built against this abstract needs the flat
-timing, not the Liberty alone, for its hold at the tiles' outputs.
+and for setup at inputs by up to 51 ps. An engine closed against it missed hold
+by up to 10 ps at FF at the stations in the flat timing (``flat_timing_fourth``).
+Our engine flow therefore repairs hold from the tile's outputs with an early
+derate of 0.85 on the tile's arcs in place of 0.95, which left +4 ps at the
+stations in ``flat_timing_fifth``. A top built against this abstract needs the
+flat timing, or a margin of that kind, for its hold at the tiles' outputs.
 
 On the routed tile under a stand-in top the check already failed every class on
 hold at outputs, by up to 259 ps on ``noc_out``, from the one clock-to-output
@@ -431,8 +434,8 @@ Status
        threshold-swap ECO step; recorded at commit 94144c4): setup +5.6 ps,
        hold +5.5 ps, no pin over the slew limit
    * - engine sign-off verdict
-     - SIGNOFF PASS on that tile (run ``engine_signoff_fifth``, in an export of
-       commit 1ff0230, after the same ECO step): setup +12.7 ps, hold +4.6 ps,
+     - SIGNOFF PASS on that tile (run ``engine_signoff_sixth``, in an export of
+       commit 2a0f074, after the same ECO step): setup +19.9 ps, hold +3.6 ps,
        levels passed on the tile's run
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
@@ -440,17 +443,18 @@ Status
      - built for both levels from the final databases of the two runs above
        (``make handoff``, 26 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - run ``flat_timing_fourth``: SS ``func`` passes; hold -91 ps (SS) and
-       -76 ps (FF) in ``shift`` at the top's scan-enable pins of ``u_fetch_arb``,
-       -10 ps at FF at the stations on the tiles' ``fetch_req_addr`` outputs and
-       -5 ps on one top scan link
+     - run ``flat_timing_fifth``: SS passes in both modes; at FF hold -3.5 ps
+       in both modes on one top scan link (``scan_in[33]`` to
+       ``u_fetch_arb/entry_addr[597]``), whose input budget the flat timing
+       counts from the mean of all registers, about 10 ps earlier at FF than the
+       top's own mean
    * - clock insertion and skew through the hierarchy
      - latest insertion 568 ps at SS and 429 ps at FF (limit 595), skew 83 ps and
-       82 ps (run ``flat_timing_fourth``)
+       82 ps (run ``flat_timing_fifth``)
    * - static drop, tile
      - 0.40% VSS, 0.39% VDD from the M5 pins (run ``tile_signoff_fifth``)
    * - static drop, engine
-     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_fifth``),
+     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_sixth``),
        limit 2.0%; 1.96% for the two levels together
    * - abstract against flat timing
      - fails every class at SS and FF (above)

@@ -297,3 +297,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``engine_signoff_sixth`` (engine run 17, global routing onwards, threshold-swap ECO)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +19.9 (sign-off, extracted; +7.8 on global routes, +21.8 before the ECO)
+     - 0
+     - +3.6 FF
+     - 0
+     - 0
+     - 5,985 (own cells)
+   * - ``flat_timing_fifth`` (engine run 17 and ``tile_signoff_fifth``)
+     - engine with eight tiles
+     - flat timing, SS and FF, both modes
+     - +9 (tiles), +37 (top), SS ``func``
+     - 0
+     - -3.5 FF, both modes (one top scan link); SS passes
+     - not run
+     - not run
+     - not read

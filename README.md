@@ -14,7 +14,7 @@ OpenROAD-flow-scripts and our own hook scripts.
 The routed tile (run `tile_signoff_fifth`, RTL of commit 00bc2f9): reorder banks
 stacked on the east edge, the context table on the south edge west of them, the
 prefetch buffers on the west (control) edge. The routed engine is
-`doc/images/sdm_engine_routed.png` (run `engine_signoff_fifth`). The requirements place the two reorder banks
+`doc/images/sdm_engine_routed.png` (run `engine_signoff_sixth`). The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,900 cells synthesized
@@ -22,14 +22,14 @@ against about 22,000, with one SGL walker.
 
 **Not signed off.** Both levels pass sign-off on their own: `signoff run` gave
 SIGNOFF PASS for `sdm_tile` (run `tile_signoff_fifth`, recorded at commit
-94144c4) and for `sdm_engine` on that tile (run `engine_signoff_fifth`, on an
-export of commit 1ff0230; its lock check passed in the checkout), each after the
+94144c4) and for `sdm_engine` on that tile (run `engine_signoff_sixth`, on an
+export of commit 2a0f074; its lock check passed in the checkout), each after the
 ECO step of threshold-voltage swaps on its routed database. The design is not
 signed off, because checks of our own still fail: the flat timing of the pair
-misses hold in `shift` by 91 ps at the top's scan-enable pins, which no hold
-repair saw, and at FF by up to 10 ps at the stations, where the tile's abstract
-is optimistic; the abstract check fails every port class by more than 10 ps; and
-the tile fills 56.7% of its core at the final layout against 53 +- 3%. These
+misses hold at FF by 3.5 ps on one top scan link, whose input budget it counts
+from an earlier mean arrival than the engine does; the abstract check fails
+every port class by more than 10 ps; and the tile fills 56.7% of its core at the
+final layout against 53 +- 3%. These
 runs were made by hand from exports, so `make signoff` from a clean checkout has
 not yet reproduced them. The open items stand in `signoff/pending`.
 
@@ -43,18 +43,18 @@ not yet reproduced them. The open items stand in `signoff/pending`.
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,861 synthesized | `tile_signoff_fifth` |
-| shared-logic cells | about 14,000 planned | 37,682 in the final layout, 399,402 with the eight tiles | `slvt-check` on `engine_signoff_fifth` |
+| shared-logic cells | about 14,000 planned | 38,292 in the final layout, 400,012 with the eight tiles | `slvt-check` on `engine_signoff_sixth` |
 | tile utilization (cells and SRAMs over the core) | 53% | 52.4% placed, 56.7% at the final layout (outside 53 +- 3) | `tile_signoff_fifth` |
-| setup, SS, each level alone | no violation | +5.6 ps tile; +12.7 ps engine | `tile_signoff_fifth`, `engine_signoff_fifth` |
-| hold, FF, each level alone | no violation | +5.5 ps tile; +4.6 ps engine | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| setup, SS, each level alone | no violation | +5.6 ps tile; +19.9 ps engine | `tile_signoff_fifth`, `engine_signoff_sixth` |
+| hold, FF, each level alone | no violation | +5.5 ps tile; +3.6 ps engine | `tile_signoff_fifth`, `engine_signoff_sixth` |
 | tile hold buffers | as few as the margins need | 2,385 (1,818 in the fourth run, 4,485 in the second) | `tile_signoff_fifth` |
-| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | SS `func` passes (setup +9 ps tiles, +29 ps top); hold -91 ps SS `shift` at the top's scan-enable pins, -10 ps FF at the stations, -5 ps FF on one top scan link | `flat_timing_fourth` |
-| clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_fourth` |
-| clock skew through the hierarchy | at most 100 ps | 83 and 82 ps (SS and FF) | `flat_timing_fourth` |
-| clock pin slew | at most 60 ps | 38.0 ps tile, 38.6 ps engine (TT) | `tile_signoff_fifth`, `engine_signoff_fifth` |
-| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.40% VSS, 0.39% VDD tile; 1.56% VSS, 1.28% VDD top with the tiles' power | `tile_signoff_fifth`, `engine_signoff_fifth` |
-| SLVT share | at most 28% of cells | 18.6% tile, 9.5% engine, 17.7% assembled | `slvt-check` on the final layouts of the fifth runs |
-| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_fifth`, `engine_signoff_fifth` |
+| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | SS passes in both modes (setup +9 ps tiles, +37 ps top); FF hold -3.5 ps on one top scan link in both modes, +4 ps at the stations | `flat_timing_fifth` |
+| clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_fifth` |
+| clock skew through the hierarchy | at most 100 ps | 83 and 82 ps (SS and FF) | `flat_timing_fifth` |
+| clock pin slew | at most 60 ps | 38.0 ps tile, 47.4 ps engine (TT) | `tile_signoff_fifth`, `engine_signoff_sixth` |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.40% VSS, 0.39% VDD tile; 1.56% VSS, 1.28% VDD top with the tiles' power | `tile_signoff_fifth`, `engine_signoff_sixth` |
+| SLVT share | at most 28% of cells | 18.6% tile, 9.3% engine, 17.7% assembled | `slvt-check` on `tile_signoff_fifth` and `engine_signoff_sixth` |
+| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_fifth`, `engine_signoff_sixth` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
@@ -67,17 +67,15 @@ benches with coverage and mutants; the tile's constraint set in version 1 and
 version 2, derived from the first flat timing; constraints of the engine in both
 modes; scan at both levels, with the scan shift through every chain of both
 final netlists; clock trees, and the clock through the hierarchy (insertion and
-skew in the fourth flat timing); routing and GDS of both levels; SIGNOFF PASS of
-each level (`tile_signoff_fifth`, `engine_signoff_fifth`); the hand-off folder of
-both levels (`make handoff`); CI.
+skew in the fifth flat timing); routing and GDS of both levels; SIGNOFF PASS of
+each level (`tile_signoff_fifth`, `engine_signoff_sixth`); the hand-off folder of
+both levels (`make handoff`, on the same two runs); CI.
 
-Open: every row of `signoff/pending`. The next work is the hold of `scan_en` at
-the top (the flow gives the port the `scan_in` budget before hold repair, then a
-new engine route), hold margin at the stations on the tiles' outputs, where the
-abstract is optimistic, the ready and credit inputs of the shared ports (setup
-+12.7 ps, and the reason hold repair at low capacitance now stays at FF), the
-tile's utilization at the final layout, a `make signoff` from a clean checkout to
-reproduce both levels, and release 1.0.
+Open: every row of `signoff/pending`. The next work is the input ports' hold at
+the top, repaired from the mean arrival of all registers rather than the top's
+own (the last flat miss), the tile's utilization at the final layout, the
+abstract's hold at outputs, a `make signoff` from a clean checkout to reproduce
+both levels, and release 1.0.
 
 ## Using it
 
