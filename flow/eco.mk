@@ -27,6 +27,29 @@ tile-eco:
 tile-eco-finish:
 	$(TILE_ECO_ORFS) do-finish
 
+# ROUTED ENGINE ECO
+# The same step on the engine after its threshold swaps, for hold that the flat timing finds short at
+# an input port. The engine counts port budgets from its own registers' mean arrival, which lies about
+# 10 ps after the mean of all registers at FF (flat_timing_fifth), so hold is repaired to that margin.
+# The engine's clock taps are balanced by its own scripts, so no clock leaf is split.
+ENGINE_ECO_HOLD_MARGIN ?= 10
+.PHONY: engine-eco engine-eco-finish
+engine-eco:
+	cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route_pre_eco.odb
+	cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_RESULTS)/5_route_pre_eco.sdc
+	rm -f $(ENGINE_RESULTS)/5_4_eco.odb $(ENGINE_RESULTS)/5_4_eco.sdc
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract \
+		ECO_INPUT=$(ENGINE_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(ENGINE_RESULTS)/5_route_pre_eco.spef
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=$(ENGINE_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(ENGINE_RESULTS)/5_route_pre_eco.spef \
+		ECO_OUTPUT=$(ENGINE_RESULTS)/5_4_eco.odb ECO_HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_LIMIT=1000
+	test -f $(ENGINE_RESULTS)/5_4_eco.sdc
+	cp $(ENGINE_RESULTS)/5_4_eco.odb $(ENGINE_RESULTS)/5_route.odb
+	cp $(ENGINE_RESULTS)/5_4_eco.sdc $(ENGINE_RESULTS)/5_route.sdc
+
+engine-eco-finish:
+	$(ENGINE_ORFS) do-finish do-gds
+
 # THRESHOLD SWAPS
 # The last misses of a routed level are fixed by giving cells on their paths the twin of another
 # threshold voltage, which has the same footprint and pins, so the routes stay as they are. The routed
