@@ -32,6 +32,8 @@ tile-eco-finish:
 # an input port. The engine counts port budgets from its own registers' mean arrival, which lies about
 # 10 ps after the mean of all registers at FF (flat_timing_fifth), so hold is repaired to that margin.
 # The engine's clock taps are balanced by its own scripts, so no clock leaf is split.
+# Its first run stopped in detailed routing on a pin without an access point (DRT-1231) after two
+# passes of half an hour each.
 ENGINE_ECO_HOLD_MARGIN ?= 10
 .PHONY: engine-eco engine-eco-finish
 engine-eco:

@@ -315,3 +315,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``engine_eco_hold_ports`` (ECO on the routed engine of ``engine_signoff_sixth``)
+     - engine
+     - hold repair to 10 ps and incremental routing; stopped in detailed routing (DRT-1231)
+     - +21.8 (before the ECO)
+     - 0
+     - +3.6 before; 59 hold buffers inserted
+     - not run
+     - 462 after the second pass
+     - not read

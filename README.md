@@ -72,8 +72,9 @@ each level (`tile_signoff_fifth`, `engine_signoff_sixth`); the hand-off folder o
 both levels (`make handoff`, on the same two runs); CI.
 
 Open: every row of `signoff/pending`. The next work is the input ports' hold at
-the top, repaired from the mean arrival of all registers rather than the top's
-own (the last flat miss), the tile's utilization at the final layout, the
+the top, repaired after global routing to the offset between the top's own mean
+arrival and that of all registers (the last flat miss; an ECO on the routed
+engine stopped in detailed routing, run `engine_eco_hold_ports`), the tile's utilization at the final layout, the
 abstract's hold at outputs, a `make signoff` from a clean checkout to reproduce
 both levels, and release 1.0.
 
