@@ -43,3 +43,9 @@ this fix is the hold repair after global routing, where the input ports can be
 repaired to the same 10 ps before any detailed route.
 
 Not run: sign-off and flat timing of an ECO database, since none was written.
+
+For that repair we tried, in an OpenSTA session on the signed-off engine, a second
+minimum input delay of -10 ps on ``scan_in[33]`` with ``-add_delay`` against the
+same reference register: the path's hold at FF went from +4.91 ps to -5.09 ps as
+intended, but a later ``-min 0`` with ``-add_delay`` did not undo it, so the
+margin would stay in the stage's written SDC.
