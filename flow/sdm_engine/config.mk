@@ -108,6 +108,11 @@ export MACRO_EVACUATE = 1
 export HOLD_SLACK_MARGIN = 5
 # scan_en takes scan_in's minimum budget in hold repair after global routing and in the ECO step.
 export SCAN_ENABLE_HOLD = 1
+# Extra hold of the inputs that reach top registers, in hold repair after global routing and in the ECO
+# step (input_hold.tcl). flat_timing_fifth failed by 3.5 ps at FF on scan_in[33], which had +4.9 ps at
+# the engine's own sign-off, so the offset between the two frames is about 8 to 10 ps.
+export INPUT_HOLD_TCL = $(ENGINE_FLOW)/input_hold.tcl
+export INPUT_HOLD_MARGIN = 10
 # Early derate of the tile's arcs in hold repair after global routing and in the ECO step, in place of
 # sign-off's 0.95. The tile's view describes each output by its latest path, and at FF the flat timing
 # found the stations' hold on fetch_req_addr 15 ps worse than the view did (flat_timing_fourth: -10 ps

@@ -10,10 +10,15 @@ set_propagated_clock [all_clocks]
 # path, so its own paths to the SE pins were never repaired, and the fourth flat timing found hold at
 # -91 ps (SS, shift) on u_fetch_arb. scan_en switches on the tester's clock, as scan_in does, so it
 # takes scan_in's minimum budget. Setup stays free, since scan_en is steady in both modes.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
 if {$::env(SCAN_ENABLE_HOLD)} {
-  source /opt/signoff/sdc.tcl
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
+
+source $::env(INPUT_HOLD_TCL)
+set margin_inputs [top_register_inputs]
+puts "Hold: [llength $margin_inputs] inputs reach top registers and get $::env(INPUT_HOLD_MARGIN) ps more hold in repair"
 
 # The repairs run inside the incremental route, so that the router knows every net they make. A net
 # made outside it crashed the router in the next detailed_placement (signal 11 in addDirtyNet).
@@ -106,8 +111,10 @@ reroute repair_hold {
     set_layer_rc -corner fast -layer $layer -resistance $resistance -capacitance $capacitance
   }
   set_timing_derate -early $::env(TILE_EARLY_DERATE) -cell_delay [get_lib_cells */sdm_tile]
+  set_input_delay {*}$outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] $margin_inputs
   estimate_parasitics -global_routing
   repair_timing_helper -hold
+  set_input_delay {*}$outside -min 0 $margin_inputs
   set_timing_derate -early 0.95 -cell_delay [get_lib_cells */sdm_tile]
   source $::env(LAYER_PARASITICS_FILE)
 }
