@@ -16,7 +16,14 @@ report_clock_latency -include_internal_latency
 
 # REPAIR
 # Restitched scan links can be long, so slew and load are repaired ahead of timing.
+if {[info exists ::env(REPAIR_DESIGN_DONT_USE)]} {
+  set large_buffers [get_lib_cells $::env(REPAIR_DESIGN_DONT_USE)]
+  set_dont_use $large_buffers
+}
 repair_design_helper
+if {[info exists large_buffers]} {
+  unset_dont_use $large_buffers
+}
 repair_timing_helper
 if {[info exists ::env(MACRO_EVACUATE)] && $::env(MACRO_EVACUATE)} {
   source [file join [file dirname [info script]] evacuate.tcl]

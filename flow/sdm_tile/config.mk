@@ -69,8 +69,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
 # Without -no_insertion_delay the tree builder delays the whole register tree to its slowest gated
 # branch (28 delay buffers, 82 ps). Leaves of 80 um reached 135 ps of clock slew at TT once routed.
+# With BUFx12f, BUFx16f and BUFx24 to choose from, the builder put BUFx24 on every level of the 97
+# gated trees (946 buffers, 411 um2, 1.9% of the core), and its dummy loads took another 64 um2. BUFx12f
+# below a BUFx24 root and no dummy loads keep the latest register within the 260 ps budget
+# (run tile_cts_buffers).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL \
+	-buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -dont_use_dummy_load \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 50
 export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -88,6 +92,9 @@ export LEAF_SLEW = 45
 # Sinks and dummy loads further than this from their leaf buffer, in um, go to a copy of it.
 export LEAF_REACH = 25
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# The slew repair after the tree gave scan_en 348 BUFx16f (112 um2) across the tile. Buffers of at most
+# x8 serve a net that switches at 100 MHz.
+export REPAIR_DESIGN_DONT_USE = */BUFx10_* */BUFx12* */BUFx16f_* */BUFx24_*
 export SCAN_ARRIVAL_BIN = 20
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # The hold check already carries the 8 ps uncertainty and the 5% derates, and version 2's min
