@@ -803,8 +803,9 @@ corners, so the taps are aligned at FF, where a top that runs early costs hold
 at the tiles' input pins, and may then run up to 15 ps late at SS, which the
 setup of paths into the tiles can take.
 
-Inside the tile the tree is built from SLVT buffers, and every clock gate is an
-x4 SLVT gate. The tool builds the register tree without latency balancing, and
+Inside the tile the tree is built from SLVT buffers, BUFx12f below a BUFx24 root
+and without dummy loads, and every clock gate is an x4 SLVT gate. Larger buffers
+on every level took about 2% of the tile's core. The tool builds the register tree without latency balancing, and
 the clock gates then leave its leaves for a feed of their own from the root: one
 buffer for each region of the core, and one more for the gates whose own subtree
 is slowest. A gated branch so ends near the free registers instead of a gate and a
@@ -875,7 +876,12 @@ follow the same split as the rest of the top, and their clock pins must meet the
 
 Every port delay, at both levels, counts from the mean clock arrival at our own
 registers (``at_mean_arrival clk`` in the constraints), because the neighbours are
-synchronous and clocked at the same insertion.
+synchronous and clocked at the same insertion. The flat timing of the assembled
+engine takes the mean of every register, the tiles' included, which at FF lies
+about 10 ps before the mean of the top's own registers. The engine's flow
+therefore repairs hold on the inputs that reach top registers (command,
+descriptor and completion inputs, ``scan_en`` and the top's two ``scan_in`` bits)
+with 10 ps more than their budget.
 
 Modes
 -----
