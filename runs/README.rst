@@ -324,3 +324,30 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - 462 after the second pass
      - not read
+   * - ``tile_cts_buffers`` (four clock tree trials from the placement of tile run 13)
+     - tile
+     - global routing
+     - +1.9 (T4a, kept)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 55.6% of the core at the final placement (56.7% before)
+   * - ``engine_signoff_seventh`` (engine run 19, global routing onwards, input hold margin, threshold-swap ECO)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +19.7 (sign-off, extracted; +10.0 on global routes, +22.2 before the ECO)
+     - 0
+     - +3.6 FF (-4.6 before the ECO)
+     - 0
+     - 0
+     - 5,999 (own cells)
+   * - ``flat_timing_sixth`` (engine run 19 and ``tile_signoff_fifth``)
+     - engine with eight tiles
+     - flat timing, SS and FF, both modes, PASS
+     - +9 (tiles), +37 (top), SS ``func``
+     - 0
+     - +2 FF ``shift`` (``u_tile_4``), +4 FF (top and stations)
+     - not run
+     - not run
+     - not read

@@ -1,18 +1,18 @@
 name,figure,value
 sdm_engine,bench_cycles_per_block,33
-sdm_engine,cell_area_um2,5985.03
+sdm_engine,cell_area_um2,5998.59
 sdm_engine,core_area_um2,228481
 sdm_engine,die_area_um2,231303
 sdm_engine,excepted_endpoints,4
 sdm_engine,exceptions,6
-sdm_engine,hold_slack_ns,0.003575
+sdm_engine,hold_slack_ns,0.0036
 sdm_engine,max_delays_ns,0.888
 sdm_engine,period_ns,0.888
-sdm_engine,power_mw,426.366
-sdm_engine,setup_slack_ns,0.019904
+sdm_engine,power_mw,426.418
+sdm_engine,setup_slack_ns,0.019747
 sdm_engine,synth_cells,22336
 sdm_engine,timed_endpoints,49656
-sdm_engine,wire_length_um,828432
+sdm_engine,wire_length_um,828784
 sdm_tile,bench_cycles_per_block,33
 sdm_tile,cell_area_um2,6868
 sdm_tile,core_area_um2,21230.8

@@ -14,7 +14,7 @@ OpenROAD-flow-scripts and our own hook scripts.
 The routed tile (run `tile_signoff_fifth`, RTL of commit 00bc2f9): reorder banks
 stacked on the east edge, the context table on the south edge west of them, the
 prefetch buffers on the west (control) edge. The routed engine is
-`doc/images/sdm_engine_routed.png` (run `engine_signoff_sixth`). The requirements place the two reorder banks
+`doc/images/sdm_engine_routed.png` (run `engine_signoff_seventh`). The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,900 cells synthesized
@@ -22,16 +22,19 @@ against about 22,000, with one SGL walker.
 
 **Not signed off.** Both levels pass sign-off on their own: `signoff run` gave
 SIGNOFF PASS for `sdm_tile` (run `tile_signoff_fifth`, recorded at commit
-94144c4) and for `sdm_engine` on that tile (run `engine_signoff_sixth`, on an
-export of commit 2a0f074; its lock check passed in the checkout), each after the
-ECO step of threshold-voltage swaps on its routed database. The design is not
-signed off, because checks of our own still fail: the flat timing of the pair
-misses hold at FF by 3.5 ps on one top scan link, whose input budget it counts
-from an earlier mean arrival than the engine does; the abstract check fails
-every port class by more than 10 ps; and the tile fills 56.7% of its core at the
-final layout against 53 +- 3%. These
-runs were made by hand from exports, so `make signoff` from a clean checkout has
-not yet reproduced them. The open items stand in `signoff/pending`.
+94144c4) and for `sdm_engine` on that tile (run `engine_signoff_seventh`, on an
+export of commit 411ea9c; its lock check passed in the checkout), each after the
+ECO step of threshold-voltage swaps on its routed database. The flat timing of
+the pair passes in all eight contexts, at SS and FF, in both modes
+(`flat_timing_sixth`). The design is not signed off, because checks of our own
+still fail: the tile fills 56.7% of its core at the final layout against
+53 +- 3% (a new clock tree gave 55.6% at global routing, and that tile is not yet
+routed under an engine), the abstract check fails every port class by more than
+10 ps, and the engine's workload misses 33 cycles per block at one seed. These
+runs were made by hand from exports. A `make signoff` from a clean clone was
+begun and stopped in the tile's sign-off when the tile's tree changed: up to
+global routing it repeated the tile's run line for line, and its detailed route
+differed (`tile_cts_buffers`). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,18 +46,18 @@ not yet reproduced them. The open items stand in `signoff/pending`.
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,861 synthesized | `tile_signoff_fifth` |
-| shared-logic cells | about 14,000 planned | 38,292 in the final layout, 400,012 with the eight tiles | `slvt-check` on `engine_signoff_sixth` |
-| tile utilization (cells and SRAMs over the core) | 53% | 52.4% placed, 56.7% at the final layout (outside 53 +- 3) | `tile_signoff_fifth` |
-| setup, SS, each level alone | no violation | +5.6 ps tile; +19.9 ps engine | `tile_signoff_fifth`, `engine_signoff_sixth` |
-| hold, FF, each level alone | no violation | +5.5 ps tile; +3.6 ps engine | `tile_signoff_fifth`, `engine_signoff_sixth` |
+| shared-logic cells | about 14,000 planned | 38,478 in the final layout, 400,198 with the eight tiles | `slvt-check` on `engine_signoff_seventh` |
+| tile utilization (cells and SRAMs over the core) | 53% | 52.4% placed, 56.7% at the final layout (outside 53 +- 3); 55.6% at the final placement with the new tile tree | `tile_signoff_fifth`; trial T4a of `tile_cts_buffers` |
+| setup, SS, each level alone | no violation | +5.6 ps tile; +19.7 ps engine | `tile_signoff_fifth`, `engine_signoff_seventh` |
+| hold, FF, each level alone | no violation | +5.5 ps tile; +3.6 ps engine | `tile_signoff_fifth`, `engine_signoff_seventh` |
 | tile hold buffers | as few as the margins need | 2,385 (1,818 in the fourth run, 4,485 in the second) | `tile_signoff_fifth` |
-| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | SS passes in both modes (setup +9 ps tiles, +37 ps top); FF hold -3.5 ps on one top scan link in both modes, +4 ps at the stations | `flat_timing_fifth` |
-| clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_fifth` |
-| clock skew through the hierarchy | at most 100 ps | 83 and 82 ps (SS and FF) | `flat_timing_fifth` |
-| clock pin slew | at most 60 ps | 38.0 ps tile, 47.4 ps engine (TT) | `tile_signoff_fifth`, `engine_signoff_sixth` |
-| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.40% VSS, 0.39% VDD tile; 1.56% VSS, 1.28% VDD top with the tiles' power | `tile_signoff_fifth`, `engine_signoff_sixth` |
-| SLVT share | at most 28% of cells | 18.6% tile, 9.3% engine, 17.7% assembled | `slvt-check` on `tile_signoff_fifth` and `engine_signoff_sixth` |
-| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_fifth`, `engine_signoff_sixth` |
+| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | passes: setup +9 ps tiles, +37 ps top (SS); hold +2 ps tiles, +4 ps top and stations (FF) | `flat_timing_sixth` |
+| clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_sixth` |
+| clock skew through the hierarchy | at most 100 ps | 83 ps (SS and FF) | `flat_timing_sixth` |
+| clock pin slew | at most 60 ps | 38.0 ps tile, 47.4 ps engine (TT) | `tile_signoff_fifth`, `engine_signoff_seventh` |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.40% VSS, 0.39% VDD tile; 1.56% VSS, 1.28% VDD top with the tiles' power | `tile_signoff_fifth`, `engine_signoff_seventh` |
+| SLVT share | at most 28% of cells | 18.6% tile, 9.3% engine, 17.7% assembled | `slvt-check` on `tile_signoff_fifth` and `engine_signoff_seventh` |
+| coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `tile_signoff_fifth`, `engine_signoff_seventh` |
 
 Every figure names the run that made it; the records are in `runs/`.
 
@@ -67,16 +70,16 @@ benches with coverage and mutants; the tile's constraint set in version 1 and
 version 2, derived from the first flat timing; constraints of the engine in both
 modes; scan at both levels, with the scan shift through every chain of both
 final netlists; clock trees, and the clock through the hierarchy (insertion and
-skew in the fifth flat timing); routing and GDS of both levels; SIGNOFF PASS of
-each level (`tile_signoff_fifth`, `engine_signoff_sixth`); the hand-off folder of
-both levels (`make handoff`, on the same two runs); CI.
+skew in the sixth flat timing); routing and GDS of both levels; SIGNOFF PASS of
+each level (`tile_signoff_fifth`, `engine_signoff_seventh`); flat timing of all
+eight contexts, SS and FF, both modes (`flat_timing_sixth`); the hand-off folder
+of both levels (`make handoff`); CI.
 
-Open: every row of `signoff/pending`. The next work is the input ports' hold at
-the top, repaired after global routing to the offset between the top's own mean
-arrival and that of all registers (the last flat miss; an ECO on the routed
-engine stopped in detailed routing, run `engine_eco_hold_ports`), the tile's utilization at the final layout, the
-abstract's hold at outputs, a `make signoff` from a clean checkout to reproduce
-both levels, and release 1.0.
+Open: every row of `signoff/pending`. The next work is the tile with its new
+clock tree (commit f73fac7) routed and signed off, an engine built on its views
+and the flat timing of that pair; the abstract's hold at outputs; the workload
+at seed 2; a `make signoff` from a clean checkout to reproduce both levels; and
+release 1.0.
 
 ## Using it
 
