@@ -192,7 +192,7 @@ Clock section shares these out:
      - 50 ps
 
 With these shares the skew is at most 67.5 ps and the latest register 572 ps with
-the late derate. The fourth and fifth flat timings measured 568 ps and 83 ps at SS, with the
+the late derate. The fourth to sixth flat timings measured 568 ps and 83 ps at SS, with the
 engine's registers 16 to 22 ps later than the tiles'. Each tile ``clk`` pin saw a
 rising edge between 262 and 309 ps after the engine's ``clk`` port at SS and
 between 190 and 226 ps at FF (early and late, with derates), inside the window
@@ -398,16 +398,17 @@ abstract-check-rejects`` shows that the fast Liberty read at SS fails.
      - -31.7 ps, +22.0 ps
    * - scan
      - +118.7 ps, -73.2 ps (``u_tile_2/scan_in[1]``)
-     - +78.0 ps, -34.3 ps
+     - +77.9 ps, -34.3 ps
    * - reset
-     - +52.8 ps, -10.0 ps (``u_tile_1/rst_n``)
-     - +34.0 ps, -6.3 ps
+     - +52.6 ps, -9.9 ps (``u_tile_1/rst_n``)
+     - +33.9 ps, -6.2 ps
 
 A positive difference is slack that the abstract shows and the flat tile does not.
-These are the figures of the engine of ``engine_signoff_sixth`` with the tile of
-``tile_signoff_fifth`` (``make handoff`` and ``make abstract-check`` at commit
-2a0f074 with those databases); every class fails the 10 ps bar at both corners.
-The engine of ``engine_signoff_fifth`` gave the same figures within 0.1 ps.
+These are the figures of the engine of ``engine_signoff_seventh`` with the tile
+of ``tile_signoff_fifth`` (``make handoff`` and ``make abstract-check`` at commit
+64dc52c with those databases); every class fails the 10 ps bar at both corners.
+The engines of ``engine_signoff_fifth`` and ``engine_signoff_sixth`` gave the
+same figures within 0.2 ps.
 The abstract is optimistic for hold at the tile's outputs by up to 173 ps at SS
 and 109 ps at FF, because it describes each output by one clock-to-output arc,
 and for setup at inputs by up to 51 ps. An engine closed against it missed hold
@@ -434,27 +435,28 @@ Status
        threshold-swap ECO step; recorded at commit 94144c4): setup +5.6 ps,
        hold +5.5 ps, no pin over the slew limit
    * - engine sign-off verdict
-     - SIGNOFF PASS on that tile (run ``engine_signoff_sixth``, in an export of
-       commit 2a0f074, after the same ECO step): setup +19.9 ps, hold +3.6 ps,
-       levels passed on the tile's run
+     - SIGNOFF PASS on that tile (run ``engine_signoff_seventh``, in an export
+       of commit 411ea9c, after the same ECO step): setup +19.7 ps, hold
+       +3.6 ps, levels passed on the tile's run
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)
      - built for both levels from the final databases of the two runs above
        (``make handoff``, 26 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - run ``flat_timing_fifth``: SS passes in both modes; at FF hold -3.5 ps
-       in both modes on one top scan link (``scan_in[33]`` to
-       ``u_fetch_arb/entry_addr[597]``), whose input budget the flat timing
-       counts from the mean of all registers, about 10 ps earlier at FF than the
-       top's own mean
+     - run ``flat_timing_sixth``: passes in all eight contexts, at SS and FF,
+       in ``func`` and ``shift``; setup +9 ps (tiles) and +37 ps (top) at SS,
+       hold +2 ps (tiles) and +4 ps (top and stations) at FF. The engine's flow
+       repairs the inputs of its own registers with 10 ps more hold, since the
+       flat timing counts their budgets from the mean of all registers, about
+       10 ps earlier at FF than the top's own mean
    * - clock insertion and skew through the hierarchy
-     - latest insertion 568 ps at SS and 429 ps at FF (limit 595), skew 83 ps and
-       82 ps (run ``flat_timing_fifth``)
+     - latest insertion 568 ps at SS and 429 ps at FF (limit 595), skew 83 ps at
+       both (run ``flat_timing_sixth``)
    * - static drop, tile
      - 0.40% VSS, 0.39% VDD from the M5 pins (run ``tile_signoff_fifth``)
    * - static drop, engine
-     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_sixth``),
+     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_seventh``),
        limit 2.0%; 1.96% for the two levels together
    * - abstract against flat timing
      - fails every class at SS and FF (above)
