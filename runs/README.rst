@@ -351,3 +351,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``tile_signoff_sixth`` (tile run 14, clock tree to GDS on the placement of run 13, threshold-swap ECO)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +13.1 (sign-off, extracted; +14.4 before the ECO)
+     - 0
+     - +5.3 FF (+1.7 before the ECO)
+     - 0
+     - 0
+     - 11,730 (6,642 cells, 5,088 SRAMs); 55.6% of the core with the tap cells (floorplan check)

@@ -27,9 +27,10 @@ export of commit 411ea9c; its lock check passed in the checkout), each after the
 ECO step of threshold-voltage swaps on its routed database. The flat timing of
 the pair passes in all eight contexts, at SS and FF, in both modes
 (`flat_timing_sixth`). The design is not signed off, because checks of our own
-still fail: the tile fills 56.7% of its core at the final layout against
-53 +- 3% (a new clock tree gave 55.6% at global routing, and that tile is not yet
-routed under an engine), the abstract check fails every port class by more than
+still fail: the tile under the engine fills 56.7% of its core at the final
+layout against 53 +- 3% (the tile rebuilt with a smaller clock tree,
+`tile_signoff_sixth`, fills 55.6% and passes sign-off alone, but no engine is
+built on it yet), the abstract check fails every port class by more than
 10 ps, and the engine's workload misses 33 cycles per block at one seed. These
 runs were made by hand from exports. A `make signoff` from a clean clone was
 begun and stopped in the tile's sign-off when the tile's tree changed: up to
@@ -47,10 +48,10 @@ differed (`tile_cts_buffers`). The open items stand in `signoff/pending`.
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,861 synthesized | `tile_signoff_fifth` |
 | shared-logic cells | about 14,000 planned | 38,478 in the final layout, 400,198 with the eight tiles | `slvt-check` on `engine_signoff_seventh` |
-| tile utilization (cells and SRAMs over the core) | 53% | 52.4% placed, 56.7% at the final layout (outside 53 +- 3); 55.6% at the final placement with the new tile tree | `tile_signoff_fifth`; trial T4a of `tile_cts_buffers` |
+| tile utilization (cells and SRAMs over the core) | 53% | 56.7% at the final layout (outside 53 +- 3) in the tile under the signed-off engine; 55.6% with the smaller clock tree, not yet under an engine | `tile_signoff_fifth`; `tile_signoff_sixth` |
 | setup, SS, each level alone | no violation | +5.6 ps tile; +19.7 ps engine | `tile_signoff_fifth`, `engine_signoff_seventh` |
 | hold, FF, each level alone | no violation | +5.5 ps tile; +3.6 ps engine | `tile_signoff_fifth`, `engine_signoff_seventh` |
-| tile hold buffers | as few as the margins need | 2,385 (1,818 in the fourth run, 4,485 in the second) | `tile_signoff_fifth` |
+| tile hold buffers | as few as the margins need | 2,385 (1,818 in the fourth run, 4,485 in the second); 1,874 with the smaller clock tree | `tile_signoff_fifth`; `tile_signoff_sixth` |
 | flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | passes: setup +9 ps tiles, +37 ps top (SS); hold +2 ps tiles, +4 ps top and stations (FF) | `flat_timing_sixth` |
 | clock insertion through the hierarchy | at most 595 ps | 568 ps (SS), 429 ps (FF) | `flat_timing_sixth` |
 | clock skew through the hierarchy | at most 100 ps | 83 ps (SS and FF) | `flat_timing_sixth` |
@@ -75,9 +76,8 @@ each level (`tile_signoff_fifth`, `engine_signoff_seventh`); flat timing of all
 eight contexts, SS and FF, both modes (`flat_timing_sixth`); the hand-off folder
 of both levels (`make handoff`); CI.
 
-Open: every row of `signoff/pending`. The next work is the tile with its new
-clock tree (commit f73fac7) routed and signed off, an engine built on its views
-and the flat timing of that pair; the abstract's hold at outputs; the workload
+Open: every row of `signoff/pending`. The next work is an engine built on the
+views of `tile_signoff_sixth`, its sign-off and the flat timing of that pair; the abstract's hold at outputs; the workload
 at seed 2; a `make signoff` from a clean checkout to reproduce both levels; and
 release 1.0.
 
