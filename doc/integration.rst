@@ -434,6 +434,11 @@ Status
      - SIGNOFF PASS (run ``tile_signoff_fifth``, RTL of commit 00bc2f9, after the
        threshold-swap ECO step; recorded at commit 94144c4): setup +5.6 ps,
        hold +5.5 ps, no pin over the slew limit
+   * - tile with the smaller clock tree
+     - SIGNOFF PASS alone (run ``tile_signoff_sixth``, commit f73fac7): setup
+       +13.1 ps, hold +5.3 ps, 55.6% of the core; no engine is built on its views
+       yet, so the views in the hand-off folder are those of
+       ``tile_signoff_fifth``
    * - engine sign-off verdict
      - SIGNOFF PASS on that tile (run ``engine_signoff_seventh``, in an export
        of commit 411ea9c, after the same ECO step): setup +19.7 ps, hold
