@@ -110,7 +110,7 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit f56eca3 in
+a fresh clone with an empty HOME all nine steps passed on commit b6f23bc in
 13 minutes. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic (run `tile_signoff_fifth`), the engine's 30 of 30 and 20 of
 20 (commit 00bc2f9). The check that write bytes outside the strobe are zero
