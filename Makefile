@@ -41,16 +41,26 @@ ci: model-test bench tile-ci early-tile early-engine
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the checks of our own.
-# Each part runs whatever the one before gave, and the target fails at the end if any part failed.
-.PHONY: own-checks
+# The tile's sign-off runs beside the engine's flow, which reads only the tile's views. Each part
+# runs whatever the one before gave, and the target fails at the end if any part failed.
+.PHONY: own-checks signoff-tile-run
+SIGNOFF_LOGS = build/signoff-logs
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory tile-closed || status=1; \
+	{ $(MAKE) --no-print-directory signoff-tile-run > $(SIGNOFF_LOGS)/sdm_tile.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/sdm_tile.status; } & \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	wait; \
+	cat $(SIGNOFF_LOGS)/sdm_tile.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/sdm_tile.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-tile: tile-closed
+	$(MAKE) --no-print-directory signoff-tile-run
+
+signoff-tile-run:
 	signoff run signoff/sdm_tile.toml -j 8 --record
 
 signoff-engine: engine-closed engine-bumps

@@ -109,13 +109,22 @@ flat-timing: $(FLAT_SPEF)
 		status=$$?; grep -v "^Warning" $(FLAT_LOGS)/$(FLAT_CORNER)_$(FLAT_MODE).log; \
 		[ $$status -eq 0 ] && [ "$$(tail -n 1 $(FLAT_LOGS)/$(FLAT_CORNER)_$(FLAT_MODE).log)" = "Flat timing: PASS" ]
 
-# Four runs one after another, each in its own session; the target fails if any run does.
+# Four runs, each in its own session: the two corners of a mode side by side, since each corner
+# stitches its own parasitics file. The target fails if any run does.
 flat-timing-all:
+	mkdir -p $(FLAT_LOGS)
 	failed=""; \
-	for corner in SS FF; do for mode in func shift; do \
-		$(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-			|| failed="$$failed $$corner/$$mode"; \
-	done; done; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			{ $(MAKE) --no-print-directory -f $(CHECKS_MK) flat-timing FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+				> $(FLAT_LOGS)/$${corner}_$$mode.console 2>&1; echo $$? > $(FLAT_LOGS)/$${corner}_$$mode.status; } & \
+		done; \
+		wait; \
+		for corner in SS FF; do \
+			cat $(FLAT_LOGS)/$${corner}_$$mode.console; \
+			[ "$$(cat $(FLAT_LOGS)/$${corner}_$$mode.status)" = 0 ] || failed="$$failed $$corner/$$mode"; \
+		done; \
+	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi; echo "flat timing passed in all four runs"
 
 # BAD PARASITICS
