@@ -17,12 +17,17 @@ sta::set_thread_count $threads
 puts "Abstract check of sdm_tile in sdm_engine, $view view, corner $corner, $threads threads"
 
 # LIBRARIES
-# Standard cells come first, so the session works in their unit (ps).
+# Standard cells come first, so the session works in their unit (ps). The tile's early view serves
+# min analysis only.
 set libraries [setting CHECK_LIBS]
 if {$view eq "abstract"} { lappend libraries [input_file CHECK_TILE_LIB] }
 foreach library $libraries {
   if {![file isfile $library]} { stop "library $library does not exist" }
   read_liberty $library
+}
+if {$view eq "abstract"} {
+  read_liberty -min [input_file CHECK_TILE_EARLY_LIB]
+  lappend libraries $::env(CHECK_TILE_EARLY_LIB)
 }
 puts "read [llength $libraries] libraries"
 

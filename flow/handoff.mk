@@ -21,7 +21,8 @@ HANDOFF_ABSTRACT = $(HANDOFF)/sdm_tile/abstract
 # Each file of the hand-off with what it was made from.
 handoff_tile_files = sdm_tile/sdm_tile.gds=$(HANDOFF_TILE_GDS) sdm_tile/sdm_tile.v=$(HANDOFF_TILE_ODB) \
 	$(foreach role,$(HANDOFF_ROLES),sdm_tile/sdm_tile_$(role).spef=$(HANDOFF_TILE_ODB) \
-		sdm_tile/abstract/sdm_tile_$(role).lib=$(HANDOFF_TILE_ODB) sdm_tile/abstract/sdm_tile_$(role).sdc=$(HANDOFF_TILE_ODB) \
+		sdm_tile/abstract/sdm_tile_$(role).lib=$(HANDOFF_TILE_ODB) sdm_tile/abstract/sdm_tile_$(role)_early.lib=$(HANDOFF_TILE_ODB) \
+		sdm_tile/abstract/sdm_tile_$(role).sdc=$(HANDOFF_TILE_ODB) \
 		sdm_tile/abstract/sdm_tile_clock_$(role).txt=$(HANDOFF_TILE_ODB)) \
 	sdm_tile/abstract/sdm_tile.lef=$(HANDOFF_TILE_ODB)
 handoff_engine_files = sdm_engine/sdm_engine.gds=$(HANDOFF_ENGINE_GDS) sdm_engine/sdm_engine.v=$(HANDOFF_ENGINE_ODB) \
@@ -96,12 +97,14 @@ $(HANDOFF_TILE_LIBS): $(HANDOFF_ABSTRACT)/sdm_tile_%.lib: $(HANDOFF_TILE_ODB) $(
 		> $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
 	test -s $@
 
-$(HANDOFF_ABSTRACT)/sdm_tile.lef $(HANDOFF_ABSTRACT)/sdm_tile_slow.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_slow.txt: \
-	$(HANDOFF_ABSTRACT)/sdm_tile_slow.lib
+$(HANDOFF_ABSTRACT)/sdm_tile.lef $(HANDOFF_ABSTRACT)/sdm_tile_slow.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_slow.txt \
+	$(HANDOFF_ABSTRACT)/sdm_tile_slow_early.lib: $(HANDOFF_ABSTRACT)/sdm_tile_slow.lib
 	test -s $@
-$(HANDOFF_ABSTRACT)/sdm_tile_typical.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_typical.txt: $(HANDOFF_ABSTRACT)/sdm_tile_typical.lib
+$(HANDOFF_ABSTRACT)/sdm_tile_typical.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_typical.txt \
+	$(HANDOFF_ABSTRACT)/sdm_tile_typical_early.lib: $(HANDOFF_ABSTRACT)/sdm_tile_typical.lib
 	test -s $@
-$(HANDOFF_ABSTRACT)/sdm_tile_fast.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_fast.txt: $(HANDOFF_ABSTRACT)/sdm_tile_fast.lib
+$(HANDOFF_ABSTRACT)/sdm_tile_fast.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_fast.txt \
+	$(HANDOFF_ABSTRACT)/sdm_tile_fast_early.lib: $(HANDOFF_ABSTRACT)/sdm_tile_fast.lib
 	test -s $@
 
 # CONSTRAINTS
@@ -126,6 +129,7 @@ ABSTRACT_ENGINE_NETLIST ?= $(HANDOFF)/sdm_engine/sdm_engine.v
 ABSTRACT_TILE_SPEF ?= $(HANDOFF)/sdm_tile/sdm_tile_$(call abstract_role,$(ABSTRACT_CORNER)).spef
 ABSTRACT_ENGINE_SPEF ?= $(HANDOFF)/sdm_engine/sdm_engine_$(call abstract_role,$(ABSTRACT_CORNER)).spef
 ABSTRACT_TILE_LIB ?= $(HANDOFF_ABSTRACT)/sdm_tile_$(call abstract_role,$(ABSTRACT_CORNER)).lib
+ABSTRACT_TILE_EARLY_LIB ?= $(HANDOFF_ABSTRACT)/sdm_tile_$(call abstract_role,$(ABSTRACT_CORNER))_early.lib
 ABSTRACT_FLAT_SPEF ?= $(ABSTRACT_BUILD)/sdm_engine_flat_$(ABSTRACT_CORNER).spef
 abstract_session = CHECK_CORNER=$(ABSTRACT_CORNER) CHECK_THREADS=$(ABSTRACT_THREADS) CHECK_LIBS="$(FLAT_$(ABSTRACT_CORNER)_LIBS)" \
 	CHECK_ENGINE_NETLIST=$(ABSTRACT_ENGINE_NETLIST) CHECK_SDC=$(ABSTRACT_SDC) CHECK_REFERENCE=$(ABSTRACT_LOGS)/reference.txt \
@@ -145,10 +149,11 @@ $(ABSTRACT_FLAT_SPEF): $(ABSTRACT_ENGINE_SPEF) $(ABSTRACT_TILE_SPEF) $(FLOW_SCRI
 		$(addprefix --instance ,$(FLAT_TILES)) --out $@
 
 # The logs keep the tool's warnings, and the console shows the rest.
-abstract-check-corner: $(ABSTRACT_FLAT_SPEF) $(ABSTRACT_TILE_LIB) $(ABSTRACT_TILE_NETLIST) $(ABSTRACT_ENGINE_NETLIST)
+abstract-check-corner: $(ABSTRACT_FLAT_SPEF) $(ABSTRACT_TILE_LIB) $(ABSTRACT_TILE_EARLY_LIB) $(ABSTRACT_TILE_NETLIST) \
+	$(ABSTRACT_ENGINE_NETLIST)
 	mkdir -p $(ABSTRACT_LOGS)
 	rm -f $(ABSTRACT_LOGS)/reference.txt $(ABSTRACT_LOGS)/abstract_slacks.csv
-	CHECK_VIEW=abstract CHECK_TILE_LIB=$(ABSTRACT_TILE_LIB) CHECK_SPEF=$(ABSTRACT_ENGINE_SPEF) $(abstract_session) \
+	CHECK_VIEW=abstract CHECK_TILE_LIB=$(ABSTRACT_TILE_LIB) CHECK_TILE_EARLY_LIB=$(ABSTRACT_TILE_EARLY_LIB) CHECK_SPEF=$(ABSTRACT_ENGINE_SPEF) $(abstract_session) \
 		> $(ABSTRACT_LOGS)/abstract.log 2>&1; \
 		status=$$?; grep -v "^Warning" $(ABSTRACT_LOGS)/abstract.log; exit $$status
 	CHECK_VIEW=flat CHECK_TILE_NETLIST=$(ABSTRACT_TILE_NETLIST) CHECK_SPEF=$(ABSTRACT_FLAT_SPEF) \
@@ -161,7 +166,8 @@ abstract-check-corner: $(ABSTRACT_FLAT_SPEF) $(ABSTRACT_TILE_LIB) $(ABSTRACT_TIL
 abstract-check-rejects:
 	mkdir -p $(ABSTRACT_BUILD)
 	if $(MAKE) --no-print-directory -f $(HANDOFF_MK) abstract-check-corner ABSTRACT_CORNER=SS \
-		ABSTRACT_TILE_LIB=$(HANDOFF_ABSTRACT)/sdm_tile_fast.lib ABSTRACT_LOGS=$(ABSTRACT_BUILD)/wrong_corner \
+		ABSTRACT_TILE_LIB=$(HANDOFF_ABSTRACT)/sdm_tile_fast.lib \
+		ABSTRACT_TILE_EARLY_LIB=$(HANDOFF_ABSTRACT)/sdm_tile_fast_early.lib ABSTRACT_LOGS=$(ABSTRACT_BUILD)/wrong_corner \
 		> $(ABSTRACT_BUILD)/wrong_corner.log 2>&1; then \
 		cat $(ABSTRACT_BUILD)/wrong_corner.log; echo "the abstract check passed the fast Liberty at SS"; exit 1; fi
 	grep -E "^(host|noc|control|scan|reset) .* FAIL$$" $(ABSTRACT_BUILD)/wrong_corner.log
