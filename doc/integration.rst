@@ -30,6 +30,9 @@ alone.
      - tile abstract
    * - ``sdm_tile/abstract/sdm_tile_CORNER.lib``
      - tile timing model, one corner a session
+   * - ``sdm_tile/abstract/sdm_tile_CORNER_early.lib``
+     - the same model with each output's earliest clock-to-output delay, for min
+       analysis (``read_liberty -min``)
    * - ``sdm_tile/abstract/sdm_tile_CORNER.sdc``, ``sdm_tile_clock_CORNER.txt``
      - the SDC that each model was written from, and the tile's mean clock latency
    * - ``constraints/``
