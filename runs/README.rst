@@ -360,3 +360,30 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,730 (6,642 cells, 5,088 SRAMs); 55.6% of the core with the tap cells (floorplan check)
+   * - ``clean_signoff_first`` (``make signoff`` from a clean clone of commit 1c4a8f8, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +10.5 (sign-off, extracted; +1.9 on global routes, +10.5 before the ECO)
+     - 0
+     - +4.4 FF (-0.8 before the ECO)
+     - 0
+     - 0
+     - 11,730 (6,642 cells, 5,088 SRAMs); 55.6% of the core with the tap cells (floorplan check)
+   * - ``clean_signoff_first`` (engine, on that tile)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +15.6 (sign-off, extracted; +0.7 on global routes, +16.9 before the ECO)
+     - 0
+     - +2.3 FF (-0.6 on global routes, -7.2 before the ECO)
+     - 0
+     - 0
+     - 6,040 (own cells)
+   * - ``clean_signoff_first`` (flat timing of that pair)
+     - engine with eight tiles
+     - flat timing, SS and FF, both modes; FAIL at FF ``shift``
+     - +9 (tiles), +31 (top), SS ``func``
+     - 0
+     - -6.2 FF ``shift`` (``u_tile_4``), -3 (top); +1 and +2 FF ``func``
+     - not run
+     - not run
+     - not read
