@@ -196,7 +196,9 @@ Clock section shares these out:
 
 With these shares the skew is at most 67.5 ps and the latest register 572 ps with
 the late derate. The fourth to sixth flat timings measured 568 ps and 83 ps at SS, with the
-engine's registers 16 to 22 ps later than the tiles'. Each tile ``clk`` pin saw a
+engine's registers 16 to 22 ps later than the tiles'. The flat timing of
+``clean_signoff_first`` measured 547 ps and 85 ps at SS, with the engine's
+registers 13 to 20 ps later than the tiles' (mean 480 ps against 460 to 467 ps). Each tile ``clk`` pin saw a
 rising edge between 262 and 309 ps after the engine's ``clk`` port at SS and
 between 190 and 226 ps at FF (early and late, with derates), inside the window
 of 245 to 320 ps and 180 to 240 ps that version 2 allows. The engine delays its own register taps by the tile's
@@ -356,10 +358,12 @@ These figures are estimates, and a receiver should keep margin against them:
   slew at a tile input or at its ``clk`` pin is not seen. The model has one
   clock-to-output delay for each pin, that of the latest path, so where an
   output is a select of two flops its earliest path is much shorter than the
-  model says and hold at that output is optimistic. Its setup and hold checks
-  at the inputs hold the tile's clock insertion as a fixed figure, which the
-  engine's 5% derates do not reach, so they are optimistic by a few percent of
-  that insertion. The arcs are nominal: the slow and fast views of the tile of
+  model says. The early library of each corner carries the earliest delay, and
+  a top must read it for min analysis, or hold at that output is optimistic by
+  up to 177 ps at SS. Our engine's flow and its sign-off read the model alone.
+  The setup and hold checks at the inputs hold the tile's clock insertion as a
+  fixed figure, which the engine's 5% derates do not reach, so they are
+  optimistic by a few percent of that insertion. The arcs are nominal: the slow and fast views of the tile of
   ``tile_signoff_fifth``, written once more with the derates taken out of the
   view session's constraints, came out the same as the hand-off views apart
   from their header, so the view writer does not read the derates. Hold at the tile pins must therefore be judged by the flat
@@ -375,14 +379,15 @@ Abstract check
 --------------
 
 ``make abstract-check`` times the engine's paths into and out of every tile at SS
-and FF in ``func``, once with the tile's Liberty and once flat with the tile's
-netlist and SPEF stitched into the engine's. Both views count port delays from
-the same reference register. For every tile pin the worst setup and hold slack of
-the paths through it is compared, and each port class (host, NoC, control, scan,
-reset) reports its largest difference in the context where it is worst. A class
-fails beyond 10 ps, which is just above the 8 ps hold uncertainty, the margin that
-a hold path closed against the abstract is sure to keep. ``make
-abstract-check-rejects`` shows that the fast Liberty read at SS fails.
+and FF in ``func``, once with the tile's Liberty and its early library and once
+flat with the tile's netlist and SPEF stitched into the engine's. Both views count
+port delays from the same reference register. For every tile pin the worst setup
+and hold slack of the paths through it is compared, and each port class (host,
+NoC, control, scan, reset) reports its largest difference in the context where it
+is worst. A class fails beyond 10 ps, which is just above the 8 ps hold
+uncertainty, the margin that a hold path closed against the abstract is sure to
+keep. ``make abstract-check-rejects`` shows that the fast Liberty read at SS
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -391,35 +396,36 @@ abstract-check-rejects`` shows that the fast Liberty read at SS fails.
      - largest difference at SS (setup, hold)
      - largest difference at FF (setup, hold)
    * - host
-     - +32.8 ps (``u_tile_2/host_wreq_ready``), +172.9 ps (``u_tile_1/host_rreq_key[15]``)
-     - +19.2 ps, +109.0 ps (the same pins)
+     - +32.3 ps (``u_tile_3/host_wreq_ready``), +14.2 ps (``u_tile_5/host_rdat_data[95]``)
+     - +18.8 ps, +8.8 ps (passes)
    * - NoC
-     - +36.9 ps (``u_tile_4/noc_in_data[107]``), +158.9 ps (``u_tile_1/noc_out_data[109]``)
-     - +21.6 ps, +98.1 ps
+     - +34.6 ps (``u_tile_3/noc_in_data[25]``), +22.5 ps (``u_tile_5/noc_in_data[114]``)
+     - +20.1 ps, +15.9 ps
    * - control
-     - +51.2 ps (``u_tile_0/tcmd_data[8]``), +30.5 ps (``u_tile_1/tcpl_data[6]``)
-     - -31.7 ps, +22.0 ps
+     - +51.9 ps (``u_tile_7/tcmd_data[121]``), +28.2 ps (``u_tile_5/tcmd_data[183]``)
+     - +24.8 ps, +20.2 ps
    * - scan
-     - +118.7 ps, -73.2 ps (``u_tile_2/scan_in[1]``)
-     - +77.9 ps, -34.3 ps
+     - +124.7 ps (``u_tile_2/scan_in[1]``), -84.7 ps (``u_tile_6/scan_in[2]``)
+     - +81.7 ps, -48.3 ps
    * - reset
-     - +52.6 ps, -9.9 ps (``u_tile_1/rst_n``)
-     - +33.9 ps, -6.2 ps
+     - +59.1 ps, -16.1 ps (``u_tile_2/rst_n``, ``u_tile_1/rst_n``)
+     - +41.1 ps, -12.1 ps
 
 A positive difference is slack that the abstract shows and the flat tile does not.
-These are the figures of the engine of ``engine_signoff_seventh`` with the tile
-of ``tile_signoff_fifth`` (``make handoff`` and ``make abstract-check`` at commit
-64dc52c with those databases); every class fails the 10 ps bar at both corners.
-The engines of ``engine_signoff_fifth`` and ``engine_signoff_sixth`` gave the
-same figures within 0.2 ps.
-The abstract is optimistic for hold at the tile's outputs by up to 173 ps at SS
-and 109 ps at FF, because it describes each output by one clock-to-output arc,
-and for setup at inputs by up to 51 ps. An engine closed against it missed hold
-by up to 10 ps at FF at the stations in the flat timing (``flat_timing_fourth``).
-Our engine flow therefore repairs hold from the tile's outputs with an early
-derate of 0.85 on the tile's arcs in place of 0.95, which left +4 ps at the
-stations in ``flat_timing_fifth``. A top built against this abstract needs the
-flat timing, or a margin of that kind, for its hold at the tiles' outputs.
+These are the figures of the engine and tile of ``clean_signoff_first`` (``make
+handoff`` and ``make abstract-check`` at commit 16613cc with those databases).
+Only host hold at FF passes the 10 ps bar. Every worst pin is now an input: with
+the early library the outputs' hold differences fell from up to +172.9 ps at SS
+(``u_tile_1/host_rreq_key[15]``, ``engine_signoff_seventh``) to within the input
+figures above. At the inputs the abstract stays optimistic by up to 52 ps for
+setup and 28 ps for hold at SS, because the model sees neither the slew that the
+engine's wire gives a tile input nor the derates on the tile's own paths. An
+engine closed against the model alone missed hold by up to 10 ps at FF at the
+stations in the flat timing (``flat_timing_fourth``). Our engine flow therefore
+repairs hold from the tile's outputs with an early derate of 0.85 on the tile's
+arcs in place of 0.95, which left +4 ps at the stations in
+``flat_timing_fifth``. A top built against this abstract needs the flat timing,
+or a margin of that kind, for its hold at the tile pins.
 
 On the routed tile under a stand-in top the check already failed every class on
 hold at outputs, by up to 259 ps on ``noc_out``, from the one clock-to-output
@@ -433,40 +439,38 @@ Status
 
    * - item
      - result
-   * - tile sign-off verdict
-     - SIGNOFF PASS (run ``tile_signoff_fifth``, RTL of commit 00bc2f9, after the
-       threshold-swap ECO step; recorded at commit 94144c4): setup +5.6 ps,
-       hold +5.5 ps, no pin over the slew limit
-   * - tile with the smaller clock tree
-     - SIGNOFF PASS alone (run ``tile_signoff_sixth``, commit f73fac7): setup
-       +13.1 ps, hold +5.3 ps, 55.6% of the core; no engine is built on its views
-       yet, so the views in the hand-off folder are those of
-       ``tile_signoff_fifth``
-   * - engine sign-off verdict
-     - SIGNOFF PASS on that tile (run ``engine_signoff_seventh``, in an export
-       of commit 411ea9c, after the same ECO step): setup +19.7 ps, hold
-       +3.6 ps, levels passed on the tile's run
+   * - sign-off of both levels
+     - ``make signoff`` from a clean clone of commit 1c4a8f8 (run
+       ``clean_signoff_first``): SIGNOFF PASS of ``sdm_tile`` (setup +10.5 ps,
+       hold +4.4 ps, 55.6% of the core) and of ``sdm_engine`` on that tile
+       (setup +15.6 ps, hold +2.3 ps, ``levels`` passed on the tile's run), each
+       after the threshold-swap ECO step. Every own check of the target passed
+       but the flat timing at FF in ``shift`` (below)
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)
-     - built for both levels from the final databases of the two runs above
-       (``make handoff``, 26 files)
+     - built for both levels from the final databases of that run (``make
+       handoff`` at commit 16613cc, 29 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - run ``flat_timing_sixth``: passes in all eight contexts, at SS and FF,
-       in ``func`` and ``shift``; setup +9 ps (tiles) and +37 ps (top) at SS,
-       hold +2 ps (tiles) and +4 ps (top and stations) at FF. The engine's flow
+     - run ``clean_signoff_first``: passes in all eight contexts in ``func`` at
+       SS and FF and in ``shift`` at SS (setup +9 ps tiles and +31 ps top at SS,
+       hold +1 ps tiles and +2 ps top at FF in ``func``); fails hold at FF in
+       ``shift`` by up to 6.2 ps (``noc_in_valid`` of every tile) and 3 ps at the
+       top (a ``cmd_`` input), against a port reference that the shift SDC
+       chooses with ``scan_en`` held at 1. The engine's flow
        repairs the inputs of its own registers with 10 ps more hold, since the
        flat timing counts their budgets from the mean of all registers, about
        10 ps earlier at FF than the top's own mean
    * - clock insertion and skew through the hierarchy
-     - latest insertion 568 ps at SS and 429 ps at FF (limit 595), skew 83 ps at
-       both (run ``flat_timing_sixth``)
+     - latest insertion 547 ps at SS and 403 ps at FF (limit 595), skew 85 ps at
+       SS and 75 ps at FF (run ``clean_signoff_first``)
    * - static drop, tile
-     - 0.40% VSS, 0.39% VDD from the M5 pins (run ``tile_signoff_fifth``)
+     - 0.42% VSS, 0.38% VDD from the M5 pins (run ``clean_signoff_first``)
    * - static drop, engine
-     - 1.56% VSS, 1.28% VDD with the tiles' power (run ``engine_signoff_seventh``),
-       limit 2.0%; 1.96% for the two levels together
+     - 1.46% VSS, 1.20% VDD with the tiles' power (run ``clean_signoff_first``),
+       limit 2.0%; 1.88% for the two levels together
    * - abstract against flat timing
-     - fails every class at SS and FF (above)
+     - with the early library, host hold passes at FF; every other class fails
+       at SS and FF (above)
    * - open items
      - the rows of ``signoff/pending``
