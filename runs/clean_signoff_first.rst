@@ -186,6 +186,15 @@ corner and mode had the least margin before too.
      - -6.2 ps, -3 ps (FAIL)
      - 403 ps, 75 ps
 
+A probe after the run timed FF ``shift`` once more on the same netlists and
+parasitics with a copy of the shift SDC, outside the checkout, from which only
+``set_case_analysis 1 [get_ports scan_en]`` was taken out, so that the port
+reference is chosen on the whole clock tree. It chose the register of ``func``
+(``u_tile_5/u_datapath/u_shifter/stage6_raw_data[70]``), and hold came out at
++1 ps in the tiles and +2 ps at the top, the figures of ``func``. The whole miss
+is therefore the choice of reference. The committed check and SDC are unchanged,
+and the probe is no pass.
+
 The miss stands in ``signoff/pending``. Two fixes are open, and neither was tried
 here: more hold on the NoC and command inputs (the engine's input margin, which
 today covers only inputs that reach top registers, or the tile's own repair of
