@@ -110,7 +110,7 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit 73ba8eb in
+a fresh clone with an empty HOME all nine steps passed on commit 3a042fc in
 14 minutes. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 20 of 20 (`clean_signoff_first`). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
