@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# MODE
-# The chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 # The host interface controller, the descriptor source and the NoC drive our inputs from registers.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -24,6 +20,12 @@ set_load 10 [all_outputs]
 # Delays count from the mean clock arrival at the registers, where the neighbours' registers are clocked too.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# MODE
+# The chains shift in this mode. The case comes after the port reference, because with it OpenSTA
+# drops the rising arc of every ASAP7 clock gate, and the registers behind the gates, which the
+# gates clock in shift as in func, would drop out of the mean.
+set_case_analysis 1 [get_ports scan_en]
 
 # host streams and request channels, north edge above each tile
 set host_inputs [get_ports -filter "direction == input" host*]

@@ -13,10 +13,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# MODE
-# The chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 # Every tile input, clk included, comes from a station register or a top-level buffer of about this size.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -28,6 +24,12 @@ set_load 4 [all_outputs]
 # Delays count from the mean clock arrival at the tile registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# MODE
+# The chains shift in this mode. The case comes after the port reference, because with it OpenSTA
+# drops the rising arc of every ASAP7 clock gate, and the registers behind the gates, which the
+# gates clock in shift as in func, would drop out of the mean.
+set_case_analysis 1 [get_ports scan_en]
 
 # host side, north edge
 set host_inputs [get_ports -filter "direction == input" host_*]

@@ -42,7 +42,8 @@ The corners ``slow``, ``typical`` and ``fast`` are the ASAP7 SS, TT and FF
 libraries. The platform's extraction rules have one RC corner, so the three SPEFs
 of a level carry the same parasitics and differ only in their headers. Every SDC
 sources the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``. A reader without
-it must set the reference register of the port delays by hand.
+it must set the reference register of the port delays by hand, in ``shift`` the
+same register as in ``func``.
 
 Outlines and placement
 ----------------------
@@ -445,19 +446,21 @@ Status
        hold +4.4 ps, 55.6% of the core) and of ``sdm_engine`` on that tile
        (setup +15.6 ps, hold +2.3 ps, ``levels`` passed on the tile's run), each
        after the threshold-swap ECO step. Every own check of the target passed
-       but the flat timing at FF in ``shift`` (below)
+       but the flat timing at FF in ``shift``, which passed once the shift SDCs
+       chose their port reference before holding ``scan_en`` at 1 (below)
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)
      - built for both levels from the final databases of that run (``make
        handoff`` at commit 16613cc, 29 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - run ``clean_signoff_first``: passes in all eight contexts in ``func`` at
-       SS and FF and in ``shift`` at SS (setup +9 ps tiles and +31 ps top at SS,
-       hold +1 ps tiles and +2 ps top at FF in ``func``); fails hold at FF in
-       ``shift`` by up to 6.2 ps (``noc_in_valid`` of every tile) and 3 ps at the
-       top (a ``cmd_`` input), against a port reference that the shift SDC
-       chooses with ``scan_en`` held at 1. The engine's flow
+     - passes in all eight contexts, at SS and FF, in ``func`` (run
+       ``clean_signoff_first``: setup +9 ps tiles and +31 ps top at SS, hold
+       +1 ps tiles and +2 ps top at FF) and in ``shift`` (run
+       ``flat_timing_shift_reference`` on the same databases: hold +1 ps tiles
+       and +2 ps top at FF, +23 ps and +26 ps at SS). In ``clean_signoff_first``
+       ``shift`` failed hold at FF by up to 6.2 ps, against a port reference that
+       the shift SDC chose with ``scan_en`` held at 1. The engine's flow
        repairs the inputs of its own registers with 10 ps more hold, since the
        flat timing counts their budgets from the mean of all registers, about
        10 ps earlier at FF than the top's own mean

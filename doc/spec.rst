@@ -883,6 +883,12 @@ therefore repairs hold on the inputs that reach top registers (command,
 descriptor and completion inputs, ``scan_en`` and the top's two ``scan_in`` bits)
 with 10 ps more than their budget.
 
+In ``shift`` the constraints choose the reference register before they hold
+``scan_en`` at 1. With that case OpenSTA drops the rising arc of every ASAP7 clock
+gate, so the registers behind the gates, which the gates clock in shift as in
+``func``, would leave the mean. Chosen first, the reference is the register of
+``func`` (``flat_timing_shift_reference``).
+
 Modes
 -----
 

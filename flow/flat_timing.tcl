@@ -77,7 +77,7 @@ if {$parasitics} { read_spef $spef }
 # clock gate (the one arc without a when condition), so the registers behind every gate would see
 # only the falling edge. Here scan_en is left free instead, and both of its values are timed at the
 # shift clock's 10 ns. That covers every shift path and adds the functional ones at that period.
-# The SDC chose its port reference with the case still in place.
+# The SDC chose its port reference before setting the case, on every register.
 # A free scan_en starts paths to every SE pin. It switches between shift and capture on the tester's
 # clock, as scan_in does, so it takes the scan_in budget.
 if {$mode eq "shift"} {

@@ -387,3 +387,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``flat_timing_shift_reference`` (that pair, shift SDCs choosing the reference before the case)
+     - engine with eight tiles
+     - flat timing, SS and FF, ``shift``; PASS
+     - +1,927 (tiles), +342 (top), SS ``shift``
+     - 0
+     - +1 FF ``shift`` (``u_tile_4``), +2 (top)
+     - not run
+     - not run
+     - not read

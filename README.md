@@ -28,9 +28,11 @@ and passed in the checkout. Of our own checks in the target, the scan shift
 through every chain of both final netlists, the four-state check, tile
 utilization (55.6%), channel widths and the SLVT share passed, and so did the
 flat timing of all eight contexts in `func` at SS and FF and in `shift` at SS.
-The flat timing at FF in `shift` misses hold by up to 6.2 ps on each tile's
-`noc_in_valid` path and by 3 ps at a `cmd_` input of the top, so the target
-failed. That miss and two more items of our own stand in `signoff/pending`: the
+The flat timing at FF in `shift` missed hold by up to 6.2 ps, against a port
+reference that the shift SDC chose with `scan_en` already held at 1. The shift
+SDCs now choose it first, and the flat timing in `shift` passed at SS and FF on
+the same databases (run `flat_timing_shift_reference`); no whole `make signoff`
+has run with them yet. Two items of our own stand in `signoff/pending`: the
 tile abstract differs from the flat tile by more than 10 ps in every port class
 but one, and the engine's workload needs 33.08 cycles per block at one of five
 seeds, whose host and descriptor timing lie outside what the specification's
@@ -51,7 +53,8 @@ Performance section asks of them. Release 1.0 has not been made.
 | setup, SS, each level alone | no violation | +10.5 ps tile; +15.6 ps engine | `clean_signoff_first` |
 | hold, FF, each level alone | no violation | +4.4 ps tile; +2.3 ps engine | `clean_signoff_first` |
 | tile hold buffers | as few as the margins need | 1,874 (2,385 in `tile_signoff_fifth`, 4,485 in the second run) | `clean_signoff_first` |
-| flat timing, eight contexts, SS and FF, `func` and `shift` | no violation | setup +9 ps tiles, +31 ps top (SS `func`); hold +1 ps tiles, +2 ps top (FF `func`); **hold -6.2 ps tiles, -3 ps top at FF `shift`** | `clean_signoff_first` |
+| flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, +31 ps top (SS `func`); hold +1 ps tiles, +2 ps top (FF `func`) | `clean_signoff_first` |
+| flat timing, eight contexts, SS and FF, `shift` | no violation | hold +1 ps tiles, +2 ps top (FF); setup +1,927 ps tiles, +342 ps top (SS) | `flat_timing_shift_reference` |
 | clock insertion through the hierarchy | at most 595 ps | 547 ps (SS), 403 ps (FF) | `clean_signoff_first` |
 | clock skew through the hierarchy | at most 100 ps | 85 ps (SS), 75 ps (FF) | `clean_signoff_first` |
 | clock pin slew | at most 60 ps | 39.1 ps tile, 43.5 ps engine (TT) | `clean_signoff_first` |
@@ -75,11 +78,9 @@ both levels (`clean_signoff_first`);
 the hand-off folder of both levels with an early timing library of the tile for
 each corner (`make handoff`); CI.
 
-Open: the three rows of `signoff/pending` (the flat timing's hold at FF in
-`shift`, the abstract check and the workload at seed 2), and with them release
-1.0 (`signoff run --release`, which allows nothing open). The next work is the
-hold of the NoC and command inputs at FF in `shift`, followed by another
-`make signoff`.
+Open: the two rows of `signoff/pending` (the abstract check and the workload at
+seed 2), a whole `make signoff` with the new shift SDCs, and release 1.0
+(`signoff run --release`, which allows nothing open).
 
 ## Using it
 
