@@ -438,6 +438,13 @@ that the Performance section allows. The engine's own share of that handoff was
 the nominal 9 + 16 + 9 + 8 cycles, so the miss is the host's and the descriptor
 source's. No other seed paused, and their largest H + D + R was 217.
 
+A cycle trace of that handoff puts 16 of the engine's 42 cycles in the top (4 on
+the completion's way to ``cpl_``, 10 from ``cmd_`` to ``desc_req`` in the
+decoder, dispatch, stations and arbiter, 2 on the descriptor's way back) and 26
+in the tile. Merging stages of the top alone would remove at most 5 of them, by
+a reading of the RTL that was not built, so closing the 6 cycles of seed 2 in
+the design would change the tile as well.
+
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
 both benches and deadlocks in this phase. The 32-cycle ready limit fails it first,
