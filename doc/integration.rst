@@ -355,21 +355,21 @@ These figures are estimates, and a receiver should keep margin against them:
   typical corner only, so their arcs take a 10% derate either way at every
   corner instead of a slow or fast view.
 * The engine's own sign-off timing, which reads each tile as its abstract
-  Liberty. The model's tables depend on the output load only, so a change in
-  slew at a tile input or at its ``clk`` pin is not seen. The model has one
-  clock-to-output delay for each pin, that of the latest path, so where an
+  Liberty. The output tables depend on the output load only, and the model has
+  one clock-to-output delay for each pin, that of the latest path, so where an
   output is a select of two flops its earliest path is much shorter than the
   model says. The early library of each corner carries the earliest delay, and
   a top must read it for min analysis, or hold at that output is optimistic by
   up to 177 ps at SS. Our engine's flow and its sign-off read the model alone.
-  The setup and hold checks at the inputs hold the tile's clock insertion as a
-  fixed figure, which the engine's 5% derates do not reach, so they are
-  optimistic by a few percent of that insertion. The arcs are nominal: the slow and fast views of the tile of
-  ``tile_signoff_fifth``, written once more with the derates taken out of the
-  view session's constraints, came out the same as the hand-off views apart
-  from their header, so the view writer does not read the derates. Hold at the tile pins must therefore be judged by the flat
-  timing. The abstract check below measures how far the abstract is from flat
-  timing.
+  The output arcs are nominal (the view writer reads no derates) and leave the
+  top's derates to cover the tile's. The setup and hold checks of the inputs are
+  tables over the input's transition, measured with the tile's 5% derates and
+  an ideal ``clk`` edge, so a top that sets ``set_timing_derate -cell_check``
+  counts the derates twice, and the transition at the ``clk`` pin (55 ps from
+  our engine at SS) is not seen. An input or output with a long wire inside the
+  tile before its first cell appears as one lumped pin load. Hold at the tile
+  pins must therefore be judged by the flat timing. The abstract check below
+  measures how far the abstract is from flat timing.
 * The tile's clock latency that the engine's taps are balanced to, which is the
   mean of the tile alone from an ideal edge at its ``clk`` pin.
 * SS and FF parasitics, which are the one nominal RC corner of the platform.
@@ -397,34 +397,36 @@ fails.
      - largest difference at SS (setup, hold)
      - largest difference at FF (setup, hold)
    * - host
-     - +32.3 ps (``u_tile_3/host_wreq_ready``), +14.2 ps (``u_tile_5/host_rdat_data[95]``)
-     - +18.8 ps, +8.8 ps (passes)
+     - -11.4 ps (``u_tile_1/host_wreq_key[6]``), +11.3 ps (``u_tile_1/host_rreq_addr[16]``)
+     - -6.8 ps, +7.1 ps (passes)
    * - NoC
-     - +34.6 ps (``u_tile_3/noc_in_data[25]``), +22.5 ps (``u_tile_5/noc_in_data[114]``)
-     - +20.1 ps, +15.9 ps
+     - -26.3 ps (``u_tile_7/noc_in_data[114]``), +20.4 ps (``u_tile_5/noc_in_data[114]``)
+     - -8.7 ps, +8.5 ps (passes)
    * - control
-     - +51.9 ps (``u_tile_7/tcmd_data[121]``), +28.2 ps (``u_tile_5/tcmd_data[183]``)
-     - +24.8 ps, +20.2 ps
+     - -41.1 ps (``u_tile_1/tcpl_valid``), +24.7 ps (``u_tile_5/tcmd_data[183]``)
+     - -13.2 ps, +11.9 ps (``u_tile_5/tcmd_data[183]``)
    * - scan
-     - +124.7 ps (``u_tile_2/scan_in[1]``), -84.7 ps (``u_tile_6/scan_in[2]``)
-     - +81.7 ps, -48.3 ps
+     - -7.9 ps, +8.3 ps (passes)
+     - -4.4 ps, +5.0 ps (passes)
    * - reset
-     - +59.1 ps, -16.1 ps (``u_tile_2/rst_n``, ``u_tile_1/rst_n``)
-     - +41.1 ps, -12.1 ps
+     - +0.6 ps, +1.2 ps (passes)
+     - +1.9 ps, -0.9 ps (passes)
 
 A positive difference is slack that the abstract shows and the flat tile does not.
-These are the figures of the engine and tile of ``clean_signoff_first`` (``make
-handoff`` and ``make abstract-check`` at commit 16613cc with those databases).
-Only host hold at FF passes the 10 ps bar. Every worst pin is now an input: with
-the early library the outputs' hold differences fell from up to +172.9 ps at SS
-(``u_tile_1/host_rreq_key[15]``, ``engine_signoff_seventh``) to within the input
-figures above. At the inputs the abstract stays optimistic by up to 52 ps for
-setup and 28 ps for hold at SS, because the model sees neither the slew that the
-engine's wire gives a tile input nor the derates on the tile's own paths. An
-engine closed against the model alone missed hold by up to 10 ps at FF at the
-stations in the flat timing (``flat_timing_fourth``). Our engine flow therefore
-repairs hold from the tile's outputs with an early derate of 0.85 on the tile's
-arcs in place of 0.95, which left +4 ps at the stations in
+These are the figures of the engine and tile of ``clean_signoff_first`` with the
+views that have the input tables (run ``abstract_input_tables``). Before those
+tables the abstract was optimistic at the inputs by up to 52 ps for setup and
+28 ps for hold at SS in the classes other than scan, and by 125 ps at
+``scan_in``, because it saw neither the engine's transition at a tile input nor
+the tile's own derates. With the early library the outputs' hold differences
+had already fallen from up to +172.9 ps at SS (``u_tile_1/host_rreq_key[15]``,
+``engine_signoff_seventh``). What is left comes from long wires inside the tile
+between a pin and its first or last cell, which the model reduces to a lumped
+pin load: every input still more than 10 ps off has a pin capacitance above
+10 fF. An engine closed against the older model missed hold by up to 10 ps at
+FF at the stations in the flat timing (``flat_timing_fourth``). Our engine flow
+therefore repairs hold from the tile's outputs with an early derate of 0.85 on
+the tile's arcs in place of 0.95, which left +4 ps at the stations in
 ``flat_timing_fifth``. A top built against this abstract needs the flat timing,
 or a margin of that kind, for its hold at the tile pins.
 
@@ -473,7 +475,8 @@ Status
      - 1.46% VSS, 1.20% VDD with the tiles' power (run ``clean_signoff_first``),
        limit 2.0%; 1.88% for the two levels together
    * - abstract against flat timing
-     - with the early library, host hold passes at FF; every other class fails
-       at SS and FF (above)
+     - with the early library and the input tables, scan and reset pass at SS
+       and FF and host and NoC at FF; host, NoC and control fail at SS and
+       control at FF (above)
    * - open items
      - the rows of ``signoff/pending``

@@ -70,6 +70,8 @@ $(TILE_VIEWS)/sdm_tile.lef: $(TILE_VIEW_ODB)
 	for corner in slow typical fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+		$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_view_inputs.tcl RUN_LOG_NAME_STEM=view_inputs_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
 
 # The routed tile with the threshold swaps of the ECO step, which then finishes it again.

@@ -86,8 +86,8 @@ $(HANDOFF_TILE_SPEFS) $(HANDOFF_ENGINE_SPEFS):
 	mv $@.partial $@
 
 # TILE ABSTRACT
-# The flow's own view script, one corner a session, each with that corner's SPEF. The slow session
-# also writes the LEF.
+# The flow's own view scripts, one corner a session, each with that corner's SPEF. The slow session
+# also writes the LEF, and a second session a corner gives the inputs their derated checks.
 HANDOFF_TILE_LIBS = $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_ABSTRACT)/sdm_tile_$(role).lib)
 $(HANDOFF_TILE_LIBS): $(HANDOFF_ABSTRACT)/sdm_tile_%.lib: $(HANDOFF_TILE_ODB) $(HANDOFF)/sdm_tile/sdm_tile_%.spef
 	mkdir -p $(@D) $(HANDOFF_WORK)
@@ -95,6 +95,9 @@ $(HANDOFF_TILE_LIBS): $(HANDOFF_ABSTRACT)/sdm_tile_%.lib: $(HANDOFF_TILE_ODB) $(
 	$(TILE_ORFS) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(abspath $(HANDOFF_WORK))/orfs run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_views.tcl \
 		RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* VIEW_ODB=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) VIEW_DIR=$(abspath $(@D)) \
 		> $(HANDOFF_WORK)/views_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$*.log; exit 1; }
+	$(TILE_ORFS) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(abspath $(HANDOFF_WORK))/orfs run RUN_SCRIPT=$(FLOW_SCRIPTS)/tile_view_inputs.tcl \
+		RUN_LOG_NAME_STEM=view_inputs_$* VIEW_CORNER=$* VIEW_ODB=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) VIEW_DIR=$(abspath $(@D)) \
+		> $(HANDOFF_WORK)/view_inputs_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/view_inputs_$*.log; exit 1; }
 	test -s $@
 
 $(HANDOFF_ABSTRACT)/sdm_tile.lef $(HANDOFF_ABSTRACT)/sdm_tile_slow.sdc $(HANDOFF_ABSTRACT)/sdm_tile_clock_slow.txt \

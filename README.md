@@ -33,8 +33,9 @@ reference that the shift SDC chose with `scan_en` already held at 1. The shift
 SDCs now choose it first, and the flat timing in `shift` passed at SS and FF on
 the same databases (run `flat_timing_shift_reference`); no whole `make signoff`
 has run with them yet. Two items of our own stand in `signoff/pending`: the
-tile abstract differs from the flat tile by more than 10 ps in every port class
-but one, and the engine's workload needs 33.08 cycles per block at one of five
+tile abstract, whose input checks now carry the tile's derates and the input
+transition, still differs from the flat tile by more than 10 ps in three port
+classes at SS and one at FF (run `abstract_input_tables`), and the engine's workload needs 33.08 cycles per block at one of five
 seeds, whose host and descriptor timing lie outside what the specification's
 Performance section asks of them. Release 1.0 has not been made.
 
@@ -96,7 +97,7 @@ Python 3.
 | `make bench-tile`, `bench-engine` | `signoff run --only lock,design,bench`, then the mutants, then coverage, each in its own folder |
 | `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage |
 | `make tile-closed`, `engine-closed` | the routed level, then the ECO step (threshold-voltage swaps on the routed database, `flow/eco_swap.tcl`) and the final steps again |
-| `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step |
+| `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step, with input checks measured over the input transition in a second session |
 | `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
 | `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks (about 4 h 40 min on 15 cores, `clean_signoff_first`) |
