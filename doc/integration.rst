@@ -423,7 +423,12 @@ had already fallen from up to +172.9 ps at SS (``u_tile_1/host_rreq_key[15]``,
 ``engine_signoff_seventh``). What is left comes from long wires inside the tile
 between a pin and its first or last cell, which the model reduces to a lumped
 pin load: every input still more than 10 ps off has a pin capacitance above
-10 fF. An engine closed against the older model missed hold by up to 10 ps at
+10 fF. The flow now places each port buffer at its pin. On a tile built that
+way (run ``tile_port_buffers``, with the same engine) every input agrees within
+4.5 ps at SS, FF passes but for 10.1 ps of setup at the reset pin of
+``u_tile_3``, and at SS the outputs remain, the abstract putting every tile's
+outputs 9 ps later than flat on average (12.8 ps at most), with 17.0 ps of setup
+at that reset pin. An engine closed against the older model missed hold by up to 10 ps at
 FF at the stations in the flat timing (``flat_timing_fourth``). Our engine flow
 therefore repairs hold from the tile's outputs with an early derate of 0.85 on
 the tile's arcs in place of 0.95, which left +4 ps at the stations in

@@ -774,6 +774,13 @@ above and below the prefetch buffers, and ``clk`` at the middle of the north
 edge. Signals use M1 to M5. The grid is M1 and M2 rails with M5 straps, and the
 supply pins are the M5 straps.
 
+Each port buffer stands at the core edge beside its pin. Global placement pulls
+a port buffer towards its loads, in one tile up to 153 um from its pin, and the
+wire before it is then driven from the top and seen in the tile's timing model
+only as a lumped pin load. After global placement every buffer on a port net is
+therefore moved to its pin, and detailed placement legalizes it
+(``tile_port_buffers``).
+
 Top
 ~~~
 

@@ -396,3 +396,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``tile_port_buffers`` (port buffers at the pins, 4 and 6 threads)
+     - tile
+     - GDS, ECO, sign-off timing only
+     - +10.6 (sign-off timing; +0.3 on global routes)
+     - 0
+     - +0.7 FF (-5.8 before the ECO)
+     - 0
+     - 0
+     - 55.4% of the core with the tap cells (floorplan check)

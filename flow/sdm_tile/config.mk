@@ -59,7 +59,7 @@ export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_gpl.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 0
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
