@@ -108,9 +108,46 @@ later than flat by 9.0 ps on average in setup and 8.1 ps in hold (12.8 ps at
 most), the same in all eight contexts, and the reset pin of ``u_tile_3`` alone,
 which the other seven contexts meet within 1.3 ps. Neither was diagnosed further.
 
+Engine on this tile to global routing
+-------------------------------------
+
+The engine was then built on this tile's views (input tables included) from
+synthesis to global routing at 4 threads, against engine run ``clean_signoff_first``
+at 8. It does not close there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the end of global routing
+     - ``clean_signoff_first``
+     - this tile and its views
+   * - setup, SS
+     - +0.7 ps
+     - -6.2 ps (TNS -33.9), ``host7_wreq_ready`` to ``u_tile_7/host_wreq_ready``
+   * - hold, FF
+     - -0.6 ps (TNS -1.4)
+     - -8.9 ps (TNS -303.5), ``u_fetch_arb/fetch_rsp_data`` inputs
+   * - hold buffers inserted
+     - 812
+     - 769
+   * - wire length
+     - 907,169 um
+     - 905,294 um
+
+The setup miss is a top port to a tile pin, which the new input tables make
+the engine see with the tile's derates and the input's transition; with the old
+views the same class already failed by 7.8 ps on the routed engine once the new
+tables were read (``abstract_input_tables``). The hold miss is at the top's own
+input registers, which the engine repairs with 10 ps more than their budget,
+and where the repair stopped at -11.3 ps before recovering to -8.9 ps. The top's
+register taps came out up to 14 ps later against the tiles than in
+``clean_signoff_first`` (``gates_u_fetch_arb_0`` +45.3 ps at SS against +32.7 ps),
+which would explain more hold at those inputs; it was not diagnosed further.
+The ECO step of that run repaired 7.2 ps of hold with 269 swaps.
+
 Not run
 -------
 
 No whole sign-off of this tile (DRC, LVS, power, IR, gatesim and the rest), no
 flat timing, and no engine routed on it. The flow change goes into the next
-``make signoff``.
+``make signoff``, whose engine must first close the two misses above.
