@@ -454,7 +454,13 @@ Status
        (setup +15.6 ps, hold +2.3 ps, ``levels`` passed on the tile's run), each
        after the threshold-swap ECO step. Every own check of the target passed
        but the flat timing at FF in ``shift``, which passed once the shift SDCs
-       chose their port reference before holding ``scan_en`` at 1 (below)
+       chose their port reference before holding ``scan_en`` at 1 (below). A
+       second clean run of commit 15c392b (``clean_signoff_second``) passed the
+       tile again (setup +8.8 ps, hold +5.4 ps) and failed the engine on clock
+       slew at TT (61.8 ps at four register pins of one leaf, limit 60 ps),
+       with setup +16.3 ps and hold +4.7 ps. The flow has since changed
+       (port buffers at the tile's pins, input tables in the views) and has not
+       been built through
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)

@@ -405,3 +405,39 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 55.4% of the core with the tap cells (floorplan check)
+   * - ``tile_port_buffers`` (engine on that tile and its views, 4 threads)
+     - engine
+     - global routing with repairs
+     - -6.2 (TNS -33.9)
+     - -33.9
+     - -8.9 FF (TNS -303.5)
+     - 0
+     - not run
+     - not read
+   * - ``clean_signoff_second`` (``make signoff`` from a clean clone of commit 15c392b, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +8.8 (sign-off, extracted; +1.9 on global routes, +10.7 before the ECO)
+     - 0
+     - +5.4 FF (+1.1 before the ECO)
+     - 0
+     - 0
+     - 55.6% of the core with the tap cells (floorplan check)
+   * - ``clean_signoff_second`` (engine, on that tile)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF FAIL (clock slew 61.8 ps at TT)
+     - +16.3 (sign-off, extracted; +0.1 on global routes)
+     - 0
+     - +4.7 FF (-1.3 on global routes, -3.7 before the ECO)
+     - 0
+     - 1 (sign-off DRC passed)
+     - 5,985 (own cells)
+   * - ``clean_signoff_second`` (flat timing of that pair)
+     - engine with eight tiles
+     - flat timing, SS and FF, both modes; PASS
+     - +6 (tiles), +31 (top), SS ``func``
+     - 0
+     - +1 FF (``u_tile_4``), 0.0 (top, FF ``shift``)
+     - not run
+     - not run
+     - not read

@@ -23,21 +23,25 @@ against about 22,000, with one SGL walker.
 **Not signed off.** A `make signoff` from a clean clone of commit 1c4a8f8 (run
 `clean_signoff_first`, 4 h 51 min) rebuilt both levels from synthesis to GDS with
 their ECO steps and gave SIGNOFF PASS for `sdm_tile` (27 checks) and for
-`sdm_engine` (28 checks, `levels` included). The lock check read N/A in the clone
-and passed in the checkout. Of our own checks in the target, the scan shift
-through every chain of both final netlists, the four-state check, tile
-utilization (55.6%), channel widths and the SLVT share passed, and so did the
-flat timing of all eight contexts in `func` at SS and FF and in `shift` at SS.
-The flat timing at FF in `shift` missed hold by up to 6.2 ps, against a port
-reference that the shift SDC chose with `scan_en` already held at 1. The shift
-SDCs now choose it first, and the flat timing in `shift` passed at SS and FF on
-the same databases (run `flat_timing_shift_reference`); no whole `make signoff`
-has run with them yet. Two items of our own stand in `signoff/pending`: the
-tile abstract, whose input checks now carry the tile's derates and the input
-transition, still differs from the flat tile by more than 10 ps in three port
-classes at SS and one at FF (run `abstract_input_tables`), and the engine's workload needs 33.08 cycles per block at one of five
-seeds, whose host and descriptor timing lie outside what the specification's
-Performance section asks of them. Release 1.0 has not been made.
+`sdm_engine` (28 checks, `levels` included); of our own checks only the flat
+timing at FF in `shift` failed, by 6.2 ps of hold, against a port reference that
+the shift SDC chose with `scan_en` already held at 1. The shift SDCs now choose
+it first, and on the same databases the flat timing in `shift` passed at SS and
+FF (run `flat_timing_shift_reference`). A second `make signoff`, from a clean
+clone of commit 15c392b with that change (run `clean_signoff_second`), gave
+SIGNOFF PASS for the tile again, but the engine, built on a tile whose detailed
+route came out differently, failed `clocks`: 61.8 ps of clock slew at TT on four
+register pins of one leaf, against 60 ps. Every own check passed in that run, the flat timing of all eight contexts in both modes at SS and FF included (hold at FF +1 ps in the tiles, 0.0 ps at the top in `shift`). That miss stands in
+`signoff/pending` with two items of our own: the tile abstract, whose input
+checks now carry the tile's derates and the input transition, still differs
+from the flat tile by more than 10 ps in some port classes (runs
+`abstract_input_tables` and `tile_port_buffers`), and the engine's workload
+needs 33.08 cycles per block at one of five seeds, whose host and descriptor
+timing lie outside what the specification's Performance section asks of them.
+Since that run the flow places the tile's port buffers at their pins and writes
+the tile's input checks over the input transition; no whole `make signoff` has
+run on these, and an engine built on them to global routing missed setup by
+6.2 ps and hold by 8.9 ps (`tile_port_buffers`). Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ Performance section asks of them. Release 1.0 has not been made.
 | flat timing, eight contexts, SS and FF, `shift` | no violation | hold +1 ps tiles, +2 ps top (FF); setup +1,927 ps tiles, +342 ps top (SS) | `flat_timing_shift_reference` |
 | clock insertion through the hierarchy | at most 595 ps | 547 ps (SS), 403 ps (FF) | `clean_signoff_first` |
 | clock skew through the hierarchy | at most 100 ps | 85 ps (SS), 75 ps (FF) | `clean_signoff_first` |
-| clock pin slew | at most 60 ps | 39.1 ps tile, 43.5 ps engine (TT) | `clean_signoff_first` |
+| clock pin slew | at most 60 ps | 39.1 ps tile, 43.5 ps engine (TT); **61.8 ps engine at four pins in the second clean run** | `clean_signoff_first`, `clean_signoff_second` |
 | static IR drop | 1.0% tile, 2.0% top, 3% together | 0.42% VSS, 0.38% VDD tile; 1.46% VSS, 1.20% VDD top with the tiles' power | `clean_signoff_first` |
 | SLVT share | at most 28% of cells | 18.2% tile, 9.3% engine, 17.3% assembled | `slvt-check` in `clean_signoff_first` |
 | coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `clean_signoff_first` |
@@ -79,9 +83,14 @@ both levels (`clean_signoff_first`);
 the hand-off folder of both levels with an early timing library of the tile for
 each corner (`make handoff`); CI.
 
-Open: the two rows of `signoff/pending` (the abstract check and the workload at
-seed 2), a whole `make signoff` with the new shift SDCs, and release 1.0
-(`signoff run --release`, which allows nothing open).
+Open: the rows of `signoff/pending` (the engine's clock slew in
+`clean_signoff_second`, the abstract check and the workload at seed 2), the
+engine's closure on the tile with its port buffers at the pins and the new
+views (setup and hold at global routing, `tile_port_buffers`), a whole
+`make signoff` of the present flow, and release 1.0 (`signoff run --release`,
+which allows nothing open). The engine holds the next work: margin on its clock
+leaves and on hold at the stations, which both came within 2 ps of their limits
+in one of the two clean runs.
 
 ## Using it
 
@@ -100,7 +109,7 @@ Python 3.
 | `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step, with input checks measured over the input transition in a second session |
 | `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
-| `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks (about 4 h 40 min on 15 cores, `clean_signoff_first`) |
+| `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks (4 h 51 min on 15 cores in `clean_signoff_first`, 5 h 23 min in `clean_signoff_second` beside other runs) |
 | `make flat-timing-all` | flat timing of the engine with eight tiles, SS and FF, both modes |
 | `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
 | `make tile-image`, `engine-image` | the layout picture of a stage |
@@ -112,8 +121,8 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit 3a042fc in
-14 minutes. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all nine steps passed on commit cb16920 in
+16 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 20 of 20 (`clean_signoff_first`). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
