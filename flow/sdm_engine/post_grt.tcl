@@ -99,6 +99,13 @@ reroute repair_timing {
 # missed setup by up to 24 ps at SS once the platform values were back (engine run 16).
 # The tile's view gives each output one clock-to-output arc, that of its latest path, so hold from a
 # tile output is repaired against a tile that is earlier by TILE_EARLY_DERATE (see config.mk).
+# The low values also shorten the clock wires, and a capture clock with a long wire then looks earlier
+# than it is: on the engine of run tile_port_buffers hold was met here by 5 ps and missed by 8.9 ps
+# with the platform values back, from station 3 to u_fetch_arb/entry_addr, whose tap ends in 44 ps of
+# wire. A second repair therefore runs on the platform values. It keeps the margins of the inputs and
+# the tiles but repairs only to zero, since these values are already the pessimistic side for such
+# paths: with HOLD_SLACK_MARGIN it put 666 more buffers on 752 endpoints, 474 of them met, and to zero
+# 227 buffers on 278 endpoints.
 reroute repair_hold {
   foreach {layer resistance capacitance} {
     M2 4.62311E-02 0.132
@@ -114,9 +121,14 @@ reroute repair_hold {
   set_input_delay {*}$outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] $margin_inputs
   estimate_parasitics -global_routing
   repair_timing_helper -hold
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -global_routing
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) 0
+  repair_timing_helper -hold
+  set ::env(HOLD_SLACK_MARGIN) $margin
   set_input_delay {*}$outside -min 0 $margin_inputs
   set_timing_derate -early 0.95 -cell_delay [get_lib_cells */sdm_tile]
-  source $::env(LAYER_PARASITICS_FILE)
 }
 
 # REPORT
