@@ -61,15 +61,23 @@ engine-eco-finish:
 ECO_SETUP_TARGET ?= 5
 ECO_HOLD_TARGET ?= 5
 
+# The step runs once for each detailed route. make signoff reaches it twice, once for the tile's own
+# sign-off and once through the engine's views, and a second run rewrote the tile's final files while
+# the tile's sign-off was reading them (clean_signoff_second). It is skipped where the swap list is
+# newer than the routed database and the final database newer than the list.
 define level_swap
 .PHONY: $(1)-eco-swap
 $(1)-eco-swap:
-	test -f $(2)/5_route_pre_swap.odb || cp $(2)/5_route.odb $(2)/5_route_pre_swap.odb
-	test -f $(2)/6_final_pre_swap.spef || cp $(2)/6_final.spef $(2)/6_final_pre_swap.spef
-	$(3) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap \
-		ECO_INPUT=$(2)/5_route_pre_swap.odb ECO_SPEF=$(2)/6_final_pre_swap.spef ECO_OUTPUT=$(2)/5_route.odb \
-		ECO_SWAPS=$(2)/5_5_swaps.csv ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
-	$(3) do-finish do-gds
+	if [ $(2)/5_5_swaps.csv -nt $(2)/5_3_fillcell.odb ] && [ $(2)/6_final.odb -nt $(2)/5_5_swaps.csv ]; then \
+		echo "$(1): threshold swaps are newer than the route, not run again"; \
+	else \
+		[ $(2)/5_route_pre_swap.odb -nt $(2)/5_3_fillcell.odb ] || cp $(2)/5_route.odb $(2)/5_route_pre_swap.odb; \
+		[ $(2)/6_final_pre_swap.spef -nt $(2)/5_3_fillcell.odb ] || cp $(2)/6_final.spef $(2)/6_final_pre_swap.spef; \
+		$(3) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_swap \
+			ECO_INPUT=$(2)/5_route_pre_swap.odb ECO_SPEF=$(2)/6_final_pre_swap.spef ECO_OUTPUT=$(2)/5_route.odb \
+			ECO_SWAPS=$(2)/5_5_swaps.csv ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) && \
+		$(3) do-finish do-gds; \
+	fi
 endef
 $(eval $(call level_swap,tile,$(TILE_ECO_RESULTS),$(TILE_ECO_ORFS)))
 $(eval $(call level_swap,engine,$(ENGINE_RESULTS),$(ENGINE_ORFS)))
