@@ -43,14 +43,17 @@ ci: model-test bench tile-ci early-tile early-engine
 # Every level from a clean checkout to GDS, the sign-off command on each, then the checks of our own.
 # The tile's sign-off runs beside the engine's flow, which reads only the tile's views. Each part
 # runs whatever the one before gave, and the target fails at the end if any part failed.
+# The engine's flow is told that the tile is closed (TILE_VIEW_STAGE empty), because the flow's
+# finish step writes the tile's GDS again whenever it is called, and did so while the tile's
+# sign-off was running (clean_signoff_third).
 .PHONY: own-checks signoff-tile-run
 SIGNOFF_LOGS = build/signoff-logs
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory tile-closed || status=1; \
+	$(MAKE) --no-print-directory tile-views || status=1; \
 	{ $(MAKE) --no-print-directory signoff-tile-run > $(SIGNOFF_LOGS)/sdm_tile.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/sdm_tile.status; } & \
-	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-engine TILE_VIEW_STAGE= || status=1; \
 	wait; \
 	cat $(SIGNOFF_LOGS)/sdm_tile.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/sdm_tile.status)" = 0 ] || status=1; \
