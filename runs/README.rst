@@ -441,3 +441,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``engine_grt_hold_two_passes`` (engine on the tile of ``tile_port_buffers``, second hold repair to 5 ps, 6 threads)
+     - engine
+     - global routing with repairs
+     - -6.2 (TNS -33.9)
+     - -33.9
+     - +4.8 FF
+     - not read
+     - not run
+     - not read
+   * - ``engine_grt_hold_two_passes`` (the same with wide leaves in the shared column, 4 threads)
+     - engine
+     - global routing with repairs
+     - -6.2 (TNS -33.9)
+     - -33.9
+     - +4.9 FF
+     - 0
+     - not run
+     - not read
