@@ -56,8 +56,9 @@ Sign-off failed ``clocks``::
 
 The pin hangs on the leaf ``clknet_2_1__leaf_u_cmd_decode/_3080_``, a BUFx24 with
 13 sinks here and 12 in ``clean_signoff_first``. The tree is built to the limit
-at SS, where it passed, and the check reads TT; why the same tree step gives a
-slower leaf after this route was not diagnosed.
+at SS, and the check reads TT; read later on this layout, the pin had 63.2 ps at
+SS as well. The leaf's route, 2.5 times as slow as its estimate, is taken apart
+in ``engine_grt_hold_two_passes``.
 
 Figures
 -------
