@@ -183,21 +183,6 @@ foreach pass {1 2} {
   }
   detailed_placement
 }
-# LEAF WIRES OF THE SHARED COLUMN
-# In the column the router took a leaf of u_cmd_decode (13 sinks over 14 x 32 um, 25 ps of slew
-# estimated) over 81 um of M2 to M4 with 57 vias, and it read 63 ps at SS (clean_signoff_second),
-# where no station leaf of 20 sinks over up to 90 um read more than 39 ps. The column's leaves are
-# drawn twice as wide, which halves their resistance, and the stations' keep the default.
-create_ndr -name clock_leaf -width {M2:M5 *2}
-set leaf_rule [$block findNonDefaultRule clock_leaf]
-set wide 0
-dict for {net pins} [register_leaves] {
-  if {[string match station_* [tap_of [lindex $pins 0]]]} continue
-  $net setNonDefaultRule $leaf_rule
-  incr wide
-}
-puts "Clock: $wide leaves of the shared column drawn twice as wide"
-
 foreach corner {slow fast} {
   set pins [dict values [dict get $tile_pins $corner]]
   puts [format "Clock: tile pins at %.1f to %.1f ps (%s)" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $corner]
