@@ -459,3 +459,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - not read
+   * - ``clean_signoff_third`` (tile built at commit 67b3911, ``make signoff`` from commit c5825c0, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF FAIL (hold -0.1 ps at FF)
+     - +8.7 (sign-off, extracted; +6.5 before the ECO)
+     - 0
+     - -0.1 FF (-1.6 before the ECO, +10.1 on global routes at that endpoint)
+     - 0
+     - 0
+     - not measured (own checks not run)
+   * - ``clean_signoff_third`` (engine, on that tile, wide column leaves)
+     - engine
+     - detailed routing, stopped in its fourth pass
+     - -3.3 (TNS -12.9) on global routes
+     - -12.9
+     - +0.1 FF on global routes
+     - 0
+     - 10,249 after the third pass (7,496 rect-only)
+     - not read

@@ -59,8 +59,9 @@ The second repair to 5 ps started from 752 endpoints below that margin, 474 of
 them met. Run alone on the database of ``tile_port_buffers`` (repair only, no
 routing), a second repair to zero found 278 endpoints, the worst -13.2 ps with
 the inputs' margin, and fixed them with 227 buffers. The flow takes that form.
-It has not been through global routing itself; ``clean_signoff_third`` is its
-first run.
+In ``clean_signoff_third`` it found 153 endpoints and fixed them with 148
+buffers, leaving +0.1 ps at FF on global routes; that run stopped in detailed
+routing, so the repair has not been seen through extraction.
 
 The setup miss is the one of ``tile_port_buffers``: ``host7_wreq_ready`` to
 ``u_tile_7``, a port, its port buffer and the tile pin, with nothing the repair
@@ -100,10 +101,12 @@ A tree built with ``-sink_clustering_max_diameter 25`` in place of 40 came out
 identical to the one before (same taps, same figures), so the tree builder's
 clusters were already within it; that change was dropped.
 
-The balance now gives every leaf of the shared column (389 nets, the stations'
+The balance then gave every leaf of the shared column (389 nets, the stations'
 excluded) a rule of twice the width on M2 to M5, which halves its resistance.
-At global routing that left overflow at 0 and the wire length within 0.01%. The
-routed slew of these leaves is first read in ``clean_signoff_third``.
+At global routing that left overflow at 0 and the wire length within 0.01%, but
+in ``clean_signoff_third`` the detailed router could not draw the wide leaves
+on ASAP7's rect-only layers (7,496 ``Rect Only`` markers after its third pass),
+and the rule was taken out again. The leaves' slew has no fix in the flow.
 
 Also read
 ---------

@@ -14,15 +14,15 @@ sdm_engine,synth_cells,22336
 sdm_engine,timed_endpoints,49656
 sdm_engine,wire_length_um,832813
 sdm_tile,bench_cycles_per_block,33
-sdm_tile,cell_area_um2,6641.79
+sdm_tile,cell_area_um2,6587.65
 sdm_tile,core_area_um2,21230.8
 sdm_tile,die_area_um2,21882.4
 sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
-sdm_tile,hold_slack_ns,0.005384
+sdm_tile,hold_slack_ns,-0.000109
 sdm_tile,period_ns,0.888
-sdm_tile,power_mw,45.8096
-sdm_tile,setup_slack_ns,0.008811
+sdm_tile,power_mw,45.9903
+sdm_tile,setup_slack_ns,0.00867
 sdm_tile,synth_cells,40861
 sdm_tile,timed_endpoints,35622
-sdm_tile,wire_length_um,360899
+sdm_tile,wire_length_um,356456
