@@ -458,9 +458,12 @@ Status
        second clean run of commit 15c392b (``clean_signoff_second``) passed the
        tile again (setup +8.8 ps, hold +5.4 ps) and failed the engine on clock
        slew at TT (61.8 ps at four register pins of one leaf, limit 60 ps),
-       with setup +16.3 ps and hold +4.7 ps. The flow has since changed
-       (port buffers at the tile's pins, input tables in the views) and has not
-       been built through
+       with setup +16.3 ps and hold +4.7 ps. A third run
+       (``clean_signoff_third``), the first with the port buffers at the
+       tile's pins and the input tables in the views, failed the tile by 0.1 ps
+       of hold at FF on ``fetch_rsp_data[27]`` (setup +8.7 ps, every other
+       check passed) and was stopped in the engine's detailed routing, so the
+       present flow has no engine sign-off yet
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)

@@ -38,10 +38,16 @@ from the flat tile by more than 10 ps in some port classes (runs
 `abstract_input_tables` and `tile_port_buffers`), and the engine's workload
 needs 33.08 cycles per block at one of five seeds, whose host and descriptor
 timing lie outside what the specification's Performance section asks of them.
-Since that run the flow places the tile's port buffers at their pins and writes
-the tile's input checks over the input transition; no whole `make signoff` has
-run on these, and an engine built on them to global routing missed setup by
-6.2 ps and hold by 8.9 ps (`tile_port_buffers`). Release 1.0 has not been made.
+Since that run the flow places the tile's port buffers at their pins, writes
+the tile's input checks over the input transition, and repairs the engine's hold
+a second time after global routing, on the platform's wire values
+(`engine_grt_hold_two_passes`). A third `make signoff` (run
+`clean_signoff_third`, tile built at commit 67b3911, the rest from c5825c0) gave
+the tile SIGNOFF FAIL by 0.1 ps of hold at FF on one input, where every cell of
+the path was already the slowest twin, and its engine, drawn with wide clock
+leaves that ASAP7's rect-only layers do not allow, was stopped in detailed
+routing; the flow has dropped those leaves. The tile's hold miss is a fourth row
+of `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -84,13 +90,12 @@ the hand-off folder of both levels with an early timing library of the tile for
 each corner (`make handoff`); CI.
 
 Open: the rows of `signoff/pending` (the engine's clock slew in
-`clean_signoff_second`, the abstract check and the workload at seed 2), the
-engine's closure on the tile with its port buffers at the pins and the new
-views (setup and hold at global routing, `tile_port_buffers`), a whole
-`make signoff` of the present flow, and release 1.0 (`signoff run --release`,
-which allows nothing open). The engine holds the next work: margin on its clock
-leaves and on hold at the stations, which both came within 2 ps of their limits
-in one of the two clean runs.
+`clean_signoff_second`, the tile's hold at one input in `clean_signoff_third`,
+the abstract check and the workload at seed 2), a whole `make signoff` of the
+present flow through both sign-offs and our own checks, and release 1.0
+(`signoff run --release`, which allows nothing open). The next work is the
+tile's port registers against the mean clock arrival (the late leaf of
+`clean_signoff_third`), then a whole run.
 
 ## Using it
 
@@ -109,7 +114,7 @@ Python 3.
 | `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step, with input checks measured over the input transition in a second session |
 | `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
-| `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks (4 h 51 min on 15 cores in `clean_signoff_first`, 5 h 23 min in `clean_signoff_second` beside other runs) |
+| `make signoff` | every level from a clean checkout through GDS and `signoff run`, then our own checks (4 h 51 min on 15 cores in `clean_signoff_first`, 5 h 23 min in `clean_signoff_second` beside other runs); the tile is closed and its views written once, before its sign-off starts beside the engine's flow |
 | `make flat-timing-all` | flat timing of the engine with eight tiles, SS and FF, both modes |
 | `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
 | `make tile-image`, `engine-image` | the layout picture of a stage |
@@ -121,8 +126,8 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit cb16920 in
-16 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all nine steps passed on commit 0fe32da in
+18 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 20 of 20 (`clean_signoff_first`). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
