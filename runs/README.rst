@@ -477,3 +477,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 10,249 after the third pass (7,496 rect-only)
      - not read
+   * - ``clean_signoff_third`` (engine, the same global routes with the wide rule taken off the leaves)
+     - engine
+     - detailed routing, 0 markers; finish step not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read

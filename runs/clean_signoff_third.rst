@@ -123,6 +123,26 @@ the wide leaves out of the flow (commit 71fe3c5). The slew of the column's leave
 ``clean_signoff_second``: one leaf over the limit in one of two runs, with a
 cause that the estimate cannot see.
 
+Engine route without the wide leaves
+------------------------------------
+
+After the run was stopped, the rule was taken off the 389 leaves of the run's
+global-routing database (``setNonDefaultRule NULL``, nothing else changed) and
+the flow's detailed routing ran on it at 8 threads, with the machine otherwise
+idle. It converged as ``clean_signoff_second`` had, in 67.6 minutes (peak
+23.6 GB)::
+
+    Number of violations = 11330.
+    Number of violations = 1102.
+    Number of violations = 535.
+    Number of violations = 11.
+    Number of violations = 0.
+
+The flow's finish step was still extracting when this record was written, so
+this database has no timing, threshold swaps or sign-off yet, and it is not the
+product of a committed flow (its tree and global routes carry the wide rule's
+guides).
+
 Not run
 -------
 
