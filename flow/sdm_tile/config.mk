@@ -107,4 +107,6 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # ROUTING
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_grt.tcl
+# Hold of the inputs on global routes, in ps over HOLD_SLACK_MARGIN (post_grt.tcl)
+export INPUT_HOLD_MARGIN = 10
