@@ -486,3 +486,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - not read
+   * - ``tile_input_hold`` (trial from the clock tree of ``clean_signoff_third``, commit 113a9d2, 6 threads)
+     - tile
+     - GDS, ECO and sign-off, SIGNOFF FAIL only on the stale pending hold row
+     - +10.4 (sign-off, extracted)
+     - 0
+     - +4.9 FF (-2.9 before the ECO)
+     - 0
+     - 0
+     - 11,698 (55.47%)
+   * - ``clean_signoff_fourth`` (``make signoff`` of commit 84ab2f7, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF FAIL only on the stale pending hold row
+     - +8.8 (sign-off, extracted)
+     - 0
+     - +2.2 FF (-4.0 before the ECO)
+     - 0
+     - 0
+     - 11,675 (55.36%)
