@@ -397,43 +397,49 @@ fails.
      - largest difference at SS (setup, hold)
      - largest difference at FF (setup, hold)
    * - host
-     - -11.4 ps (``u_tile_1/host_wreq_key[6]``), +11.3 ps (``u_tile_1/host_rreq_addr[16]``)
-     - -6.8 ps, +7.1 ps (passes)
+     - +1.1 ps (``u_tile_5/host_wdat_valid``), +2.2 ps (``u_tile_5/host_rdat_data[114]``)
+     - +1.8 ps, +1.8 ps
    * - NoC
-     - -26.3 ps (``u_tile_7/noc_in_data[114]``), +20.4 ps (``u_tile_5/noc_in_data[114]``)
-     - -8.7 ps, +8.5 ps (passes)
+     - +1.1 ps (``u_tile_5/noc_out_ctx[5]``), +3.1 ps (``u_tile_7/noc_in_data[111]``)
+     - +1.9 ps, +1.8 ps
    * - control
-     - -41.1 ps (``u_tile_1/tcpl_valid``), +24.7 ps (``u_tile_5/tcmd_data[183]``)
-     - -13.2 ps, +11.9 ps (``u_tile_5/tcmd_data[183]``)
+     - -1.5 ps, +4.5 ps (``u_tile_2/fetch_rsp_data[80]``)
+     - +1.8 ps, +1.8 ps
    * - scan
-     - -7.9 ps, +8.3 ps (passes)
-     - -4.4 ps, +5.0 ps (passes)
+     - +2.4 ps, +2.0 ps
+     - +1.9 ps, +1.4 ps
    * - reset
-     - +0.6 ps, +1.2 ps (passes)
-     - +1.9 ps, -0.9 ps (passes)
+     - +0.6 ps, +1.3 ps
+     - +1.8 ps, -0.7 ps
 
 A positive difference is slack that the abstract shows and the flat tile does not.
-These are the figures of the engine and tile of ``clean_signoff_first`` with the
-views that have the input tables (run ``abstract_input_tables``). Before those
-tables the abstract was optimistic at the inputs by up to 52 ps for setup and
-28 ps for hold at SS in the classes other than scan, and by 125 ps at
-``scan_in``, because it saw neither the engine's transition at a tile input nor
-the tile's own derates. With the early library the outputs' hold differences
-had already fallen from up to +172.9 ps at SS (``u_tile_1/host_rreq_key[15]``,
-``engine_signoff_seventh``). What is left comes from long wires inside the tile
-between a pin and its first or last cell, which the model reduces to a lumped
-pin load: every input still more than 10 ps off has a pin capacitance above
-10 fF. The flow now places each port buffer at its pin. On a tile built that
-way (run ``tile_port_buffers``, with the same engine) every input agrees within
-4.5 ps at SS, FF passes but for 10.1 ps of setup at the reset pin of
-``u_tile_3``, and at SS the outputs remain, the abstract putting every tile's
-outputs 9 ps later than flat on average (12.8 ps at most), with 17.0 ps of setup
-at that reset pin. An engine closed against the older model missed hold by up to 10 ps at
-FF at the stations in the flat timing (``flat_timing_fourth``). Our engine flow
-therefore repairs hold from the tile's outputs with an early derate of 0.85 on
-the tile's arcs in place of 0.95, which left +4 ps at the stations in
-``flat_timing_fifth``. A top built against this abstract needs the flat timing,
-or a margin of that kind, for its hold at the tile pins.
+These are the figures of the tile and engine of ``tile_port_buffers``, whose port
+buffers stand at the tile pins, with views written by the present scripts and
+the check's present script (run ``abstract_output_load``); every class passes at
+both corners, and the mean of every class is within 1.6 ps. The scripts' own
+sessions were run by hand on that run's hand-off folder; ``make handoff`` and
+``make abstract-check`` have not yet been run with them.
+
+Three causes were found on the way. The first views had one scalar setup and
+hold value at each input, so they saw neither the engine's transition at a tile
+input nor the tile's own derates, and were optimistic by up to 52 ps for setup
+and 125 ps at ``scan_in`` (run ``abstract_input_tables``). Long wires between a
+pin and its first or last cell inside the tile were reduced to a lumped pin
+load, until the flow placed each port buffer at its pin (``tile_port_buffers``).
+The tile's own ``set_load 4 [all_outputs]`` was added by the view writer to
+every point of every output's load table, which put the outputs 12.8 ps late at
+SS and 6.5 ps at FF, and the views are now written without it. The check also
+reads each pin's slack as a property, which counted the clock reconvergence
+pessimism removal twice at ``u_tile_4/fetch_req_valid`` (26 ps), so the removal
+is off in both views, where it would give both the same credit.
+
+An engine closed against the older model missed hold by up to 10 ps at FF at the
+stations in the flat timing (``flat_timing_fourth``). Our engine flow therefore
+repairs hold from the tile's outputs with an early derate of 0.85 on the tile's
+arcs in place of 0.95, which left +4 ps at the stations in
+``flat_timing_fifth``. That derate was set before the output load was taken out
+of the views and has not been revisited. A top built against this abstract still
+needs the flat timing for its hold at the tile pins.
 
 On the routed tile under a stand-in top the check already failed every class on
 hold at outputs, by up to 259 ps on ``noc_out``, from the one clock-to-output
@@ -489,8 +495,9 @@ Status
      - 1.46% VSS, 1.20% VDD with the tiles' power (run ``clean_signoff_first``),
        limit 2.0%; 1.88% for the two levels together
    * - abstract against flat timing
-     - with the early library and the input tables, scan and reset pass at SS
-       and FF and host and NoC at FF; host, NoC and control fail at SS and
-       control at FF (above)
+     - every class passes at SS and FF, within 4.5 ps, on the tile and engine of
+       ``tile_port_buffers`` with the present view and check scripts (run
+       ``abstract_output_load``); not yet run through ``make abstract-check`` on
+       a build made with them
    * - open items
      - the rows of ``signoff/pending``

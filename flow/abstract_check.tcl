@@ -104,6 +104,12 @@ if {$view eq "abstract"} {
 set_propagated_clock [all_clocks]
 puts "read $constraints, clocks propagated, port delays from $reference"
 
+# The clock paths that launch and capture a path through a tile pin part at the top's tree in both
+# views, so the pessimism removal gives both the same credit. It is off, because in the abstract view
+# the pin slack property counted that credit twice at u_tile_4/fetch_req_valid (678.96 ps against the
+# path's 652.68 ps with 25.91 ps of credit, run abstract_output_load), and the pins are read through it.
+sta::set_crpr_enabled 0
+
 # The SDC's set_load comes after the SPEF, and OpenSTA times those output nets right only once their
 # SPEF is read again.
 read_spef $spef

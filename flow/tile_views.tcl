@@ -13,10 +13,12 @@ if {$::env(VIEW_SPEF) ne ""} {
   set_wire_rc -clock -layer M5
 }
 
-# CONSTRAINTS WITHOUT DRIVERS
-# write_timing_model counts an input's driving cell into every arc, the clock's too, so the SDC is read without them.
+# CONSTRAINTS WITHOUT DRIVERS AND LOADS
+# write_timing_model counts an input's driving cell into every arc, the clock's too, and an output's
+# set_load into every point of its load table, so the SDC is read without them. With the 4 fF load
+# the outputs came out 12 ps late at SS and 6.5 ps at FF against the flat engine (run abstract_output_load).
 set file [open $::env(FLOW_SDC_FILE)]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $file] {}]
+set constraints [regsub -all -line {^(set_driving_cell|set_load) .*$} [read $file] {}]
 close $file
 set stripped $::env(VIEW_DIR)/sdm_tile_$corner.sdc
 set file [open $stripped w]
