@@ -897,6 +897,14 @@ therefore repairs hold on the inputs that reach top registers (command,
 descriptor and completion inputs, ``scan_en`` and the top's two ``scan_in`` bits)
 with 10 ps more than their budget.
 
+The tile's flow repairs every tile input once more after global routing, with
+10 ps more than the margin of its other paths. An input is timed against one
+reference register at the mean arrival of the whole tile, so it sees the error
+of one leaf's estimate against the mean. From global to extracted routes that
+moved input hold by -10.8 ps at the first percentile (-12.8 ps at worst), while
+the two registers of an internal path, which mostly share a leaf, moved by
+-3.1 ps (run ``tile_input_hold``).
+
 In ``shift`` the constraints choose the reference register before they hold
 ``scan_en`` at 1. With that case OpenSTA drops the rising arc of every ASAP7 clock
 gate, so the registers behind the gates, which the gates clock in shift as in
