@@ -495,6 +495,15 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,698 (55.47%)
+   * - ``abstract_output_load`` (engine at commit b9710e5 on the views of the ``tile_input_hold`` tile, 6 threads)
+     - engine
+     - global routing with repairs
+     - -9.4 (hook's reference), +1.2 (reference chosen on that database)
+     - -67.1 (hook's reference)
+     - +0.3 FF
+     - 0
+     - not run
+     - not read
    * - ``clean_signoff_fourth`` (``make signoff`` of commit 84ab2f7, tile)
      - tile
      - GDS, ECO and whole sign-off run, SIGNOFF FAIL only on the stale pending hold row

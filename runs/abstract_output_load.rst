@@ -94,6 +94,41 @@ earlier at SS and 6.5 ps earlier at FF than in the engines built so far. Its
 early derate of the tile's arcs in hold repair (``TILE_EARLY_DERATE``, 0.85) was
 set against the differences before this fix and has not been revisited.
 
+Engine on the new views
+-----------------------
+
+The engine was then built at commit b9710e5, at 6 threads, from synthesis
+through global routing with its repairs, on the views of the trial tile of
+``tile_input_hold`` written by the fixed scripts, beside the engine of
+``clean_signoff_fourth`` (commit 84ab2f7, old views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the end of global routing
+     - ``clean_signoff_fourth``
+     - new views
+   * - hold at FF (the hook's figure)
+     - +0.4 ps
+     - +0.3 ps
+   * - hold buffers, first and second repair
+     - 951 and 163
+     - 762 and 230
+   * - setup at SS, the hook's figure
+     - +1.3 ps
+     - -9.4 ps (TNS -67.1)
+   * - setup at SS against a reference chosen on that database
+     - not read
+     - +1.2 ps (``desc_rsp_valid`` to ``u_fetch_arb``)
+   * - overflow, wire length
+     - 0, not read
+     - 0, 907,662 um
+
+The hook's setup figure still counts the port delays from the reference that the
+constraints chose before the clock trim; read again with the reference chosen on
+the same database, the worst paths are ``desc_rsp_valid`` and the
+``hostN_wreq_ready`` ports at +1.2 to +4.1 ps.
+
 Not run: ``make handoff`` and ``make abstract-check`` on a build with the fixed
-scripts, ``make abstract-check-rejects`` since the change, and an engine built
-on the new views.
+scripts, ``make abstract-check-rejects`` since the change, and detailed routing
+and sign-off of an engine on the new views.
