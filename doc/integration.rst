@@ -468,15 +468,23 @@ Status
        (``clean_signoff_third``), the first with the port buffers at the
        tile's pins and the input tables in the views, failed the tile by 0.1 ps
        of hold at FF on ``fetch_rsp_data[27]`` (setup +8.7 ps, every other
-       check passed) and was stopped in the engine's detailed routing, so the
-       present flow has no engine sign-off yet
+       check passed) and was stopped in the engine's detailed routing. A fourth
+       run of commit 84ab2f7 (``clean_signoff_fourth``) passed every check of
+       the tile (setup +8.8 ps, hold +2.2 ps) and of the engine (setup +7.9 ps,
+       hold +3.8 ps, clock pin slew 38.7 ps) but for two rows of
+       ``signoff/pending`` that no longer had a miss under them, which makes
+       SIGNOFF FAIL at both levels; the rows are removed, and the flow at the
+       head of the branch has not had a whole run
    * - RTL after the layouts
      - none; the benches gained the zero check of write bytes outside the strobe
    * - hand-off folder (``manifest.csv``)
      - built for both levels from the final databases of that run (``make
        handoff`` at commit 16613cc, 29 files)
    * - flat timing, setup at SS and hold at FF, both modes
-     - passes in all eight contexts, at SS and FF, in ``func`` (run
+     - fails hold at FF in both modes by 4 ps at ``u_tile_4`` and 3 ps at
+       ``u_tile_5``, NoC inputs of the centre tiles, and passes at SS (run
+       ``clean_signoff_fourth``, skew 80 ps and insertion 550 ps at SS).
+       Before that it passed in all eight contexts, at SS and FF, in ``func`` (run
        ``clean_signoff_first``: setup +9 ps tiles and +31 ps top at SS, hold
        +1 ps tiles and +2 ps top at FF) and in ``shift`` (run
        ``flat_timing_shift_reference`` on the same databases: hold +1 ps tiles

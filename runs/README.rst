@@ -513,3 +513,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,675 (55.36%)
+   * - ``clean_signoff_fourth`` (engine, on that tile)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF FAIL on the stale pending slew row and ``levels``; flat timing fails hold at FF by 4 ps
+     - +7.9 (sign-off, extracted; +3.9 before the ECO)
+     - 0
+     - +3.8 FF (-5.0 before the ECO)
+     - 0
+     - 0
+     - 181,037 (79.4%)

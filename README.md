@@ -31,23 +31,33 @@ FF (run `flat_timing_shift_reference`). A second `make signoff`, from a clean
 clone of commit 15c392b with that change (run `clean_signoff_second`), gave
 SIGNOFF PASS for the tile again, but the engine, built on a tile whose detailed
 route came out differently, failed `clocks`: 61.8 ps of clock slew at TT on four
-register pins of one leaf, against 60 ps. Every own check passed in that run, the flat timing of all eight contexts in both modes at SS and FF included (hold at FF +1 ps in the tiles, 0.0 ps at the top in `shift`). That miss stands in
-`signoff/pending` with two items of our own: the tile abstract, whose input
-checks now carry the tile's derates and the input transition, still differs
-from the flat tile by more than 10 ps in some port classes (runs
-`abstract_input_tables` and `tile_port_buffers`), and the engine's workload
-needs 33.08 cycles per block at one of five seeds, whose host and descriptor
-timing lie outside what the specification's Performance section asks of them.
+register pins of one leaf, against 60 ps. Every own check passed in that run, the flat timing of all eight contexts in both modes at SS and FF included (hold at FF +1 ps in the tiles, 0.0 ps at the top in `shift`). That miss stood in
+`signoff/pending` with two items of our own: the tile abstract, which then
+differed from the flat tile by more than 10 ps in some port classes (runs
+`abstract_input_tables` and `tile_port_buffers`), and the engine's workload,
+which needs 33.08 cycles per block at one of five seeds, whose host and
+descriptor timing lie outside what the specification's Performance section asks
+of them.
 Since that run the flow places the tile's port buffers at their pins, writes
 the tile's input checks over the input transition, and repairs the engine's hold
 a second time after global routing, on the platform's wire values
 (`engine_grt_hold_two_passes`). A third `make signoff` (run
-`clean_signoff_third`, tile built at commit 67b3911, the rest from c5825c0) gave
-the tile SIGNOFF FAIL by 0.1 ps of hold at FF on one input, where every cell of
-the path was already the slowest twin, and its engine, drawn with wide clock
-leaves that ASAP7's rect-only layers do not allow, was stopped in detailed
-routing; the flow has dropped those leaves. The tile's hold miss is a fourth row
-of `signoff/pending`. Release 1.0 has not been made.
+`clean_signoff_third`) failed the tile by 0.1 ps of hold at FF on one input and
+was stopped in the engine's detailed routing, on wide clock leaves that the flow
+has dropped since. A fourth, from a clean clone of commit 84ab2f7 (run
+`clean_signoff_fourth`, 5 h 24 min at 8 threads), built both levels to GDS
+and ran every check: the tile (setup +8.8 ps, hold +2.2 ps) and the engine
+(setup +7.9 ps, hold +3.8 ps, clock pin slew 38.7 ps) each failed only because a
+row of `signoff/pending` no longer had a miss under it (the tile's hold of the
+third run and the engine's clock slew of the second), and the engine's `levels`
+with them. Of our own checks only the flat timing failed, by 4 ps of hold at FF
+at a NoC input of `u_tile_4` (a new row of `signoff/pending`). The two stale rows are removed, so the same layouts would now pass,
+but a whole run has still to show it. After that run's start the tile's flow
+gained a second hold repair of its inputs after global routing (a trial passed
+the tile with hold +4.9 ps, run `tile_input_hold`), and the tile's timing views
+lost the 4 fF output load that the view writer had added to every output arc,
+after which the abstract check passes every port class at SS and FF (run
+`abstract_output_load`). Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -60,17 +70,17 @@ of `signoff/pending`. Release 1.0 has not been made.
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,861 synthesized | `clean_signoff_first` |
 | shared-logic cells | about 14,000 planned | 38,445 in the final layout, 393,237 with the eight tiles | `slvt-check` in `clean_signoff_first` |
-| tile utilization (cells and SRAMs over the core) | 53% | 55.6% at the final layout (inside 53 +- 3) | `tile-final-floorplan-check` in `clean_signoff_first` |
-| setup, SS, each level alone | no violation | +10.5 ps tile; +15.6 ps engine | `clean_signoff_first` |
-| hold, FF, each level alone | no violation | +4.4 ps tile; +2.3 ps engine | `clean_signoff_first` |
+| tile utilization (cells and SRAMs over the core) | 53% | 55.4% at the final layout (inside 53 +- 3) | `tile-final-floorplan-check` in `clean_signoff_fourth` |
+| setup, SS, each level alone | no violation | +8.8 ps tile; +7.9 ps engine | `clean_signoff_fourth` |
+| hold, FF, each level alone | no violation | +2.2 ps tile; +3.8 ps engine | `clean_signoff_fourth` |
 | tile hold buffers | as few as the margins need | 1,874 (2,385 in `tile_signoff_fifth`, 4,485 in the second run) | `clean_signoff_first` |
-| flat timing, eight contexts, SS and FF, `func` | no violation | setup +9 ps tiles, +31 ps top (SS `func`); hold +1 ps tiles, +2 ps top (FF `func`) | `clean_signoff_first` |
-| flat timing, eight contexts, SS and FF, `shift` | no violation | hold +1 ps tiles, +2 ps top (FF); setup +1,927 ps tiles, +342 ps top (SS) | `flat_timing_shift_reference` |
-| clock insertion through the hierarchy | at most 595 ps | 547 ps (SS), 403 ps (FF) | `clean_signoff_first` |
-| clock skew through the hierarchy | at most 100 ps | 85 ps (SS), 75 ps (FF) | `clean_signoff_first` |
-| clock pin slew | at most 60 ps | 39.1 ps tile, 43.5 ps engine (TT); **61.8 ps engine at four pins in the second clean run** | `clean_signoff_first`, `clean_signoff_second` |
-| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.42% VSS, 0.38% VDD tile; 1.46% VSS, 1.20% VDD top with the tiles' power | `clean_signoff_first` |
-| SLVT share | at most 28% of cells | 18.2% tile, 9.3% engine, 17.3% assembled | `slvt-check` in `clean_signoff_first` |
+| flat timing, eight contexts, SS and FF, `func` | no violation | setup +13 ps tiles, +27 ps top (SS); **hold -4 ps at `u_tile_4`, -3 ps at `u_tile_5`**, +4 ps top (FF) | `clean_signoff_fourth` |
+| flat timing, eight contexts, SS and FF, `shift` | no violation | **hold -4 ps at `u_tile_4`, -3 ps at `u_tile_5` (FF)**; setup +343 ps top (SS) | `clean_signoff_fourth` |
+| clock insertion through the hierarchy | at most 595 ps | 550 ps (SS), 397 ps (FF) | `clean_signoff_fourth` |
+| clock skew through the hierarchy | at most 100 ps | 80 ps (SS), 69 ps (FF) | `clean_signoff_fourth` |
+| clock pin slew | at most 60 ps | 56.6 ps tile, 38.7 ps engine (TT); **61.8 ps engine at four pins in the second clean run** | `clean_signoff_fourth`, `clean_signoff_second` |
+| static IR drop | 1.0% tile, 2.0% top, 3% together | 0.39% VSS, 0.34% VDD tile; 1.47% VSS, 1.20% VDD top with the tiles' power | `clean_signoff_fourth` |
+| SLVT share | at most 28% of cells | 18.4% tile, 9.4% engine, 17.5% assembled | `slvt-check` in `clean_signoff_fourth` |
 | coverage, lines and branches | 90% | tile: 99.6% and 99.3%; engine: 99.7% and 99.4% | `clean_signoff_first` |
 
 Every figure names the run that made it; the records are in `runs/`.
@@ -89,13 +99,14 @@ both levels (`clean_signoff_first`);
 the hand-off folder of both levels with an early timing library of the tile for
 each corner (`make handoff`); CI.
 
-Open: the rows of `signoff/pending` (the engine's clock slew in
-`clean_signoff_second`, the tile's hold at one input in `clean_signoff_third`,
-the abstract check and the workload at seed 2), a whole `make signoff` of the
-present flow through both sign-offs and our own checks, and release 1.0
-(`signoff run --release`, which allows nothing open). The next work is the
-tile's port registers against the mean clock arrival (the late leaf of
-`clean_signoff_third`), then a whole run.
+Open: a whole `make signoff` of the present flow (commit at the head of this
+branch) that shows SIGNOFF PASS at both levels with every own check, the
+abstract check through `make handoff` and `make abstract-check` on such a
+build, the workload at seed 2 (`signoff/pending`), and release 1.0
+(`signoff run --release`, which allows nothing open). Run to run, the same flow
+gives different detailed routes, and the margins of a few ps come and go with
+them (the tile's hold at -0.1, +2.2 and +4.9 ps, the engine's worst clock pin at
+38.7 to 61.8 ps).
 
 ## Using it
 
