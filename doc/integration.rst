@@ -417,7 +417,7 @@ These are the figures of the tile and engine of ``tile_port_buffers``, whose por
 buffers stand at the tile pins, with views written by the present scripts and
 the check's present script (run ``abstract_output_load``); every class passes at
 both corners, and the mean of every class is within 1.6 ps. The scripts' own
-sessions were run by hand on that run's hand-off folder; ``make handoff`` and
+sessions were run outside make on that run's hand-off folder; ``make handoff`` and
 ``make abstract-check`` have not yet been run with them.
 
 Three causes were found on the way. The first views had one scalar setup and
