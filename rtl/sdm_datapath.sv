@@ -70,6 +70,7 @@ module sdm_datapath (
   output logic [5:0]   done_ctx,
   output logic [3:0]   done_status,
   output logic [15:0]  done_block,
+  output logic         done_final,
 
   // CONTEXT TABLE, TILE CONTROL PORT
   input  logic         table_valid,
@@ -164,7 +165,8 @@ module sdm_datapath (
     .done_ready      (done_ready),
     .done_ctx        (done_ctx),
     .done_status     (done_status),
-    .done_block      (done_block)
+    .done_block      (done_block),
+    .done_final      (done_final)
   );
 
   // REORDER BUFFER

@@ -21,9 +21,14 @@ module sdm_desc_buf #(
 
   // NEXT COMMAND FROM THE QUEUE
   input  logic                   next_valid,
+  input  logic                   next_loading,       // next_* hold a command, next_valid follows
   input  logic [63:0]            next_sgl_address,
   input  logic [12:0]            next_sgl_descriptors,
   input  logic                   next_sgl_last,
+  input  logic                   pin_start,          // a command starts from the tile's pin register
+  input  logic [63:0]            pin_sgl_address,
+  input  logic [12:0]            pin_sgl_descriptors,
+  input  logic                   pin_sgl_last,
   output logic                   promote,
   output logic                   promote_gen,
 
@@ -69,10 +74,12 @@ module sdm_desc_buf #(
   logic       current_gen;
   logic       current_active;
   logic       next_gen;
+  logic       next_present;
   logic [1:0] open_commands;
   logic       current_closed;
 
   assign next_gen = !current_gen;
+  assign next_present = next_valid || next_loading;
   assign current_closed = close_valid && close_gen == current_gen && current_active;
 
   // SLOT STATE
@@ -151,7 +158,7 @@ module sdm_desc_buf #(
   assign fetch_credits_left = fetch_credits != 2'd0;
   assign issue_current = current_active && !current_closed
                       && fetch_mode[current_gen] == FETCH_REQUEST && free_slot_found;
-  assign issue_next = next_valid && fetch_mode[next_gen] == FETCH_REQUEST
+  assign issue_next = next_present && fetch_mode[next_gen] == FETCH_REQUEST
                    && !fetch_started[next_gen] && two_free
                    && !(response_decode && response_gen == current_gen);
   assign issue = fetch_credits_left && (issue_current || issue_next);
@@ -330,13 +337,23 @@ module sdm_desc_buf #(
   end
 
   // FETCH STATE UPDATE
+  // A command started from the pin register loads its segment here in the same cycle as the
+  // next-command register, so its first fetch can issue while next_valid is still low.
+  logic [63:0] load_address;
+  logic [12:0] load_descriptors;
+  logic        load_last;
+
+  assign load_address = next_present ? next_sgl_address : pin_sgl_address;
+  assign load_descriptors = next_present ? next_sgl_descriptors : pin_sgl_descriptors;
+  assign load_last = next_present ? next_sgl_last : pin_sgl_last;
+
   for (genvar generation = 0; generation < 2; generation++) begin : g_fetch
     logic load;
     logic abandon;
     logic link;
     logic issued;
 
-    assign load = next_valid && !promote && next_gen == generation
+    assign load = ((next_present && !promote) || pin_start) && next_gen == generation
                && fetch_mode[generation] == FETCH_IDLE;
     assign abandon = current_closed && current_gen == generation;
     assign link = response_decode && response_gen == generation;
@@ -358,10 +375,10 @@ module sdm_desc_buf #(
 
     always_ff @(posedge clk) begin
       if (load) begin
-        fetch_address[generation] <= next_sgl_address;
-        fetch_remaining[generation] <= next_sgl_descriptors;
-        fetch_last_segment[generation] <= next_sgl_last;
-        fetch_final_part[generation] <= next_sgl_descriptors <= 13'd32;
+        fetch_address[generation] <= load_address;
+        fetch_remaining[generation] <= load_descriptors;
+        fetch_last_segment[generation] <= load_last;
+        fetch_final_part[generation] <= load_descriptors <= 13'd32;
       end else if (link) begin
         fetch_address[generation] <= response_data[63:0];
         fetch_remaining[generation] <= response_length[16:4];

@@ -69,7 +69,8 @@ module sdm_stream_if (
   input  logic         done_ready,
   output logic [5:0]   done_ctx,
   output logic [3:0]   done_status,
-  output logic [15:0]  done_block
+  output logic [15:0]  done_block,
+  output logic         done_final          // the last beat of the command in done left its port
 );
 
   // INPUT PIN REGISTERS
@@ -381,33 +382,28 @@ module sdm_stream_if (
   assign host_wdat_last = host_head.last;
 
   // COMMAND DONE
-  // Only one command end is in flight at a time, so its status waits in one register. The ready
-  // pins reach the done registers only through the flop of the accepted end.
-  logic [5:0]  end_ctx;
-  logic [3:0]  end_status;
-  logic [15:0] end_block;
-  logic        end_alone;
-  logic        done_push;
+  // The done leaves with the command's end at stage 7, so the tile control can read the table for
+  // the completion while the last beat waits in an output buffer. done_final follows when that
+  // beat is accepted, or with the done for an end without a beat. One end is in flight at a time,
+  // so the final pulses keep the order of the dones.
+  logic end_leave;
+  logic end_alone;
+  logic alone_final;
 
-  assign end_alone = stage7_leave & stage7_end & ~stage7_to_noc & ~stage7_to_host;
-  assign done_push = end_accepted | end_alone;
+  assign end_leave = stage7_leave & stage7_end;
+  assign end_alone = end_leave & ~stage7_to_noc & ~stage7_to_host;
+  assign done_final = end_accepted | alone_final;
 
   // One flop for each port, since the two ready pins are on opposite edges of the tile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       noc_end_accepted  <= 1'b0;
       host_end_accepted <= 1'b0;
+      alone_final       <= 1'b0;
     end else begin
       noc_end_accepted  <= noc_pop & noc_head.ends;
       host_end_accepted <= host_pop & host_head.ends;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage7_leave & stage7_end) begin
-      end_ctx    <= stage7_ctx;
-      end_status <= stage7_status;
-      end_block  <= stage7_block;
+      alone_final       <= end_alone;
     end
   end
 
@@ -418,11 +414,11 @@ module sdm_stream_if (
       done_status <= 4'd0;
       done_block  <= 16'd0;
     end else begin
-      if (done_push) begin
+      if (end_leave) begin
         done_valid  <= 1'b1;
-        done_ctx    <= end_alone ? stage7_ctx : end_ctx;
-        done_status <= end_alone ? stage7_status : end_status;
-        done_block  <= end_alone ? stage7_block : end_block;
+        done_ctx    <= stage7_ctx;
+        done_status <= stage7_status;
+        done_block  <= stage7_block;
       end else if (done_ready) begin
         done_valid <= 1'b0;
       end

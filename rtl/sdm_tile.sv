@@ -89,6 +89,7 @@ module sdm_tile #(
   logic [5:0]   done_ctx;
   logic [3:0]   done_status;
   logic [15:0]  done_block;
+  logic         done_final;
   logic         next_valid;
   logic [5:0]   next_context;
   logic         next_direction;
@@ -100,6 +101,11 @@ module sdm_tile #(
   logic [12:0]  next_sgl_descriptors;
   logic         next_sgl_last;
   logic [28:0]  next_host_length;
+  logic         next_loading;
+  logic         pin_start;
+  logic [63:0]  pin_sgl_address;
+  logic [12:0]  pin_sgl_descriptors;
+  logic         pin_sgl_last;
   logic         promote;
   logic         promote_gen;
 
@@ -126,6 +132,7 @@ module sdm_tile #(
     .done_ctx             (done_ctx),
     .done_status          (done_status),
     .done_block           (done_block),
+    .done_final           (done_final),
     .next_valid           (next_valid),
     .next_context         (next_context),
     .next_direction       (next_direction),
@@ -137,7 +144,12 @@ module sdm_tile #(
     .next_sgl_descriptors (next_sgl_descriptors),
     .next_sgl_last        (next_sgl_last),
     .next_host_length     (next_host_length),
-    .promote              (promote)
+    .next_loading         (next_loading),
+    .promote              (promote),
+    .pin_start            (pin_start),
+    .pin_sgl_address      (pin_sgl_address),
+    .pin_sgl_descriptors  (pin_sgl_descriptors),
+    .pin_sgl_last         (pin_sgl_last)
   );
 
   // DESCRIPTOR PREFETCH
@@ -167,9 +179,14 @@ module sdm_tile #(
     .fetch_rsp_slot       (fetch_rsp_slot),
     .fetch_rsp_last       (fetch_rsp_last),
     .next_valid           (next_valid),
+    .next_loading         (next_loading),
     .next_sgl_address     (next_sgl_address),
     .next_sgl_descriptors (next_sgl_descriptors),
     .next_sgl_last        (next_sgl_last),
+    .pin_start            (pin_start),
+    .pin_sgl_address      (pin_sgl_address),
+    .pin_sgl_descriptors  (pin_sgl_descriptors),
+    .pin_sgl_last         (pin_sgl_last),
     .promote              (promote),
     .promote_gen          (promote_gen),
     .desc_valid           (desc_valid),
@@ -392,6 +409,7 @@ module sdm_tile #(
     .done_ctx        (done_ctx),
     .done_status     (done_status),
     .done_block      (done_block),
+    .done_final      (done_final),
     .table_valid     (table_valid),
     .table_ready     (table_ready),
     .table_write     (table_write),

@@ -32,6 +32,7 @@ module sdm_tile_ctrl (
   input  logic [5:0]   done_ctx,
   input  logic [3:0]   done_status,
   input  logic [15:0]  done_block,
+  input  logic         done_final,
 
   // NEXT COMMAND TO WALK
   output logic         next_valid,
@@ -45,7 +46,14 @@ module sdm_tile_ctrl (
   output logic [12:0]  next_sgl_descriptors,
   output logic         next_sgl_last,
   output logic [28:0]  next_host_length,
-  input  logic         promote
+  output logic         next_loading,       // next_* hold a command, next_valid rises at the next edge
+  input  logic         promote,
+
+  // COMMAND STARTED FROM THE PIN REGISTER
+  output logic         pin_start,
+  output logic [63:0]  pin_sgl_address,
+  output logic [12:0]  pin_sgl_descriptors,
+  output logic         pin_sgl_last
 );
 
   // PIN REGISTERS
@@ -176,10 +184,10 @@ module sdm_tile_ctrl (
   logic [3:0]  done_code;
   logic [15:0] done_index;
   logic        completion_load;
+  logic        completion_waiting;
   logic        completion_pending;
   logic        completion_read_open;
   logic        walk_read_open;
-  logic        next_loading;
   logic        table_for_completion;
   logic        read_for_completion;
   logic        table_free;
@@ -192,7 +200,7 @@ module sdm_tile_ctrl (
   assign completion_load = table_rvalid && read_for_completion;
   assign load_write = table_free && arrival_valid_next[0];
   assign load_completion_read = table_free && !load_write && (done_held || done_take)
-                             && !completion_pending && !completion_read_open;
+                             && !completion_waiting && !completion_pending && !completion_read_open;
   assign load_walk_read = table_free && !load_write && !load_completion_read
                        && walk_pointer != write_pointer && !next_valid && !next_loading && !walk_read_open;
 
@@ -244,24 +252,49 @@ module sdm_tile_ctrl (
     end
   end
 
-  // A command written while the queue holds no unstarted command and the
-  // next-command register is free starts from the arriving data, without
-  // reading the table back.
-  logic start_on_arrival;
+  // WALK START FROM THE COMMAND'S OWN DATA
+  // A command with no unstarted command ahead of it and the next-command
+  // register free starts without a table read: from the pin register if the
+  // arrival queue is empty, else when it is written. A command started at the
+  // pin counts as walked only once it is written, so the walk pointer never
+  // passes the write pointer.
+  logic start_idle;
+  logic start_at_pin;
+  logic start_on_write;
+  logic arrival_started;
 
-  assign start_on_arrival = write_done && walk_pointer == write_pointer
-                         && !next_valid && !next_loading && !walk_read_open;
+  assign start_idle = walk_pointer == write_pointer && !next_valid && !next_loading && !walk_read_open;
+  assign start_at_pin = command_valid && !arrival_valid[0] && start_idle;
+  assign start_on_write = write_done && !arrival_started && start_idle;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_started <= 1'b0;
+    end else if (start_at_pin) begin
+      arrival_started <= 1'b1;
+    end else if (write_done) begin
+      arrival_started <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_pointer <= 7'd0;
-    end else if (load_walk_read || start_on_arrival) begin
+    end else if (load_walk_read || (write_done && (arrival_started || start_idle))) begin
       walk_pointer <= walk_pointer + 7'd1;
     end
   end
 
+  assign pin_start = start_at_pin;
+  assign pin_sgl_address = command_data[173:110];
+  assign pin_sgl_descriptors = command_data[190:178];
+  assign pin_sgl_last = command_data[191];
+
   // NEXT COMMAND
   logic [1:0] next_action;
+  logic       walk_read_return;
+
+  assign walk_read_return = table_rvalid && !read_for_completion;
 
   assign next_pass = next_action == 2'd2;
 
@@ -270,7 +303,7 @@ module sdm_tile_ctrl (
       next_loading <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      next_loading <= (table_rvalid && !read_for_completion) || start_on_arrival;
+      next_loading <= walk_read_return || start_at_pin || start_on_write;
       if (next_loading) begin
         next_valid <= 1'b1;
       end else if (promote) begin
@@ -283,10 +316,20 @@ module sdm_tile_ctrl (
   logic [191:0] next_source;               // only the walk fields are taken
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign next_source = start_on_arrival ? arrival_data[0] : table_rdata;
+  // The table data comes late from the SRAM, so it passes one select, and that select comes from
+  // flops. A walk read never returns in a cycle that starts a command from its own data.
+  always_comb begin
+    if (walk_read_return) begin
+      next_source = table_rdata;
+    end else if (start_at_pin) begin
+      next_source = command_data;
+    end else begin
+      next_source = arrival_data[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if ((table_rvalid && !read_for_completion) || start_on_arrival) begin
+    if (walk_read_return || start_at_pin || start_on_write) begin
       next_context <= next_source[5:0];
       next_direction <= next_source[6];
       next_action <= next_source[8:7];
@@ -331,17 +374,34 @@ module sdm_tile_ctrl (
   end
 
   // COMPLETIONS
+  // A done can arrive while the command's last beat still waits at the output port, so a loaded
+  // completion first waits for its final pulse and then, as completion_pending, for a credit.
+  // Pulses come in the order of the dones, and at most three are ahead of the completions sent:
+  // one loaded, one held and one not yet taken.
   logic [1:0] completion_credits;
+  logic [1:0] final_count;
+  logic       completion_final;
   logic       completion_send;
 
-  assign completion_send = (completion_load || completion_pending) && completion_credits != 2'd0;
+  assign completion_final = (completion_load || completion_waiting) && final_count != 2'd0;
+  assign completion_send = (completion_final || completion_pending) && completion_credits != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_waiting <= 1'b0;
+      final_count <= 2'd0;
+    end else begin
+      completion_waiting <= (completion_load || completion_waiting) && final_count == 2'd0;
+      final_count <= final_count + {1'b0, done_final} - {1'b0, completion_send};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       completion_pending <= 1'b0;
       completion_credits <= 2'd2;
     end else begin
-      completion_pending <= (completion_load || completion_pending) && !completion_send;
+      completion_pending <= (completion_final || completion_pending) && !completion_send;
       completion_credits <= completion_credits - {1'b0, completion_send} + {1'b0, credit_return};
     end
   end
