@@ -16,7 +16,8 @@ module sdm_cmd_decode (
   input  logic         decoded_ready,
   output logic [191:0] decoded_tcmd,
   output logic [2:0]   decoded_tile,
-  output logic [3:0]   decoded_status
+  output logic [3:0]   decoded_status,
+  output logic [8:0]   lookup_context      // context of the command that a last beat at the head ends
 );
 
   localparam logic [3:0] OPCODE_COMMAND  = 4'd1;
@@ -251,6 +252,10 @@ module sdm_cmd_decode (
 
   assign first_context    = packet_open ? packet_context : head_word[16:8];
   assign first_identifier = packet_open ? packet_identifier : head_word[47:32];
+
+  // A command that can reach its tile has two beats, so its context is already in packet_context
+  // while it is emitted, and the dispatch looks up its busy bit from that register.
+  assign lookup_context = packet_context;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -9,6 +9,7 @@ module sdm_dispatch (
   input  logic [191:0] decoded_tcmd,
   input  logic [2:0]   decoded_tile,
   input  logic [3:0]   decoded_status,
+  input  logic [8:0]   lookup_context,     // context of the command that the decoder emits
 
   // TILE COMMANDS TO THE STATIONS
   output logic [7:0]   tcmd_valid,
@@ -35,24 +36,20 @@ module sdm_dispatch (
   localparam logic [3:0] STATUS_CONTEXT_BUSY = 4'd5;
 
   // CONTEXT BUSY LOOKUP
-  // The 512-way lookup has a register of its own. A command is taken only after a cycle in the
-  // decoder's output register (fresh), so that the lookup is its own. A busy bit set by an issue
-  // in the cycle before the take is not in the lookup yet, so that issue is bypassed.
+  // The 512-way lookup has a register of its own. It reads the context that the decoder emits
+  // whenever the decoder's output register can load, so a command can be taken in its first cycle
+  // there, and otherwise the context of the command that waits there. A busy bit set by a take
+  // in the cycle before is not in the lookup yet, so that take is bypassed.
   logic [CONTEXTS-1:0] busy;
   logic                lookup_busy;
-  logic                fresh;
+  logic [8:0]          lookup_index;
+  logic                free;   // !held || issued, in a flop of its own because it loads the whole register
   logic                take;
 
-  always_ff @(posedge clk) begin
-    lookup_busy <= busy[{decoded_tile, decoded_tcmd[5:0]}];
-  end
+  assign lookup_index = (!decoded_valid || free) ? lookup_context : {decoded_tile, decoded_tcmd[5:0]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fresh <= 1'b0;
-    end else begin
-      fresh <= decoded_valid && !take;
-    end
+    lookup_busy <= busy[lookup_index];
   end
 
   // COMMAND REGISTER
@@ -60,17 +57,20 @@ module sdm_dispatch (
   // tcmd_data, which the stations take in the cycle after the issue together with tcmd_valid.
   logic       held;
   logic       issued;
-  logic       free;   // !held || issued, in a flop of its own because it loads the whole register
   logic [2:0] tile;
   logic [3:0] status;
   logic [8:0] context_number;
-  logic       just_issued;   // issued to its tile at the last edge
+  logic [8:0] decoded_context;
+  logic       just_set;   // a take set a busy bit at the last edge
   logic       decoded_busy;
+  logic       accept;     // taken with status OK, so its context turns busy
 
-  assign context_number = {tile, tcmd_data[5:0]};
-  assign decoded_busy   = lookup_busy || (just_issued && (context_number == {decoded_tile, decoded_tcmd[5:0]}));
-  assign take           = free && fresh;
-  assign decoded_ready  = take;
+  assign context_number  = {tile, tcmd_data[5:0]};
+  assign decoded_context = {decoded_tile, decoded_tcmd[5:0]};
+  assign decoded_busy    = lookup_busy || (just_set && (context_number == decoded_context));
+  assign take            = free && decoded_valid;
+  assign decoded_ready   = take;
+  assign accept          = take && (decoded_status == STATUS_OK) && !decoded_busy;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -86,24 +86,30 @@ module sdm_dispatch (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      just_set <= 1'b0;
+    end else begin
+      just_set <= accept;
+    end
+  end
+
   // ISSUE
+  // A command whose tile has a credit goes out in the cycle it is taken. One taken in the cycle
+  // after an issue waits a cycle in the register, so tcmd_valid stays high at most every other
+  // cycle.
   logic [TILES-1:0]      credit_return;
   logic [TILES-1:0][6:0] credit_count;
+  logic [TILES-1:0]      credit_left;
   logic                  pending;
-  logic                  send_to_tile;
+  logic                  send_taken;
+  logic                  send_held;
   logic                  send_to_merge;
 
   assign pending       = held && !issued;
-  assign send_to_tile  = pending && (status == STATUS_OK) && (credit_count[tile] != 7'd0);
+  assign send_taken    = accept && credit_left[decoded_tile] && (tcmd_valid == '0);
+  assign send_held     = pending && (status == STATUS_OK) && credit_left[tile];
   assign send_to_merge = pending && (status != STATUS_OK) && decode_cpl_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      just_issued <= 1'b0;
-    end else begin
-      just_issued <= send_to_tile;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,9 +118,9 @@ module sdm_dispatch (
       free   <= 1'b1;
     end else if (take) begin
       held   <= 1'b1;
-      issued <= 1'b0;
-      free   <= 1'b0;
-    end else if (send_to_tile || send_to_merge) begin
+      issued <= send_taken;
+      free   <= send_taken;
+    end else if (send_held || send_to_merge) begin
       issued <= 1'b1;
       free   <= 1'b1;
     end
@@ -130,16 +136,20 @@ module sdm_dispatch (
   end
 
   for (genvar index = 0; index < TILES; index++) begin : g_tile
-    logic sent;
+    logic       sent;
+    logic [6:0] credit_kept;
 
-    assign sent = send_to_tile && (tile == 3'(index));
+    assign credit_left[index] = credit_count[index] != 7'd0;
+    assign sent               = (send_taken && (decoded_tile == 3'(index))) || (send_held && (tile == 3'(index)));
+    assign credit_kept        = credit_count[index] + 7'(credit_return[index]);
 
+    // The late send only selects between the two sums.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[index] <= 7'(CREDITS);
         tcmd_valid[index]   <= 1'b0;
       end else begin
-        credit_count[index] <= credit_count[index] + 7'(credit_return[index]) - 7'(sent);
+        credit_count[index] <= sent ? credit_kept - 7'd1 : credit_kept;
         tcmd_valid[index]   <= sent;
       end
     end
@@ -153,8 +163,8 @@ module sdm_dispatch (
   logic [31:0] release_high;
   logic [15:0] release_low;
 
-  assign set_high     = send_to_tile ? (32'b1 << context_number[8:4]) : 32'b0;
-  assign set_low      = 16'b1 << context_number[3:0];
+  assign set_high     = accept ? (32'b1 << decoded_context[8:4]) : 32'b0;
+  assign set_low      = 16'b1 << decoded_context[3:0];
   assign release_high = release_valid ? (32'b1 << release_context[8:4]) : 32'b0;
   assign release_low  = 16'b1 << release_context[3:0];
 

@@ -331,6 +331,7 @@ module sdm_engine (
   logic [191:0]              decoded_tcmd;
   logic [2:0]                decoded_tile;
   logic [3:0]                decoded_status;
+  logic [8:0]                lookup_context;
   logic                      decode_cpl_valid;
   logic                      decode_cpl_ready;
   logic [15:0]               decode_cpl_identifier;
@@ -365,7 +366,8 @@ module sdm_engine (
     .decoded_ready  (decoded_ready),
     .decoded_tcmd   (decoded_tcmd),
     .decoded_tile   (decoded_tile),
-    .decoded_status (decoded_status)
+    .decoded_status (decoded_status),
+    .lookup_context (lookup_context)
   );
 
   sdm_dispatch u_dispatch (
@@ -376,6 +378,7 @@ module sdm_engine (
     .decoded_tcmd          (decoded_tcmd),
     .decoded_tile          (decoded_tile),
     .decoded_status        (decoded_status),
+    .lookup_context        (lookup_context),
     .tcmd_valid            (tcmd_valid),
     .tcmd_data             (tcmd_data),
     .tcmd_credit           (tcmd_credit),
