@@ -244,25 +244,89 @@ reorder slots cover about 500 cycles of data in flight. Spans that are not 16-by
 the host stream allows.
 
 Full rate from one command to the next also needs each command in time. Its
-first beat leaves on ``noc_out`` 33 + D + R cycles after its last beat is
+first beat leaves on ``noc_out`` 28 + D + R cycles after its last beat is
 accepted on ``cmd_``, where D is the descriptor source's time from the
 ``desc_req`` transfer to the first descriptor and R the host's time from the
-``host_rreq`` transfer to the first read beat. The engine takes 16 cycles from
+``host_rreq`` transfer to the first read beat. The engine takes 11 cycles from
 ``cmd_`` to ``desc_req``, 9 from the first descriptor to ``host_rreq`` and 8 from
 the first read beat to ``noc_out``, when nothing ahead of the command holds it
 back. The commands queued ahead of it on its tile must fill those cycles.
 
 A host that sends a context's next command only after that context's completion
-(see Shared logic) sees the completion on ``cpl_`` 9 cycles after the command's
+(see Shared logic) sees the completion on ``cpl_`` 7 cycles after the command's
 last beat leaves the tile. With H the host's time from that completion to the
 new command's last beat on ``cmd_``, the new command's first beat leaves
-42 + H + D + R cycles after the last beat of the old one, and the commands of the
+35 + H + D + R cycles after the last beat of the old one, and the commands of the
 tile's other contexts must fill that time. With two contexts and commands of
-eight 520-byte blocks (264 beats), full rate needs H + D + R of at most 223
-cycles. Reads near the 200-cycle bound leave about 20 cycles for the host and
+eight 520-byte blocks (264 beats), full rate needs H + D + R of at most 230
+cycles. Reads near the 200-cycle bound leave about 30 cycles for the host and
 the descriptor source together, which a descriptor port shared by eight tiles
 does not always give. Such a host needs more contexts in use, longer commands or
 faster returns.
+
+These are the registers of that handoff when nothing holds it back. Each path
+counts from the cycle of its first transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - unit
+     - registers
+     - cycles
+   * - last beat accepted on ``noc_out`` to ``cpl_``
+     - tile
+     - context table request, table read, ``tcpl_valid``
+     - 3
+   * -
+     - station
+     - completion
+     - 1
+   * -
+     - ``sdm_cpl_merge``
+     - queue, selection, ``cpl_`` port register
+     - 3
+   * - ``cmd_`` to ``desc_req``
+     - ``sdm_cmd_decode``
+     - input queue, output register
+     - 2
+   * -
+     - ``sdm_dispatch``
+     - command register and ``tcmd_valid``
+     - 1
+   * -
+     - station
+     - command
+     - 1
+   * -
+     - tile
+     - ``tcmd_`` pin register, segment fetch state, ``fetch_req_valid``
+     - 3
+   * -
+     - station
+     - fetch request
+     - 1
+   * -
+     - ``sdm_fetch_arb``
+     - queue, selection, ``desc_req`` port register
+     - 3
+   * - ``desc_rsp`` to ``host_rreq``
+     - ``sdm_fetch_arb``, station
+     - return register, station
+     - 2
+   * -
+     - tile
+     - ``fetch_rsp`` pin register, walker buffer, working registers, length
+       check, item queue, input record, ``host_rreq`` buffer
+     - 7
+   * - ``host_rdat`` to ``noc_out``
+     - tile
+     - datapath pipeline (see Tile)
+     - 8
+
+The done register that starts the completion's context table read loads when
+the command's end leaves stage 7 of the datapath, a cycle before its last beat
+can leave the tile.
 
 The bound from a tile's input data port to its output data port is 9 cycles: a
 beat accepted on ``host_rdat`` appears on ``noc_out`` within 9 cycles on an idle
@@ -432,18 +496,12 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
 The engine bench already has twelve runs, the most that sign-off takes, so the
 workload at seeds 1 to 5 runs in a target of its own (``make workload-seeds``),
 which fails where a seed needs more than 33 cycles per block. On the RTL of
-commit 9822bda, seeds 1, 3, 4 and 5 give 33.00 cycles per block. Seed 2 gives 33.08, from one pause of 6 cycles on tile 7 before the
-fourth command, whose H + D + R was 229 cycles (H 5, D 38, R 186) against the 223
-that the Performance section allows. The engine's own share of that handoff was
-the nominal 9 + 16 + 9 + 8 cycles, so the miss is the host's and the descriptor
-source's. No other seed paused, and their largest H + D + R was 217.
-
-A cycle trace of that handoff puts 16 of the engine's 42 cycles in the top (4 on
-the completion's way to ``cpl_``, 10 from ``cmd_`` to ``desc_req`` in the
-decoder, dispatch, stations and arbiter, 2 on the descriptor's way back) and 26
-in the tile. Merging stages of the top alone would remove at most 5 of them, by
-a reading of the RTL that was not built, so closing the 6 cycles of seed 2 in
-the design would change the tile as well.
+commit ebbbbeb, all five seeds give 33.00 cycles per block. The only handoff with
+H + D + R over 230 cycles is at seed 2 on tile 7 (236 cycles), in the warm-up that
+the figure leaves out, and it pauses ``noc_out`` for 6 cycles. On the RTL of
+commit 9822bda, whose handoff took 42 engine cycles (9 to ``cpl_`` and 16 to
+``desc_req``), seed 2 gave 33.08 from one pause of 6 cycles on tile 7, where
+H + D + R was 229 cycles (H 5, D 38, R 186).
 
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
@@ -507,6 +565,12 @@ first beat is accepted in or after the cycle of that completion finds the contex
 idle. The round robins of the arbiter and the merge start at tile 0 after reset,
 and the decoder is the merge's ninth source.
 
+The dispatch looks up a command's busy bit while the decoder emits it, takes the
+command in its first cycle in the decoder's output register, and sends it to its
+tile in that cycle when the tile has a credit. A command that waits for a credit,
+or that is taken in the cycle after an issue, goes out later from the dispatch's
+command register, so ``tcmd_valid`` is never high in two cycles running.
+
 Every control path between the shared logic and a tile has exactly one station.
 No ``ready`` crosses the strip. ``desc_rsp_ready`` is high whenever the engine is
 out of reset, because every descriptor return has prefetch room reserved for it.
@@ -548,8 +612,12 @@ Context table
 
 Each of the 64 entries holds the expanded command as it arrived (the
 ``tcmd_data`` format, bits 191 to 0). Bits 255 to 192 are written as zero. The
-tile control writes an entry when its command arrives and reads it when the walk
-starts. The datapath reads it once, at the command's first record.
+tile control writes an entry when its command arrives, reads it when the walk of
+a queued command starts, and reads the command identifier for the completion. A
+command that arrives while no unstarted command is queued and the next-command
+register is free starts its walk from the ``tcmd_`` pin register instead, and its
+first segment fetch is set up in that cycle, before the entry is written. The
+datapath reads the entry once, at the command's first record.
 
 The running state of a command (guard, block offset, block index, first error)
 lives in the datapath's pipeline registers and is never written back. The
@@ -653,8 +721,9 @@ datapath meet at these interfaces, all registered on the sending side.
      - read request beat for ``noc_out``, sent between blocks
    * - command done
      - datapath to tile control
-     - context, status, first block in error; raised when the command's last
-       beat is accepted at the output port, or its end record passes
+     - context, status, first block in error; raised when the command's end
+       leaves stage 7, then a final pulse once its last beat is accepted at the
+       output port (with the done for an end without a beat)
    * - context table
      - tile control and datapath
      - one port each, the datapath first
@@ -940,8 +1009,8 @@ Port budgets
 ------------
 
 The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
-a review finding or a failing test as its reason. Six changes followed it, all
-inside the tile:
+a review finding or a failing test as its reason. Seven changes followed it. The
+first six are inside the tile, and the last changes the tile and the shared logic:
 
 * The ``ready`` inputs no longer steer load or clock gate enables, which the
   first flat timing of the assembled engine asked for (``host_wreq_ready`` about
@@ -963,6 +1032,12 @@ inside the tile:
   a block open on ``noc_out``, which also broke the framing of the next command's
   first block. A command of one 512-byte block whose SGL held 24 data descriptors
   of 16 bytes and then one of type 9 showed it in simulation.
+* The command handoff takes 35 engine cycles instead of 42, because
+  ``make workload-seeds`` failed at seed 2 with 33.08 cycles per block. The tile
+  starts a command's walk and first fetch from its pin register and reads a
+  completion's identifier before the last beat has left, and the dispatch takes
+  and sends a command in its first cycle in the decoder's output register (see
+  Performance).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.
