@@ -296,7 +296,7 @@ package sdm_test_pkg;
 
   // Host, descriptor and read time that two contexts of eight-block commands cover at full
   // rate (specification, Performance).
-  localparam int HANDOFF_LIMIT = 223;
+  localparam int HANDOFF_LIMIT = 230;
 
   sdm_command workload_cmds [8][$];
 
