@@ -64,7 +64,7 @@ after which the abstract check passes every port class at SS and FF (run
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload`, commit 9822bda |
-| throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at seeds 1, 3, 4, 5; 33.08 at seed 2 (host and descriptor timing, specification Performance) | `make workload-seeds`, commit 9822bda |
+| throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit a536fd0 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads`, commit 9822bda |
 | tile port to port latency | at most 9 cycles | 8 (host to NoC), 7 (NoC to host) | tile bench `test=latency`, commit 221f447 |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency`, commit 221f447 |
