@@ -522,3 +522,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 181,037 (79.4%)
+   * - ``command_handoff`` (tile trial at commit a9cc6aa, 8 threads)
+     - tile
+     - global routing with repairs
+     - +0.3 (hook's figure)
+     - 0
+     - +5.6 FF (hook's reference)
+     - 0
+     - not run
+     - 11,763 (55.4%)
