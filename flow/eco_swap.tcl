@@ -21,7 +21,7 @@ if {[info exists ::env(SCAN_ENABLE_HOLD)] && $::env(SCAN_ENABLE_HOLD)} {
 }
 if {[info exists ::env(INPUT_HOLD_TCL)]} {
   source $::env(INPUT_HOLD_TCL)
-  set_input_delay {*}$outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] [top_register_inputs]
+  set_input_delay {*}$outside -min [expr {-$::env(INPUT_HOLD_MARGIN)}] [hold_margin_inputs]
 }
 if {[info exists ::env(TILE_EARLY_DERATE)]} {
   set_timing_derate -early $::env(TILE_EARLY_DERATE) -cell_delay [get_lib_cells */sdm_tile]

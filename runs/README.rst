@@ -531,3 +531,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - 11,763 (55.4%)
+   * - ``flat_input_hold`` (tile trial from the clock tree of ``command_handoff``, input hold margin 20 ps, 8 threads)
+     - tile
+     - global routing with repairs, not adopted
+     - +0.1 (hook's figure)
+     - 0
+     - +10.0 FF (hook's reference)
+     - 0
+     - not run
+     - 11,794 (55.6%)

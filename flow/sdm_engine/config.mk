@@ -108,9 +108,10 @@ export MACRO_EVACUATE = 1
 export HOLD_SLACK_MARGIN = 5
 # scan_en takes scan_in's minimum budget in hold repair after global routing and in the ECO step.
 export SCAN_ENABLE_HOLD = 1
-# Extra hold of the inputs that reach top registers, in hold repair after global routing and in the ECO
-# step (input_hold.tcl). flat_timing_fifth failed by 3.5 ps at FF on scan_in[33], which had +4.9 ps at
-# the engine's own sign-off, so the offset between the two frames is about 8 to 10 ps.
+# Extra hold of every input but clk and rst_n, in hold repair after global routing and in the ECO step
+# (input_hold.tcl). flat_timing_fifth failed by 3.5 ps at FF on scan_in[33], which had +4.9 ps at the
+# engine's own sign-off, and clean_signoff_fifth by 4.0 ps on noc5_in_data[70] at u_tile_5, which had
+# +5.9 ps, so the offset between the two frames is about 8 to 10 ps.
 export INPUT_HOLD_TCL = $(ENGINE_FLOW)/input_hold.tcl
 export INPUT_HOLD_MARGIN = 10
 # Early derate of the tile's arcs in hold repair after global routing and in the ECO step, in place of

@@ -17,8 +17,8 @@ if {$::env(SCAN_ENABLE_HOLD)} {
 }
 
 source $::env(INPUT_HOLD_TCL)
-set margin_inputs [top_register_inputs]
-puts "Hold: [llength $margin_inputs] inputs reach top registers and get $::env(INPUT_HOLD_MARGIN) ps more hold in repair"
+set margin_inputs [hold_margin_inputs]
+puts "Hold: [llength $margin_inputs] inputs get $::env(INPUT_HOLD_MARGIN) ps more hold in repair"
 
 # The repairs run inside the incremental route, so that the router knows every net they make. A net
 # made outside it crashed the router in the next detailed_placement (signal 11 in addDirtyNet).
