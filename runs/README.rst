@@ -540,3 +540,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - 11,794 (55.6%)
+   * - ``clean_signoff_fifth`` (``make signoff`` of commit 050776c, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +10.9 (sign-off, extracted)
+     - 0
+     - +5.0 FF (-2.9 before the ECO)
+     - 0
+     - 0
+     - 11,783 (55.5%)
+   * - ``clean_signoff_fifth`` (engine, on that tile)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS; flat timing fails hold at FF by 4 ps
+     - +8.7 (sign-off, extracted; +3.3 before the ECO)
+     - 0
+     - +4.0 FF (-5.4 before the ECO)
+     - 0
+     - 0
+     - 180,909 (79.2%)

@@ -12,9 +12,10 @@ First whole sign-off run of the engine
 .. image:: ../doc/images/sdm_engine_routed.png
    :width: 100%
 
-The routed engine of this run (``make engine-image IMAGE_STAGE=6_final``): tiles 0
-to 3 west of the shared column and 4 to 7 east of it, the control bundles
-crossing the tiles on M6, the stations in the channels.
+The picture is now that of the routed engine of ``clean_signoff_fifth`` (``make
+engine-image IMAGE_STAGE=6_final``), whose floorplan is the same: tiles 0 to 3
+west of the shared column and 4 to 7 east of it, the stations in the channels.
+The first run's own picture is in the history of the file.
 
 As in the tile's first run, every check under "failed" failed only because its
 pending row was still listed (``nothing fails under the pending row``). The real
