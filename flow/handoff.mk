@@ -38,10 +38,13 @@ handoff: $(HANDOFF)/manifest.csv
 
 # MANIFEST
 # Size, checksum and source of every file, the time the source was written, and the checkout. A file
-# in the folder that the list does not name fails the target.
+# in the folder that the list does not name fails the target. The record that signoff run --record
+# writes into runs/ during make signoff does not make the checkout count as changed.
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES)
 	mkdir -p $(HANDOFF_WORK)
-	commit=$$(git -C $(FLOW_ROOT) describe --always --dirty) || exit 1; \
+	commit=$$(git -C $(FLOW_ROOT) rev-parse --short HEAD) || exit 1; \
+	changed=$$(git -C $(FLOW_ROOT) status --porcelain -- . ':!runs/signoff.csv') || exit 1; \
+	if [ -n "$$changed" ]; then commit=$$commit-dirty; fi; \
 	{ echo "file,bytes,sha256,source,source_written,commit"; \
 	for entry in $(HANDOFF_SOURCES); do \
 		file=$${entry%%=*}; source=$${entry#*=}; \
