@@ -397,26 +397,26 @@ fails.
      - largest difference at SS (setup, hold)
      - largest difference at FF (setup, hold)
    * - host
-     - +1.0 ps (``u_tile_7/host_wdat_valid``), +1.8 ps (``u_tile_3/host_rdat_data[88]``)
-     - +1.8 ps, +1.8 ps
+     - +1.1 ps (``u_tile_2/host_wdat_data[18]``), +1.8 ps (``u_tile_4/host_rdat_data[32]``)
+     - +1.9 ps, +1.9 ps
    * - NoC
-     - +1.0 ps (``u_tile_3/noc_out_data[40]``), +3.1 ps (``u_tile_0/noc_in_data[113]``)
-     - +1.8 ps, +1.9 ps
+     - +0.9 ps (``u_tile_2/noc_out_data[71]``), +3.1 ps (``u_tile_0/noc_in_data[109]``)
+     - +1.9 ps, +2.0 ps
    * - control
-     - +1.1 ps, +3.4 ps (``u_tile_1/tcmd_data[31]``)
-     - +1.8 ps, +1.9 ps
+     - +1.0 ps, +3.5 ps (``u_tile_7/fetch_rsp_valid``)
+     - +1.9 ps, +2.0 ps
    * - scan
-     - +2.3 ps, +2.0 ps
-     - +1.9 ps, +1.3 ps
+     - +2.2 ps, +2.0 ps
+     - +2.0 ps, +1.4 ps
    * - reset
-     - +0.8 ps, +1.2 ps
-     - +1.8 ps, -0.9 ps
+     - +0.7 ps, +1.2 ps
+     - +1.9 ps, -0.9 ps
 
 A positive difference is slack that the abstract shows and the flat tile does not.
 These are the figures of ``make abstract-check`` on the hand-off folder of
-``clean_signoff_fifth``, whose views were written by ``make handoff`` from that
+``clean_signoff_sixth``, whose views were written by ``make handoff`` from that
 run's final tile. Every class passes at both corners, and the mean of every class
-is within 1.6 ps.
+is within 1.7 ps.
 
 Three causes were found on the way. The first views had one scalar setup and
 hold value at each input, so they saw neither the engine's transition at a tile
@@ -452,43 +452,35 @@ Status
    * - item
      - result
    * - sign-off of both levels
-     - ``make signoff`` from a clean clone of commit 050776c (run
-       ``clean_signoff_fifth``): SIGNOFF PASS of ``sdm_tile`` (setup +10.9 ps,
-       hold +5.0 ps, clock pin slew 55.8 ps) and of ``sdm_engine`` on that tile
-       (setup +8.7 ps, hold +4.0 ps, clock pin slew 39.2 ps, ``levels``
-       passed), each after the threshold-swap ECO step. The first clean run
-       (``clean_signoff_first``, commit 1c4a8f8) passed both levels as well.
-       The runs between them missed by a few ps of hold or clock slew, which
-       move between builds of the same flow
-   * - RTL after the layouts
-     - the 35-cycle command handoff in the tile control, the stream interface,
-       the prefetch buffers and the dispatch (run ``command_handoff``), after
-       ``clean_signoff_fifth``; neither level has been built with it
+     - ``make signoff`` from a clean clone of commit 4129e02 (run
+       ``clean_signoff_sixth``): SIGNOFF PASS of ``sdm_tile`` (setup +5.1 ps,
+       hold +5.3 ps, clock pin slew 43.4 ps) and of ``sdm_engine`` on that tile
+       (setup +11.1 ps, hold +4.8 ps, clock pin slew 39.2 ps, ``levels``
+       passed), each after the threshold-swap ECO step, and every own check
+       passed. ``signoff run --release`` of both levels on that build gave
+       SIGNOFF PASS (run ``release_1_0``)
    * - hand-off folder (``manifest.csv``)
-     - built for both levels from the final databases of ``clean_signoff_fifth``
-       by ``make handoff`` (29 files, commit 050776c)
+     - built for both levels from the final databases of ``clean_signoff_sixth``
+       by ``make handoff`` (29 files, commit 4129e02)
    * - flat timing, setup at SS and hold at FF, both modes
-     - fails hold at FF in both modes by up to 4 ps at ``noc_data[70]`` of six
-       tiles and passes everything else (run ``clean_signoff_fifth``: setup
-       +22 ps in the tiles and +18 ps at the top at SS, hold +4 ps at the top at
-       FF). The engine's frame and the flat frame differ by about 10 ps at FF,
-       and the engine's flow now repairs every input, the NoC inputs included,
-       with 10 ps more hold (run ``flat_input_hold``), which has not had a whole
-       run. The first clean run passed the flat timing in every context, mode
-       and corner once the shift SDCs chose their port reference first (run
-       ``flat_timing_shift_reference``)
+     - passes in every context, mode and corner (run ``clean_signoff_sixth``:
+       setup +27 ps in the tiles and +11 ps at the top at SS, hold +4 ps in the
+       tiles and at the top at FF, no net without parasitics or partly
+       annotated). The miss of ``clean_signoff_fifth`` (hold -4 ps at
+       ``noc_data[70]``) was closed by the engine's repair of every input with
+       10 ps more hold (run ``flat_input_hold``)
    * - clock insertion and skew through the hierarchy
-     - latest insertion 549 ps at SS and 400 ps at FF (limit 595), skew 76 ps at
-       SS and 67 ps at FF (run ``clean_signoff_fifth``)
+     - latest insertion 554 ps at SS and 400 ps at FF (limit 595), skew 86 ps at
+       SS and 74 ps at FF (run ``clean_signoff_sixth``)
    * - static drop, tile
-     - 0.40% VSS, 0.34% VDD from the M5 pins (run ``clean_signoff_fifth``)
+     - 0.37% VSS, 0.34% VDD from the M5 pins (run ``clean_signoff_sixth``)
    * - static drop, engine
-     - 1.47% VSS, 1.21% VDD with the tiles' power (run ``clean_signoff_fifth``),
-       limit 2.0%; 1.87% for the two levels together
+     - 1.48% VSS, 1.21% VDD with the tiles' power (run ``clean_signoff_sixth``),
+       limit 2.0%; 1.85% for the two levels together
    * - abstract against flat timing
-     - every class passes at SS and FF, the largest difference 3.4 ps at SS
-       (control hold) and 1.9 ps at FF, with ``make abstract-check`` on the
-       hand-off folder of ``clean_signoff_fifth``; ``make
+     - every class passes at SS and FF, the largest difference 3.5 ps at SS
+       (control hold) and 2.0 ps at FF, with ``make abstract-check`` on the
+       hand-off folder of ``clean_signoff_sixth``; ``make
        abstract-check-rejects`` failed the fast Liberty read at SS, as it must
    * - open items
-     - the rows of ``signoff/pending``
+     - none: ``signoff/pending`` is empty

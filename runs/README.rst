@@ -558,3 +558,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 180,909 (79.2%)
+   * - ``clean_signoff_sixth`` (``make signoff`` of commit 4129e02, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +5.1 (sign-off, extracted; +24.7 inside)
+     - 0
+     - +5.3 FF (+2.7 before the ECO)
+     - 0
+     - 0
+     - 11,764 (55.4%)
+   * - ``clean_signoff_sixth`` (engine, on that tile)
+     - engine
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS; flat timing passes; ``--release`` SIGNOFF PASS
+     - +11.1 (sign-off, extracted; +11.1 before the ECO)
+     - 0
+     - +4.8 FF (-4.8 before the ECO)
+     - 0
+     - 0
+     - 181,348 (79.4%)
