@@ -104,6 +104,13 @@ Tile ``N`` (0 to 7) has its own copy of the host and NoC ports under the prefixe
      - 34, 34
      - scan chains: bits ``4N`` to ``4N+3`` for tile ``N``, 32 and 33 for the top
 
+The descriptors of one request return in address order as beats with its tag,
+``desc_rsp_last`` on the last, and ``desc_rsp_valid`` may be low between them. A
+fetch that a tile made before a command's completion, for a segment that the
+walk no longer needs after an SGL error, can reach ``desc_req`` after that
+completion has left ``cpl_``, because it waits in the arbiter while
+``desc_req_ready`` is low. Its data is dropped.
+
 Tile ports
 ----------
 
@@ -137,7 +144,8 @@ Tile ports
    * - ``fetch_req_addr``
      - out
      - 64
-     - address of the first descriptor
+     - address of the first descriptor (bits 3 to 0 are those of the link and
+       are ignored)
    * - ``fetch_req_count``
      - out
      - 6
@@ -286,7 +294,9 @@ driven from registers on both sides and work with credits. The tile holds
 2 fetch request credits and 2 completion credits after reset, which are the
 depths of its queues in the arbiter and the merge. The shared logic starts with 64
 command credits for each tile. Each side returns one credit pulse for each entry
-that it frees.
+that it frees. A context's next command may come on ``tcmd_`` in any cycle after
+its completion has left on ``tcpl_``, and ``fetch_rsp`` beats and both credits
+may come in any cycle after what they answer.
 
 Each tile channel that takes a ``ready`` (``host_rreq``, ``host_wreq``,
 ``host_wdat``, ``noc_out``) ends in a two-entry buffer. An entry is written
@@ -300,8 +310,9 @@ enable. The payload is defined only while ``valid`` is high.
 Command stream
 --------------
 
-The stream carries packets of one or two beats. ``cmd_data[3:0]`` of the first
-beat is the opcode.
+The stream carries packets of one or two beats, and ``cmd_valid`` may be low
+between the beats of a packet. ``cmd_data[3:0]`` of the first beat is the opcode.
+Bits that the packet tables below do not name are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -446,15 +457,17 @@ link is valid. Bit-bucket spans count toward the host-side length.
 SGL errors. The walk stops at the first descriptor that is in error. Spans before
 it are moved in full, the descriptor in error moves nothing, and the command's
 completion carries the status. One descriptor is checked in this order, and the
-first rule that applies gives the status: bad type; a descriptor of any kind after
-the host-side length has been reached; a bit bucket in a write; a key that is not
-allowed; a bad link; a span that runs past the host-side length. A zero-length
+first rule that applies gives the status: bad type; a bit bucket in a write; a key
+that is not allowed; a bad link, or a segment that ends without a link when it is
+not a last segment; a descriptor after the host-side length has been reached; a
+span that runs past it. A zero-length
 bit bucket or keyed block is checked like any other.
 
 In a host-to-NoC command the NoC still receives whole blocks only. A block that
 the error leaves incomplete either does not appear on ``noc_out`` or appears
 whole, depending on whether the tile had started it when the error reached it,
-which can be many cycles before its first beat leaves the tile. A block that has
+which can be many cycles before its first beat leaves the tile. A block of which
+no byte arrived never appears on ``noc_out``. A block that has
 started is completed with zero bytes in place of the bytes that were never read,
 and no host request is made for them. Its PI is
 generated over the filled data for insert, and is zero for pass-through where no
@@ -490,8 +503,9 @@ span in a NoC-to-host command has no request. Its data is checked and dropped.
 
 Host reads. The host returns the data of a request as consecutive beats, the
 first at address ``addr & ~15`` and the last holding the request's last byte,
-with ``host_rdat_last`` on the last. Bytes of a beat outside the request are
-ignored. The returns of different requests may come in any order, and may not
+with ``host_rdat_last`` on the last, and ``host_rdat_valid`` may be low between
+them. Bytes of a beat outside the request are ignored. The returns of different
+requests may come in any order, and may not
 interleave. ``host_rreq_tag`` is the tile's number for the request, unique among
 its outstanding reads. The tile has room for the whole of every read that it
 issues, so ``host_rdat_ready`` falls only for a few cycles when two returning
@@ -520,7 +534,8 @@ NoC to host. The tile pulls blocks. A read request is one beat on ``noc_out`` wi
 ``noc_out_rd`` high: ``data[15:0]`` is the index of the first block within the
 command, ``data[19:16]`` the number of blocks (1 to 8), and ``noc_out_ctx`` the
 context. The NoC returns exactly those blocks on ``noc_in``, in order, and returns
-requests in the order it received them. The tile has room reserved for every
+requests in the order it received them. ``noc_in_valid`` may be low between the
+beats of a return. The tile has room reserved for every
 block that it requests, so ``noc_in_ready`` falls only for a few cycles when two
 returning beats meet in one SRAM bank, and NoC read data never waits for
 ``noc_out``.
@@ -546,6 +561,9 @@ Completions
    * - ``[47:32]``
      - ``[43:28]``
      - index within the command of the first block in error, else 0
+   * - ``[27:25]``
+     - ``[23:22]``
+     - zero
    * - ``[63:48]``
      - ``[47:44]``
      - zero
@@ -658,7 +676,8 @@ Where requests meet
    * - a configuration packet while commands are in flight
      - applies to commands decoded after it
    * - two descriptor returns for one tile
-     - each fills the slot named by its tag
+     - they may interleave beat by beat, and each beat fills the slot named by its
+       tag
    * - reset with transfers open
      - see the specification's reset section: every transfer is dropped, and the
        neighbours are reset in the same cycle

@@ -105,8 +105,8 @@ application tag is FFFFh is not checked at all, as for NVMe type 1 protection. A
 failed check does not stop the transfer. Insert checks nothing. The completion reports the first block
 in error and the first failed check of that block, in the order guard,
 application tag, reference tag. An SGL error takes precedence over a PI error in
-the status, and its block index is the number of host bytes moved before the error
-divided by the host-side block size (512, 4096, 520 or 4104).
+the status, and its block index is the number of host bytes moved before the error,
+bit-bucket bytes included, divided by the host-side block size (512, 4096, 520 or 4104).
 
 SGL walk
 --------
@@ -184,7 +184,8 @@ Every register has a synchronous reset or none.
   at least 3 cycles, which clears every pipeline, because each register is reset
   directly. Reset ends inside the engine 4 to 5 cycles after ``rst_n`` rises.
 * Tile: ``rst_n`` must be low for at least 2 cycles (the pin register and one
-  cycle of reset on every register).
+  cycle of reset on every register). A ``tcmd_valid`` in the first cycle with
+  ``rst_n`` high at the pin is taken.
 
 Every register starts unknown, so the assertions of the RTL judge nothing until
 the registered reset of their unit has been high once. The only one, in the tile
@@ -195,8 +196,8 @@ synthesis removes it together with the flag that it waits on.
 While the logic behind a port is in reset, the port's ``ready`` and every output
 ``valid`` and credit pulse are low. A ``valid`` that the neighbour holds in the
 first cycle after reset ends is taken as soon as ``ready`` rises, so no transfer
-is lost. The first ``ready`` of the engine rises at most 6 cycles after
-``rst_n`` rises. After reset the format table and every template are invalid and
+is lost. The first ``ready`` of the engine is ``cmd_ready``, which rises at
+most 6 cycles after ``rst_n`` rises. After reset the format table and every template are invalid and
 every context is idle.
 
 Counters and ranges
@@ -244,19 +245,19 @@ reorder slots cover about 500 cycles of data in flight. Spans that are not 16-by
 the host stream allows.
 
 Full rate from one command to the next also needs each command in time. Its
-first beat leaves on ``noc_out`` 28 + D + R cycles after its last beat is
+first beat leaves on ``noc_out`` at most 28 + D + R cycles after its last beat is
 accepted on ``cmd_``, where D is the descriptor source's time from the
 ``desc_req`` transfer to the first descriptor and R the host's time from the
 ``host_rreq`` transfer to the first read beat. The engine takes 11 cycles from
-``cmd_`` to ``desc_req``, 9 from the first descriptor to ``host_rreq`` and 8 from
-the first read beat to ``noc_out``, when nothing ahead of the command holds it
+``cmd_`` to ``desc_req``, 9 from the first descriptor to ``host_rreq`` and 7 (8 a
+phase late) from the first read beat to ``noc_out``, when nothing ahead of the command holds it
 back. The commands queued ahead of it on its tile must fill those cycles.
 
 A host that sends a context's next command only after that context's completion
 (see Shared logic) sees the completion on ``cpl_`` 7 cycles after the command's
 last beat leaves the tile. With H the host's time from that completion to the
 new command's last beat on ``cmd_``, the new command's first beat leaves
-35 + H + D + R cycles after the last beat of the old one, and the commands of the
+at most 35 + H + D + R cycles after the last beat of the old one, and the commands of the
 tile's other contexts must fill that time. With two contexts and commands of
 eight 520-byte blocks (264 beats), full rate needs H + D + R of at most 230
 cycles. Reads near the 200-cycle bound leave about 30 cycles for the host and
@@ -322,7 +323,7 @@ counts from the cycle of its first transfer.
    * - ``host_rdat`` to ``noc_out``
      - tile
      - datapath pipeline (see Tile)
-     - 8
+     - 7 (8 a phase late)
 
 The done register that starts the completion's context table read loads when
 the command's end leaves stage 7 of the datapath, a cycle before its last beat
@@ -355,8 +356,8 @@ made from the command's SGL and data. Every run also checks that:
 * a completion follows its command's last output beat, in the tile's command
   order,
 * no command fetches descriptors once a later command has fetched past its first
-  part, and no first part is fetched while three fetches of earlier commands are
-  still returning,
+  part, and no first part of a command that waits behind the walked one is
+  fetched while three fetches are still returning,
 * ``noc_out`` carries whole blocks only, of 33 or 257 beats with ``noc_out_last``
   on the last, and a block that an SGL error cuts is either missing or whole,
   with zero bytes after those that arrived and PI as under SGL errors in the
@@ -515,8 +516,11 @@ Size
 cells with two walkers, of which each walker took about 2,600, so one walker
 comes nearest the planned 22,000. With one walker the tile came to 40,205
 cells (run ``tile_place_met``). One walker holds full rate on 256-byte
-descriptors, because it turns such a descriptor into its requests in fewer than
-16 cycles, well inside the 30-cycle bound. The tile stays about twice its
+descriptors on the engine when descriptor returns come in order, because it
+turns such a descriptor into its requests in fewer than 16 cycles, well inside
+the 30-cycle bound. With the eight tiles started together and their fetches
+reordered, the first part's 16 blocks do not always cover the wait for the
+second part. The tile stays about twice its
 planned cell count at either setting: the reorder buffer (about 10,000 cells
 against 2,100 planned) and the shifter (about 8,600 against 2,800) account for
 most of the difference. The shared logic came to 22,359 cells against 14,000
@@ -559,10 +563,11 @@ Shared logic
 
 Decoding. Every packet, and every completion that decode makes, keeps stream
 order through dispatch, so a command that waits for its tile's credits holds back
-the packets behind it. A template with action 3 is ``BAD_TEMPLATE``. A context's
-busy bit clears 2 cycles after its completion leaves ``cpl_``, so a command whose
-first beat is accepted in or after the cycle of that completion finds the context
-idle. The round robins of the arbiter and the merge start at tile 0 after reset,
+the packets behind it. A template with action 3 is ``BAD_TEMPLATE``. The decoder
+judges a command's context at the command's last beat. The context is idle for a
+command whose last beat is accepted after the cycle in which the context's
+completion leaves ``cpl_``, and busy for one whose last beat is accepted in or
+before that cycle. The round robins of the arbiter and the merge start at tile 0 after reset,
 and the decoder is the merge's ninth source.
 
 The dispatch looks up a command's busy bit while the decoder emits it, takes the
@@ -672,7 +677,8 @@ Datapath pipeline
      - ``noc_out`` output buffer
      - ``host_wdat`` output buffer
 
-A beat that meets the read phase one cycle late takes 9 cycles.
+On an idle tile a beat accepted on ``host_rdat`` leaves on ``noc_out`` 7 cycles
+after its transfer, or 8 when it meets the read phase one cycle late.
 
 The guard CRC is taken on the NoC side of the shifter, where every block starts
 at lane 0 of a beat: on the aligned output beats from host to NoC, and on the

@@ -38,7 +38,7 @@ records, documents and the commit field of the hand-off manifest. The hand-off f
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, 512+8 insert on 256-byte descriptors | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload` in the sign-off of `clean_signoff_sixth` |
+| throughput, 512+8 insert on 256-byte descriptors, descriptor returns in order | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload` in the sign-off of `clean_signoff_sixth` |
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit a536fd0 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
