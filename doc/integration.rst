@@ -67,7 +67,9 @@ Outlines and placement
 The engine die is rounded up to whole sites and rows, and its area was
 231,303 um2 in run ``engine_signoff_second``. From west to east the engine holds
 tiles 0 to 3, the shared column and tiles 4 to 7, starting 12 um from the west
-edge with a 12 um channel after every tile. Every tile stands 12 um above the
+edge with a channel of at most 12 um after every tile. Each tile origin is
+rounded down to the site grid, so a channel comes out up to one site (0.054 um)
+narrower than 12 um. Every tile stands 12 um above the
 south edge. Tiles 0 to 3 are mirrored (MY) and tiles 4 to 7 are in R0, so every
 tile's control edge, and the station in the channel beside it, faces the shared
 column.

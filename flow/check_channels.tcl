@@ -11,10 +11,6 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Macro origins snap to the placement grid, which leaves a planned 12 um channel up to 0.03 um
-# wider. The limit takes 0.05 um for that.
-set snap 0.05
-
 # TILES
 set tiles {}
 foreach inst [$block getInsts] {
@@ -38,11 +34,13 @@ for {set index 1} {$index < 8} {incr index} {
     fail "$west_name and u_tile_$index do not stand in one row"
     continue
   }
-  set gap [um [expr {[$east xMin] - [$west xMax]}]]
+  # Compared in database units, so that a channel of 12.001 um fails.
+  set gap_units [expr {[$east xMin] - [$west xMax]}]
+  set gap [um $gap_units]
   set allowed [expr {$index == 4 ? 2 * $limit + $column : $limit}]
-  set verdict [expr {$gap >= 0.0 && $gap <= $allowed + $snap ? "PASS" : "FAIL"}]
+  set verdict [expr {$gap_units >= 0 && $gap_units <= round($allowed * $dbu) ? "PASS" : "FAIL"}]
   set what [expr {$index == 4 ? "two channels and the shared column" : "channel"}]
-  puts [format "%-9s to %-9s %8.3f um, %s (at most %.0f + %.2f snap)  %s" $west_name u_tile_$index $gap $what $allowed $snap $verdict]
+  puts [format "%-9s to %-9s %8.3f um, %s (at most %.3f)  %s" $west_name u_tile_$index $gap $what $allowed $verdict]
   if {$index != 4} { set widest [expr {max($widest, $gap)}] }
   if {$gap < 0.0} {
     fail [format "%s overlaps u_tile_%d by %.3f um" $west_name $index [expr {-$gap}]]

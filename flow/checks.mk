@@ -47,12 +47,14 @@ slvt-check-rejects:
 
 channel-check-rejects:
 	mkdir -p $(CHECKS_BUILD)
-	CASE_ODB=$(CHANNEL_ODB) CASE_OUT=$(CHECKS_BUILD)/channel_too_wide.odb \
-		openroad -no_init -exit $(CHECK_CASES)/channel_too_wide/move_tile.tcl
-	if CHECK_ODB=$(CHECKS_BUILD)/channel_too_wide.odb openroad -no_init -exit $(FLOW_SCRIPTS)/check_channels.tcl \
-		> $(CHECKS_BUILD)/channel_too_wide.log 2>&1; then \
-		cat $(CHECKS_BUILD)/channel_too_wide.log; echo "the channel check passed channel_too_wide"; exit 1; fi
-	grep "^FAIL channel between u_tile_4 and u_tile_5" $(CHECKS_BUILD)/channel_too_wide.log
+	for channel in 18 12.024; do \
+		CASE_ODB=$(CHANNEL_ODB) CASE_OUT=$(CHECKS_BUILD)/channel_too_wide.odb CASE_CHANNEL=$$channel \
+			openroad -no_init -exit $(CHECK_CASES)/channel_too_wide/move_tile.tcl || exit 1; \
+		if CHECK_ODB=$(CHECKS_BUILD)/channel_too_wide.odb openroad -no_init -exit $(FLOW_SCRIPTS)/check_channels.tcl \
+			> $(CHECKS_BUILD)/channel_too_wide.log 2>&1; then \
+			cat $(CHECKS_BUILD)/channel_too_wide.log; echo "the channel check passed a channel of $$channel um"; exit 1; fi; \
+		grep "^FAIL channel between u_tile_4 and u_tile_5" $(CHECKS_BUILD)/channel_too_wide.log || exit 1; \
+	done
 
 utilization-check-rejects:
 	mkdir -p $(CHECKS_BUILD)

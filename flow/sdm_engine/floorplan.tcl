@@ -17,19 +17,39 @@ foreach inst [$block getInsts] {
     dict set tiles $index $inst
   }
 }
-set tile_width [expr {double([[[dict get $tiles 0] getMaster] getWidth]) / $dbu}]
 
-set x $edge
+# Each origin is asked for on the site grid at or west of its limit. place_macro then puts the pins on
+# their routing tracks, which can move the tile east again, so the placed edge is read back, and the
+# tile goes one site further west while its channel is still too wide.
+set row [lindex [$block getRows] 0]
+set row_left [expr {double([lindex [$row getOrigin] 0]) / $dbu}]
+set site_width [expr {double([[$row getSite] getWidth]) / $dbu}]
+
+# The first tile stands at the west edge. Each later one stands a channel east of its neighbour, and
+# tile 4 two channels and the shared column east of tile 3.
+set limit $edge
 for {set index 0} {$index < 8} {incr index} {
   if {$index == 4} {
-    set shared_left $x
-    set shared_right [expr {$x + $shared}]
-    set x [expr {$shared_right + $channel}]
+    set shared_left [expr {$east_edge + $channel}]
+    set shared_right [expr {$shared_left + $shared}]
+    set limit [expr {$shared_right + $channel}]
+  } elseif {$index > 0} {
+    set limit [expr {$east_edge + $channel}]
   }
   set inst [dict get $tiles $index]
-  place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation [expr {$index < 4 ? "MY" : "R0"}]
+  set x [expr {$row_left + floor(($limit - $row_left) / $site_width + 1e-6) * $site_width}]
+  for {set step 0} {$step < 20} {incr step} {
+    place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation [expr {$index < 4 ? "MY" : "R0"}]
+    set placed_left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    if {$index == 0 || $placed_left <= $limit + 1e-6} break
+    $inst setPlacementStatus UNPLACED
+    set x [expr {$x - $site_width}]
+  }
+  if {$index > 0 && $placed_left > $limit + 1e-6} {
+    error [format "u_tile_%d stands at %.3f um, east of %.3f um" $index $placed_left $limit]
+  }
   $inst setPlacementStatus FIRM
-  set x [expr {$x + $tile_width + $channel}]
+  set east_edge [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 
 set boxes {}
