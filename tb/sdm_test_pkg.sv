@@ -492,6 +492,83 @@ package sdm_test_pkg;
     if (order_stalls[tile] == 0)
       fail("the one-order NoC never held a write beat behind a read");
     knobs[tile].noc_one_order = 0;
+
+    test_noc_to_host_rate(tile);
+  endtask
+
+  // NOC-TO-HOST RATE ACROSS COMMANDS
+  // Commands on contexts of their own are queued back to back and the NoC returns each pull 60
+  // cycles after its request. noc_in then sets the pace, so a cycle lost at any command boundary
+  // shows in the time from each command's first host_wdat beat to the next command's. Every
+  // shape is measured before any miss fails the run.
+  localparam int RATE_NOC_LATENCY = 60;
+  localparam int RATE_DESC_LATENCY = 10;
+  localparam int RATE_WARM_COMMANDS = 3;
+
+  task automatic noc_to_host_rate(int tile, bit [1:0] action, bit size4k, int count, int commands,
+                                  inout string misses);
+    sdm_command list [$];
+    string shape;
+    longint spread;
+    longint shortest;
+    longint longest;
+    int blocks;
+    int full_rate;
+    real value;
+    shape = action == ACT_PASS ? "pass" : "strip";
+    shape = $sformatf("%s commands of %0d x %0d bytes", shape, count, size4k ? 4104 : 520);
+    phase_name = {"noc to host rate, ", shape};
+    for (int i = 0; i < commands; i++) begin
+      sdm_builder b;
+      b = new(tile, 6'(i), DIR_N2H, action, size4k, count);
+      b.fill(512);
+      list.push_back(b.finish_single(1));
+      issue(list[i]);
+    end
+    wait_idle();
+    if (fail_count != 0)
+      return;
+
+    shortest = 0;
+    longest = 0;
+    for (int i = RATE_WARM_COMMANDS; i < commands - 1; i++) begin
+      longint interval;
+      interval = longint'(list[i + 1].first_out_cycle) - longint'(list[i].first_out_cycle);
+      if (shortest == 0 || interval < shortest)
+        shortest = interval;
+      if (interval > longest)
+        longest = interval;
+    end
+    blocks = (commands - 1 - RATE_WARM_COMMANDS) * count;
+    full_rate = list[0].beats_per_block();
+    spread = longint'(list[commands - 1].first_out_cycle) - longint'(list[RATE_WARM_COMMANDS].first_out_cycle);
+    value = real'(spread) / real'(blocks);
+    $display("tile %0d noc to host %s: %0.3f cycles per block over %0d blocks, %0d to %0d cycles a command",
+             tile, shape, value, blocks, shortest, longest);
+    if (spread != longint'(blocks * full_rate))
+      misses = {misses, $sformatf("; %s at %0.3f", shape, value)};
+  endtask
+
+  task automatic test_noc_to_host_rate(int tile);
+    string misses;
+    knobs_fast(tile);
+    knobs[tile].noc_in_latency = RATE_NOC_LATENCY;
+    desc_shuffle = 0;
+    desc_latency_min = RATE_DESC_LATENCY;
+    desc_latency_max = RATE_DESC_LATENCY;
+    tcmd_steady = 1;
+    misses = "";
+    noc_to_host_rate(tile, ACT_STRIP, 0, 8, 10, misses);
+    noc_to_host_rate(tile, ACT_PASS, 0, 8, 10, misses);
+    noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
+    noc_to_host_rate(tile, ACT_STRIP, 1, 2, 8, misses);
+    if (misses != "")
+      fail({"noc to host across command boundaries is below full rate, 33 cycles per block of 520 bytes and 257 of 4104",
+            misses});
+    tcmd_steady = 0;
+    desc_shuffle = 1;
+    desc_latency_min = 2;
+    knobs_fast(tile);
   endtask
 
   // HOST READS
@@ -805,6 +882,86 @@ package sdm_test_pkg;
     test_full_reorder(tile);
     test_long_segments(tile);
     test_every_tile();
+    test_error_after_pull(tile);
+  endtask
+
+  // SGL ERROR AFTER THE FIRST PULL
+  // A NoC-to-host command of 16 blocks pulls its first eight blocks for one 100-byte span that
+  // crosses a 4 KB boundary, and its walk then stops on an SGL error. The spans already sent need
+  // no second pull, and the command must complete after the span's two writes. In the 4104-byte
+  // form the first span crosses a 4 KB boundary, so three writes wait on a held host_wreq_ready
+  // while the tile pulls. A good command follows each case on the tile.
+  localparam int PULL_ERROR_WREQ_HOLD = 100;
+
+  function automatic sdm_command error_after_pull(int tile, bit [5:0] ctx, bit [1:0] action, int kind,
+                                                  int distance);
+    sdm_builder b;
+    sdm_command c;
+    b = new(tile, ctx, DIR_N2H, action, 0, 16);
+    b.skip_to_page_end(distance);
+    b.data(100);
+    case (kind)
+      0: b.raw({4'd9, 4'h0, 24'h0, 32'd16, 64'h0});
+      2: begin
+        b.c.keyed_ok = 0;
+        b.keyed(64, 32'h7e57_0000 + 32'(ctx));
+      end
+      default: b.data(int'(b.c.host_length()) - 100 + 16);
+    endcase
+    c = b.finish_single(1);
+    if (c.exp_status != partial_status(kind, DIR_N2H) || c.exp_first != 0 || c.exp_wreq.size() != 2)
+      fail($sformatf("tile %0d %s: the prediction gives status %0d first %0d and %0d writes, the interface %0d, 0 and 2",
+                     tile, c.describe(), c.exp_status, c.exp_first, c.exp_wreq.size(),
+                     partial_status(kind, DIR_N2H)));
+    return c;
+  endfunction
+
+  task automatic test_error_after_pull(int tile);
+    sdm_builder b;
+    sdm_command c;
+    int kinds [3] = '{0, 2, 4};
+    int context_number;
+    phase_name = "sgl error after the first pull";
+    knobs_fast(tile);
+    desc_shuffle = 0;
+    desc_latency_min = RATE_DESC_LATENCY;
+    desc_latency_max = RATE_DESC_LATENCY;
+    context_number = 0;
+
+    // 16 blocks of 520 bytes
+    for (int pass = 0; pass < 2; pass++)
+      foreach (kinds[k]) begin
+        bit [1:0] action;
+        action = pass ? ACT_PASS : ACT_STRIP;
+        issue(error_after_pull(tile, 6'(context_number), action, kinds[k], 16 + 32 * k));
+        issue(partial_next(tile, 6'(context_number + 1), DIR_N2H, action, 0));
+        context_number += 2;
+        wait_idle();
+      end
+
+    // three blocks of 4104 bytes behind a held host_wreq_ready
+    b = new(tile, 6'(context_number), DIR_N2H, ACT_STRIP, 1, 3);
+    b.c.keyed_ok = 0;
+    b.skip_to_page_end(496);
+    b.data(1000);
+    b.bucket(640);
+    b.data(1000);
+    b.keyed(1000, 32'h7e57_ffff);
+    c = b.finish_single(1);
+    if (c.exp_status != ST_SGL_KEY_NOT_ALLOWED || c.exp_first != 0)
+      fail($sformatf("tile %0d %s: the prediction gives status %0d first %0d, the interface %0d and 0",
+                     tile, c.describe(), c.exp_status, c.exp_first, ST_SGL_KEY_NOT_ALLOWED));
+    knobs[tile].wreq_ready = 0;
+    issue(c);
+    issue(partial_next(tile, 6'(context_number + 1), DIR_N2H, ACT_STRIP, 1));
+    while (c.cmd_cycle == 0 && fail_count == 0)
+      @(tick);
+    cycles(PULL_ERROR_WREQ_HOLD);
+    knobs[tile].wreq_ready = 100;
+    wait_idle();
+    desc_shuffle = 1;
+    desc_latency_min = 2;
+    knobs_fast(tile);
   endtask
 
   // EVERY TILE
