@@ -235,6 +235,7 @@ module sdm_host_req #(
   logic        end_accept;
   logic        skip_accept;
   logic        item_accept;
+  logic        pull_fits;
   logic        pull_load;
   logic        read_load;
   logic        span_load;
@@ -274,9 +275,12 @@ module sdm_host_req #(
   assign read_load = request_accept && !head_direction;
   assign span_load = (request_accept && head_direction) || (end_accept && head_direction && !span_last_sent);
   // The first pull waits for the first span record, so the data of an idle datapath never
-  // waits in the reorder for its host write.
+  // waits in the reorder for its host write. A pull is loaded only once the reorder has its
+  // slots. After an SGL error the slots can depend on the closing span that goes with the end
+  // record, so a pull must never wait for them in the record register ahead of that end.
   assign pull_load = head_valid && !head_fresh && head_direction && pull_remaining != 16'd0
-                  && span_started && record_free && !end_accept && !pull_valid && !pull_record_held;
+                  && span_started && pull_fits && record_free && !end_accept && !pull_valid
+                  && !pull_record_held;
 
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_pop
     assign item_pop[walker] = item_accept && walker_pointer == 2'(walker);
@@ -305,12 +309,22 @@ module sdm_host_req #(
   end
 
   // COMMAND FLAGS AND PULL COUNTERS
+  logic [3:0] pull_blocks_next;
   logic [3:0] pull_blocks;
   logic [8:0] pull_beats;
 
-  assign pull_blocks = command_data_size[0] ? 4'd1
-                     : (pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0]);
-  assign pull_beats = command_data_size[0] ? 9'd257 : {pull_blocks, 1'b0, pull_blocks};  // 33 beats a block
+  assign pull_blocks_next = command_data_size[0] ? 4'd1
+                          : (pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0]);
+
+  // The size of the next pull is registered, so the slot compare starts from registers. No pull
+  // is loaded in the cycle after the counter or the head command changes, so the size is always
+  // current when a pull is loaded.
+  always_ff @(posedge clk) begin
+    pull_blocks <= pull_blocks_next;
+    pull_beats <= command_data_size[0] ? 9'd257 : {pull_blocks_next, 1'b0, pull_blocks_next};  // 33 beats a block
+  end
+
+  assign pull_fits = {1'b0, pull_beats} <= alloc_free;
 
   always_ff @(posedge clk) begin
     if (head_fresh) begin
