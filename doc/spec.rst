@@ -188,10 +188,12 @@ Every register has a synchronous reset or none.
   ``rst_n`` high at the pin is taken.
 
 Every register starts unknown, so the assertions of the RTL judge nothing until
-the registered reset of their unit has been high once. The only one, in the tile
-control, checks that the command queue never overflows, which holds while
-``tcmd_valid`` is high in at most every other cycle. It is simulation only, and
-synthesis removes it together with the flag that it waits on.
+the registered reset of their unit has been high once. There are two. The tile
+control's checks that the command queue never overflows, which holds while
+``tcmd_valid`` is high in at most every other cycle. The request unit's checks
+that the registered size of the next NoC pull is current whenever a pull is
+loaded. Both are simulation only, and synthesis removes them together with the
+flags that they wait on.
 
 While the logic behind a port is in reset, the port's ``ready`` and every output
 ``valid`` and credit pulse are low. A ``valid`` that the neighbour holds in the

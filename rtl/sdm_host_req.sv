@@ -326,6 +326,24 @@ module sdm_host_req #(
 
   assign pull_fits = {1'b0, pull_beats} <= alloc_free;
 
+  // The check waits until the registered reset has been high once, since every register starts
+  // unknown in simulation. reset_seen feeds only the check, so synthesis removes both.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (!(pull_load && pull_blocks != pull_blocks_next));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_fresh) begin
       first_pending <= 1'b1;
