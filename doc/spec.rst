@@ -396,6 +396,13 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        crossings, a bit bucket and an application tag mask, on stressed
        neighbours
      - data and status
+   * - ``noc_to_host``, rate across commands
+     - both (engine tile 5)
+     - back-to-back commands on contexts of their own, the NoC returning each
+       pull 60 cycles after it: strip and pass of eight 520-byte blocks, strip
+       of one 520-byte block and strip of two 4104-byte blocks
+     - exactly 33 or 257 cycles per block from each command's first
+       ``host_wdat`` beat to the next, after the first three commands
    * - ``noc_to_host``, one-order NoC (review item S3)
      - both (engine tile 5)
      - eight commands of alternating direction on one tile, against a NoC that
@@ -475,6 +482,14 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        and on every tile each pass sees both, the completion gives the error
        with the cut block (host bytes moved over the block size) as the first
        block in error, and the next command's data and status are correct
+   * - ``errors``, SGL error after the first pull
+     - both (engine tile 1)
+     - NoC-to-host strip and pass commands of sixteen 520-byte blocks whose
+       first span of 100 bytes crosses a 4 KB boundary and is followed by a bad
+       type, a key that is not allowed or a span past the length, and a strip
+       command of three 4104-byte blocks with ``host_wreq_ready`` held low for
+       100 cycles, each followed by a good command
+     - status, first block in error 0, and the next command's data and status
    * - ``latency``
      - both
      - one command each way on an idle tile

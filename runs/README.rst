@@ -576,3 +576,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 181,348 (79.4%)
+   * - ``engine_channel_grid`` (engine floorplan on the placed tile's views, commit 527da9c)
+     - engine
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
