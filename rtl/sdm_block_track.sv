@@ -314,7 +314,8 @@ module sdm_block_track (
   logic noc_in;
   logic noc_emit;
 
-  assign span_usable = span_active & ~span_is_closing;
+  // A span held after the last one of the command belongs to the next command.
+  assign span_usable = span_active & ~span_is_closing & ~spans_done;
   // Pulled data past the last span, or past a closing record, is dropped.
   assign span_drop   = (span_active & span_is_closing) | spans_done;
   assign noc_acc     = dir & span_usable & acc_covers;
@@ -404,10 +405,11 @@ module sdm_block_track (
   logic        span_load;
 
   assign span_remaining_after = span_remaining - {8'd0, span_need};
-  // The first span of the next command loads in the cycle after the current one ends, which keeps
-  // the command end off the span registers. A span can also load while a host-to-NoC command
-  // runs, and is then left alone until its command.
-  assign span_load = can_step & span_valid & ~spans_over_after & (~span_active | span_finish);
+  // The next command's first span loads as soon as the last span of the current one finishes, and
+  // waits unused until the command ends. The next command then steps in the cycle after the end,
+  // and the command end stays off the span registers. A span can also load while a host-to-NoC
+  // command runs, and is then left alone until its command.
+  assign span_load = can_step & span_valid & (~span_active | span_finish);
   assign span_take = span_load;
 
   always_ff @(posedge clk) begin
@@ -497,7 +499,7 @@ module sdm_block_track (
         span_is_bucket  <= span_bucket;
         span_is_last    <= span_last;
         span_is_closing <= span_closing;
-      end else if (span_finish | (command_end & dir & span_drop)) begin
+      end else if (span_finish | (command_end & dir & span_is_closing & ~spans_done)) begin
         span_active <= 1'b0;
       end else if (noc_emit) begin
         span_remaining <= span_remaining_after;

@@ -556,9 +556,10 @@ module sdm_sequencer (
   assign span_incoming.last       = span_in_last;
   assign span_incoming.closing    = (span_in_length == 13'd0);
 
-  // A take is applied one cycle late, and the head is hidden in that cycle, so the late take of
-  // the block tracker reaches only one flop here. A span then lasts at least two cycles.
-  logic span_taken;
+  // A take is applied one cycle late, and the entry behind the head is shown in that cycle, so the
+  // late take of the block tracker reaches only one flop here.
+  logic       span_taken;
+  logic [1:0] span_shown;
 
   assign span_count_next = span_count + {2'd0, span_push} - {2'd0, span_taken};
 
@@ -584,8 +585,9 @@ module sdm_sequencer (
     end
   end
 
-  assign span_head       = spans[span_read];
-  assign span_valid      = (span_count != 3'd0) & ~span_taken;
+  assign span_shown      = span_read + {1'b0, span_taken};
+  assign span_head       = spans[span_shown];
+  assign span_valid      = (span_count > {2'd0, span_taken});
   assign span_lane       = span_head.lane;
   assign span_length     = span_head.length;
   assign span_first_need = span_head.first_need;

@@ -197,11 +197,15 @@ module sdm_stream_if (
   // Stage 7 leave
   // A beat waits until the other port has no data beat left, and a command end waits for the
   // previous done, so command-done stays in command order across the two ports. An end without
-  // a beat also waits until both ports are drained. Read requests on noc_out do not count.
+  // a beat also waits until noc_out holds no data beat, and marks the host entry written last,
+  // which holds the command's last host beat if that beat has not left. Read requests on noc_out
+  // do not count.
   logic beat_ok;
   logic end_ok;
   logic noc_enter;
   logic host_enter;
+  logic end_leave;
+  logic end_alone;
 
   always_comb begin
     beat_ok = 1'b1;
@@ -213,10 +217,12 @@ module sdm_stream_if (
   end
 
   assign end_ok       = ~stage7_end | (~done_valid & ~end_in_flight
-                                       & (stage7_to_noc | stage7_to_host | (noc_drained & host_drained)));
+                                       & (stage7_to_noc | stage7_to_host | noc_drained));
   assign stage7_leave = stage7_valid & beat_ok & end_ok;
   assign noc_enter    = pull_go | (stage7_leave & stage7_to_noc);
   assign host_enter   = stage7_leave & stage7_to_host;
+  assign end_leave    = stage7_leave & stage7_end;
+  assign end_alone    = end_leave & ~stage7_to_noc & ~stage7_to_host;
 
   // NoC output
   // A beat stays in the entry it entered until the pin takes it, so the pin ready steers only
@@ -360,6 +366,8 @@ module sdm_stream_if (
       host_even.ends   <= 1'b0;
     end else if (host_enter & ~host_write) begin
       host_even <= host_stage7;
+    end else if (end_alone & host_write) begin
+      host_even.ends <= 1'b1;
     end
   end
 
@@ -370,6 +378,8 @@ module sdm_stream_if (
       host_odd.ends   <= 1'b0;
     end else if (host_enter & host_write) begin
       host_odd <= host_stage7;
+    end else if (end_alone & ~host_write) begin
+      host_odd.ends <= 1'b1;
     end
   end
 
@@ -384,15 +394,14 @@ module sdm_stream_if (
   // COMMAND DONE
   // The done leaves with the command's end at stage 7, so the tile control can read the table for
   // the completion while the last beat waits in an output buffer. done_final follows when that
-  // beat is accepted, or with the done for an end without a beat. One end is in flight at a time,
-  // so the final pulses keep the order of the dones.
-  logic end_leave;
-  logic end_alone;
+  // beat is accepted. For an end without a beat it comes with the done, unless the marked host
+  // entry still holds a beat, whose acceptance then gives it. One end is in flight at a time, so
+  // the final pulses keep the order of the dones.
   logic alone_final;
+  logic marked_held;
 
-  assign end_leave = stage7_leave & stage7_end;
-  assign end_alone = end_leave & ~stage7_to_noc & ~stage7_to_host;
-  assign done_final = end_accepted | alone_final;
+  assign marked_held = host_write ? host_held[0] : host_held[1];
+  assign done_final  = end_accepted | (alone_final & ~marked_held);
 
   // One flop for each port, since the two ready pins are on opposite edges of the tile.
   always_ff @(posedge clk) begin
