@@ -746,7 +746,8 @@ datapath meet at these interfaces, all registered on the sending side.
      - datapath to tile control
      - context, status, first block in error; raised when the command's end
        leaves stage 7, then a final pulse once its last beat is accepted at the
-       output port (with the done for an end without a beat)
+       output port (for an end without a beat, once the command's last host
+       beat has been accepted, or with the done if it already has)
    * - context table
      - tile control and datapath
      - one port each, the datapath first
@@ -1032,8 +1033,9 @@ Port budgets
 ------------
 
 The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
-a review finding or a failing test as its reason. Seven changes followed it. The
-first six are inside the tile, and the last changes the tile and the shared logic:
+a review finding or a failing test as its reason. Nine changes followed it. The
+seventh changes the tile and the shared logic, and the others are inside the
+tile:
 
 * The ``ready`` inputs no longer steer load or clock gate enables, which the
   first flat timing of the assembled engine asked for (``host_wreq_ready`` about
@@ -1061,6 +1063,17 @@ first six are inside the tile, and the last changes the tile and the shared logi
   completion's identifier before the last beat has left, and the dispatch takes
   and sends a command in its first cycle in the decoder's output register (see
   Performance).
+* A NoC pull is loaded only once the reorder has its slots. A NoC-to-host
+  command of 16 blocks whose walk stopped on an SGL error after a span split at
+  a 4 KB boundary hung its tile, because the second pull waited for slots in the
+  register that the end record needs, and only the end record's closing span
+  frees them (``errors`` run, SGL error after the first pull).
+* A NoC-to-host command boundary costs no cycle. The block tracker loads the
+  next command's first span as soon as the last span of the command ends, an
+  end without a beat no longer waits for the host output buffer to drain, and
+  the span queue shows its next entry in the cycle after a take. Back-to-back
+  strip commands of eight 520-byte blocks had taken 33.25 cycles a block
+  (``noc_to_host`` run, rate across commands).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.
