@@ -20,6 +20,17 @@ they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
+**The present RTL is not signed off.** Two mends of the tile's RTL and a
+change of the engine floorplan followed release 1.0 (specification, Port
+budgets): a NoC pull is loaded only once the reorder has its slots, so a
+NoC-to-host command whose walk stops on an SGL error completes instead of
+hanging its tile; a NoC-to-host command boundary costs no cycle; and each tile
+origin is placed so that no channel exceeds 12.000 um. Both benches pass on
+this RTL, with tests that fail on the RTL of release 1.0, but both levels have
+not yet been laid out and signed off with it, so the layout figures below are
+those of release 1.0, and `signoff/pending` lists the channel width until a
+layout meets it.
+
 **Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
 from synthesis to GDS with their ECO steps, gave SIGNOFF PASS for `sdm_tile`
@@ -28,8 +39,7 @@ from synthesis to GDS with their ECO steps, gave SIGNOFF PASS for `sdm_tile`
 passed, the flat timing of all eight contexts in both modes at SS and FF
 included. `signoff run --release` of both levels on that build gave SIGNOFF
 PASS (run `release_1_0`, which also compares the figures of this README with
-that build). `signoff/pending` is empty. The commits after 4129e02 change only
-records, documents and the commit field of the hand-off manifest. The hand-off folder of that build was written by
+that build). The hand-off folder of that build was written by
 `make handoff`, and the abstract check passed every port class at SS and FF
 (largest difference 3.5 ps). The earlier whole runs (`clean_signoff_first` to
 `clean_signoff_fifth`) are in `runs/`.
@@ -39,12 +49,14 @@ records, documents and the commit field of the hand-off manifest. The hand-off f
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, 512+8 insert on 256-byte descriptors, descriptor returns in order | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload` in the sign-off of `clean_signoff_sixth` |
-| throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit a536fd0 |
+| throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
+| NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches | benches `test=noc_to_host` in CI of commit beb6332 |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,839 synthesized | `clean_signoff_sixth` |
 | shared-logic cells | about 14,000 planned | 38,866 in the final layout, 390,658 with the eight tiles | `slvt-check` in `clean_signoff_sixth` |
+| channels between tiles | at most 12 um | 11.976 um on the floorplan (12.024 um in the layout of release 1.0) | `engine_channel_grid` |
 | tile utilization (cells and SRAMs over the core) | 53% | 55.4% at the final layout (inside 53 +- 3) | `tile-final-floorplan-check` in `clean_signoff_sixth` |
 | setup, SS, each level alone | no violation | +5.1 ps tile; +11.1 ps engine | `clean_signoff_sixth` |
 | hold, FF, each level alone | no violation | +5.3 ps tile; +4.8 ps engine | `clean_signoff_sixth` |
@@ -63,7 +75,7 @@ Every figure names the run that made it; the records are in `runs/`.
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels, frozen at commit c1fb8f3, with seven
+directed cases; full RTL of both levels, frozen at commit c1fb8f3, with nine
 changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the engine's workload at 33.00 cycles per
 block at seeds 1 to 5; the tile's constraint set in version 1 and version 2,
@@ -77,7 +89,9 @@ contexts in both modes at SS and FF (`clean_signoff_sixth`); the hand-off
 folder of both levels (`make handoff`) and the abstract check on it (`make
 abstract-check`, `make abstract-check-rejects`) in `clean_signoff_sixth`; CI.
 
-Open: nothing is listed in `signoff/pending`. Known weaknesses stay as written
+Open: the layout and sign-off of both levels with the present RTL and
+floorplan, and the flat timing of all eight contexts on it; the channel width
+(`signoff/pending`). Known weaknesses stay as written
 in `runs/`: run to run, the same flow gives different detailed routes, and the
 margins of a few ps come and go with them (the tile's hold at -0.1 to +5.3 ps
 in six clean runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a
@@ -114,8 +128,8 @@ CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit a9cc6aa in
-21 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all nine steps passed on commit beb6332 in
+31 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 20 of 20 (that CI run). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
