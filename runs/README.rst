@@ -585,3 +585,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not run
      - not run
      - not read
+   * - ``clean_signoff_seventh`` (``make signoff`` of commit beb6332, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +6.8 (sign-off, extracted; +20.3 at the outputs)
+     - 0
+     - +6.8 FF (+3.4 before the ECO)
+     - 0
+     - 0
+     - 55.4% of the core

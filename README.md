@@ -26,10 +26,13 @@ budgets): a NoC pull is loaded only once the reorder has its slots, so a
 NoC-to-host command whose walk stops on an SGL error completes instead of
 hanging its tile; a NoC-to-host command boundary costs no cycle; and each tile
 origin is placed so that no channel exceeds 12.000 um. Both benches pass on
-this RTL, with tests that fail on the RTL of release 1.0, but both levels have
-not yet been laid out and signed off with it, so the layout figures below are
-those of release 1.0, and `signoff/pending` lists the channel width until a
-layout meets it.
+this RTL, with tests that fail on the RTL of release 1.0 (run
+`noc_pull_and_boundary`). A `make signoff` of commit beb6332 (run
+`clean_signoff_seventh`) gave SIGNOFF PASS for `sdm_tile` (setup +6.8 ps,
+hold +6.8 ps), but the engine on that tile, with the new floorplan, and the flat
+timing on it have not been finished, so the layout figures below are those of
+release 1.0, and `signoff/pending` lists the channel width until a routed
+engine meets it.
 
 **Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
