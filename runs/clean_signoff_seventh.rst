@@ -91,7 +91,19 @@ channel check on it passed with 11.976 um at most::
     widest channel between tiles 11.976 um
     Channel check: PASS
 
-The engine's flow was building its clock tree at 03:20.
+The tree took 23 min. Global routing with the hook's repairs took 69 min (the
+2,486 inputs get 10 ps more hold, as in ``clean_signoff_sixth``; 800 hold
+buffers in the first repair and 241 in the second) and ended with setup
+missed at SS::
+
+    Slack slow: setup -11.0 ps (TNS -86.7), hold 21.5 ps (TNS 0.0)
+    Slack fast: setup 179.3 ps (TNS 0.0), hold 0.0 ps (TNS 0.0)
+
+``clean_signoff_sixth`` had setup +0.3 ps there and +11.1 ps after detailed
+routing. The setup repair stopped at -13.0 ps on ``u_tile_3/host_wreq_ready``,
+the path from the top's ``host3_wreq_ready`` port to the mirrored tile's pin,
+which the tile's new view constrains. That path was not read further in this
+run. Detailed routing started at 04:49.
 
 Not run or not finished
 -----------------------
