@@ -102,8 +102,22 @@ missed at SS::
 ``clean_signoff_sixth`` had setup +0.3 ps there and +11.1 ps after detailed
 routing. The setup repair stopped at -13.0 ps on ``u_tile_3/host_wreq_ready``,
 the path from the top's ``host3_wreq_ready`` port to the mirrored tile's pin,
-which the tile's new view constrains. That path was not read further in this
-run. Detailed routing started at 04:49.
+which the tile's new view constrains. Read on the global-routing database with
+the tile's slow view (``report_checks -to u_tile_3/host_wreq_ready``)::
+
+    400.0  965.9 ^ input external delay
+     15.9  984.7 ^ input892/Y (BUFx6f_ASAP7_75t_SL)
+      0.8  985.5 ^ u_tile_3/host_wreq_ready (sdm_tile)
+    293.4 1181.4   clock network delay (propagated)
+   -179.1  975.2   library setup time
+            -10.2   slack (VIOLATED)
+
+The port delay counts from the top's mean register arrival (565.9 ps), which the
+tree put 17.8 ps after the tiles' mean at SS, as in ``clean_signoff_first``. The
+top's part of the path is one buffer, so the 179 ps that the tile's view asks at
+this pin decides it. We did not compare that figure with the view of
+``clean_signoff_sixth``, whose build was no longer on the machine. Detailed
+routing started at 04:49.
 
 Not run or not finished
 -----------------------
