@@ -116,8 +116,20 @@ The port delay counts from the top's mean register arrival (565.9 ps), which the
 tree put 17.8 ps after the tiles' mean at SS, as in ``clean_signoff_first``. The
 top's part of the path is one buffer, so the 179 ps that the tile's view asks at
 this pin decides it. We did not compare that figure with the view of
-``clean_signoff_sixth``, whose build was no longer on the machine. Detailed
-routing started at 04:49.
+``clean_signoff_sixth``, whose build was no longer on the machine. Inside the
+routed tile (``report_checks -from host_wreq_ready`` on its final database with
+its parasitics, the flow's constraints), the pin's worst path runs through a hold
+buffer and the input buffer into the 6-bit count of open write requests, whose
+logic is the same as in release 1.0::
+
+     24.8  703.9 ^ hold6819/Y (BUFx2_ASAP7_75t_R)
+     34.6  738.5 ^ input451/Y (BUFx2_ASAP7_75t_L)
+     46.0  784.5 ^ _05_/Y (AND2x2_ASAP7_75t_SL)
+      0.0  991.7 ^ u_datapath/u_stream_if/requests_open[4]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+           1016.5   data required time
+
+That is +24.8 ps against the 450 ps budget in the tile's own frame. Detailed
+routing of the engine started at 04:49.
 
 Not run or not finished
 -----------------------
