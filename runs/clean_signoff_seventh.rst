@@ -129,7 +129,8 @@ logic is the same as in release 1.0::
            1016.5   data required time
 
 That is +24.8 ps against the 450 ps budget in the tile's own frame. Detailed
-routing of the engine started at 04:49.
+routing of the engine started at 04:49, and the run was stopped in it at 04:58,
+at the end of the working period.
 
 Not run or not finished
 -----------------------
