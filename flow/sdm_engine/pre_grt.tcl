@@ -9,9 +9,12 @@ set_global_routing_layer_adjustment M6-M7 0
 # buffer adds delay and drives no wire worth buffering. Where the tile's view takes most of the cycle
 # at such a pin, the buffer decides setup: in clean_signoff_seventh host3_wreq_ready missed by 10.2 ps
 # at SS on global routes, 15.9 ps of it in its port buffer. Such a buffer goes where setup at SS is
-# below 30 ps, which leaves room for the clock trim and the routes, unless hold at FF is below 10 ps,
-# about the buffer's own delay there. The hold repair after global routing then adds the inputs'
-# margins where setup leaves room. No route exists yet, so taking a net out is safe here.
+# below 30 ps, unless hold at FF is below 10 ps, about the buffer's own delay there. Both are read on
+# the placement estimate of the tree, which puts the top's registers far later against the tiles than
+# global routes do (about 130 ps at SS in clean_signoff_eighth, against 30 ps), so setup reads low and
+# hold high, and the step takes more buffers than the limits suggest. The hold repair after global
+# routing then adds the inputs' margins where setup leaves room. No route exists yet, so taking a net
+# out is safe here.
 set setup_limit 30
 set hold_room 10
 set_propagated_clock [all_clocks]
