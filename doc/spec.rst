@@ -886,10 +886,7 @@ shared ports are on the north edge above the shared logic, each tile's host port
 on the north edge above that tile, taken from the tile pins' positions so that
 mirrored tiles get the reversed order, and each tile's NoC ports and the scan
 ports on the south edge. Top signals cross the tiles on M6 and M7. M8 and M9
-carry power only. A host or NoC input that ends only at tile pins has its port
-about 12 um from them, so its port buffer is removed before global routing
-wherever setup at SS is below 30 ps and hold at FF has 10 ps to spare for it,
-both read on the clock tree's placement estimate.
+carry power only.
 
 Clock
 -----

@@ -594,3 +594,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 55.4% of the core
+   * - ``clean_signoff_seventh`` (engine, on that tile)
+     - engine
+     - global routing; stopped in detailed routing
+     - -11.0 (global routes)
+     - -86.7
+     - 0.0 FF (global routes)
+     - not read
+     - not run
+     - not read
+   * - ``clean_signoff_eighth`` (``make signoff`` of commit b3e66a8, tile)
+     - tile
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +12.1 (sign-off, extracted; +21.3 at the outputs)
+     - 0
+     - +7.7 FF (+3.0 before the ECO)
+     - 0
+     - 0
+     - 11,756 (55.4%)

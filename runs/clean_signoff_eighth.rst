@@ -85,3 +85,30 @@ one endpoint, which the threshold swaps after detailed routing are there for::
 The path that failed in ``clean_signoff_seventh`` now has +11.0 ps, 21 ps more,
 and the worst hold into a tile from a port is +23.3 ps, so the removed buffers
 cost no hold at the tile pins.
+
+Detailed routing, ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing took 1 h 38 min (11,542, 1,033, 515, 14, 1, 1, 0 markers, peak
+23.8 GB). The threshold swaps ended at setup +7.6 ps at SS and hold +4.9 ps at
+FF after 67 swaps. Sign-off met timing at every corner (setup +9.8 ps at SS,
+hold +4.9 ps at FF) but failed one electrical item::
+
+    fail electrical port_buffers: 56 ports meet logic with no buffer or pad between: host0_rreq_ready, host0_wdat_ready, host0_wreq_ready, host1_rreq_ready, host1_wdat_ready and 51 more
+    SIGNOFF FAIL sdm_engine (not signed off): 27 passed; failed: electrical
+
+Sign-off asks for a buffer on every port, so removing the 56 port buffers is
+not an allowed fix, and the step is taken out of the flow again (the engine's
+script before global routing is that of beb6332 once more). All our own checks
+passed on this build: ``four-state``, ``scan-shift-tile``,
+``scan-shift-engine`` (34 chains), ``tile-final-floorplan-check``,
+``slvt-check``, ``channel-check`` (widest channel 11.976 um, limit 12.000 um) and
+``flat-timing-all`` (all four runs). These rest on a layout that sign-off
+rejects, so they sign nothing off, and the pending row ``channel_width`` stays.
+
+The setup miss of ``clean_signoff_seventh`` at the tile pins fed straight from
+ports (host3_wreq_ready, -11.0 ps on global routes) is therefore open again. It
+has to be fixed with the port buffer in place: on the tile's side, by closing
+the host inputs that run through logic with the margin that the engine's OCV on
+the clock trunk takes (about 35 ps), or on the engine's side by the clock offset
+between the top and the tiles.
