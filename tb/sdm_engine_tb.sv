@@ -1039,6 +1039,7 @@ module sdm_engine_tb;
     case (test_name)
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(5);
+      "mixed_rate":  test_mixed_rate(5);
       "host_reads":  test_host_reads(2);
       "reset": begin
         test_reset(RESET_MINIMUM);

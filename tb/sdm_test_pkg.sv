@@ -571,6 +571,123 @@ package sdm_test_pkg;
     knobs_fast(tile);
   endtask
 
+  // MIXED DIRECTIONS RATE
+  // Insert and strip commands are queued back to back on contexts 0 to 59 of one tile, and every
+  // neighbour returns in order after a fixed latency. The rate runs from the first output beat of
+  // the command on context 4 to that of the command on context 58, on noc_out or host_wdat by
+  // direction. Both leave stage 8 of the one datapath, so a change of direction shifts neither.
+  // Every shape is measured before any miss fails the run.
+  localparam int MIXED_COMMANDS = 60;
+  localparam int MIXED_FIRST = 4;
+  localparam int MIXED_LAST = 58;
+  localparam int MIXED_DESC_LATENCY = 30;
+  localparam int MIXED_LATENCY = 60;
+
+  typedef enum {
+    MIXED_ALTERNATE, MIXED_PAIRS, MIXED_RANDOM, MIXED_HOST_TO_NOC, MIXED_NOC_TO_HOST
+  } mixed_order_t;
+
+  task automatic mixed_rate(int tile, mixed_order_t order, int blocks_min, int blocks_max, int host_latency,
+                            int noc_latency, inout string misses);
+    sdm_command list [$];
+    string shape;
+    longint spread;
+    longint lost [2][2];
+    int blocks;
+    real value;
+
+    case (order)
+      MIXED_ALTERNATE:   shape = "alternating";
+      MIXED_PAIRS:       shape = "two of each in turn";
+      MIXED_RANDOM:      shape = "random directions";
+      MIXED_HOST_TO_NOC: shape = "host to NoC alone";
+      MIXED_NOC_TO_HOST: shape = "NoC to host alone";
+    endcase
+    if (blocks_min == blocks_max)
+      shape = $sformatf("%s, %0d x 520 bytes", shape, blocks_min);
+    else
+      shape = $sformatf("%s, %0d to %0d x 520 bytes", shape, blocks_min, blocks_max);
+    if (host_latency != MIXED_LATENCY || noc_latency != MIXED_LATENCY)
+      shape = $sformatf("%s, host %0d and NoC %0d cycles", shape, host_latency, noc_latency);
+    phase_name = {"mixed rate, ", shape};
+    knobs[tile].rdat_shuffle = 0;
+    knobs[tile].rdat_latency_min = host_latency;
+    knobs[tile].rdat_latency_max = host_latency;
+    knobs[tile].noc_in_latency = noc_latency;
+
+    for (int i = 0; i < MIXED_COMMANDS; i++) begin
+      sdm_builder b;
+      bit dir;
+      int count;
+      case (order)
+        MIXED_ALTERNATE:   dir = 1'(i % 2);
+        MIXED_PAIRS:       dir = 1'(i / 2 % 2);
+        MIXED_RANDOM:      dir = 1'(rand32());
+        MIXED_HOST_TO_NOC: dir = DIR_H2N;
+        MIXED_NOC_TO_HOST: dir = DIR_N2H;
+      endcase
+
+      // The count is drawn ahead of the constructor, because Verilator 5.046 loses the value of a
+      // function call among its arguments.
+      count = rand_range(blocks_min, blocks_max);
+      b = new(tile, 6'(i), dir, dir == DIR_N2H ? ACT_STRIP : ACT_INSERT, 0, count);
+      b.fill(512);
+      list.push_back(b.finish_single(1));
+      issue(list[i]);
+    end
+    wait_idle();
+    if (fail_count != 0)
+      return;
+
+    // Cycles over full rate at each handoff, by the directions on either side
+    lost = '{'{0, 0}, '{0, 0}};
+    blocks = 0;
+    for (int i = MIXED_FIRST; i < MIXED_LAST; i++) begin
+      longint interval;
+      interval = longint'(list[i + 1].first_out_cycle) - longint'(list[i].first_out_cycle);
+      lost[list[i].dir][list[i + 1].dir] += interval - longint'(list[i].count) * list[i].beats_per_block();
+      blocks += int'(list[i].count);
+    end
+    spread = longint'(list[MIXED_LAST].first_out_cycle) - longint'(list[MIXED_FIRST].first_out_cycle);
+    value = real'(spread) / real'(blocks);
+    $display("tile %0d mixed rate, %s: %0.3f cycles per block over %0d blocks, cycles over full rate %0d at host-to-NoC into NoC-to-host handoffs, %0d at NoC-to-host into host-to-NoC, %0d at the others",
+             tile, shape, value, blocks, lost[DIR_H2N][DIR_N2H], lost[DIR_N2H][DIR_H2N],
+             lost[DIR_H2N][DIR_H2N] + lost[DIR_N2H][DIR_N2H]);
+    if (spread != longint'(blocks) * list[0].beats_per_block())
+      misses = {misses, $sformatf("; %s at %0.3f", shape, value)};
+  endtask
+
+  task automatic test_mixed_rate(int tile);
+    string misses;
+    knobs_fast(tile);
+    desc_shuffle = 0;
+    desc_latency_min = MIXED_DESC_LATENCY;
+    desc_latency_max = MIXED_DESC_LATENCY;
+    tcmd_steady = 1;
+    misses = "";
+
+    // One direction
+    mixed_rate(tile, MIXED_HOST_TO_NOC, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_HOST_TO_NOC, 8, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_NOC_TO_HOST, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_NOC_TO_HOST, 8, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
+
+    // Both directions
+    mixed_rate(tile, MIXED_ALTERNATE, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_PAIRS, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_ALTERNATE, 8, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 100, 20, misses);
+    mixed_rate(tile, MIXED_RANDOM, 1, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
+    if (misses != "")
+      fail({"commands of both directions on one tile are below full rate, 33 cycles per block of 520 bytes",
+            misses});
+    tcmd_steady = 0;
+    desc_shuffle = 1;
+    desc_latency_min = 2;
+    knobs_fast(tile);
+  endtask
+
   // HOST READS
   task automatic test_host_reads(int tile);
     sdm_builder b;
