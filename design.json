@@ -56,7 +56,6 @@
   "plusargs": [
    "+test=workload",
    "+test=noc_to_host",
-   "+test=mixed_rate",
    "+test=host_reads",
    "+test=reset",
    "+test=chunks",

@@ -48,7 +48,6 @@
   "plusargs": [
    "+test=workload",
    "+test=noc_to_host",
-   "+test=mixed_rate",
    "+test=host_reads",
    "+test=reset",
    "+test=chunks",

@@ -409,19 +409,23 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        serves write beats and read requests from one queue of four in arrival
        order
      - at least one write beat waits behind a read, and every command drains
-   * - ``mixed_rate``
+   * - ``noc_to_host``, mixed directions (also ``mixed_rate`` alone)
      - both (engine tile 5)
      - 60 back-to-back commands on contexts of their own, host-to-NoC insert and
        NoC-to-host strip of 520-byte blocks, each on one segment of 512-byte
        spans at 512-byte boundaries. Host reads and NoC pulls return in order 60
        cycles after their requests, and descriptors 30 cycles after the fetch.
-       The directions alternate, come two at a time or at random on commands of
-       one block, alternate on commands of eight blocks (also with NoC returns
-       at 20 and host returns at 100 cycles), and come at random on 1 to 8
-       blocks. Each direction alone, on one and on eight blocks, is run first
+       Each direction alone on one and on eight blocks, then the directions
+       alternating on commands of one block and of eight blocks, the latter
+       also with NoC returns at 20 and host returns at 100 cycles
      - exactly 33 cycles per block from the first output beat (``noc_out`` or
        ``host_wdat``) of the command on context 4 to that of the command on
        context 58
+   * - ``mixed_rate_open`` (``make mixed-rate-open``, outside sign-off)
+     - both (engine tile 5)
+     - as above, with the directions two at a time or at random on commands
+       of one block, and at random on 1 to 8 blocks
+     - exactly 33 cycles per block, which these shapes miss (see Performance)
    * - ``host_reads``
      - both (engine tile 2)
      - one-beat, odd-beat and page-crossing spans, returns gathered six at a

@@ -60,6 +60,7 @@ module sdm_block_track (
   output logic         steer_pi_check,     // output beat carries the received PI
   output logic         steer_block_first,
   output logic         steer_block_last,
+  output logic         steer_block_long,   // the beat belongs to a 4104-byte block
   output logic         steer_bucket,
   output logic         steer_span_end,
   output logic         steer_raw,          // the consumed NoC beat goes to the guard
@@ -116,6 +117,7 @@ module sdm_block_track (
     logic        pi_check;
     logic        block_first;
     logic        block_last;
+    logic        block_long;
     logic        bucket;
     logic        span_end;
     logic        raw;
@@ -534,6 +536,7 @@ module sdm_block_track (
   assign planned.pi_check        = ~dir & out_beat_last & pass & host_emit;
   assign planned.block_first     = ~dir & emit & (out_beat == 9'd0);
   assign planned.block_last      = ~dir & emit & out_beat_last;
+  assign planned.block_long      = size;
   assign planned.bucket          = span_is_bucket;
   assign planned.span_end        = span_finish;
   assign planned.raw             = dir & take_beat;
@@ -586,6 +589,7 @@ module sdm_block_track (
   assign steer_pi_check        = head.pi_check;
   assign steer_block_first     = head.block_first;
   assign steer_block_last      = head.block_last;
+  assign steer_block_long      = head.block_long;
   assign steer_bucket          = head.bucket;
   assign steer_span_end        = head.span_end;
   assign steer_raw             = head.raw;

@@ -63,6 +63,7 @@ module sdm_datapath (
   input  logic [5:0]   pull_ctx,
   input  logic [15:0]  pull_block,
   input  logic [3:0]   pull_count,
+  input  logic [8:0]   pull_slot,
 
   // COMMAND DONE
   output logic         done_valid,
@@ -102,12 +103,14 @@ module sdm_datapath (
   logic [127:0] stage7_data;
   logic [15:0]  stage7_strobe;
   logic         stage7_last;
+  logic         stage7_long;
   logic [5:0]   stage7_ctx;
   logic         stage7_end;
   logic [3:0]   stage7_status;
   logic [15:0]  stage7_block;
   logic         stage7_leave;
   logic         advance;
+  logic [8:0]   read_slot;          // reorder read pointer
 
   assign advance = ~stage7_valid | stage7_leave;
 
@@ -151,6 +154,7 @@ module sdm_datapath (
     .stage7_data     (stage7_data),
     .stage7_strobe   (stage7_strobe),
     .stage7_last     (stage7_last),
+    .stage7_long     (stage7_long),
     .stage7_ctx      (stage7_ctx),
     .stage7_end      (stage7_end),
     .stage7_status   (stage7_status),
@@ -161,6 +165,8 @@ module sdm_datapath (
     .pull_ctx        (pull_ctx),
     .pull_block      (pull_block),
     .pull_count      (pull_count),
+    .pull_slot       (pull_slot),
+    .read_slot       (read_slot),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_ctx        (done_ctx),
@@ -199,7 +205,8 @@ module sdm_datapath (
     .noc_ready_next  (noc_ready_next),
     .pop             (pop),
     .skid_head       (skid_head),
-    .skid_ahead      (skid_ahead)
+    .skid_ahead      (skid_ahead),
+    .read_slot       (read_slot)
   );
 
   // CONTEXT TABLE
@@ -348,6 +355,7 @@ module sdm_datapath (
   logic         steer_pi_check;
   logic         steer_block_first;
   logic         steer_block_last;
+  logic         steer_block_long;
   logic         steer_bucket;
   logic         steer_span_end;
   logic         steer_raw;
@@ -410,6 +418,7 @@ module sdm_datapath (
     .steer_pi_check        (steer_pi_check),
     .steer_block_first     (steer_block_first),
     .steer_block_last      (steer_block_last),
+    .steer_block_long      (steer_block_long),
     .steer_bucket          (steer_bucket),
     .steer_span_end        (steer_span_end),
     .steer_raw             (steer_raw),
@@ -432,6 +441,7 @@ module sdm_datapath (
   logic         stage6_pi_check;
   logic         stage6_block_first;
   logic         stage6_block_last;
+  logic         stage6_block_long;
   logic         stage6_bucket;
   logic         stage6_span_end;
   logic         stage6_raw;
@@ -464,6 +474,7 @@ module sdm_datapath (
     .steer_pi_check         (steer_pi_check),
     .steer_block_first      (steer_block_first),
     .steer_block_last       (steer_block_last),
+    .steer_block_long       (steer_block_long),
     .steer_bucket           (steer_bucket),
     .steer_span_end         (steer_span_end),
     .steer_raw              (steer_raw),
@@ -484,6 +495,7 @@ module sdm_datapath (
     .stage6_pi_check        (stage6_pi_check),
     .stage6_block_first     (stage6_block_first),
     .stage6_block_last      (stage6_block_last),
+    .stage6_block_long      (stage6_block_long),
     .stage6_bucket          (stage6_bucket),
     .stage6_span_end        (stage6_span_end),
     .stage6_raw             (stage6_raw),
@@ -517,6 +529,7 @@ module sdm_datapath (
     .stage6_pi_check        (stage6_pi_check),
     .stage6_block_first     (stage6_block_first),
     .stage6_block_last      (stage6_block_last),
+    .stage6_block_long      (stage6_block_long),
     .stage6_bucket          (stage6_bucket),
     .stage6_span_end        (stage6_span_end),
     .stage6_raw             (stage6_raw),
@@ -532,6 +545,7 @@ module sdm_datapath (
     .stage7_data            (stage7_data),
     .stage7_strobe          (stage7_strobe),
     .stage7_last            (stage7_last),
+    .stage7_long            (stage7_long),
     .stage7_ctx             (stage7_ctx),
     .stage7_end             (stage7_end),
     .stage7_status          (stage7_status),

@@ -63,6 +63,7 @@ module sdm_host_req #(
   output logic [5:0]             pull_ctx,
   output logic [15:0]            pull_block,
   output logic [3:0]             pull_count,
+  output logic [8:0]             pull_slot,          // first reorder slot of the pull
 
   // HOST READ REQUESTS
   output logic                   host_rreq_valid,
@@ -313,18 +314,33 @@ module sdm_host_req #(
   logic [3:0] pull_blocks;
   logic [8:0] pull_beats;
 
-  assign pull_blocks_next = command_data_size[0] ? 4'd1
-                          : (pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0]);
+  // A pull takes the blocks that the free slots hold, up to 8 and the blocks left, so it need not
+  // wait for a whole share of the reorder while noc_out is idle.
+  logic [3:0] fit_blocks;
+  logic [3:0] left_blocks;
+
+  always_comb begin
+    fit_blocks = 4'd0;
+    for (int blocks = 1; blocks <= 8; blocks++) begin
+      if (alloc_free >= 10'(33 * blocks)) begin
+        fit_blocks = 4'(blocks);
+      end
+    end
+  end
+
+  assign left_blocks      = pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0];
+  assign pull_blocks_next = command_data_size[0] ? 4'd1 : (fit_blocks < left_blocks ? fit_blocks : left_blocks);
 
   // The size of the next pull is registered, so the slot compare starts from registers. No pull
-  // is loaded in the cycle after the counter or the head command changes, so the size is always
-  // current when a pull is loaded.
+  // is loaded in the cycle after the counter or the head command changes, so the size never
+  // exceeds the blocks left. The slots can only have grown since, except by a record of this
+  // unit, which the compare catches.
   always_ff @(posedge clk) begin
     pull_blocks <= pull_blocks_next;
     pull_beats <= command_data_size[0] ? 9'd257 : {pull_blocks_next, 1'b0, pull_blocks_next};  // 33 beats a block
   end
 
-  assign pull_fits = {1'b0, pull_beats} <= alloc_free;
+  assign pull_fits = ({1'b0, pull_beats} <= alloc_free) && pull_blocks != 4'd0;
 
   // The check waits until the registered reset has been high once, since every register starts
   // unknown in simulation. reset_seen feeds only the check, so synthesis removes both.
@@ -340,7 +356,7 @@ module sdm_host_req #(
 
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
-      assert (!(pull_load && pull_blocks != pull_blocks_next));
+      assert (!(pull_load && ({12'd0, pull_blocks} > pull_remaining || pull_blocks > 4'd8)));
     end
   end
 
@@ -375,10 +391,8 @@ module sdm_host_req #(
       pull_remaining <= head_direction ? command_block_count[0] : 16'd0;
       pull_next_block <= 16'd0;
     end else if (pull_load) begin
-      pull_remaining <= command_data_size[0] ? pull_remaining - 16'd1
-                      : (pull_remaining > 16'd8 ? pull_remaining - 16'd8 : 16'd0);
-      // Only a pull that leaves blocks behind has a successor, so a full step is always right.
-      pull_next_block <= pull_next_block + (command_data_size[0] ? 16'd1 : 16'd8);
+      pull_remaining <= pull_remaining - {12'd0, pull_blocks};
+      pull_next_block <= pull_next_block + {12'd0, pull_blocks};
     end
   end
 
@@ -497,6 +511,7 @@ module sdm_host_req #(
       pull_ctx <= rec_ctx;
       pull_block <= record_pull_block;
       pull_count <= rec_blocks;
+      pull_slot <= alloc_slot;
     end
   end
 

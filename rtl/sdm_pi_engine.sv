@@ -24,6 +24,7 @@ module sdm_pi_engine (
   input  logic         stage6_pi_check,
   input  logic         stage6_block_first,
   input  logic         stage6_block_last,
+  input  logic         stage6_block_long,
   input  logic         stage6_bucket,
   input  logic         stage6_span_end,
   input  logic         stage6_raw,
@@ -41,6 +42,7 @@ module sdm_pi_engine (
   output logic [127:0] stage7_data,
   output logic [15:0]  stage7_strobe,
   output logic         stage7_last,
+  output logic         stage7_long,
   output logic [5:0]   stage7_ctx,
   output logic         stage7_end,
   output logic [3:0]   stage7_status,
@@ -241,6 +243,7 @@ module sdm_pi_engine (
       stage7_data   <= stage6_pi_insert ? {64'h0, generated} : stage6_placed;
       stage7_strobe <= stage6_strobe;
       stage7_last   <= stage6_dir ? stage6_span_end : stage6_block_last;
+      stage7_long   <= stage6_block_long;
       stage7_ctx    <= stage6_ctx;
       stage7_status <= done_status;
       stage7_block  <= done_block;

@@ -26,7 +26,8 @@ module sdm_reorder (
   // SKID TOWARDS THE SHIFTER
   input  logic         pop,
   output logic [127:0] skid_head,
-  output logic [2:0]   skid_ahead          // beats in the skid and entering it at the next edge
+  output logic [2:0]   skid_ahead,         // beats in the skid and entering it at the next edge
+  output logic [8:0]   read_slot           // next slot to read
 );
 
   localparam int PULL_DEPTH = 4;
@@ -231,13 +232,26 @@ module sdm_reorder (
 
   assign room = (queue_count_next[0] <= 2'd1) & (queue_count_next[1] <= 2'd1);
 
-  // Only one input is ready in a cycle, so the queues take at most one beat a cycle.
-  logic host_granted;
+  // Only one input is ready in a cycle, so the queues take at most one beat a cycle. When both
+  // wait, the beat whose slot the datapath reads first goes first, since alternating would halve
+  // the rate of the data that the datapath waits for.
+  logic       host_granted;
+  logic [8:0] noc_next_slot;
+  logic [8:0] host_ahead;
+  logic [8:0] noc_ahead;
+
+  assign noc_next_slot = noc_active ? noc_slot : pulls[pull_read][17:9];
+  assign host_ahead    = host_slot - read_slot;
+  assign noc_ahead     = noc_next_slot - read_slot;
+
+  // A port passed over in 15 turns in a row gets the next, so no ready stays low for long. Only
+  // cycles with room count as turns.
+  logic [3:0] passed_over;
 
   always_comb begin
     host_turn = host_granted;
     if (host_waiting & noc_waiting) begin
-      host_turn = ~host_granted;
+      host_turn = (passed_over == 4'd15) ? ~host_granted : (host_ahead < noc_ahead);
     end else if (host_waiting) begin
       host_turn = 1'b1;
     end else if (noc_waiting) begin
@@ -248,8 +262,13 @@ module sdm_reorder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_granted <= 1'b1;
-    end else begin
+      passed_over  <= 4'd0;
+    end else if (~(host_waiting & noc_waiting)) begin
       host_granted <= host_turn;
+      passed_over  <= 4'd0;
+    end else if (room) begin
+      host_granted <= host_turn;
+      passed_over  <= (host_turn == host_granted) ? passed_over + 4'd1 : 4'd0;
     end
   end
 
@@ -258,7 +277,6 @@ module sdm_reorder (
 
   // WRITTEN SLOTS
   logic [255:0] written [2];
-  logic [8:0]   read_slot;
   logic [8:1]   read_slot_second;
   logic         read_bank;
   logic [7:0]   read_row [2];

@@ -78,6 +78,8 @@ module sdm_sequencer (
   localparam int          RECORD_INDEX = 4;
   localparam int          RECORD_DEPTH = 16;
   localparam int          SPAN_DEPTH   = 4;
+  localparam int          TOTALS_DEPTH = 8;      // command ends between the request unit and the block tracker
+  localparam int          TOTALS_BITS  = 4;
   localparam logic [1:0]  KIND_READ    = 2'd0;
   localparam logic [1:0]  KIND_END     = 2'd2;
   localparam logic [1:0]  ACTION_PASS  = 2'd2;
@@ -131,11 +133,11 @@ module sdm_sequencer (
   // Host bytes of the read records of each command, kept until the block tracker ends it. The
   // totals shift towards entry 0, so the oldest come straight from registers.
   logic [28:0] covered;
-  logic [28:0] totals [4];
-  logic [28:0] totals_stay [4];
-  logic [28:0] totals_shift [4];
-  logic [2:0]  totals_count;
-  logic [2:0]  totals_count_kept;
+  logic [28:0] totals [TOTALS_DEPTH];
+  logic [28:0] totals_stay [TOTALS_DEPTH];
+  logic [28:0] totals_shift [TOTALS_DEPTH];
+  logic [TOTALS_BITS-1:0] totals_count;
+  logic [TOTALS_BITS-1:0] totals_count_kept;
   logic        totals_push;
   logic [28:0] pushed_total;
   logic [28:0] record_bytes;
@@ -143,38 +145,38 @@ module sdm_sequencer (
   assign record_bytes      = (record_kind == KIND_READ) ? {16'd0, record_length} : 29'd0;
   assign totals_push       = record_take & (record_kind == KIND_END);
   assign pushed_total      = record_first ? 29'd0 : covered;
-  assign totals_count_kept = totals_count + {2'd0, totals_push};
+  assign totals_count_kept = totals_count + TOTALS_BITS'(totals_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       covered      <= 29'd0;
-      totals_count <= 3'd0;
+      totals_count <= '0;
     end else begin
       if (record_take) begin
         covered <= pushed_total + record_bytes;
       end
-      totals_count <= cover_pop ? totals_count_kept - 3'd1 : totals_count_kept;
+      totals_count <= cover_pop ? totals_count_kept - 1'b1 : totals_count_kept;
     end
   end
 
   always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      totals_stay[entry]  = (totals_push & (totals_count == 3'(entry))) ? pushed_total : totals[entry];
-      totals_shift[entry] = (totals_push & (totals_count == 3'(entry + 1))) ? pushed_total
-                                                                             : totals[(entry + 1) % 4];
+    for (int entry = 0; entry < TOTALS_DEPTH; entry++) begin
+      totals_stay[entry]  = (totals_push & (totals_count == TOTALS_BITS'(entry))) ? pushed_total : totals[entry];
+      totals_shift[entry] = (totals_push & (totals_count == TOTALS_BITS'(entry + 1))) ? pushed_total
+                                                                             : totals[(entry + 1) % TOTALS_DEPTH];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < TOTALS_DEPTH; entry++) begin
       totals[entry] <= cover_pop ? totals_shift[entry] : totals_stay[entry];
     end
   end
 
-  assign cover_first  = (totals_count > 3'd0) ? totals[0] : covered;
-  assign cover_second = (totals_count > 3'd1) ? totals[1] : covered;
-  assign cover_third  = (totals_count > 3'd2) ? totals[2] : covered;
-  assign cover_final  = {totals_count > 3'd2, totals_count > 3'd1, totals_count > 3'd0};
+  assign cover_first  = (totals_count > TOTALS_BITS'(0)) ? totals[0] : covered;
+  assign cover_second = (totals_count > TOTALS_BITS'(1)) ? totals[1] : covered;
+  assign cover_third  = (totals_count > TOTALS_BITS'(2)) ? totals[2] : covered;
+  assign cover_final  = {totals_count > TOTALS_BITS'(2), totals_count > TOTALS_BITS'(1), totals_count > TOTALS_BITS'(0)};
 
   // The ready leaves out the pops of this cycle so it does not wait on the block tracker.
   logic [RECORD_INDEX:0] record_count_next;
@@ -192,7 +194,7 @@ module sdm_sequencer (
       end
       record_count <= record_count_next;
       record_ready <= (record_count + (RECORD_INDEX+1)'(record_take) < (RECORD_INDEX+1)'(RECORD_DEPTH))
-                    & (totals_count + {2'd0, totals_push} < 3'd4) & record_room;
+                    & (totals_count_kept < TOTALS_BITS'(TOTALS_DEPTH)) & record_room;
     end
   end
 

@@ -23,6 +23,7 @@ module sdm_shifter (
   input  logic         steer_pi_check,
   input  logic         steer_block_first,
   input  logic         steer_block_last,
+  input  logic         steer_block_long,
   input  logic         steer_bucket,
   input  logic         steer_span_end,
   input  logic         steer_raw,
@@ -45,6 +46,7 @@ module sdm_shifter (
   output logic         stage6_pi_check,
   output logic         stage6_block_first,
   output logic         stage6_block_last,
+  output logic         stage6_block_long,
   output logic         stage6_bucket,
   output logic         stage6_span_end,
   output logic         stage6_raw,
@@ -140,6 +142,7 @@ module sdm_shifter (
       stage6_pi_check        <= steer_pi_check;
       stage6_block_first     <= steer_block_first;
       stage6_block_last      <= steer_block_last;
+      stage6_block_long      <= steer_block_long;
       stage6_bucket          <= steer_bucket;
       stage6_span_end        <= steer_span_end;
       stage6_raw             <= steer_raw & steer_consume;

@@ -51,6 +51,7 @@ module sdm_stream_if (
   input  logic [127:0] stage7_data,
   input  logic [15:0]  stage7_strobe,
   input  logic         stage7_last,
+  input  logic         stage7_long,        // the beat belongs to a 4104-byte block
   input  logic [5:0]   stage7_ctx,
   input  logic         stage7_end,
   input  logic [3:0]   stage7_status,
@@ -63,6 +64,8 @@ module sdm_stream_if (
   input  logic [5:0]   pull_ctx,
   input  logic [15:0]  pull_block,
   input  logic [3:0]   pull_count,
+  input  logic [8:0]   pull_slot,
+  input  logic [8:0]   read_slot,          // next reorder slot that the datapath reads
 
   // COMMAND DONE
   output logic         done_valid,
@@ -144,7 +147,6 @@ module sdm_stream_if (
   logic       noc_full;
   logic       host_full;
   logic       noc_drained;
-  logic       host_drained;
   logic       end_in_flight;
   logic       noc_end_accepted;      // the beat that ends a command was taken at the last edge
   logic       host_end_accepted;
@@ -153,7 +155,6 @@ module sdm_stream_if (
   assign noc_full      = noc_held[0] & noc_held[1];
   assign host_full     = host_held[0] & host_held[1];
   assign noc_drained   = ~(noc_held[0] & ~noc_even.rd) & ~(noc_held[1] & ~noc_odd.rd);
-  assign host_drained  = ~host_held[0] & ~host_held[1];
   assign end_in_flight = (noc_held[0] & noc_even.ends) | (noc_held[1] & noc_odd.ends)
                        | (host_held[0] & host_even.ends) | (host_held[1] & host_odd.ends)
                        | end_accepted;
@@ -168,12 +169,28 @@ module sdm_stream_if (
   logic [5:0]  pull_held_ctx;
   logic [15:0] pull_held_block;
   logic [3:0]  pull_held_count;
+  logic [8:0]  pull_held_slot;
+  logic [8:0]  pull_distance;
+  logic        pull_spare;
+  logic        pull_defer;
   logic        in_block;
   logic        pull_go;
   logic        pull_take;
 
-  assign pull_take = pull_valid & pull_ready;
-  assign pull_go   = pull_held & ~in_block & ~noc_full;
+  // A read request between two blocks of host-to-NoC data costs a noc_out cycle. It waits behind
+  // the block at stage 7 while the beats in the reorder ahead of its data cover that block and
+  // PULL_LEAD cycles of NoC latency, so it usually finds a cycle in which noc_out is idle.
+  localparam logic [9:0] PULL_LEAD = 10'd128;
+
+  assign pull_take     = pull_valid & pull_ready;
+  assign pull_distance = (pull_take ? pull_slot : pull_held_slot) - read_slot;
+  assign pull_defer    = pull_spare & stage7_valid & stage7_to_noc;
+  assign pull_go       = pull_held & ~in_block & ~noc_full & ~pull_defer;
+
+  always_ff @(posedge clk) begin
+    pull_spare <= {1'b0, pull_distance} > PULL_LEAD + (stage7_long ? 10'd257 : 10'd33);
+  end
+
   assign noc_pull  = {108'h0, pull_held_count, pull_held_block, 1'b1, pull_held_ctx, 1'b1, 1'b0};
 
   always_ff @(posedge clk) begin
@@ -191,15 +208,16 @@ module sdm_stream_if (
       pull_held_ctx   <= pull_ctx;
       pull_held_block <= pull_block;
       pull_held_count <= pull_count;
+      pull_held_slot  <= pull_slot;
     end
   end
 
   // Stage 7 leave
-  // A beat waits until the other port has no data beat left, and a command end waits for the
-  // previous done, so command-done stays in command order across the two ports. An end without
-  // a beat also waits until noc_out holds no data beat, and marks the host entry written last,
-  // which holds the command's last host beat if that beat has not left. Read requests on noc_out
-  // do not count.
+  // A beat needs only room in its own buffer, so a change of direction costs no cycle. A command
+  // end waits until the previous end has been accepted at its port, so command-done stays in
+  // command order across the two ports. An end without a beat also waits until noc_out holds no
+  // data beat, and marks the host entry written last, which holds the command's last host beat if
+  // that beat has not left. Read requests on noc_out do not count.
   logic beat_ok;
   logic end_ok;
   logic noc_enter;
@@ -210,9 +228,9 @@ module sdm_stream_if (
   always_comb begin
     beat_ok = 1'b1;
     if (stage7_to_noc) begin
-      beat_ok = ~noc_full & ~pull_go & host_drained;
+      beat_ok = ~noc_full & ~pull_go;
     end else if (stage7_to_host) begin
-      beat_ok = ~host_full & noc_drained;
+      beat_ok = ~host_full;
     end
   end
 
@@ -321,9 +339,12 @@ module sdm_stream_if (
   // still has beats to send. A write request waits for a span slot of the sequencer, so far fewer
   // than 64 are open.
   logic [5:0] requests_open;
+  logic [5:0] requests_left;            // open after the last beat that leaves in this cycle
   logic [5:0] requests_open_next;
 
-  assign requests_open_next = requests_open + {5'd0, host_wreq_taken} - {5'd0, host_pop & host_head.last};
+  // host_wreq_taken comes from a pin, so it only selects between finished sums.
+  assign requests_left      = requests_open - {5'd0, host_pop & host_head.last};
+  assign requests_open_next = host_wreq_taken ? requests_left + 6'd1 : requests_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,7 +358,7 @@ module sdm_stream_if (
     if (port_reset) begin
       host_wdat_valid <= 1'b0;
     end else begin
-      host_wdat_valid <= (host_held_next != 2'b00) & (requests_open_next != 6'd0);
+      host_wdat_valid <= (host_held_next != 2'b00) & (host_wreq_taken | (requests_left != 6'd0));
     end
   end
 

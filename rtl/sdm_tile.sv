@@ -285,6 +285,7 @@ module sdm_tile #(
   logic [5:0]   pull_ctx;
   logic [15:0]  pull_block;
   logic [3:0]   pull_count;
+  logic [8:0]   pull_slot;
 
   sdm_host_req #(
     .NUM_WALKERS (NUM_WALKERS)
@@ -338,6 +339,7 @@ module sdm_tile #(
     .pull_ctx             (pull_ctx),
     .pull_block           (pull_block),
     .pull_count           (pull_count),
+    .pull_slot            (pull_slot),
     .host_rreq_valid      (host_rreq_valid),
     .host_rreq_ready      (host_rreq_ready),
     .host_rreq_addr       (host_rreq_addr),
@@ -404,6 +406,7 @@ module sdm_tile #(
     .pull_ctx        (pull_ctx),
     .pull_block      (pull_block),
     .pull_count      (pull_count),
+    .pull_slot       (pull_slot),
     .done_valid      (done_valid),
     .done_ready      (done_ready),
     .done_ctx        (done_ctx),

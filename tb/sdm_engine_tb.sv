@@ -1040,6 +1040,7 @@ module sdm_engine_tb;
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(5);
       "mixed_rate":  test_mixed_rate(5);
+      "mixed_rate_open": test_mixed_rate_open(5);
       "host_reads":  test_host_reads(2);
       "reset": begin
         test_reset(RESET_MINIMUM);

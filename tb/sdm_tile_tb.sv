@@ -550,6 +550,7 @@ module sdm_tile_tb;
       "workload":    test_workload();
       "noc_to_host": test_noc_to_host(0);
       "mixed_rate":  test_mixed_rate(0);
+      "mixed_rate_open": test_mixed_rate_open(0);
       "host_reads":  test_host_reads(0);
       "reset":       test_reset(RESET_MINIMUM);
       "chunks":      test_chunks(0);
