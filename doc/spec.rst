@@ -150,12 +150,23 @@ NoC pull
 
 For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
 520 bytes or one of 4104 bytes in one request, and only after it has reserved the
-reorder slots for every beat of the request (33 or 257 beats a block). Requests
+reorder slots for every beat of the request (33 or 257 beats a block). A request
+takes as many of the command's next blocks as the free slots hold, so part of a
+long command is requested while the reorder still holds the data ahead of it. Requests
 are made only for the command being walked, and never more blocks than it has.
 A command's first request waits until its first host write span has gone to the
 datapath, so pulled data never waits in the tile for its write request. After
 an SGL error the tile pulls until the spans already sent are covered, and drops
 pulled data that follows the last span.
+A read request is one beat on ``noc_out`` and goes only between two blocks. When
+a host-to-NoC block is waiting to start, the request lets it go first while the
+reorder holds more than 128 beats plus that block (33 or 257 beats) ahead of the
+request's first slot. It then goes in a later cycle in which ``noc_out`` is idle,
+usually while a NoC-to-host block is on ``host_wdat``. Closer than that, it goes
+before the block and costs it one cycle. The 128 beats cover a NoC that returns
+the request's blocks within about 90 cycles, because the datapath reads a pulled
+block only once all of its beats are in.
+
 The NoC returns the blocks of each request in order, and requests in order, so
 the tile writes ``noc_in`` beats to the reserved slots as they come, whatever the
 datapath is doing. NoC read data therefore never waits behind ``noc_out``, and a
@@ -245,6 +256,31 @@ overtakes a read that has waited 200 cycles, that the descriptor source does the
 same for fetches, and that the NoC returns block requests likewise, since 512
 reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
+
+Commands of both directions on one tile share ``noc_out``, which carries the
+read requests of NoC-to-host commands between host-to-NoC blocks, and the
+reorder's write port, which takes at most one beat a cycle from ``host_rdat`` and
+``noc_in`` together, as much as the datapath reads. Full rate holds when the
+directions alternate, on commands of one block and of eight, with host reads and
+NoC returns at 60 cycles, and on eight blocks also with the NoC at 20 and the
+host at 100 cycles. Other orders lose a few cycles:
+
+* A read request that the reorder cannot take before a run of host-to-NoC blocks
+  starts goes between two of its blocks and costs one cycle. The data of 15 such
+  blocks of 520 bytes (480 slots) and one pulled block do not fit in 512 slots,
+  so a NoC-to-host command behind such a run always pays this. Behind a shorter
+  run it pays when the walk is not far enough ahead, and with descriptors
+  returned at 30 cycles the walk gains only a few cycles on each one-block
+  command.
+* Host read data and NoC data together come at most as fast as the datapath
+  reads them, with one spare beat in each host-to-NoC block. Soon after the tile
+  starts, when the first commands' returns meet, a command can lose a cycle.
+
+``make mixed-rate-open`` measures the orders that lose cycles, from the command
+on context 4 to the one on context 58, at seed 1 on commit e19b073: two commands
+of each direction in turn 33.019 cycles per block on the tile bench (33.056 on
+tile 5 of the engine bench), directions at random on one-block commands 33.111
+(33.148), and at random on one to eight blocks 33.034 (33.034).
 
 Full rate from one command to the next also needs each command in time. Its
 first beat leaves on ``noc_out`` at most 28 + D + R cycles after its last beat is
@@ -672,7 +708,11 @@ in bank ``n mod 2`` at row ``n / 2``, so each bank has its own row address. The
 cycles alternate between a write phase, which writes one beat to each bank, and a
 read phase, which reads one from each (32 bytes). A beat that lands on the same
 bank as the beat before it waits in a short queue for that bank, and the port's
-``ready`` falls only when that queue is full. The read pointer advances only over
+``ready`` falls when that queue is full. The two input ports together bring at
+most one beat a cycle, as much as the datapath reads. When both have a beat
+waiting, the beat whose slot the datapath reads first is taken, and the other
+port is taken in at least one of every 16 cycles that have room, so neither
+``ready`` stays low for more than about 16 cycles. The read pointer advances only over
 requests whose data is complete. A read's tag is its first slot, so no slot is
 offered while the next free slot is the tag of a read that is still returning. A two-row skid follows the SRAM output register,
 so a stall at the align stage never costs a read phase.

@@ -20,19 +20,21 @@ they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**The present RTL is not signed off.** Two mends of the tile's RTL and a
+**The present RTL is not signed off.** Three mends of the tile's RTL and a
 change of the engine floorplan followed release 1.0 (specification, Port
 budgets): a NoC pull is loaded only once the reorder has its slots, so a
 NoC-to-host command whose walk stops on an SGL error completes instead of
-hanging its tile; a NoC-to-host command boundary costs no cycle; and each tile
-origin is placed so that no channel exceeds 12.000 um. Both benches pass on
-this RTL, with tests that fail on the RTL of release 1.0 (run
-`noc_pull_and_boundary`). A `make signoff` of commit beb6332 (run
-`clean_signoff_seventh`) gave SIGNOFF PASS for `sdm_tile` (setup +6.8 ps,
-hold +6.8 ps), but the engine on that tile, with the new floorplan, and the flat
-timing on it have not been finished, so the layout figures below are those of
-release 1.0, and `signoff/pending` lists the channel width until a routed
-engine meets it.
+hanging its tile; a NoC-to-host command boundary costs no cycle; commands of
+both directions on one tile keep full rate when the directions alternate
+(read requests wait for an idle `noc_out`, the reorder takes the data needed
+first, and a change of direction costs no cycle); and each tile origin is
+placed so that no channel exceeds 12.000 um. Both benches pass on this RTL,
+with tests that fail on the RTL before each mend (runs
+`noc_pull_and_boundary`, and commit e19b073 for the mixed directions). Some
+orders of mixed directions still lose a few cycles (33.019 to 33.148 cycles per
+block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
+Performance). The layout figures below are those of release 1.0, and
+`signoff/pending` lists the channel width until a routed engine meets it.
 
 **Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
@@ -54,6 +56,8 @@ that build). The hand-off folder of that build was written by
 | throughput, 512+8 insert on 256-byte descriptors, descriptor returns in order | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload` in the sign-off of `clean_signoff_sixth` |
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
+| both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commit e19b073 |
+| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.148, not met (`signoff/pending`) | `make mixed-rate-open`, commit e19b073 |
 | NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches | benches `test=noc_to_host` in CI of commit beb6332 |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
@@ -94,7 +98,7 @@ abstract-check`, `make abstract-check-rejects`) in `clean_signoff_sixth`; CI.
 
 Open: the layout and sign-off of both levels with the present RTL and
 floorplan, and the flat timing of all eight contexts on it; the channel width
-(`signoff/pending`). Known weaknesses stay as written
+and the mixed-direction orders that miss full rate (`signoff/pending`). Known weaknesses stay as written
 in `runs/`: run to run, the same flow gives different detailed routes, and the
 margins of a few ps come and go with them (the tile's hold at -0.1 to +5.3 ps
 in six clean runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a
@@ -125,6 +129,7 @@ Python 3.
 | `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
 | `make tile-image`, `engine-image` | the layout picture of a stage |
 | `make workload-seeds` | the engine's workload at seeds 1 to 5 |
+| `make mixed-rate-open` | the mixed-direction orders that still miss full rate, on both benches; fails while they do |
 | `make hold-classes` | the hold buffers of a database by class |
 | `make handoff`, `abstract-check` | the hand-off views of both levels with a manifest, and the tile abstract (with its early library) against the flat tile |
 
