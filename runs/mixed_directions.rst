@@ -1,0 +1,105 @@
+Commands of both directions on one tile
+=======================================
+
+Back-to-back commands of one 520-byte block each, host-to-NoC insert and
+NoC-to-host strip in turn, ran at about 42 cycles a block on the RTL of commit
+585b506, against 33. Each direction alone ran at 33.00. The bench test
+``mixed_rate`` (commit d84f731) measures sixty such commands on one tile, with
+host reads and NoC returns in order 60 cycles after their requests and
+descriptors 30 cycles after the fetch, from the first output beat of the
+command on context 4 to that of the command on context 58.
+
+Causes
+------
+
+A cycle trace of the alternating one-block commands showed four causes.
+
+* The sequencer took an input record only while it held fewer than four command
+  ends, so the request unit ran at most four commands (about 130 cycles) ahead
+  of the block tracker. A pull reached the stream interface just after a
+  host-to-NoC block had started, and waited the 33 beats of that block.
+* Host read data and NoC data then came back together. The reorder gave the
+  two ports the single ready in turn, so the data that the datapath needed next
+  came at half rate, and its 32 ``host_wdat`` beats took 62 cycles.
+* A stage 7 beat waited until the other port's output buffer had no data beat
+  left, which cost a cycle at every change of direction (33.125 on eight-block
+  commands).
+* On eight-block commands a pull waited until the reorder had slots for all
+  eight blocks. That happened only after the next host-to-NoC block had started
+  on ``noc_out``, so the pull took a cycle between two of its blocks.
+
+Mend (commit e19b073)
+---------------------
+
+* The sequencer holds eight command ends.
+* A pull waits behind a host-to-NoC block at stage 7 while the reorder holds
+  more than 128 beats plus that block ahead of its first slot, and otherwise
+  goes at the next block boundary as before.
+* The reorder takes the beat whose slot the datapath reads first, and gives the
+  other port every sixteenth turn with room.
+* A stage 7 beat needs only room in its own buffer. A command end still waits
+  for the previous end.
+* A pull takes the blocks that the free slots hold, up to eight.
+
+A first version counted the sixteenth turn also in cycles without room. Random
+seed 1 of the tile bench then failed with ``noc_in_ready low for 33 cycles with
+a beat waiting``, and the count now moves only in cycles with room. Holding 16
+command ends, 32 records, 16 spans and 16 pulls gave the same figures as 8 ends
+with the present depths of the rest, so the rest stayed. Four command ends with
+all other changes gave 34.574 on alternating one-block commands.
+
+Results
+-------
+
+Seed 1, tile bench on its tile and engine bench on tile 5. The figures of
+585b506 come from the test of commit d84f731 on that RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commands
+     - 585b506, tile
+     - e19b073, tile
+     - e19b073, engine
+   * - one block, alternating
+     - 42.296
+     - 33.000
+     - 33.000
+   * - eight blocks, alternating
+     - 33.125
+     - 33.000
+     - 33.000
+   * - eight blocks, alternating, NoC at 20 and host at 100 cycles
+     - 34.000
+     - 33.000
+     - 33.000
+   * - each direction alone, one and eight blocks
+     - 33.000
+     - 33.000
+     - 33.000
+   * - one block, two of each direction in turn
+     - 41.704
+     - 33.019
+     - 33.056
+   * - one block, directions at random
+     - 37.519
+     - 33.111
+     - 33.148
+   * - one to eight blocks, directions at random
+     - 33.244
+     - 33.034
+     - 33.034
+
+The first four rows run in ``noc_to_host`` of both benches under sign-off. The
+last three miss 33 and run in ``mixed_rate_open`` (``make mixed-rate-open``),
+which fails and stands in ``signoff/pending``. Their figures at e19b073 come
+from that target, where the three shapes run alone, so the random directions
+differ from those of the first test. In them a pull still goes between two
+host-to-NoC blocks when the reorder cannot take it before a run of such blocks
+starts, or when the walk is not far enough ahead, and a command soon after the
+start loses a cycle when the returns of the first commands meet at the
+reorder's one write port (specification, Performance). Pull margins of 64 to
+176 beats were tried on these shapes, and none brought them to 33.000.
+
+Both benches passed every run under ``signoff run --only lock,design,bench`` on
+e19b073. The tile bench also passed random seeds 4 to 6.
