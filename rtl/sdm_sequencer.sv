@@ -78,8 +78,8 @@ module sdm_sequencer (
   localparam int          RECORD_INDEX = 4;
   localparam int          RECORD_DEPTH = 16;
   localparam int          SPAN_DEPTH   = 4;
-  localparam int          TOTALS_DEPTH = 8;      // command ends between the request unit and the block tracker
-  localparam int          TOTALS_BITS  = 4;
+  localparam int          TOTALS_DEPTH = 6;      // command ends between the request unit and the block tracker
+  localparam int          TOTALS_BITS  = 3;
   localparam logic [1:0]  KIND_READ    = 2'd0;
   localparam logic [1:0]  KIND_END     = 2'd2;
   localparam logic [1:0]  ACTION_PASS  = 2'd2;
