@@ -31,7 +31,7 @@ A cycle trace of the alternating one-block commands showed four causes.
 Mend (commit e19b073)
 ---------------------
 
-* The sequencer holds eight command ends.
+* The sequencer holds eight command ends (six from commit 1b4755e, below).
 * A pull waits behind a host-to-NoC block at stage 7 while the reorder holds
   more than 128 beats plus that block ahead of its first slot, and otherwise
   goes at the next block boundary as before.
@@ -52,15 +52,18 @@ Results
 -------
 
 Seed 1, tile bench on its tile and engine bench on tile 5. The figures of
-585b506 come from the test of commit d84f731 on that RTL.
+585b506 come from the test of commit d84f731 on that RTL. Commit 1b4755e holds
+six command ends instead of eight, because the mend added about 110 um2 of cells
+to a tile whose final utilization was 55.4% against 53 +- 3. Five ends also gave
+33.000 on the first four rows, four gave 34.574.
 
 .. list-table::
    :header-rows: 1
 
    * - commands
      - 585b506, tile
-     - e19b073, tile
-     - e19b073, engine
+     - 1b4755e, tile
+     - 1b4755e, engine
    * - one block, alternating
      - 42.296
      - 33.000
@@ -83,8 +86,8 @@ Seed 1, tile bench on its tile and engine bench on tile 5. The figures of
      - 33.056
    * - one block, directions at random
      - 37.519
-     - 33.111
-     - 33.148
+     - 33.093
+     - 33.130
    * - one to eight blocks, directions at random
      - 33.244
      - 33.034
@@ -92,8 +95,8 @@ Seed 1, tile bench on its tile and engine bench on tile 5. The figures of
 
 The first four rows run in ``noc_to_host`` of both benches under sign-off. The
 last three miss 33 and run in ``mixed_rate_open`` (``make mixed-rate-open``),
-which fails and stands in ``signoff/pending``. Their figures at e19b073 come
-from that target, where the three shapes run alone, so the random directions
+which fails and stands in ``signoff/pending``. Their figures come from that
+target, where the three shapes run alone, so the random directions
 differ from those of the first test. In them a pull still goes between two
 host-to-NoC blocks when the reorder cannot take it before a run of such blocks
 starts, or when the walk is not far enough ahead, and a command soon after the
@@ -101,5 +104,9 @@ start loses a cycle when the returns of the first commands meet at the
 reorder's one write port (specification, Performance). Pull margins of 64 to
 176 beats were tried on these shapes, and none brought them to 33.000.
 
-Both benches passed every run under ``signoff run --only lock,design,bench`` on
-e19b073. The tile bench also passed random seeds 4 to 6.
+Both benches passed every run under ``signoff run --only lock,design,bench``,
+and the mutants and coverage under ``signoff run --only``, on e19b073 (eight
+ends). On 1b4755e the tile bench passed ``noc_to_host``, ``workload``,
+``errors`` and random seeds 1, 2, 3, 7 and 8, and the engine bench
+``noc_to_host``. The full benches of 1b4755e run in the sign-off of the next
+layout.

@@ -31,7 +31,7 @@ first, and a change of direction costs no cycle); and each tile origin is
 placed so that no channel exceeds 12.000 um. Both benches pass on this RTL,
 with tests that fail on the RTL before each mend (runs
 `noc_pull_and_boundary`, and commit e19b073 for the mixed directions). Some
-orders of mixed directions still lose a few cycles (33.019 to 33.148 cycles per
+orders of mixed directions still lose a few cycles (33.019 to 33.130 cycles per
 block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
 Performance). The layout figures below are those of release 1.0, and
 `signoff/pending` lists the channel width until a routed engine meets it.
@@ -56,8 +56,8 @@ that build). The hand-off folder of that build was written by
 | throughput, 512+8 insert on 256-byte descriptors, descriptor returns in order | at most 33 cycles per block | 33.00 (tile), 33.00 (engine, worst of 8 tiles) | benches `test=workload` in the sign-off of `clean_signoff_sixth` |
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
-| both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commit e19b073 |
-| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.148, not met (`signoff/pending`) | `make mixed-rate-open`, commit e19b073 |
+| both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commits e19b073 and 1b4755e |
+| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.130, not met (`signoff/pending`) | `make mixed-rate-open`, commit 1b4755e |
 | NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches | benches `test=noc_to_host` in CI of commit beb6332 |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
