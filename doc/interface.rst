@@ -510,7 +510,7 @@ interleave. ``host_rreq_tag`` is the tile's number for the request, unique among
 its outstanding reads. The tile has room for the whole of every read that it
 issues, so ``host_rdat_ready`` falls only for a few cycles when two returning
 beats meet in one SRAM bank, or while ``noc_in`` brings data that the datapath
-needs first. It is high in at least one of about 16 cycles with a beat waiting.
+needs first. It stays low for at most about 20 cycles with a beat waiting.
 
 Host writes. The write data follows the write requests in order, with
 ``host_wdat_last`` on the last beat of each. Beats are aligned as for reads, and
@@ -539,8 +539,8 @@ requests in the order it received them. ``noc_in_valid`` may be low between the
 beats of a return. The tile has room reserved for every
 block that it requests, so ``noc_in_ready`` falls only for a few cycles when two
 returning beats meet in one SRAM bank, or while ``host_rdat`` brings data that the
-datapath needs first, and NoC read data never waits for ``noc_out``. It is high in
-at least one of about 16 cycles with a beat waiting. A read request may take fewer
+datapath needs first, and NoC read data never waits for ``noc_out``. It stays low
+for at most about 20 cycles with a beat waiting. A read request may take fewer
 blocks than the command has left, and it goes between two blocks, never inside
 one.
 

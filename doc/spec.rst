@@ -710,9 +710,11 @@ read phase, which reads one from each (32 bytes). A beat that lands on the same
 bank as the beat before it waits in a short queue for that bank, and the port's
 ``ready`` falls when that queue is full. The two input ports together bring at
 most one beat a cycle, as much as the datapath reads. When both have a beat
-waiting, the beat whose slot the datapath reads first is taken, and the other
-port is taken in at least one of every 16 cycles that have room, so neither
-``ready`` stays low for more than about 16 cycles. The read pointer advances only over
+waiting, the beat whose slot the datapath reads first is taken. A port that has
+waited 15 cycles behind the other is taken in the next cycle with room, so
+neither ``ready`` stays low for more than about 20 cycles (19 in ``make
+reorder-ready``, whose host returns fill one bank, so that half the cycles have
+no room). The read pointer advances only over
 requests whose data is complete. A read's tag is its first slot, so no slot is
 offered while the next free slot is the tag of a read that is still returning. A two-row skid follows the SRAM output register,
 so a stall at the align stage never costs a read phase.

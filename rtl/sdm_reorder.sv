@@ -244,8 +244,8 @@ module sdm_reorder (
   assign host_ahead    = host_slot - read_slot;
   assign noc_ahead     = noc_next_slot - read_slot;
 
-  // A port passed over in 15 turns in a row gets the next, so no ready stays low for long. Only
-  // cycles with room count as turns.
+  // A port that has waited 15 cycles behind the other gets the next cycle with room, so no ready
+  // stays low for long. Cycles without room count too, since bank conflicts can take every other one.
   logic [3:0] passed_over;
 
   always_comb begin
@@ -263,12 +263,11 @@ module sdm_reorder (
     if (!rst_n) begin
       host_granted <= 1'b1;
       passed_over  <= 4'd0;
-    end else if (~(host_waiting & noc_waiting)) begin
-      host_granted <= host_turn;
-      passed_over  <= 4'd0;
     end else if (room) begin
       host_granted <= host_turn;
-      passed_over  <= (host_turn == host_granted) ? passed_over + 4'd1 : 4'd0;
+      passed_over  <= (host_waiting & noc_waiting & (host_turn == host_granted)) ? passed_over + 4'd1 : 4'd0;
+    end else if (host_waiting & noc_waiting & (passed_over != 4'd15)) begin
+      passed_over  <= passed_over + 4'd1;
     end
   end
 

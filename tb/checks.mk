@@ -104,3 +104,28 @@ mixed-rate-open:
 		grep -h "mixed rate," $(MIXED_OPEN_SIM)/$$level.log; \
 		if grep -q "^BENCH PASS" $(MIXED_OPEN_SIM)/$$level.log; then echo "PASS $$level"; else echo "FAIL $$level"; status=1; fi; \
 	done; exit $$status
+
+# REORDER READY BOUND
+# The reorder alone, with host returns held in one bank while NoC data waits, so that the ready
+# bound of the input arbitration is reached, which the benches' traffic does not do.
+REORDER_READY = $(SIM_OUT)/reorder_ready
+REORDER_READY_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_reorder_ready_tb -j 2 \
+	tb/sram/*.sv $(1)/sdm_reorder.sv tb/reorder/sdm_reorder_ready_tb.sv -o sim
+
+.PHONY: reorder-ready reorder-ready-broken
+reorder-ready:
+	mkdir -p $(REORDER_READY)/current
+	cd $(SIM_ROOT) && $(call REORDER_READY_BUILD,rtl) --Mdir $(REORDER_READY)/current > $(REORDER_READY)/current/build.log 2>&1
+	$(REORDER_READY)/current/sim | tee $(REORDER_READY)/current/run.log
+	grep -q "^PASS reorder ready bound" $(REORDER_READY)/current/run.log
+
+# The arbitration that counted only cycles with room, which held noc_in_ready low for 34 cycles.
+# The target fails, as the check must, and passes only if the check lets the fault through.
+reorder-ready-broken:
+	rm -rf $(REORDER_READY)/broken && mkdir -p $(REORDER_READY)/broken/rtl
+	cp $(SIM_ROOT)/rtl/sdm_reorder.sv $(REORDER_READY)/broken/rtl/
+	patch -s -d $(REORDER_READY)/broken -p1 < $(SIM_ROOT)/tests/cases/reorder_room_only/room_only.patch
+	cd $(SIM_ROOT) && $(call REORDER_READY_BUILD,$(REORDER_READY)/broken/rtl) --Mdir $(REORDER_READY)/broken > $(REORDER_READY)/broken/build.log 2>&1
+	-$(REORDER_READY)/broken/sim | tee $(REORDER_READY)/broken/run.log
+	@if grep -q "^FAIL noc_in_ready low" $(REORDER_READY)/broken/run.log; then echo "FAIL reorder ready bound on the broken arbitration"; exit 1; fi
+	@echo "PASS reorder ready bound on the broken arbitration"

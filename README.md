@@ -130,14 +130,16 @@ Python 3.
 | `make tile-image`, `engine-image` | the layout picture of a stage |
 | `make workload-seeds` | the engine's workload at seeds 1 to 5 |
 | `make mixed-rate-open` | the mixed-direction orders that still miss full rate, on both benches; fails while they do |
+| `make reorder-ready`, `reorder-ready-broken` | the reorder alone at the bound of its input arbitration, and the same on an arbitration that breaks it |
 | `make hold-classes` | the hold buffers of a database by class |
 | `make handoff`, `abstract-check` | the hand-off views of both levels with a manifest, and the tile abstract (with its early library) against the flat tile |
 
 CI (`.ci/run`) runs the model tests, both benches with their mutants and
 coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
-input, and the early sign-off of both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps passed on commit beb6332 in
+input, the reorder's ready check and its bad input, and the early sign-off of
+both levels, and prints `N passed, N failed`. In
+a fresh clone with an empty HOME all nine steps of that time passed on commit beb6332 in
 31 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 20 of 20 (that CI run). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
