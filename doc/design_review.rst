@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Five later changes of the architecture, D1 to D5, were
+fixed plan added S1 to S5. Six later changes of the architecture, D1 to D6, were
 read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
@@ -253,3 +253,18 @@ named here that has not been made yet says so in its row.
      - both benches on the changed RTL, ``errors`` with its partial-block
        phases and the whole-block check of every run; the tile has not been
        rebuilt with it (run ``tile_signoff_fourth`` predates it)
+   * - D6
+     - Reorder input arbitration of the mixed-direction mend (the waiting port
+       preferred by slot, a passed-over port served after 15 turns with room).
+       Host returns of even tags back to back fill bank 0, so half the cycles
+       have no room, and ``noc_in_ready`` stayed low for 34 cycles with a beat
+       waiting, over the 32 that the test plan allows.
+     - medium
+     - The wait of a passed-over port counts in every cycle in which both
+       ports wait, and the port is served at the next cycle with room. The
+       reading of this change also ran about 750 bench runs with both
+       directions, 1 to 24 blocks, 4104-byte blocks, split pulls, SGL errors
+       and the one-order NoC, and found no deadlock, ordering or data fault.
+     - ``make reorder-ready`` (19 cycles) and ``make reorder-ready-broken`` on
+       the counting of cycles with room (34 cycles, fails), both in CI; both
+       benches; the tile has not been laid out with it yet
