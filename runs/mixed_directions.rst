@@ -48,6 +48,14 @@ command ends, 32 records, 16 spans and 16 pulls gave the same figures as 8 ends
 with the present depths of the rest, so the rest stayed. Four command ends with
 all other changes gave 34.574 on alternating one-block commands.
 
+A reading of the change (design review D6) held host returns of even tags in
+bank 0, so that half the cycles had no room, and the arbitration of 1b4755e,
+which counted a passed-over port's wait only in cycles with room, held
+``noc_in_ready`` low for 34 cycles. Commit aa6c3a2 counts every cycle in which
+both ports wait and serves the port at the next cycle with room: 19 cycles in
+``make reorder-ready``. The tile bench gives the same rates on aa6c3a2 as on
+1b4755e.
+
 Results
 -------
 
