@@ -612,3 +612,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,756 (55.4%)
+   * - ``clean_signoff_ninth`` (``make signoff`` of commit aa6c3a2, tile, unfinished)
+     - tile
+     - GDS and ECO; its sign-off was running when the record was written
+     - +8.8 (ECO, after 11 swaps; -3.7 before)
+     - 0
+     - +5.6 FF (+4.3 before the ECO)
+     - 0
+     - 0
+     - 11,831 (55.8%)

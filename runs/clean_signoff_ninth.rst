@@ -1,0 +1,52 @@
+Ninth make signoff from a clean checkout
+========================================
+
+The first layout of the mixed-direction mend. A fresh clone of commit aa6c3a2,
+with an empty build folder, ran ``make signoff`` at 8 threads from 18:58 UTC. Its
+engine had not reached detailed routing when this record was written, so the
+run stands unfinished here, and the next record continues it.
+
+First attempt, at e19b073
+-------------------------
+
+A clone of e19b073 (eight command ends in the sequencer) ran into a crash of
+OpenROAD in the tile's global routing stage, in the setup repair after global
+routing::
+
+    Signal 11 received
+     2# drt::FlexPA::instancesAreAbuting(drt::frInst*, drt::frInst*) const
+     7# est::EstimateParasitics::updateParasitics()
+     8# rsz::Resizer::journalRestore()
+     9# rsz::RepairSetup::repairSetup_Legacy(...)
+
+The repair had stopped at -22.5 ps on ``host_wdat_data[33]``. The RTL changed
+twice before the next attempt (six command ends, the reorder's ready bound), so
+the crash was not repeated on the same netlist, and whether it comes back on a
+given netlist is not known.
+
+Tile
+----
+
+The tile synthesized to 41,858 cells at e19b073 (40,945 in
+``clean_signoff_eighth``), and its placement reported 11,284 um2 against 11,165.
+At aa6c3a2 global routing gave::
+
+    Hold: 605 inputs repaired with 10 ps more hold
+    Slack slow: setup 0.9 ps (TNS 0.0), hold 15.6 ps (TNS 0.0)
+    Slack fast: setup 118.7 ps (TNS 0.0), hold 7.4 ps (TNS 0.0)
+
+The detailed route took 42 min 37 s at a peak of 19.0 GB, in seven passes
+(14,667, 2,064, 1,339, 41, 13, 13, 0 markers), and the ECO step::
+
+    ECO before swaps: setup -3.7 ps (TNS -13.3) at SS, hold 4.3 ps (TNS 0.0) at FF
+    ECO after 11 swaps: setup 8.8 ps (TNS 0.0) at SS, hold 5.6 ps (TNS 0.0) at FF
+
+The final design area is 11,831 um2 of cells and SRAMs (11,755 um2 in
+``clean_signoff_eighth``). The tile's views give ``host_wreq_ready`` a setup of
+128.5 ps rising and 165.8 ps falling at the smallest input transition at SS,
+against 176.5 and 155.4 ps in ``clean_signoff_eighth``. The write-request count
+now takes the pin as a select, so the worst of the two is 10.7 ps smaller. This
+is the port whose engine path missed setup by 11.0 ps at global routing in
+``clean_signoff_seventh``, with the port buffer that sign-off requires.
+
+The tile's sign-off and the engine's flow started side by side at 20:08.
