@@ -612,10 +612,10 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,756 (55.4%)
-   * - ``clean_signoff_ninth`` (``make signoff`` of commit aa6c3a2, tile, unfinished)
+   * - ``clean_signoff_ninth`` (``make signoff`` of commit aa6c3a2, tile)
      - tile
-     - GDS and ECO; its sign-off was running when the record was written
-     - +8.8 (ECO, after 11 swaps; -3.7 before)
+     - GDS, ECO and whole sign-off run, SIGNOFF PASS
+     - +8.8 (sign-off, extracted; +25.1 at the outputs; -3.7 before the ECO)
      - 0
      - +5.6 FF (+4.3 before the ECO)
      - 0

@@ -49,4 +49,16 @@ now takes the pin as a select, so the worst of the two is 10.7 ps smaller. This
 is the port whose engine path missed setup by 11.0 ps at global routing in
 ``clean_signoff_seventh``, with the port buffer that sign-off requires.
 
-The tile's sign-off and the engine's flow started side by side at 20:08.
+The tile's sign-off and the engine's flow started side by side at 20:08. The
+tile's sign-off passed every check, the benches with the mixed-direction rates
+included::
+
+    slack setup/func/SS: 0.008757 ns (at least 0), u_datapath/u_shifter/stage6_dir$_DFFE_PP_/QN to u_datapath/u_pi_engine/_2970_/ENA
+    slack output_setup/func/SS: 0.025112 ns (at least 0), u_host_req/u_read_skid/read_pointer[4]$_SDFFE_PP0P_/QN to host_rreq_addr[23]
+    slack hold/func/FF: 0.005642 ns (at least 0), u_datapath/u_stream_if/host_last$_DFF_P_/QN to u_datapath/u_reorder/queue[0][265]$_DFFE_PP_/SI
+    clocks slew/func/TT: 43.301 ps (at most 60), u_datapath/u_shifter/stage6_raw_data[48]$_DFFE_PP_/CLK; 0 of 8302 pins over
+    clocks port_skew/func/SS/clk: 0.025616 ns (at most 0.0444)
+    ir drop/VSS: 0.41714 % (at most 1)
+    ir drop/VDD: 0.32257 % (at most 1)
+    power total: 46.38 mW on the run test=workload, mode func, corner TT
+    SIGNOFF PASS sdm_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
