@@ -33,8 +33,11 @@ with tests that fail on the RTL before each mend (runs
 `noc_pull_and_boundary`, and commit e19b073 for the mixed directions). Some
 orders of mixed directions still lose a few cycles (33.019 to 33.130 cycles per
 block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
-Performance). The layout figures below are those of release 1.0, and
-`signoff/pending` lists the channel width until a routed engine meets it.
+Performance). A `make signoff` of commit aa6c3a2 (run `clean_signoff_ninth`)
+gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
+on that tile and the flat timing on it have not been finished, so the layout
+figures below are those of release 1.0, and `signoff/pending` lists the channel
+width until a routed engine meets it.
 
 **Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
