@@ -339,12 +339,23 @@ module sdm_stream_if (
   // still has beats to send. A write request waits for a span slot of the sequencer, so far fewer
   // than 64 are open.
   logic [5:0] requests_open;
-  logic [5:0] requests_left;            // open after the last beat that leaves in this cycle
   logic [5:0] requests_open_next;
+  logic       last_leaves;              // the beat on the pins ends its request and is taken
+  logic       open_left;                // a request stays open after last_leaves
 
-  // host_wreq_taken comes from a pin, so it only selects between finished sums.
-  assign requests_left      = requests_open - {5'd0, host_pop & host_head.last};
-  assign requests_open_next = host_wreq_taken ? requests_left + 6'd1 : requests_left;
+  // host_wreq_taken and host_wdat_ready come from pins, so they only select between sums and
+  // flags made from the count.
+  assign last_leaves = host_pop & host_head.last;
+  assign open_left   = last_leaves ? (requests_open > 6'd1) : (requests_open != 6'd0);
+
+  always_comb begin
+    requests_open_next = requests_open;
+    if (host_wreq_taken & ~last_leaves) begin
+      requests_open_next = requests_open + 6'd1;
+    end else if (~host_wreq_taken & last_leaves) begin
+      requests_open_next = requests_open - 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -358,7 +369,7 @@ module sdm_stream_if (
     if (port_reset) begin
       host_wdat_valid <= 1'b0;
     end else begin
-      host_wdat_valid <= (host_held_next != 2'b00) & (host_wreq_taken | (requests_left != 6'd0));
+      host_wdat_valid <= (host_held_next != 2'b00) & (host_wreq_taken | open_left);
     end
   end
 
