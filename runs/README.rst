@@ -621,3 +621,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,831 (55.8%)
+   * - ``clean_signoff_ninth`` (engine on that tile, stopped in detailed routing)
+     - engine
+     - global routing
+     - -9.9 (host3_wdat_ready into u_tile_3)
+     - -88.8
+     - +0.3 FF
+     - 0
+     - not run
+     - not read

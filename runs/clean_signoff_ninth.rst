@@ -2,9 +2,10 @@ Ninth make signoff from a clean checkout
 ========================================
 
 The first layout of the mixed-direction mend. A fresh clone of commit aa6c3a2,
-with an empty build folder, ran ``make signoff`` at 8 threads from 18:58 UTC. Its
-engine had not reached detailed routing when this record was written, so the
-run stands unfinished here, and the next record continues it.
+with an empty build folder, ran ``make signoff`` at 8 threads from 18:58 UTC. The
+tile signed off. The engine missed setup at global routing on a tile pin whose
+path inside the tile the mend had lengthened, and the run was stopped in the
+engine's detailed routing, after the RTL had been changed (below).
 
 First attempt, at e19b073
 -------------------------
@@ -62,3 +63,24 @@ included::
     ir drop/VDD: 0.32257 % (at most 1)
     power total: 46.38 mW on the run test=workload, mode func, corner TT
     SIGNOFF PASS sdm_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Engine
+------
+
+Global routing of the engine on that tile ended at 21:39::
+
+    Slack slow: setup -9.9 ps (TNS -88.8), hold 22.3 ps (TNS 0.0)
+    Slack fast: setup 167.8 ps (TNS 0.0), hold 0.3 ps (TNS 0.0)
+    Clock report slow: top mean +30.9 ps from the earliest tile's registers and +28.2 ps from the latest
+    Clock report slow: worst setup slack into a tile from a port -9.9 ps (host3_wdat_ready to u_tile_3/host_wdat_ready)
+    Clock report fast: worst hold slack into a tile from a port 25.0 ps (noc4_in_data[114] to u_tile_4/noc_in_data[114])
+    Clock report: latest top register 604.0 ps, latest tile pin 335.4 ps with the late derate
+
+In ``clean_signoff_eighth`` the same line gave +11.0 ps on ``host3_wreq_ready``.
+The tile view of this run gives ``host_wdat_ready`` a falling setup of 171.1 ps at
+the smallest input transition, against 136.1 ps in ``clean_signoff_eighth``. The
+mend had put the accepted last beat through a subtractor and a zero compare
+before ``host_wdat_valid``. Commit 54a2422 makes the count move by one from
+finished sums and takes whether a request stays open from two compares of the
+registered count, so that the pin passes only an AND, a select, an OR and an AND.
+This run was stopped, and the next one lays out 54a2422.
