@@ -35,9 +35,11 @@ orders of mixed directions still lose a few cycles (33.019 to 33.130 cycles per
 block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
 Performance). A `make signoff` of commit aa6c3a2 (run `clean_signoff_ninth`)
 gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
-on that tile and the flat timing on it have not been finished, so the layout
-figures below are those of release 1.0, and `signoff/pending` lists the channel
-width until a routed engine meets it.
+on that tile missed setup by 9.9 ps at global routing on `host3_wdat_ready`,
+whose path inside the tile the mend had lengthened. Commit 54a2422 shortens that
+path again and has not been laid out yet, so the layout figures below are those
+of release 1.0, and `signoff/pending` lists the channel width until a routed
+engine meets it.
 
 **Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
