@@ -630,3 +630,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - not read
+   * - ``clean_signoff_tenth`` (``make signoff`` of commit 54da47e, tile, ended in detailed routing)
+     - tile
+     - global routing
+     - +2.8
+     - 0
+     - +10.0 FF
+     - 0
+     - not run
+     - not read
