@@ -462,6 +462,22 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
      - as above, with the directions two at a time or at random on commands
        of one block, and at random on 1 to 8 blocks
      - exactly 33 cycles per block, which these shapes miss (see Performance)
+   * - ``noc_to_host``, slow NoC (also ``noc_latency_rate`` alone)
+     - both (engine tile 5), the eight tiles at once on the engine only
+     - one NoC-to-host strip command of 200 blocks of 520 bytes on one segment
+       of 512-byte spans at 512-byte boundaries, with descriptors returned 30
+       cycles after the fetch and the first beat of each pull 140, 160, 180 and
+       200 cycles after its request, then 30 blocks of 4104 bytes at 200 cycles.
+       Commands of eight blocks then alternate in direction as in the mixed
+       directions phase, with host reads and NoC pulls returning at 150 cycles.
+       On the engine, every tile at once then runs a strip command of 160
+       blocks of 520 bytes, with host reads and NoC pulls returning 20 to 150
+       cycles after the request, the NoC in order, and descriptors 10 to 100
+       cycles after the fetch
+     - exactly 33 or 257 cycles per block from the last ``noc_in`` beat of the
+       seventh block to that of the third block from the end, on the slowest
+       tile when all eight run, and as in the mixed directions phase for the
+       alternating commands
    * - ``host_reads``
      - both (engine tile 2)
      - one-beat, odd-beat and page-crossing spans, returns gathered six at a
@@ -573,6 +589,13 @@ the figure leaves out, and it pauses ``noc_out`` for 6 cycles. On the RTL of
 commit 9822bda, whose handoff took 42 engine cycles (9 to ``cpl_`` and 16 to
 ``desc_req``), seed 2 gave 33.08 from one pause of 6 cycles on tile 7, where
 H + D + R was 229 cycles (H 5, D 38, R 186).
+
+On the RTL of commit 8c29ea0 the slow NoC shapes miss full rate, so the
+``noc_to_host`` run fails on both benches. The 200-block strip command takes
+33.817, 35.073, 36.330 and 37.586 cycles per block with pulls returning at 140,
+160, 180 and 200 cycles, while the 4104-byte blocks hold 257. Alternating
+directions at 150 cycles take 34.167, and the eight tiles at once 33.39 on the
+slowest tile in the ``noc_to_host`` run at seed 1.
 
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of

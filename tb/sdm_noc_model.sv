@@ -56,6 +56,13 @@ module sdm_noc_model
 
   sdm_random rng;
 
+  // A pull that draws a shorter latency than the one ahead of it still waits its turn.
+  function automatic longint unsigned pull_due();
+    if (knobs[TILE].noc_in_latency_max > knobs[TILE].noc_in_latency)
+      return cycle + 64'(rng.range(knobs[TILE].noc_in_latency, knobs[TILE].noc_in_latency_max));
+    return cycle + 64'(knobs[TILE].noc_in_latency);
+  endfunction
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed))
@@ -101,7 +108,7 @@ module sdm_noc_model
           p.cmd = boards[TILE].check_pull(out_ctx, out_data[15:0], int'(out_data[19:16]));
           p.first = int'(out_data[15:0]);
           p.blocks = int'(out_data[19:16]);
-          p.due = cycle + 64'(knobs[TILE].noc_in_latency);
+          p.due = pull_due();
           if (p.cmd != null && knobs[TILE].noc_one_order) begin
             order_t entry;
             entry.read = 1;
@@ -146,6 +153,8 @@ module sdm_noc_model
       if (heard && serving && in_valid && in_ready) begin
         probe_start(TILE);
         note_progress();
+        if (in_last && boards[TILE].measure)
+          boards[TILE].noc_in_block_ends.push_back(cycle);
         beat++;
         if (beat == beats)
           serving = 0;
@@ -181,7 +190,7 @@ module sdm_noc_model
           if (rng.chance(knobs[TILE].noc_out_ready))
             void'(order.pop_front());
         end else if (!order[0].started) begin
-          order[0].pull.due = cycle + 64'(knobs[TILE].noc_in_latency);
+          order[0].pull.due = pull_due();
           order[0].started = 1;
           pulls.push_back(order[0].pull);
         end else if (!serving && pulls.size() == 0) begin

@@ -874,6 +874,7 @@ package sdm_tb_pkg;
 
     // block-rate measurement
     longint unsigned block_cycles [$];
+    longint unsigned noc_in_block_ends [$];
     bit measure;
 
     function new(int index);
@@ -1205,6 +1206,7 @@ package sdm_tb_pkg;
     int noc_out_pause_cycles = 0;
     int noc_in_gap = 0;
     int noc_in_latency = 4;
+    int noc_in_latency_max = 0;   // above noc_in_latency, each pull draws its latency up to this
     bit noc_in_hold = 0;
     bit noc_one_order = 0;        // reads and writes served from one queue in arrival order
   endclass

@@ -272,6 +272,7 @@ package sdm_test_pkg;
 
   function automatic void measure_start(int tile);
     boards[tile].block_cycles.delete();
+    boards[tile].noc_in_block_ends.delete();
     boards[tile].measure = 1;
     return_wait[tile] = 0;
   endfunction
@@ -495,6 +496,7 @@ package sdm_test_pkg;
 
     test_noc_to_host_rate(tile);
     test_mixed_rate(tile);
+    test_noc_latency_rate(tile);
   endtask
 
   // NOC-TO-HOST RATE ACROSS COMMANDS
@@ -704,6 +706,126 @@ package sdm_test_pkg;
     mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate(tile, MIXED_RANDOM, 1, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate_verdict(tile, misses);
+  endtask
+
+  // NOC-TO-HOST RATE ON A SLOW NOC
+  // One strip command of 512-byte spans at 512-byte boundaries, with the NoC returning the first
+  // beat of each pull a fixed time after its request and descriptors 30 cycles after the fetch.
+  // The rate is taken on noc_in, from the last beat of the seventh block to that of the third
+  // block from the end, because the datapath reads a pulled block only once it is in and so
+  // ends its blocks at the same pace. Every shape is measured before any miss fails the run.
+  localparam int SLOW_NOC_FIRST = 6;
+  localparam int SLOW_NOC_TAIL = 2;
+  localparam int SLOW_NOC_BLOCKS = 200;
+  localparam int SLOW_NOC_BLOCKS_4K = 30;
+  localparam int SLOW_NOC_TILE_BLOCKS = 160;
+
+  function automatic longint slow_noc_spread(int tile, output int blocks);
+    int ends;
+    boards[tile].measure = 0;
+    ends = boards[tile].noc_in_block_ends.size();
+    blocks = ends - 1 - SLOW_NOC_TAIL - SLOW_NOC_FIRST;
+    if (blocks < 1) begin
+      blocks = 0;
+      return 0;
+    end
+    return longint'(boards[tile].noc_in_block_ends[ends - 1 - SLOW_NOC_TAIL]) -
+           longint'(boards[tile].noc_in_block_ends[SLOW_NOC_FIRST]);
+  endfunction
+
+  task automatic slow_noc_strip(int tile, bit size4k, int count, int latency, inout string misses);
+    sdm_builder b;
+    string shape;
+    longint spread;
+    int blocks;
+    real value;
+    shape = $sformatf("strip of %0d x %0d bytes, NoC at %0d cycles", count, size4k ? 4104 : 520, latency);
+    phase_name = {"noc latency rate, ", shape};
+    knobs[tile].noc_in_latency = latency;
+    measure_start(tile);
+    b = new(tile, 6'd20, DIR_N2H, ACT_STRIP, size4k, count);
+    b.fill(512);
+    issue(b.finish_single(1));
+    wait_idle();
+    if (fail_count != 0)
+      return;
+
+    spread = slow_noc_spread(tile, blocks);
+    value = blocks > 0 ? real'(spread) / real'(blocks) : 0.0;
+    $display("tile %0d noc latency rate, %s: %0.3f cycles per block over %0d blocks", tile, shape, value, blocks);
+    if (blocks == 0 || spread != longint'(blocks) * b.c.beats_per_block())
+      misses = {misses, $sformatf("; %s at %0.3f", shape, value)};
+  endtask
+
+  // Every tile of the engine at once, each NoC returning in order, with host, NoC and descriptor
+  // times drawn per request. The figure is that of the slowest tile.
+  task automatic slow_noc_every_tile(inout string misses);
+    sdm_knobs saved [8];
+    string shape;
+    longint spread [8];
+    int blocks [8];
+    int worst;
+    real value;
+    shape = $sformatf("strip of %0d x 520 bytes on every tile, host and NoC at 20 to 150 cycles",
+                      SLOW_NOC_TILE_BLOCKS);
+    phase_name = {"noc latency rate, ", shape};
+    for (int t = 0; t < tile_count; t++) begin
+      saved[t] = knobs[t];
+      knobs_fast(t);
+      knobs[t].rdat_latency_min = 20;
+      knobs[t].rdat_latency_max = 150;
+      knobs[t].noc_in_latency = 20;
+      knobs[t].noc_in_latency_max = 150;
+    end
+    desc_shuffle = 1;
+    desc_latency_min = 10;
+    desc_latency_max = 100;
+
+    for (int t = 0; t < tile_count; t++) begin
+      sdm_builder b;
+      measure_start(t);
+      b = new(t, 6'd21, DIR_N2H, ACT_STRIP, 0, SLOW_NOC_TILE_BLOCKS);
+      b.fill(512);
+      issue(b.finish_single(1));
+    end
+    wait_idle();
+    for (int t = 0; t < tile_count; t++)
+      knobs[t] = saved[t];
+    if (fail_count != 0)
+      return;
+
+    worst = 0;
+    for (int t = 0; t < tile_count; t++) begin
+      spread[t] = slow_noc_spread(t, blocks[t]);
+      if (blocks[t] == 0 || spread[t] * blocks[worst] > spread[worst] * blocks[t])
+        worst = t;
+    end
+    value = blocks[worst] > 0 ? real'(spread[worst]) / real'(blocks[worst]) : 0.0;
+    $display("noc latency rate, %s: %0.2f cycles per block on tile %0d, the slowest, over %0d blocks",
+             shape, value, worst, blocks[worst]);
+    if (blocks[worst] == 0 || spread[worst] != longint'(blocks[worst]) * 33)
+      misses = {misses, $sformatf("; %s at %0.2f on tile %0d", shape, value, worst)};
+  endtask
+
+  task automatic test_noc_latency_rate(int tile);
+    string misses;
+    mixed_rate_setup(tile);
+    misses = "";
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 140, misses);
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 160, misses);
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 180, misses);
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 200, misses);
+    slow_noc_strip(tile, 1, SLOW_NOC_BLOCKS_4K, 200, misses);
+    mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 150, 150, misses);
+    if (tile_count == 8)
+      slow_noc_every_tile(misses);
+    if (misses != "")
+      fail({"noc to host below full rate with NoC returns up to 200 cycles, 33 cycles per block of 520 bytes and 257 of 4104",
+            misses});
+    tcmd_steady = 0;
+    desc_shuffle = 1;
+    desc_latency_min = 2;
+    knobs_fast(tile);
   endtask
 
   // HOST READS
