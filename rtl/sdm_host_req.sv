@@ -279,9 +279,12 @@ module sdm_host_req #(
   // waits in the reorder for its host write. A pull is loaded only once the reorder has its
   // slots. After an SGL error the slots can depend on the closing span that goes with the end
   // record, so a pull must never wait for them in the record register ahead of that end.
+  // A pull is also loaded only while the sequencer and the reorder's pull queue can take a
+  // record. While they cannot, its size keeps growing with the free slots, so a slow NoC gets
+  // fewer and larger pulls instead of a queue full of one-block pulls.
   assign pull_load = head_valid && !head_fresh && head_direction && pull_remaining != 16'd0
                   && span_started && pull_fits && record_free && !end_accept && !pull_valid
-                  && !pull_record_held;
+                  && !pull_record_held && alloc_ready;
 
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_pop
     assign item_pop[walker] = item_accept && walker_pointer == 2'(walker);

@@ -30,7 +30,8 @@ module sdm_reorder (
   output logic [8:0]   read_slot           // next slot to read
 );
 
-  localparam int PULL_DEPTH = 4;
+  localparam int PULL_DEPTH = 8;
+  localparam int PULL_INDEX = $clog2(PULL_DEPTH);
 
   // PHASE
   logic write_phase;
@@ -72,34 +73,34 @@ module sdm_reorder (
   end
 
   // NoC PULL SLOTS
-  logic [17:0] pulls [PULL_DEPTH];
-  logic [1:0]  pull_write;
-  logic [1:0]  pull_read;
-  logic [2:0]  pull_count;
-  logic [2:0]  pull_count_next;
-  logic        pull_push;
-  logic        pull_pop;
-  logic        noc_active;
-  logic [8:0]  noc_slot;
-  logic [8:0]  noc_left;
-  logic        noc_next;
+  logic [17:0]           pulls [PULL_DEPTH];
+  logic [PULL_INDEX-1:0] pull_write;
+  logic [PULL_INDEX-1:0] pull_read;
+  logic [PULL_INDEX:0]   pull_count;
+  logic [PULL_INDEX:0]   pull_count_next;
+  logic                  pull_push;
+  logic                  pull_pop;
+  logic                  noc_active;
+  logic [8:0]            noc_slot;
+  logic [8:0]            noc_left;
+  logic                  noc_next;
 
   assign pull_push = alloc_take & alloc_pull;
   assign noc_next  = ~noc_active | (noc_valid & (noc_left == 9'd1));
-  assign pull_pop  = noc_next & (pull_count != 3'd0);
+  assign pull_pop  = noc_next & (pull_count != '0);
 
-  assign pull_count_next = pull_count + {2'd0, pull_push} - {2'd0, pull_pop};
-  assign pull_room_next  = (pull_count_next < 3'(PULL_DEPTH));
+  assign pull_count_next = pull_count + (PULL_INDEX+1)'(pull_push) - (PULL_INDEX+1)'(pull_pop);
+  assign pull_room_next  = (pull_count_next < (PULL_INDEX+1)'(PULL_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pull_write <= 2'd0;
-      pull_read  <= 2'd0;
-      pull_count <= 3'd0;
+      pull_write <= '0;
+      pull_read  <= '0;
+      pull_count <= '0;
       noc_active <= 1'b0;
     end else begin
-      pull_write <= pull_write + {1'b0, pull_push};
-      pull_read  <= pull_read + {1'b0, pull_pop};
+      pull_write <= pull_write + PULL_INDEX'(pull_push);
+      pull_read  <= pull_read + PULL_INDEX'(pull_pop);
       pull_count <= pull_count_next;
       if (noc_next) begin
         noc_active <= pull_pop;
