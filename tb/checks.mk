@@ -86,23 +86,25 @@ workload-seeds:
 		grep -h "pause" $(WORKLOAD_SIM)/seed$$seed.log | head -n 5; \
 	done; exit $$status
 
-# MIXED DIRECTIONS OFF FULL RATE
-# The mixed-direction shapes that signoff/pending lists under mixed_rate_open, on both benches.
-# The target fails while any of them needs more than 33 cycles a block.
-MIXED_OPEN_SIM = $(SIM_OUT)/mixed_rate_open
+# SHAPES OFF FULL RATE
+# The shapes that signoff/pending lists under mixed_rate_open and slow_noc_open, each a test of
+# both benches. A target fails while any of its shapes needs more than full rate.
+OPEN_SIM = $(SIM_OUT)/open_shapes
 TILE_BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(SIM_ROOT)/designs/sdm_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: mixed-rate-open
-mixed-rate-open:
-	mkdir -p $(MIXED_OPEN_SIM)/tile $(MIXED_OPEN_SIM)/engine
+.PHONY: open-benches mixed-rate-open slow-noc-open
+open-benches:
+	mkdir -p $(OPEN_SIM)/tile $(OPEN_SIM)/engine
 	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_tile_tb -j 4 \
-		--Mdir $(MIXED_OPEN_SIM)/tile tb/sram/*.sv $(TILE_BENCH_SOURCES) -o sim > $(MIXED_OPEN_SIM)/tile/build.log 2>&1
+		--Mdir $(OPEN_SIM)/tile tb/sram/*.sv $(TILE_BENCH_SOURCES) -o sim > $(OPEN_SIM)/tile/build.log 2>&1
 	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_engine_tb -j 4 \
-		--Mdir $(MIXED_OPEN_SIM)/engine tb/sram/*.sv $(WORKLOAD_SOURCES) -o sim > $(MIXED_OPEN_SIM)/engine/build.log 2>&1
-	@status=0; cd $(SIM_ROOT); for level in tile engine; do \
-		$(MIXED_OPEN_SIM)/$$level/sim +test=mixed_rate_open +seed=1 > $(MIXED_OPEN_SIM)/$$level.log 2>&1; \
-		grep -h "mixed rate," $(MIXED_OPEN_SIM)/$$level.log; \
-		if grep -q "^BENCH PASS" $(MIXED_OPEN_SIM)/$$level.log; then echo "PASS $$level"; else echo "FAIL $$level"; status=1; fi; \
+		--Mdir $(OPEN_SIM)/engine tb/sram/*.sv $(WORKLOAD_SOURCES) -o sim > $(OPEN_SIM)/engine/build.log 2>&1
+
+mixed-rate-open slow-noc-open: open-benches
+	@status=0; cd $(SIM_ROOT); test=$$(echo $@ | tr - _); for level in tile engine; do \
+		$(OPEN_SIM)/$$level/sim +test=$$test +seed=1 > $(OPEN_SIM)/$$level-$$test.log 2>&1; \
+		grep -h "cycles per block over" $(OPEN_SIM)/$$level-$$test.log; \
+		if grep -q "^BENCH PASS" $(OPEN_SIM)/$$level-$$test.log; then echo "PASS $$level"; else echo "FAIL $$level"; status=1; fi; \
 	done; exit $$status
 
 # REORDER READY BOUND

@@ -520,6 +520,8 @@ package sdm_test_pkg;
     real value;
     shape = action == ACT_PASS ? "pass" : "strip";
     shape = $sformatf("%s commands of %0d x %0d bytes", shape, count, size4k ? 4104 : 520);
+    if (knobs[tile].noc_in_latency != RATE_NOC_LATENCY)
+      shape = $sformatf("%s, NoC at %0d cycles", shape, knobs[tile].noc_in_latency);
     phase_name = {"noc to host rate, ", shape};
     for (int i = 0; i < commands; i++) begin
       sdm_builder b;
@@ -719,6 +721,7 @@ package sdm_test_pkg;
   localparam int SLOW_NOC_BLOCKS = 200;
   localparam int SLOW_NOC_BLOCKS_4K = 30;
   localparam int SLOW_NOC_TILE_BLOCKS = 160;
+  localparam int SLOW_NOC_BOUNDARY_LATENCY = 150;
 
   function automatic longint slow_noc_spread(int tile, output int blocks);
     int ends;
@@ -817,10 +820,36 @@ package sdm_test_pkg;
     slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 200, misses);
     slow_noc_strip(tile, 1, SLOW_NOC_BLOCKS_4K, 200, misses);
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 150, 150, misses);
+
+    // Command boundaries
+    knobs[tile].noc_in_latency = SLOW_NOC_BOUNDARY_LATENCY;
+    noc_to_host_rate(tile, ACT_STRIP, 0, 8, 10, misses);
+    noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
     if (tile_count == 8)
       slow_noc_every_tile(misses);
     if (misses != "")
       fail({"noc to host below full rate with NoC returns up to 200 cycles, 33 cycles per block of 520 bytes and 257 of 4104",
+            misses});
+    tcmd_steady = 0;
+    desc_shuffle = 1;
+    desc_latency_min = 2;
+    knobs_fast(tile);
+  endtask
+
+  // Command boundaries on a NoC slower than SLOW_NOC_BOUNDARY_LATENCY, which still miss full rate.
+  // They run outside sign-off, and the specification's Performance section gives the cause.
+  task automatic test_slow_noc_open(int tile);
+    string misses;
+    mixed_rate_setup(tile);
+    misses = "";
+    for (int latency = 160; latency <= 200; latency += 40) begin
+      knobs[tile].noc_in_latency = latency;
+      noc_to_host_rate(tile, ACT_STRIP, 0, 8, 10, misses);
+      noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
+      noc_to_host_rate(tile, ACT_STRIP, 1, 2, 8, misses);
+    end
+    if (misses != "")
+      fail({"noc to host across command boundaries on a slow NoC is below full rate, 33 cycles per block of 520 bytes and 257 of 4104",
             misses});
     tcmd_steady = 0;
     desc_shuffle = 1;
