@@ -152,7 +152,12 @@ For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
 520 bytes or one of 4104 bytes in one request, and only after it has reserved the
 reorder slots for every beat of the request (33 or 257 beats a block). A request
 takes as many of the command's next blocks as the free slots hold, so part of a
-long command is requested while the reorder still holds the data ahead of it. Requests
+long command is requested while the reorder still holds the data ahead of it. The
+reorder queues up to eight requests whose data has not all come in, and the
+sequencer up to 16 records. While either is full the next request waits in the
+request unit without a size, and it takes the blocks that the slots hold once
+it can go. On a slow NoC the requests therefore grow to several blocks, and the
+512 slots stay reserved ahead of the datapath. Requests
 are made only for the command being walked, and never more blocks than it has.
 A command's first request waits until its first host write span has gone to the
 datapath, so pulled data never waits in the tile for its write request. After
@@ -256,6 +261,18 @@ overtakes a read that has waited 200 cycles, that the descriptor source does the
 same for fetches, and that the NoC returns block requests likewise, since 512
 reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
+
+Within one NoC-to-host command, full rate holds with the NoC returning each
+request's first beat up to 200 cycles after it, and commands of both directions
+alternating on eight blocks hold it with host and NoC at 150 cycles. Across the
+boundary between two NoC-to-host commands it holds with the NoC at up to 150
+cycles on 520-byte blocks. A command's first request waits for its first span,
+and that span enters the block tracker's span queue of four only as the command
+ahead drains, so the request leaves about five blocks ahead of its data's turn.
+A slower NoC costs cycles at each such boundary (``make slow-noc-open``, seed 1,
+commit c4b2ce4): commands of eight 520-byte blocks take 33.625 cycles per block
+with the NoC at 160 cycles and 38.625 at 200, commands of one block 34.125 and
+41.625, and commands of two 4104-byte blocks 262.000 and 282.000.
 
 Commands of both directions on one tile share ``noc_out``, which carries the
 read requests of NoC-to-host commands between host-to-NoC blocks, and the
@@ -469,15 +486,23 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        cycles after the fetch and the first beat of each pull 140, 160, 180 and
        200 cycles after its request, then 30 blocks of 4104 bytes at 200 cycles.
        Commands of eight blocks then alternate in direction as in the mixed
-       directions phase, with host reads and NoC pulls returning at 150 cycles.
+       directions phase, with host reads and NoC pulls returning at 150 cycles,
+       and back-to-back strip commands of eight blocks and of one block run as
+       in the rate across commands with pulls returning at 150 cycles.
        On the engine, every tile at once then runs a strip command of 160
        blocks of 520 bytes, with host reads and NoC pulls returning 20 to 150
        cycles after the request, the NoC in order, and descriptors 10 to 100
        cycles after the fetch
      - exactly 33 or 257 cycles per block from the last ``noc_in`` beat of the
        seventh block to that of the third block from the end, on the slowest
-       tile when all eight run, and as in the mixed directions phase for the
-       alternating commands
+       tile when all eight run, and as in the mixed directions phase and the
+       rate across commands for the others
+   * - ``slow_noc_open`` (``make slow-noc-open``, outside sign-off)
+     - both (engine tile 5)
+     - as the rate across commands, with pulls returning at 160 and at 200
+       cycles
+     - exactly 33 or 257 cycles per block, which these shapes miss (see
+       Performance)
    * - ``host_reads``
      - both (engine tile 2)
      - one-beat, odd-beat and page-crossing spans, returns gathered six at a
@@ -590,12 +615,13 @@ commit 9822bda, whose handoff took 42 engine cycles (9 to ``cpl_`` and 16 to
 ``desc_req``), seed 2 gave 33.08 from one pause of 6 cycles on tile 7, where
 H + D + R was 229 cycles (H 5, D 38, R 186).
 
-On the RTL of commit 8c29ea0 the slow NoC shapes miss full rate, so the
-``noc_to_host`` run fails on both benches. The 200-block strip command takes
-33.817, 35.073, 36.330 and 37.586 cycles per block with pulls returning at 140,
-160, 180 and 200 cycles, while the 4104-byte blocks hold 257. Alternating
-directions at 150 cycles take 34.167, and the eight tiles at once 33.39 on the
-slowest tile in the ``noc_to_host`` run at seed 1.
+On the RTL of commit c4b2ce4 every slow NoC shape takes exactly 33 or 257
+cycles per block on both benches at seed 1, the eight tiles at once included.
+The slow NoC phase is known to catch smaller NoC pulls that cannot grow. On the
+RTL of commit 8c29ea0, whose pulls took their size when they were loaded and
+whose reorder queued four of them, it gave 33.817 to 37.586 cycles per block
+at 140 to 200 cycles, 34.167 on the alternating commands and 33.39 on the
+slowest of the eight tiles.
 
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
@@ -1115,7 +1141,7 @@ Port budgets
 ------------
 
 The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
-a review finding or a failing test as its reason. Nine changes followed it. The
+a review finding or a failing test as its reason. Eleven changes followed it. The
 seventh changes the tile and the shared logic, and the others are inside the
 tile:
 
@@ -1156,6 +1182,17 @@ tile:
   the span queue shows its next entry in the cycle after a take. Back-to-back
   strip commands of eight 520-byte blocks had taken 33.25 cycles a block
   (``noc_to_host`` run, rate across commands).
+* Commands of both directions on one tile keep full rate when the directions
+  alternate. A read request waits for an idle ``noc_out`` while the reorder holds
+  enough ahead of it, a pull takes the blocks that the free slots hold, the
+  reorder gives its one write port to the beat that the datapath reads first,
+  and a change of direction costs no cycle at stage 7. Alternating one-block
+  commands had taken 42.3 cycles a block (``noc_to_host`` run, mixed
+  directions).
+* A NoC pull waits without a size while the reorder's pull queue or the
+  sequencer is full, and the pull queue holds eight pulls instead of four. Pulls
+  of one block had filled the queue, so a 200-block command took 37.586 cycles a
+  block with the NoC at 200 cycles (``noc_to_host`` run, slow NoC).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.

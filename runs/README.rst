@@ -639,3 +639,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - not read
+   * - ``clean_signoff_eleventh`` (``make signoff`` of commit c4b2ce4, running)
+     - both
+     - started
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

@@ -16,3 +16,7 @@ against setup +0.9 ps and hold +7.4 ps at the same stage of
 ``host_wdat_ready`` that the engine's global routing judges, were not reached.
 Both benches, with their mutants and coverage, passed under ``signoff run
 --only`` on this design before the run was ended.
+
+The run was later resumed in its clone, from the tile's detailed routing, and
+stopped again at 80% of that step (1,228 violations left), because commit
+c4b2ce4 changed the tile's RTL and ``clean_signoff_eleventh`` replaces it.
