@@ -670,14 +670,19 @@ package sdm_test_pkg;
     tcmd_steady = 1;
   endtask
 
-  task automatic mixed_rate_verdict(int tile, string misses);
+  // Fails with every miss of a rate test, then puts the neighbours back as mixed_rate_setup found them
+  task automatic rate_verdict(int tile, string rule, string misses);
     if (misses != "")
-      fail({"commands of both directions on one tile are below full rate, 33 cycles per block of 520 bytes",
-            misses});
+      fail({rule, misses});
     tcmd_steady = 0;
     desc_shuffle = 1;
     desc_latency_min = 2;
     knobs_fast(tile);
+  endtask
+
+  task automatic mixed_rate_verdict(int tile, string misses);
+    rate_verdict(tile, "commands of both directions on one tile are below full rate, 33 cycles per block of 520 bytes",
+                 misses);
   endtask
 
   task automatic test_mixed_rate(int tile);
@@ -827,13 +832,8 @@ package sdm_test_pkg;
     noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
     if (tile_count == 8)
       slow_noc_every_tile(misses);
-    if (misses != "")
-      fail({"noc to host below full rate with NoC returns up to 200 cycles, 33 cycles per block of 520 bytes and 257 of 4104",
-            misses});
-    tcmd_steady = 0;
-    desc_shuffle = 1;
-    desc_latency_min = 2;
-    knobs_fast(tile);
+    rate_verdict(tile, "noc to host below full rate with NoC returns up to 200 cycles, 33 cycles per block of 520 bytes and 257 of 4104",
+                 misses);
   endtask
 
   // Command boundaries on a NoC slower than SLOW_NOC_BOUNDARY_LATENCY, which still miss full rate.
@@ -848,13 +848,8 @@ package sdm_test_pkg;
       noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
       noc_to_host_rate(tile, ACT_STRIP, 1, 2, 8, misses);
     end
-    if (misses != "")
-      fail({"noc to host across command boundaries on a slow NoC is below full rate, 33 cycles per block of 520 bytes and 257 of 4104",
-            misses});
-    tcmd_steady = 0;
-    desc_shuffle = 1;
-    desc_latency_min = 2;
-    knobs_fast(tile);
+    rate_verdict(tile, "noc to host across command boundaries on a slow NoC is below full rate, 33 cycles per block of 520 bytes and 257 of 4104",
+                 misses);
   endtask
 
   // HOST READS
