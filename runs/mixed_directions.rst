@@ -118,3 +118,23 @@ ends). On 1b4755e the tile bench passed ``noc_to_host``, ``workload``,
 ``errors`` and random seeds 1, 2, 3, 7 and 8, and the engine bench
 ``noc_to_host``. The full benches of 1b4755e run in the sign-off of the next
 layout.
+
+Trials on c4b2ce4
+-----------------
+
+The pull changes of commit c4b2ce4 (run record ``slow_noc``) leave the three
+open shapes as they were: 33.019, 33.093 and 33.034 on the tile bench at seed 1.
+A copy of the RTL with display statements (not committed) showed that on random
+one-block commands the request unit stayed exactly six command ends ahead of the
+block tracker, the sequencer's limit, and that every pull left at a distance of
+125 to 156 beats from the datapath, under the 161 at which a pull may wait for
+an idle ``noc_out``. Three uncommitted copies then took 32 records and 14
+command ends in the sequencer, with pull margins of 64, 96 and 128 beats. The
+request unit then ran up to eleven commands ahead at times, but fell back to
+five to seven, and all three copies gave 33.019, 33.111 and 33.034, so the
+larger queues did not help and were not kept. Seeds 2 to 4 of the committed RTL
+give 33.019 to 33.056 for two of each direction in turn, 33.074 to 33.148 at
+random on one-block commands and 33.058 to 33.083 at random on one to eight
+blocks. On one-block commands most of the lost cycles fall at handoffs between
+commands of one direction, on one to eight blocks at handoffs from host to NoC
+into NoC to host.
