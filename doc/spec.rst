@@ -554,6 +554,13 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        of its command
      - status and first block in error, and at most 33 cycles per block on
        chained segments
+   * - ``errors``, pull into the last free slots
+     - both (every tile at once)
+     - with ``host_wdat`` held, a NoC-to-host strip command of 14 blocks of 520
+       bytes, which leaves 50 of the 512 reorder slots free, then a strip
+       command of one block
+     - the second command is pulled within 600 cycles, while ``host_wdat`` is
+       still held
    * - ``errors``, link after the close
      - both (every tile in turn)
      - a command closed by an SGL error while the source holds back the link

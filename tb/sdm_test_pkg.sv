@@ -1488,9 +1488,15 @@ package sdm_test_pkg;
 
   // A nine-block command pulls twice. Behind three short commands on a held noc_in, its second
   // pull is the fourth that waits for data, and on a held noc_out both of its pulls wait behind
-  // the requests of the short commands. Host-to-NoC commands go first.
+  // the requests of the short commands. Host-to-NoC commands go first, and a pull into the last
+  // free slots behind a held host_wdat comes last.
+  localparam int REORDER_SLOTS = 512;
+  localparam int HELD_PULL_BLOCKS = REORDER_SLOTS / 33 - 1;
+  localparam int HELD_PULL_CYCLES = 600;
+
   task automatic test_queued_pulls();
     sdm_builder b;
+    sdm_command behind [8];
 
     // Host-to-NoC commands of one to four blocks queue on a held noc_out, so the datapath holds
     // the totals of three commands when the first leaves.
@@ -1542,6 +1548,31 @@ package sdm_test_pkg;
       watchdog_hold = 0;
       wait_idle();
     end
+
+    // PULL INTO THE LAST FREE SLOTS
+    // While host_wdat is held, the 14 blocks of the first command keep 462 reorder slots, and the
+    // datapath frees only the few beats that its stages hold. The 50 slots left take one block,
+    // so the one-block command behind must be pulled before host_wdat moves again.
+    phase_name = "pull into the last free slots behind a held host_wdat";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      knobs[t].wdat_hold = 1;
+      b = new(t, 6'd16, DIR_N2H, ACT_STRIP, 0, HELD_PULL_BLOCKS);
+      b.fill(4096);
+      issue(b.finish_single(1));
+      b = new(t, 6'd17, DIR_N2H, ACT_STRIP, 0, 1);
+      b.fill(512);
+      behind[t] = b.finish_single(1);
+      issue(behind[t]);
+    end
+    cycles(HELD_PULL_CYCLES);
+    for (int t = 0; t < tile_count; t++) begin
+      if (behind[t].pulled == 0)
+        fail($sformatf("tile %0d did not pull %s behind a held host_wdat, with %0d of the %0d reorder slots free",
+                       t, behind[t].describe(), REORDER_SLOTS - 33 * HELD_PULL_BLOCKS, REORDER_SLOTS));
+      knobs[t].wdat_hold = 0;
+    end
+    wait_idle();
   endtask
 
   // A segment of 19 descriptors links to one of 60 while the next command's first segment has
