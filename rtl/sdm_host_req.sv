@@ -318,7 +318,9 @@ module sdm_host_req #(
   logic [8:0] pull_beats;
 
   // A pull takes the blocks that the free slots hold, up to 8 and the blocks left, so it need not
-  // wait for a whole share of the reorder while noc_out is idle.
+  // wait for a whole share of the reorder while noc_out is idle. It takes at least two blocks
+  // unless one is left, because pulls of one block would fill the pull queue with 33 beats each
+  // and cap the data in flight at about 300 beats on a slow NoC.
   logic [3:0] fit_blocks;
   logic [3:0] left_blocks;
 
@@ -332,7 +334,9 @@ module sdm_host_req #(
   end
 
   assign left_blocks      = pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0];
-  assign pull_blocks_next = command_data_size[0] ? 4'd1 : (fit_blocks < left_blocks ? fit_blocks : left_blocks);
+  assign pull_blocks_next = command_data_size[0] ? 4'd1
+                          : fit_blocks >= left_blocks ? left_blocks
+                          : fit_blocks == 4'd1 ? 4'd0 : fit_blocks;
 
   // The size of the next pull is registered, so the slot compare starts from registers. No pull
   // is loaded in the cycle after the counter or the head command changes, so the size never

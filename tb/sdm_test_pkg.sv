@@ -823,7 +823,10 @@ package sdm_test_pkg;
     slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 160, misses);
     slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 180, misses);
     slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 200, misses);
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 300, misses);
+    slow_noc_strip(tile, 0, SLOW_NOC_BLOCKS, 420, misses);
     slow_noc_strip(tile, 1, SLOW_NOC_BLOCKS_4K, 200, misses);
+    slow_noc_strip(tile, 1, SLOW_NOC_BLOCKS_4K, 240, misses);
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 150, 150, misses);
 
     // Command boundaries
