@@ -152,7 +152,8 @@ For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
 520 bytes or one of 4104 bytes in one request, and only after it has reserved the
 reorder slots for every beat of the request (33 or 257 beats a block). A request
 takes as many of the command's next blocks as the free slots hold, so part of a
-long command is requested while the reorder still holds the data ahead of it. The
+long command is requested while the reorder still holds the data ahead of it. A
+request takes at least two blocks unless only one is left. The
 reorder queues up to eight requests whose data has not all come in, and the
 sequencer up to 16 records. While either is full the next request waits in the
 request unit without a size, and it takes the blocks that the slots hold once
@@ -262,15 +263,18 @@ same for fetches, and that the NoC returns block requests likewise, since 512
 reorder slots cover about 500 cycles of data in flight. Spans that are not 16-byte aligned are moved correctly, at the rate that
 the host stream allows.
 
-Within one NoC-to-host command, full rate holds with the NoC returning each
-request's first beat up to 200 cycles after it, and commands of both directions
+Within one NoC-to-host command of 520-byte blocks, full rate holds with the NoC
+returning each request's first beat up to 420 cycles after it. Two 4104-byte
+blocks need 514 slots, so the next one is requested only once the datapath has
+read the first two beats of the one before, and full rate on 4104-byte blocks
+holds with the NoC at up to 240 cycles. Commands of both directions
 alternating on eight blocks hold it with host and NoC at 150 cycles. Across the
 boundary between two NoC-to-host commands it holds with the NoC at up to 150
 cycles on 520-byte blocks. A command's first request waits for its first span,
 and that span enters the block tracker's span queue of four only as the command
 ahead drains, so the request leaves about five blocks ahead of its data's turn.
 A slower NoC costs cycles at each such boundary (``make slow-noc-open``, seed 1,
-commit c4b2ce4): commands of eight 520-byte blocks take 33.625 cycles per block
+commit dc8377c): commands of eight 520-byte blocks take 33.625 cycles per block
 with the NoC at 160 cycles and 38.625 at 200, commands of one block 34.125 and
 41.625, and commands of two 4104-byte blocks 262.000 and 282.000.
 
@@ -294,7 +298,7 @@ host at 100 cycles. Other orders lose a few cycles:
   starts, when the first commands' returns meet, a command can lose a cycle.
 
 ``make mixed-rate-open`` measures the orders that lose cycles, from the command
-on context 4 to the one on context 58, at seed 1 on commit 1b4755e: two commands
+on context 4 to the one on context 58, at seed 1 on commit 1b4755e, and the same on dc8377c: two commands
 of each direction in turn 33.019 cycles per block on the tile bench (33.056 on
 tile 5 of the engine bench), directions at random on one-block commands 33.093
 (33.130), and at random on one to eight blocks 33.034 (33.034).
@@ -483,8 +487,9 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
      - both (engine tile 5), the eight tiles at once on the engine only
      - one NoC-to-host strip command of 200 blocks of 520 bytes on one segment
        of 512-byte spans at 512-byte boundaries, with descriptors returned 30
-       cycles after the fetch and the first beat of each pull 140, 160, 180 and
-       200 cycles after its request, then 30 blocks of 4104 bytes at 200 cycles.
+       cycles after the fetch and the first beat of each pull 140, 160, 180,
+       200, 300 and 420 cycles after its request, then 30 blocks of 4104 bytes
+       at 200 and at 240 cycles.
        Commands of eight blocks then alternate in direction as in the mixed
        directions phase, with host reads and NoC pulls returning at 150 cycles,
        and back-to-back strip commands of eight blocks and of one block run as
@@ -622,13 +627,13 @@ commit 9822bda, whose handoff took 42 engine cycles (9 to ``cpl_`` and 16 to
 ``desc_req``), seed 2 gave 33.08 from one pause of 6 cycles on tile 7, where
 H + D + R was 229 cycles (H 5, D 38, R 186).
 
-On the RTL of commit c4b2ce4 every slow NoC shape takes exactly 33 or 257
+On the RTL of commit dc8377c every slow NoC shape takes exactly 33 or 257
 cycles per block on both benches at seed 1, the eight tiles at once included.
-The slow NoC phase is known to catch smaller NoC pulls that cannot grow. On the
-RTL of commit 8c29ea0, whose pulls took their size when they were loaded and
-whose reorder queued four of them, it gave 33.817 to 37.586 cycles per block
-at 140 to 200 cycles, 34.167 on the alternating commands and 33.39 on the
-slowest of the eight tiles.
+The slow NoC phase is known to catch small NoC pulls. On the RTL of commit
+8c29ea0, whose pulls took their size when they were loaded and whose reorder
+queued four of them, it gave 33.817 to 37.586 cycles per block at 140 to 200
+cycles, 34.167 on the alternating commands and 33.39 on the slowest of the
+eight tiles.
 
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
@@ -946,7 +951,10 @@ instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
 12 um channels and 40 um shared column the strip then grows to about 1,130 x
 217 um. Once the RTL was frozen, its synthesis gave a core of 115.13 x 184.41 um
 (a die of 117.29 x 186.57 um), and the flow holds that outline, because the
-engine's strip and the tile's pins are laid out around it.
+engine's strip and the tile's pins are laid out around it. The changes since
+release 1.0 brought the final utilization to 55.9% (``clean_signoff_eleventh``),
+at the edge of 53 +- 3, so the held core is now 116.10 x 186.03 um (a die of
+118.26 x 188.19 um), which puts the same cells at about 55.0%.
 
 Tile utilization is the area of every instance but fill and antenna cells
 (standard cells, taps, clock and repair buffers, and the SRAMs) over the core
@@ -1148,7 +1156,7 @@ Port budgets
 ------------
 
 The RTL was frozen at commit c1fb8f3. A later change of the RTL needs a report,
-a review finding or a failing test as its reason. Eleven changes followed it. The
+a review finding or a failing test as its reason. Twelve changes followed it. The
 seventh changes the tile and the shared logic, and the others are inside the
 tile:
 
@@ -1197,9 +1205,15 @@ tile:
   commands had taken 42.3 cycles a block (``noc_to_host`` run, mixed
   directions).
 * A NoC pull waits without a size while the reorder's pull queue or the
-  sequencer is full, and the pull queue holds eight pulls instead of four. Pulls
-  of one block had filled the queue, so a 200-block command took 37.586 cycles a
-  block with the NoC at 200 cycles (``noc_to_host`` run, slow NoC).
+  sequencer is full, it takes at least two blocks unless one is left, and the
+  pull queue holds eight pulls instead of four. Pulls of one block had filled
+  the queue, so a 200-block command took 37.586 cycles a block with the NoC at
+  200 cycles (``noc_to_host`` run, slow NoC).
+* The count of open host write requests keeps the counts one above and one
+  below in registers of their own, so ``host_wdat_ready`` and
+  ``host_wreq_ready`` only select between registers. Synthesis had put the
+  increment behind the select, and the tile's timing view asked 183 ps of
+  setup at ``host_wdat_ready``, where 171 ps had failed the engine by 9.9 ps.
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.

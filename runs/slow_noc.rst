@@ -104,5 +104,45 @@ slower than 150 cycles (``make slow-noc-open``): 33.625, 34.125 and 262.000 at
 span, which enters the block tracker's span queue of four only as the command
 ahead drains, so that pull leaves about five blocks ahead of its data's turn.
 In an uncommitted copy of the bench with sixteen such commands, the RTL of
-commit 585b506 also gave 38.625 on eight-block commands at 200 cycles. The layout of c4b2ce4 has not been run
-yet (``clean_signoff_eleventh``).
+commit 585b506 also gave 38.625 on eight-block commands at 200 cycles.
+
+Pulls of at least two blocks (commit 0fed071)
+---------------------------------------------
+
+A later bench reading found that the RTL of c4b2ce4 still lost rate on a NoC
+slower than about 250 cycles. An uncommitted copy of the bench with the
+200-block command at 280, 350 and 420 cycles gave 34.382, 38.780 and 43.178
+cycles a block. The copy with display statements showed the cause: after a
+pull of seven blocks, eight one-block pulls filled the queue, and the queue
+frees an entry only when the data of the pull ahead has all come in, so the
+next pull waited about 250 cycles and only about 300 beats were in flight.
+
+A pull now takes at least two blocks unless one is left. Two other rules were
+tried in copies and not kept: pulls of all the blocks left or eight while half
+the queue waits (34.445 at 280 cycles, no better), and the two-block minimum
+only while half the queue waits (the same figures as the rule kept, with a
+signal more between the reorder and the request unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - commit c4b2ce4
+     - commit 0fed071
+   * - 200 x 520 bytes, NoC at 280, 350, 420 cycles (uncommitted copy)
+     - 34.382, 38.780, 43.178
+     - 33.000, 33.000, 33.000
+   * - 200 x 520 bytes, NoC at 300 and 420 cycles (``noc_latency_rate``)
+     - not run
+     - 33.000, 33.000
+   * - 30 x 4104 bytes, NoC at 240 cycles (``noc_latency_rate``)
+     - not run
+     - 257.000
+   * - 30 x 4104 bytes, NoC at 420 cycles (uncommitted copy)
+     - 430.000
+     - 430.000
+
+Two 4104-byte blocks need 514 of the 512 slots, so the next block is requested
+only after the datapath has read two beats of the one before, and that limit
+stays. Every run of both benches passes on 0fed071, and ``mixed_rate_open`` and
+``slow_noc_open`` give the figures above.

@@ -46,9 +46,11 @@ export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT_RATIO = 1.6
 export OUTLINE_CELL_GROWTH = 0.15     # scan about 8%, repair and the clock tree the rest
 export OUTLINE_MARGIN = 1.08
-# The core that the first synthesis of the frozen RTL gave at 53%. The engine's strip and the tile's
-# pins are laid out around it, so it is held while synthesis moves the cell area by a few um2.
-export OUTLINE_CORE = 115.128 184.41
+# The core that the first synthesis of the frozen RTL gave at 53% (115.128 x 184.41 um), with 0.97 um
+# and six rows more since the changes after release 1.0 brought the final utilization to 55.9%, at
+# the edge of 53 +- 3. The engine's strip and the tile's pins are laid out around it, so it is held
+# while synthesis moves the cell area by a few um2.
+export OUTLINE_CORE = 116.1 186.03
 export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 2

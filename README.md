@@ -20,7 +20,7 @@ they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**The present RTL is not signed off.** Four mends of the tile's RTL and a
+**The present RTL is not signed off.** Five changes of the tile's RTL and a
 change of the engine floorplan followed release 1.0 (specification, Port
 budgets): a NoC pull is loaded only once the reorder has its slots, so a
 NoC-to-host command whose walk stops on an SGL error completes instead of
@@ -28,8 +28,10 @@ hanging its tile; a NoC-to-host command boundary costs no cycle; commands of
 both directions on one tile keep full rate when the directions alternate
 (read requests wait for an idle `noc_out`, the reorder takes the data needed
 first, and a change of direction costs no cycle); a NoC pull that the reorder
-cannot take yet waits without a size, and the reorder queues eight pulls, so a
-NoC that returns after 200 cycles keeps full rate within a command; and each tile origin is
+cannot take yet waits without a size and takes at least two blocks, and the
+reorder queues eight pulls, so a NoC that returns after 420 cycles keeps full
+rate within a command; the ready pins of the host write streams only select
+between registers; and each tile origin is
 placed so that no channel exceeds 12.000 um. Both benches pass on this RTL,
 with tests that fail on the RTL before each mend (runs
 `noc_pull_and_boundary`, and commit e19b073 for the mixed directions). Some
@@ -41,7 +43,7 @@ listed in `signoff/pending`). A `make signoff` of commit aa6c3a2 (run `clean_sig
 gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
 on that tile missed setup by 9.9 ps at global routing on `host3_wdat_ready`,
 whose path inside the tile the mend had lengthened. Commit 54a2422 shortens that
-path again. The RTL of commit c4b2ce4 has not been laid out yet, so the layout figures below are those
+path again. The RTL of commit dc8377c has not been laid out yet, so the layout figures below are those
 of release 1.0, and `signoff/pending` lists the channel width until a routed
 engine meets it.
 
@@ -66,10 +68,10 @@ that build). The hand-off folder of that build was written by
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
 | both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commits e19b073 and 1b4755e |
-| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.130, not met (`signoff/pending`) | `make mixed-rate-open`, commit 1b4755e |
+| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.130, not met (`signoff/pending`) | `make mixed-rate-open`, commits 1b4755e and dc8377c |
 | NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches | benches `test=noc_to_host` in CI of commit beb6332 |
-| NoC to host on a slow NoC, one command of 200 blocks | 33 cycles per 520-byte block, 257 per 4104 | 33.000 with pulls returning at 140 to 200 cycles, 257.000 at 200; 33.00 on the slowest of eight tiles at 20 to 150 cycles; both benches | `+test=noc_latency_rate`, seed 1, commit c4b2ce4 |
-| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; 33.625 to 41.625 and 262 to 282 at 160 and 200 cycles, not met (`signoff/pending`) | `make slow-noc-open`, commit c4b2ce4 |
+| NoC to host on a slow NoC, one command of 200 blocks | 33 cycles per 520-byte block, 257 per 4104 | 33.000 with pulls returning at 140 to 420 cycles, 257.000 at 200 and 240; 33.00 on the slowest of eight tiles at 20 to 150 cycles; both benches | benches `test=noc_to_host`, seed 1, commit dc8377c |
+| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; 33.625 to 41.625 and 262 to 282 at 160 and 200 cycles, not met (`signoff/pending`) | `make slow-noc-open`, commit dc8377c |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,839 synthesized | `clean_signoff_sixth` |
@@ -93,7 +95,7 @@ Every figure names the run that made it; the records are in `runs/`.
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels, frozen at commit c1fb8f3, with eleven
+directed cases; full RTL of both levels, frozen at commit c1fb8f3, with twelve
 changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the engine's workload at 33.00 cycles per
 block at seeds 1 to 5; the tile's constraint set in version 1 and version 2,
