@@ -639,7 +639,16 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - not run
      - not read
-   * - ``clean_signoff_eleventh`` (``make signoff`` of commit c4b2ce4, running)
+   * - ``clean_signoff_eleventh`` (``make signoff`` of commit c4b2ce4, tile, stopped at its views)
+     - tile
+     - ECO step after detailed routing
+     - +16.6
+     - 0
+     - +5.0 FF
+     - 0 at global routing
+     - 0
+     - 11,877
+   * - ``clean_signoff_twelfth`` (``make signoff`` of commit 898b718, running)
      - both
      - started
      - not read
