@@ -20,9 +20,9 @@ they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**The present RTL is not signed off.** Five changes of the tile's RTL and a
-change of the engine floorplan followed release 1.0 (specification, Port
-budgets): a NoC pull is loaded only once the reorder has its slots, so a
+**The present RTL is not signed off.** Five changes of the tile's RTL and
+changes of both floorplans followed release 1.0 (specification, Port budgets,
+and Floorplan): a NoC pull is loaded only once the reorder has its slots, so a
 NoC-to-host command whose walk stops on an SGL error completes instead of
 hanging its tile; a NoC-to-host command boundary costs no cycle; commands of
 both directions on one tile keep full rate when the directions alternate
@@ -31,10 +31,12 @@ first, and a change of direction costs no cycle); a NoC pull that the reorder
 cannot take yet waits without a size and takes at least two blocks, and the
 reorder queues eight pulls, so a NoC that returns after 420 cycles keeps full
 rate within a command; the ready pins of the host write streams only select
-between registers; and each tile origin is
-placed so that no channel exceeds 12.000 um. Both benches pass on this RTL,
-with tests that fail on the RTL before each mend (runs
-`noc_pull_and_boundary`, and commit e19b073 for the mixed directions). Some
+between registers; each tile origin is placed so that no channel exceeds
+12.000 um; and the tile's held core is 116.10 x 186.03 um, since the routed
+tile of commit c4b2ce4 came to 55.9% utilization (`clean_signoff_eleventh`).
+Both benches pass on this RTL, with tests that fail on the RTL before each
+mend (runs `noc_pull_and_boundary`, `slow_noc`, and commit e19b073 for the
+mixed directions). Some
 orders of mixed directions still lose a few cycles (33.019 to 33.130 cycles per
 block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
 Performance), and so do NoC-to-host command boundaries with the NoC slower than
@@ -43,7 +45,8 @@ listed in `signoff/pending`). A `make signoff` of commit aa6c3a2 (run `clean_sig
 gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
 on that tile missed setup by 9.9 ps at global routing on `host3_wdat_ready`,
 whose path inside the tile the mend had lengthened. Commit 54a2422 shortens that
-path again. The RTL of commit dc8377c has not been laid out yet, so the layout figures below are those
+path again, and commit dc8377c shortens it further. The design of commit 898b718
+is being laid out in `clean_signoff_twelfth` and has no layout figures yet, so the layout figures below are those
 of release 1.0, and `signoff/pending` lists the channel width until a routed
 engine meets it.
 
