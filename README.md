@@ -156,8 +156,8 @@ coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, the reorder's ready check and its bad input, and the early sign-off of
 both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all nine steps of that time passed on commit beb6332 in
-31 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all eleven steps passed on commit 200b46c in
+21 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (`make bench-tile` and
 `make bench-engine` on the RTL of commit dc8377c). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
