@@ -151,9 +151,9 @@ NoC pull
 For a NoC-to-host command the tile requests blocks in order, at most 8 blocks of
 520 bytes or one of 4104 bytes in one request, and only after it has reserved the
 reorder slots for every beat of the request (33 or 257 beats a block). A request
-takes as many of the command's next blocks as the free slots hold, so part of a
-long command is requested while the reorder still holds the data ahead of it. A
-request takes at least two blocks unless only one is left. The
+takes as many of the command's next blocks as the free slots hold, and at least
+two of 520 bytes unless only one is left, so part of a long command is requested
+while the reorder still holds the data ahead of it. The
 reorder queues up to eight requests whose data has not all come in, and the
 sequencer up to 16 records. While either is full the next request waits in the
 request unit without a size, and it takes the blocks that the slots hold once
