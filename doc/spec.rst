@@ -1209,11 +1209,12 @@ tile:
   pull queue holds eight pulls instead of four. Pulls of one block had filled
   the queue, so a 200-block command took 37.586 cycles a block with the NoC at
   200 cycles (``noc_to_host`` run, slow NoC).
-* The count of open host write requests keeps the counts one above and one
-  below in registers of their own, so ``host_wdat_ready`` and
-  ``host_wreq_ready`` only select between registers. Synthesis had put the
-  increment behind the select, and the tile's timing view asked 183 ps of
-  setup at ``host_wdat_ready``, where 171 ps had failed the engine by 9.9 ps.
+* The open host write requests are counted as the difference of two counts,
+  of requests accepted and of requests whose last beat has left, so
+  ``host_wreq_ready`` and ``host_wdat_ready`` each only enable a count of their
+  own. One count that moved both ways had put each pin seven gates from its
+  flops, and the tile's timing view asked 176 to 187 ps of setup at these pins,
+  where 171 ps had failed the engine by 9.9 ps.
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.

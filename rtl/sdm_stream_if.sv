@@ -338,36 +338,31 @@ module sdm_stream_if (
   // and beats are both in order, so the head beat's request is accepted while any accepted request
   // still has beats to send. A write request waits for a span slot of the sequencer, so far fewer
   // than 64 are open.
+  logic [5:0] requests_taken;           // write requests accepted, modulo 64
+  logic [5:0] requests_ended;           // of them, those whose last beat has left
   logic [5:0] requests_open;
-  logic [5:0] open_plus;                // requests_open + 1
-  logic [5:0] open_minus;               // requests_open - 1
   logic       last_leaves;              // the beat on the pins ends its request and is taken
   logic       open_left;                // a request stays open after last_leaves
-  logic       open_up;
-  logic       open_down;
 
-  // host_wreq_taken and host_wdat_ready come from pins, so they only select between registers and
-  // flags made from the count. The count one above and one below are kept in registers of their
-  // own, because synthesis moved the adder behind the select and left the pins seven gates from
-  // the count.
-  assign last_leaves = host_pop & host_head.last;
-  assign open_left   = last_leaves ? (requests_open > 6'd1) : (requests_open != 6'd0);
-  assign open_up     = host_wreq_taken & ~last_leaves;
-  assign open_down   = ~host_wreq_taken & last_leaves;
+  // host_wreq_taken and host_wdat_ready come from pins. Each of them only enables a count of its
+  // own, and the open count is their difference, so a pin reaches a flop through an enable and the
+  // flags made from the count through a select. One count that moved both ways put the pins seven
+  // gates from its flops.
+  assign last_leaves   = host_pop & host_head.last;
+  assign requests_open = requests_taken - requests_ended;
+  assign open_left     = last_leaves ? (requests_open > 6'd1) : (requests_open != 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      requests_open <= 6'd0;
-      open_plus     <= 6'd1;
-      open_minus    <= 6'd63;
-    end else if (open_up) begin
-      requests_open <= open_plus;
-      open_plus     <= open_plus + 6'd1;
-      open_minus    <= requests_open;
-    end else if (open_down) begin
-      requests_open <= open_minus;
-      open_plus     <= requests_open;
-      open_minus    <= open_minus - 6'd1;
+      requests_taken <= 6'd0;
+      requests_ended <= 6'd0;
+    end else begin
+      if (host_wreq_taken) begin
+        requests_taken <= requests_taken + 6'd1;
+      end
+      if (last_leaves) begin
+        requests_ended <= requests_ended + 6'd1;
+      end
     end
   end
 
