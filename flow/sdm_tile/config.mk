@@ -104,9 +104,11 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # which cost 9 ps on the fetch_rsp_data inputs in run tile_signoff_third.
 export HOLD_SLACK_MARGIN = 10
 # In tile_signoff_fourth the 7 pins over the slew limit came out 1.15 to 1.2 times the global route's
-# estimate (g_walker[0].u_walker/buffer_data[102]/D: 287 ps estimated, 340 ps routed), so repair aims
-# 20% under the limit.
-export SLEW_MARGIN = 20
+# estimate (g_walker[0].u_walker/buffer_data[102]/D: 287 ps estimated, 340 ps routed). In
+# clean_signoff_twelfth, with repair 20% under the limit, the 128 um wire from the port buffer of
+# noc_in_data[13] to its pin register came out at 351 ps routed, 323.5 ps after the threshold swap,
+# so repair aims 30% under the limit.
+export SLEW_MARGIN = 30
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_grt.tcl
