@@ -30,8 +30,8 @@ both directions on one tile keep full rate when the directions alternate
 first, and a change of direction costs no cycle); a NoC pull that the reorder
 cannot take yet waits without a size and takes at least two blocks, and the
 reorder queues eight pulls, so a NoC that returns after 420 cycles keeps full
-rate within a command; the ready pins of the host write streams only select
-between registers; each tile origin is placed so that no channel exceeds
+rate within a command; the ready pins of the host write streams only enable
+counts of their own; each tile origin is placed so that no channel exceeds
 12.000 um; and the tile's held core is 116.10 x 186.03 um, since the routed
 tile of commit c4b2ce4 came to 55.9% utilization (`clean_signoff_eleventh`).
 Both benches pass on this RTL, with tests that fail on the RTL before each
@@ -45,8 +45,8 @@ listed in `signoff/pending`). A `make signoff` of commit aa6c3a2 (run `clean_sig
 gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
 on that tile missed setup by 9.9 ps at global routing on `host3_wdat_ready`,
 whose path inside the tile the mend had lengthened. Commit 54a2422 shortens that
-path again, and commit dc8377c shortens it further. The design of commit 898b718
-is being laid out in `clean_signoff_twelfth` and has no layout figures yet, so the layout figures below are those
+path again, and commits dc8377c and aceb7ba shorten it further. The design of commit cef44fc
+is being laid out in `clean_signoff_thirteenth` and has no layout figures yet, so the layout figures below are those
 of release 1.0, and `signoff/pending` lists the channel width until a routed
 engine meets it.
 
