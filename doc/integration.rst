@@ -56,11 +56,11 @@ Outlines and placement
      - core (um)
      - derivation
    * - ``sdm_tile``
-     - 118.26 x 188.19
-     - 116.10 x 186.03
-     - 53% utilization of the frozen RTL's cells and SRAMs, widened for the changes since (specification, Floorplan)
+     - 117.29 x 186.57
+     - 115.13 x 184.41
+     - 53% utilization of the frozen RTL's cells and SRAMs (specification, Floorplan)
    * - ``sdm_engine``
-     - about 1,106.1 x 212.2
+     - about 1,098.3 x 210.6
      - 1.08 um inside the die
      - eight tiles, eight 12 um channels, a 40 um shared column, 12 um margins
 

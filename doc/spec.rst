@@ -951,10 +951,11 @@ instead of the 107 x 171 um that the plan expected from 4,500 um2. With the
 12 um channels and 40 um shared column the strip then grows to about 1,130 x
 217 um. Once the RTL was frozen, its synthesis gave a core of 115.13 x 184.41 um
 (a die of 117.29 x 186.57 um), and the flow holds that outline, because the
-engine's strip and the tile's pins are laid out around it. The changes since
-release 1.0 brought the final utilization to 55.9% (``clean_signoff_eleventh``),
-at the edge of 53 +- 3, so the held core is now 116.10 x 186.03 um (a die of
-118.26 x 188.19 um), which puts the same cells at about 55.0%.
+engine's strip and the tile's pins are laid out around it. Its die of 21,883
+um2 lies within 17 um2 of the 21,900 um2 that the tile's limits allow, so the
+core cannot grow. The changes since release 1.0 brought the final utilization to
+55.9% (``clean_signoff_eleventh``), at the edge of 53 +- 3, and the clock tree's
+gated trees now take BUFx12f roots in place of BUFx24, about 90 um2 less.
 
 Tile utilization is the area of every instance but fill and antenna cells
 (standard cells, taps, clock and repair buffers, and the SRAMs) over the core

@@ -46,11 +46,10 @@ export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT_RATIO = 1.6
 export OUTLINE_CELL_GROWTH = 0.15     # scan about 8%, repair and the clock tree the rest
 export OUTLINE_MARGIN = 1.08
-# The core that the first synthesis of the frozen RTL gave at 53% (115.128 x 184.41 um), with 0.97 um
-# and six rows more since the changes after release 1.0 brought the final utilization to 55.9%, at
-# the edge of 53 +- 3. The engine's strip and the tile's pins are laid out around it, so it is held
-# while synthesis moves the cell area by a few um2.
-export OUTLINE_CORE = 116.1 186.03
+# The core that the first synthesis of the frozen RTL gave at 53%. The engine's strip and the tile's
+# pins are laid out around it, so it is held while synthesis moves the cell area by a few um2. Its die
+# of 21,883 um2 is within 17 um2 of the specification's 21,900, so the core cannot grow.
+export OUTLINE_CORE = 115.128 184.41
 export FOOTPRINT_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -74,9 +73,11 @@ export CLOCK_GATE_TREE_CELL = ICGx4_ASAP7_75t_SL
 # With BUFx12f, BUFx16f and BUFx24 to choose from, the builder put BUFx24 on every level of the 97
 # gated trees (946 buffers, 411 um2, 1.9% of the core), and its dummy loads took another 64 um2. BUFx12f
 # below a BUFx24 root and no dummy loads keep the latest register within the 260 ps budget
-# (run tile_cts_buffers).
+# (run tile_cts_buffers). The root buffer went on every gated tree, and in clean_signoff_twelfth 526
+# BUFx24 (230 um2, 1.1% of the core) drove 16 loads or fewer in all but 8 cases, so the roots are
+# BUFx12f as well, since the final utilization had reached 55.9%.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-	-buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL -dont_use_dummy_load \
+	-buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL -dont_use_dummy_load \
 	-sink_clustering_size 30 -sink_clustering_max_diameter 50
 export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL

@@ -32,8 +32,9 @@ cannot take yet waits without a size and takes at least two blocks, and the
 reorder queues eight pulls, so a NoC that returns after 420 cycles keeps full
 rate within a command; the ready pins of the host write streams only enable
 counts of their own; each tile origin is placed so that no channel exceeds
-12.000 um; and the tile's held core is 116.10 x 186.03 um, since the routed
-tile of commit c4b2ce4 came to 55.9% utilization (`clean_signoff_eleventh`).
+12.000 um; and the tile's gated clock trees take BUFx12f roots, since the routed
+tile of commit c4b2ce4 came to 55.9% utilization (`clean_signoff_eleventh`) and
+its die cannot grow past the 21,900 um2 limit.
 Both benches pass on this RTL, with tests that fail on the RTL before each
 mend (runs `noc_pull_and_boundary`, `slow_noc`, and commit e19b073 for the
 mixed directions). Some
