@@ -648,7 +648,16 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0 at global routing
      - 0
      - 11,877
-   * - ``clean_signoff_twelfth`` (``make signoff`` of commit 898b718, running)
+   * - ``clean_signoff_twelfth`` (``make signoff`` of commit 898b718, tile signed off with two fails)
+     - tile
+     - sign-off (FAIL: one pin over the slew limit, die area over its limit)
+     - +5.2
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - 11,922
+   * - ``clean_signoff_thirteenth`` (``make signoff`` of commit 1421292, running)
      - both
      - started
      - not read
