@@ -160,7 +160,7 @@ both levels, and prints `N passed, N failed`. In
 a fresh clone with an empty HOME all eleven steps passed on commit 200b46c in
 21 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (`make bench-tile` and
-`make bench-engine` on the RTL of commit dc8377c). The check that write bytes outside the strobe are zero
+`make bench-engine` on the RTL of commits dc8377c and aceb7ba). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
 mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
