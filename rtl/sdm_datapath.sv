@@ -35,6 +35,8 @@ module sdm_datapath (
   output logic [8:0]   alloc_slot,
   output logic [9:0]   alloc_free,
   input  logic [8:0]   alloc_beats,
+  input  logic         rec_alloc,
+  input  logic         rec_queue,
   input  logic [5:0]   rec_ctx,
   input  logic         rec_dir,
   input  logic         rec_first,
@@ -182,7 +184,11 @@ module sdm_datapath (
   logic [127:0] skid_head;
   logic [2:0]   skid_ahead;
 
-  assign alloc_take = alloc_valid & alloc_ready & ({1'b0, alloc_beats} <= alloc_free);
+  logic         record_take;
+
+  // An early pull takes its slots ahead of its record, which follows the end of the command before it.
+  assign record_take = alloc_valid & alloc_ready & (~rec_alloc | ({1'b0, alloc_beats} <= alloc_free));
+  assign alloc_take  = record_take & rec_alloc;
 
   sdm_reorder u_reorder (
     .clk             (clk),
@@ -277,7 +283,7 @@ module sdm_datapath (
   sdm_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
-    .record_take       (alloc_take),
+    .record_take       (record_take & rec_queue),
     .record_beats      (alloc_beats),
     .record_ctx        (rec_ctx),
     .record_dir        (rec_dir),
@@ -397,7 +403,7 @@ module sdm_datapath (
     .cover_second          (cover_second),
     .cover_third           (cover_third),
     .cover_final           (cover_final),
-    .cover_bypass          (alloc_valid & ~alloc_take),
+    .cover_bypass          (alloc_valid & ~record_take),
     .cover_pop             (cover_pop),
     .advance               (advance),
     .steer_valid           (steer_valid),

@@ -7,6 +7,7 @@ module sdm_host_req #(
   input  logic                   port_reset,
 
   // COMMAND START
+  input  logic                   next_valid,         // the start inputs hold the next command to walk
   input  logic                   start_valid,
   input  logic                   start_gen,
   input  logic [5:0]             start_context,
@@ -39,6 +40,8 @@ module sdm_host_req #(
   input  logic [8:0]             alloc_slot,
   input  logic [9:0]             alloc_free,
   output logic [8:0]             alloc_beats,
+  output logic                   rec_alloc,          // the record takes reorder slots
+  output logic                   rec_queue,          // the record enters the sequencer
   output logic [5:0]             rec_ctx,
   output logic                   rec_dir,
   output logic                   rec_first,
@@ -217,7 +220,7 @@ module sdm_host_req #(
   logic        span_free;
   logic        pull_record_held;
 
-  assign record_transfer = alloc_valid && alloc_ready && {1'b0, alloc_beats} <= alloc_free;
+  assign record_transfer = alloc_valid && alloc_ready && (!rec_alloc || {1'b0, alloc_beats} <= alloc_free);
   assign record_free = !alloc_valid || record_transfer;
   assign read_room = read_occupancy == 2'd0
                   || (read_occupancy == 2'd1 && !(alloc_valid && rec_kind == RECORD_READ));
@@ -238,6 +241,10 @@ module sdm_host_req #(
   logic        item_accept;
   logic        pull_fits;
   logic        pull_load;
+  logic        early_load;
+  logic        queue_load;
+  logic        ahead_sent;
+  logic        queue_pending;
   logic        read_load;
   logic        span_load;
 
@@ -259,7 +266,7 @@ module sdm_host_req #(
         end
         KIND_END: begin
           if (head_direction) begin
-            end_accept = record_free && (span_last_sent || span_free)
+            end_accept = record_free && !queue_pending && (span_last_sent || span_free)
                       && (selected_status != 4'd0 ? pulls_cover : pull_remaining == 16'd0);
           end else begin
             end_accept = record_free;
@@ -283,8 +290,65 @@ module sdm_host_req #(
   // record. While they cannot, its size keeps growing with the free slots, so a slow NoC gets
   // fewer and larger pulls instead of a queue full of one-block pulls.
   assign pull_load = head_valid && !head_fresh && head_direction && pull_remaining != 16'd0
-                  && span_started && pull_fits && record_free && !end_accept && !pull_valid
-                  && !pull_record_held && alloc_ready;
+                  && span_started && !queue_pending && pull_fits && record_free && !end_accept
+                  && !pull_valid && !pull_record_held && alloc_ready;
+
+  // EARLY PULL FOR THE COMMAND AFTER THE HEAD
+  // Once the head has all its pulls out, the first pull of the next NoC-to-host command takes
+  // its slots and goes to the NoC, so the lead of that pull does not depend on how many spans
+  // the head still has queued. Its record enters the sequencer only after the head's end
+  // record, as the first record of the new head, so slots and records stay in one order.
+  logic        ahead_valid;
+  logic [5:0]  ahead_context;
+  logic        ahead_direction;
+  logic        ahead_data_size;
+  logic [15:0] ahead_block_count;
+  logic        ahead_target;
+  logic        ahead_target_held;
+  logic [3:0]  ahead_blocks;
+  logic [8:0]  ahead_beats;
+
+  assign ahead_valid       = command_valid[1] || next_valid;
+  assign ahead_context     = command_valid[1] ? command_context[1] : start_context;
+  assign ahead_direction   = command_valid[1] ? command_direction[1] : start_direction;
+  assign ahead_data_size   = command_valid[1] ? command_data_size[1] : start_data_size;
+  assign ahead_block_count = command_valid[1] ? command_block_count[1] : start_block_count;
+
+  assign ahead_target = head_direction && pull_remaining == 16'd0 && !ahead_sent && !queue_pending
+                     && ahead_valid && ahead_direction && ahead_block_count != 16'd0;
+
+  // The registered pull size follows the target, so a target must hold for two cycles.
+  always_ff @(posedge clk) begin
+    ahead_target_held <= ahead_target;
+  end
+
+  assign early_load = head_valid && !head_fresh && ahead_target && ahead_target_held && pull_fits
+                   && record_free && !end_accept && !pull_valid && !pull_record_held && alloc_ready;
+  assign queue_load = head_valid && !head_fresh && queue_pending && record_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_sent <= 1'b0;
+      queue_pending <= 1'b0;
+    end else if (head_fresh) begin
+      ahead_sent <= 1'b0;
+      queue_pending <= ahead_sent;
+    end else begin
+      if (early_load) begin
+        ahead_sent <= 1'b1;
+      end
+      if (queue_load) begin
+        queue_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_load) begin
+      ahead_blocks <= pull_blocks;
+      ahead_beats <= pull_beats;
+    end
+  end
 
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_pop
     assign item_pop[walker] = item_accept && walker_pointer == 2'(walker);
@@ -333,8 +397,13 @@ module sdm_host_req #(
     end
   end
 
-  assign left_blocks      = pull_remaining > 16'd8 ? 4'd8 : pull_remaining[3:0];
-  assign pull_blocks_next = command_data_size[0] ? 4'd1
+  logic        target_size;
+  logic [15:0] target_remaining;
+
+  assign target_size      = ahead_target ? ahead_data_size : command_data_size[0];
+  assign target_remaining = ahead_target ? ahead_block_count : pull_remaining;
+  assign left_blocks      = target_remaining > 16'd8 ? 4'd8 : target_remaining[3:0];
+  assign pull_blocks_next = target_size ? 4'd1
                           : fit_blocks >= left_blocks ? left_blocks
                           : fit_blocks == 4'd1 ? 4'd0 : fit_blocks;
 
@@ -344,7 +413,7 @@ module sdm_host_req #(
   // unit, which the compare catches.
   always_ff @(posedge clk) begin
     pull_blocks <= pull_blocks_next;
-    pull_beats <= command_data_size[0] ? 9'd257 : {pull_blocks_next, 1'b0, pull_blocks_next};  // 33 beats a block
+    pull_beats <= target_size ? 9'd257 : {pull_blocks_next, 1'b0, pull_blocks_next};  // 33 beats a block
   end
 
   assign pull_fits = ({1'b0, pull_beats} <= alloc_free) && pull_blocks != 4'd0;
@@ -364,13 +433,14 @@ module sdm_host_req #(
   always_ff @(posedge clk) begin
     if (reset_seen && !reset) begin
       assert (!(pull_load && ({12'd0, pull_blocks} > pull_remaining || pull_blocks > 4'd8)));
+      assert (!(early_load && ({12'd0, pull_blocks} > ahead_block_count || pull_blocks > 4'd8)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_fresh) begin
       first_pending <= 1'b1;
-    end else if (read_load || pull_load || end_accept) begin
+    end else if (read_load || pull_load || end_accept || queue_load) begin
       first_pending <= 1'b0;
     end
   end
@@ -395,8 +465,8 @@ module sdm_host_req #(
     if (reset) begin
       pull_remaining <= 16'd0;
     end else if (head_fresh) begin
-      pull_remaining <= head_direction ? command_block_count[0] : 16'd0;
-      pull_next_block <= 16'd0;
+      pull_remaining <= head_direction ? command_block_count[0] - {12'd0, ahead_sent ? ahead_blocks : 4'd0} : 16'd0;
+      pull_next_block <= {12'd0, ahead_sent ? ahead_blocks : 4'd0};
     end else if (pull_load) begin
       pull_remaining <= pull_remaining - {12'd0, pull_blocks};
       pull_next_block <= pull_next_block + {12'd0, pull_blocks};
@@ -415,8 +485,11 @@ module sdm_host_req #(
   logic [29:0] pull_lead;
 
   // Block lengths are powers of two plus 8, so the product needs no adder.
-  assign pull_bytes = command_data_size[0] ? {1'b1, 8'd0, command_pass[0], 3'd0}
-                    : {rec_blocks, 9'd0} | (command_pass[0] ? {6'd0, rec_blocks, 3'd0} : 13'd0);
+  function automatic logic [12:0] host_bytes(input logic [3:0] blocks, input logic size, input logic pass);
+    host_bytes = size ? {1'b1, 8'd0, pass, 3'd0} : {blocks, 9'd0} | (pass ? {6'd0, blocks, 3'd0} : 13'd0);
+  endfunction
+
+  assign pull_bytes = host_bytes(rec_blocks, command_data_size[0], command_pass[0]);
   assign pulls_cover = !pull_sent && !span_sent && !lead_moving && !pull_lead[29];
 
   always_ff @(posedge clk) begin
@@ -437,7 +510,7 @@ module sdm_host_req #(
 
   always_ff @(posedge clk) begin
     if (head_fresh) begin
-      pull_lead <= 30'd0;
+      pull_lead <= ahead_sent ? {17'd0, host_bytes(ahead_blocks, command_data_size[0], command_pass[0])} : 30'd0;
     end else if (lead_moving) begin
       pull_lead <= pull_lead + {{16{lead_step[13]}}, lead_step};
     end
@@ -457,7 +530,7 @@ module sdm_host_req #(
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_valid <= 1'b0;
-    end else if (read_load || pull_load || end_accept) begin
+    end else if (read_load || pull_load || end_accept || early_load || queue_load) begin
       alloc_valid <= 1'b1;
     end else if (record_transfer) begin
       alloc_valid <= 1'b0;
@@ -465,10 +538,12 @@ module sdm_host_req #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_load || pull_load || end_accept) begin
-      rec_ctx <= head_context;
-      rec_dir <= head_direction;
+    if (read_load || pull_load || end_accept || early_load || queue_load) begin
+      rec_ctx <= early_load ? ahead_context : head_context;
+      rec_dir <= early_load || head_direction;
       rec_first <= first_pending;
+      rec_alloc <= !queue_load;
+      rec_queue <= !early_load;
     end
     if (read_load) begin
       rec_kind <= RECORD_READ;
@@ -480,14 +555,21 @@ module sdm_host_req #(
       read_address <= selected_address;
       read_keyed <= selected_keyed;
       read_key <= selected_key;
-    end else if (pull_load) begin
+    end else if (pull_load || early_load) begin
       rec_kind <= RECORD_PULL;
       alloc_beats <= pull_beats;
       rec_offset <= 4'd0;
       rec_length <= 13'd0;
       rec_blocks <= pull_blocks;
       rec_status <= 4'd0;
-      record_pull_block <= pull_next_block;
+      record_pull_block <= early_load ? 16'd0 : pull_next_block;
+    end else if (queue_load) begin
+      rec_kind <= RECORD_PULL;
+      alloc_beats <= ahead_beats;
+      rec_offset <= 4'd0;
+      rec_length <= 13'd0;
+      rec_blocks <= ahead_blocks;
+      rec_status <= 4'd0;
     end else if (end_accept) begin
       rec_kind <= RECORD_END;
       alloc_beats <= 9'd0;
@@ -501,7 +583,7 @@ module sdm_host_req #(
   // NOC PULL REGISTER
   logic pull_push;
 
-  assign pull_push = record_transfer && rec_kind == RECORD_PULL;
+  assign pull_push = record_transfer && rec_kind == RECORD_PULL && rec_alloc;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -265,6 +265,8 @@ module sdm_tile #(
   logic [8:0]   alloc_slot;
   logic [9:0]   alloc_free;
   logic [8:0]   alloc_beats;
+  logic         rec_alloc;
+  logic         rec_queue;
   logic [5:0]   rec_ctx;
   logic         rec_dir;
   logic         rec_first;
@@ -293,6 +295,7 @@ module sdm_tile #(
     .clk                  (clk),
     .reset                (reset),
     .port_reset           (port_reset),
+    .next_valid           (next_valid),
     .start_valid          (promote),
     .start_gen            (promote_gen),
     .start_context        (next_context),
@@ -319,6 +322,8 @@ module sdm_tile #(
     .alloc_slot           (alloc_slot),
     .alloc_free           (alloc_free),
     .alloc_beats          (alloc_beats),
+    .rec_alloc            (rec_alloc),
+    .rec_queue            (rec_queue),
     .rec_ctx              (rec_ctx),
     .rec_dir              (rec_dir),
     .rec_first            (rec_first),
@@ -386,6 +391,8 @@ module sdm_tile #(
     .alloc_slot      (alloc_slot),
     .alloc_free      (alloc_free),
     .alloc_beats     (alloc_beats),
+    .rec_alloc       (rec_alloc),
+    .rec_queue       (rec_queue),
     .rec_ctx         (rec_ctx),
     .rec_dir         (rec_dir),
     .rec_first       (rec_first),
