@@ -90,6 +90,20 @@ package sdm_test_pkg;
       end
     endfunction
 
+    // Spans of the given size over the host-side length, with a short remainder joined to the
+    // last span instead of taking a span of its own.
+    function void fill_long_tail(int size);
+      longint total;
+      int spans;
+      total = c.host_length();
+      spans = int'(total / size);
+      if (spans < 1)
+        spans = 1;
+      for (int i = 0; i < spans - 1; i++)
+        data(size);
+      data(int'(total - longint'(size) * (spans - 1)));
+    endfunction
+
     function void prepare();
       if (c.dir == DIR_N2H)
         c.make_source(bad_kind);
@@ -512,12 +526,6 @@ package sdm_test_pkg;
                                   inout string misses);
     sdm_command list [$];
     string shape;
-    longint spread;
-    longint shortest;
-    longint longest;
-    int blocks;
-    int full_rate;
-    real value;
     shape = action == ACT_PASS ? "pass" : "strip";
     shape = $sformatf("%s commands of %0d x %0d bytes", shape, count, size4k ? 4104 : 520);
     if (knobs[tile].noc_in_latency != RATE_NOC_LATENCY)
@@ -530,10 +538,28 @@ package sdm_test_pkg;
       list.push_back(b.finish_single(1));
       issue(list[i]);
     end
+    command_rate(tile, shape, list, misses);
+  endtask
+
+  // Waits for the queued commands and takes the rate from the first host_wdat beat of each
+  // command after the warm-up to the next.
+  task automatic command_rate(int tile, string shape, sdm_command list [$], inout string misses);
+    longint spread;
+    longint shortest;
+    longint longest;
+    int commands;
+    int blocks;
+    int full_rate;
+    real value;
     wait_idle();
     if (fail_count != 0)
       return;
 
+    commands = list.size();
+    if (commands < RATE_WARM_COMMANDS + 2) begin
+      misses = {misses, $sformatf("; %s with %0d commands, too few to measure", shape, commands)};
+      return;
+    end
     shortest = 0;
     longest = 0;
     for (int i = RATE_WARM_COMMANDS; i < commands - 1; i++) begin
@@ -544,7 +570,7 @@ package sdm_test_pkg;
       if (interval > longest)
         longest = interval;
     end
-    blocks = (commands - 1 - RATE_WARM_COMMANDS) * count;
+    blocks = (commands - 1 - RATE_WARM_COMMANDS) * int'(list[0].count);
     full_rate = list[0].beats_per_block();
     spread = longint'(list[commands - 1].first_out_cycle) - longint'(list[RATE_WARM_COMMANDS].first_out_cycle);
     value = real'(spread) / real'(blocks);
@@ -852,6 +878,45 @@ package sdm_test_pkg;
       noc_to_host_rate(tile, ACT_STRIP, 1, 2, 8, misses);
     end
     rate_verdict(tile, "noc to host across command boundaries on a slow NoC is below full rate, 33 cycles per block of 520 bytes and 257 of 4104",
+                 misses);
+  endtask
+
+  // NOC-TO-HOST RATE ACROSS BOUNDARIES
+  // Back-to-back commands of eight blocks as in the rate across commands, on the neighbours that
+  // mixed_rate_setup leaves, with spans of other sizes and a slower NoC.
+  localparam int BOUNDARY_COMMANDS = 60;
+  localparam int BOUNDARY_BLOCKS = 8;
+
+  task automatic boundary_rate(int tile, bit [1:0] action, int span, int latency, inout string misses);
+    sdm_command list [$];
+    string shape;
+    shape = action == ACT_PASS ? "pass" : "strip";
+    shape = $sformatf("%s commands of %0d x 520 bytes on %0d-byte spans, NoC at %0d cycles",
+                      shape, BOUNDARY_BLOCKS, span, latency);
+    phase_name = {"boundary rate, ", shape};
+    knobs[tile].noc_in_latency = latency;
+    for (int i = 0; i < BOUNDARY_COMMANDS; i++) begin
+      sdm_builder b;
+      b = new(tile, 6'(i), DIR_N2H, action, 0, BOUNDARY_BLOCKS);
+      b.fill_long_tail(span);
+      list.push_back(b.finish_single(1));
+      issue(list[i]);
+    end
+    command_rate(tile, shape, list, misses);
+  endtask
+
+  // The shapes that still miss full rate run outside sign-off, with the 512-byte strip at 150
+  // cycles as a control that holds it.
+  task automatic test_boundary_rate_open(int tile);
+    string misses;
+    mixed_rate_setup(tile);
+    misses = "";
+    boundary_rate(tile, ACT_PASS, 512, 150, misses);
+    boundary_rate(tile, ACT_STRIP, 256, 80, misses);
+    boundary_rate(tile, ACT_STRIP, 256, 100, misses);
+    boundary_rate(tile, ACT_STRIP, 256, 150, misses);
+    boundary_rate(tile, ACT_STRIP, 512, 150, misses);
+    rate_verdict(tile, "noc to host across command boundaries is below full rate, 33 cycles per block of 520 bytes",
                  misses);
   endtask
 
