@@ -613,13 +613,14 @@ package sdm_test_pkg;
   localparam int MIXED_LAST = 58;
   localparam int MIXED_DESC_LATENCY = 30;
   localparam int MIXED_LATENCY = 60;
+  localparam int MIXED_RANDOM_DRAWS = 4;
 
   typedef enum {
     MIXED_ALTERNATE, MIXED_PAIRS, MIXED_RANDOM, MIXED_HOST_TO_NOC, MIXED_NOC_TO_HOST
   } mixed_order_t;
 
   task automatic mixed_rate(int tile, mixed_order_t order, int blocks_min, int blocks_max, int host_latency,
-                            int noc_latency, inout string misses);
+                            int noc_latency, inout string misses, input int draw = 0);
     sdm_command list [$];
     string shape;
     longint spread;
@@ -640,6 +641,8 @@ package sdm_test_pkg;
       shape = $sformatf("%s, %0d to %0d x 520 bytes", shape, blocks_min, blocks_max);
     if (host_latency != MIXED_LATENCY || noc_latency != MIXED_LATENCY)
       shape = $sformatf("%s, host %0d and NoC %0d cycles", shape, host_latency, noc_latency);
+    if (draw != 0)
+      shape = $sformatf("%s, draw %0d", shape, draw);
     phase_name = {"mixed rate, ", shape};
     knobs[tile].rdat_shuffle = 0;
     knobs[tile].rdat_latency_min = host_latency;
@@ -736,8 +739,14 @@ package sdm_test_pkg;
     mixed_rate_setup(tile);
     misses = "";
     mixed_rate(tile, MIXED_PAIRS, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
-    mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+    mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses, 1);
     mixed_rate(tile, MIXED_RANDOM, 1, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
+
+    // More one-block orders
+    // These draws come last because every shape takes its directions from the bench's one random
+    // stream, and the shapes above must keep their orders.
+    for (int draw = 2; draw <= MIXED_RANDOM_DRAWS; draw++)
+      mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses, draw);
     mixed_rate_verdict(tile, misses);
   endtask
 
