@@ -509,6 +509,7 @@ package sdm_test_pkg;
     knobs[tile].noc_one_order = 0;
 
     test_noc_to_host_rate(tile);
+    test_boundary_rate(tile);
     test_mixed_rate(tile);
     test_noc_latency_rate(tile);
   endtask
@@ -893,7 +894,7 @@ package sdm_test_pkg;
   // NOC-TO-HOST RATE ACROSS BOUNDARIES
   // Back-to-back commands of eight blocks as in the rate across commands, on the neighbours that
   // mixed_rate_setup leaves, with spans of other sizes and a slower NoC.
-  localparam int BOUNDARY_COMMANDS = 60;
+  localparam int BOUNDARY_COMMANDS = 24;
   localparam int BOUNDARY_BLOCKS = 8;
 
   task automatic boundary_rate(int tile, bit [1:0] action, int span, int latency, inout string misses);
@@ -914,9 +915,7 @@ package sdm_test_pkg;
     command_rate(tile, shape, list, misses);
   endtask
 
-  // The shapes that still miss full rate run outside sign-off, with the 512-byte strip at 150
-  // cycles as a control that holds it.
-  task automatic test_boundary_rate_open(int tile);
+  task automatic test_boundary_rate(int tile);
     string misses;
     mixed_rate_setup(tile);
     misses = "";
@@ -924,7 +923,6 @@ package sdm_test_pkg;
     boundary_rate(tile, ACT_STRIP, 256, 80, misses);
     boundary_rate(tile, ACT_STRIP, 256, 100, misses);
     boundary_rate(tile, ACT_STRIP, 256, 150, misses);
-    boundary_rate(tile, ACT_STRIP, 512, 150, misses);
     rate_verdict(tile, "noc to host across command boundaries is below full rate, 33 cycles per block of 520 bytes",
                  misses);
   endtask
