@@ -343,13 +343,6 @@ module sdm_host_req #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (early_load) begin
-      ahead_blocks <= pull_blocks;
-      ahead_beats <= pull_beats;
-    end
-  end
-
   for (genvar walker = 0; walker < NUM_WALKERS; walker++) begin : g_pop
     assign item_pop[walker] = item_accept && walker_pointer == 2'(walker);
   end
@@ -418,6 +411,13 @@ module sdm_host_req #(
 
   assign pull_fits = ({1'b0, pull_beats} <= alloc_free) && pull_blocks != 4'd0;
 
+  always_ff @(posedge clk) begin
+    if (early_load) begin
+      ahead_blocks <= pull_blocks;
+      ahead_beats <= pull_beats;
+    end
+  end
+
   // The check waits until the registered reset has been high once, since every register starts
   // unknown in simulation. reset_seen feeds only the check, so synthesis removes both.
   logic reset_seen;
@@ -434,6 +434,8 @@ module sdm_host_req #(
     if (reset_seen && !reset) begin
       assert (!(pull_load && ({12'd0, pull_blocks} > pull_remaining || pull_blocks > 4'd8)));
       assert (!(early_load && ({12'd0, pull_blocks} > ahead_block_count || pull_blocks > 4'd8)));
+      assert (!(pull_load && pull_beats != (command_data_size[0] ? 9'd257 : {pull_blocks, 1'b0, pull_blocks})));
+      assert (!(early_load && pull_beats != (ahead_data_size ? 9'd257 : {pull_blocks, 1'b0, pull_blocks})));
     end
   end
 
