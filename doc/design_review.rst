@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The plan was fixed before any RTL was written, and a second reading of the
-fixed plan added S1 to S5. Six later changes of the architecture, D1 to D6, were
+fixed plan added S1 to S5. Seven later changes of the architecture, D1 to D7, were
 read the same way. Each row names the test or run that covers it. A run
 named here that has not been made yet says so in its row.
 
@@ -31,8 +31,9 @@ named here that has not been made yet says so in its row.
        packet for a context that is not being walked either blocks the stream or
        forces a segment refetch on every packet (about 97 cycles a block).
      - high
-     - NoC-to-host data is pulled: the tile requests blocks only for the command
-       being walked.
+     - NoC-to-host data is pulled into reorder slots reserved for it: the tile
+       requests blocks for the command being walked and, once that command has
+       requested all its blocks, for the next NoC-to-host command (D7).
      - strip run with several queued commands on one tile; deadlock watchdog in
        every run
    * - R3
@@ -268,3 +269,19 @@ named here that has not been made yet says so in its row.
      - ``make reorder-ready`` (19 cycles) and ``make reorder-ready-broken`` on
        the counting of cycles with room (34 cycles, fails), both in CI; both
        benches; the tile has not been laid out with it yet
+   * - D7
+     - The early pull of the next NoC-to-host command, whose record follows the
+       end of the command ahead while its slots are taken before it. The
+       reading of this change found that the copy of the pull size came before
+       its declaration, which Verilator accepted and slang and Icarus did not,
+       and that no assertion caught a pull size left over from a 4104-byte
+       head (a scratch mutant without the two-cycle hold of the target hung the
+       tile). It compared every allocation with every sequencer record in about
+       60,000 records and found them in one order, and worked SGL errors before
+       and after the early pull, resets, one-block chains, 4104-byte commands
+       and held readies without a fault.
+     - medium
+     - The size registers are declared first, and two assertions check the
+       registered beats of every pull against its command's block size.
+     - both benches, ``noc_to_host`` with its boundary rate phase; four-state;
+       the tile has not been laid out with it yet

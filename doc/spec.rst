@@ -39,8 +39,9 @@ One 16-byte datapath carries both directions, one chunk at a time:
   one stream, and sends the NoC each logical block on whole beats with its PI
   inserted (insert) or checked (pass).
 * NoC to host (an NVMe read). The tile pulls blocks from the NoC with read
-  requests, only for the command being walked, and only into reorder slots that
-  it has reserved for the whole request. The datapath checks each block's PI,
+  requests, for the command being walked and, once that command has requested
+  all its blocks, for the next NoC-to-host command, and only into reorder slots
+  that it has reserved for the whole request. The datapath checks each block's PI,
   removes it (strip) or keeps it (pass), and writes the stream to the host spans.
   Bit-bucket spans are checked and then dropped.
 
@@ -158,10 +159,18 @@ reorder queues up to eight requests whose data has not all come in, and the
 sequencer up to 16 records. While either is full the next request waits in the
 request unit without a size, and it takes the blocks that the slots hold once
 it can go. On a slow NoC the requests therefore grow to several blocks, and the
-512 slots stay reserved ahead of the datapath. Requests
-are made only for the command being walked, and never more blocks than it has.
-A command's first request waits until its first host write span has gone to the
-datapath, so pulled data never waits in the tile for its write request. After
+512 slots stay reserved ahead of the datapath. A request never asks for more
+blocks than its command has.
+
+A NoC-to-host command's first request goes as soon as the NoC-to-host command
+ahead of it has requested its last block, whether or not the walk of the new
+command has started. It takes its slots and goes to the NoC at once, and its
+record enters the sequencer after the end record of the command ahead, so the
+slots and the records keep one order. Its lead over the datapath is therefore
+the data that the reorder holds, not a number of spans. Behind a host-to-NoC
+command, or on an idle tile, the first request waits until the command's first
+host write span has gone to the datapath. The later requests of a command
+always wait for that span. After
 an SGL error the tile pulls until the spans already sent are covered, and drops
 pulled data that follows the last span.
 A read request is one beat on ``noc_out`` and goes only between two blocks. When
@@ -270,13 +279,13 @@ read the first two beats of the one before, and full rate on 4104-byte blocks
 holds with the NoC at up to 240 cycles. Commands of both directions
 alternating on eight blocks hold it with host and NoC at 150 cycles. Across the
 boundary between two NoC-to-host commands it holds with the NoC at up to 150
-cycles on 520-byte blocks. A command's first request waits for its first span,
-and that span enters the block tracker's span queue of four only as the command
-ahead drains, so the request leaves about five blocks ahead of its data's turn.
-A slower NoC costs cycles at each such boundary (``make slow-noc-open``, seed 1,
-commit dc8377c): commands of eight 520-byte blocks take 33.625 cycles per block
-with the NoC at 160 cycles and 38.625 at 200, commands of one block 34.125 and
-41.625, and commands of two 4104-byte blocks 262.000 and 282.000.
+cycles on 520-byte blocks, in strip and in pass and on spans of 256 bytes or
+more, because a command's first request leaves once the command ahead has
+requested its last block (see NoC pull). Commands of eight 520-byte blocks and of
+two 4104-byte blocks also hold it at 200 cycles. A command of one block has only
+the one command ahead to cover the NoC's latency, so beyond 150 cycles each
+boundary costs cycles (``make slow-noc-open``, seed 1, commit 803e349): 34.125
+cycles per block with the NoC at 160 cycles and 41.625 at 200.
 
 Commands of both directions on one tile share ``noc_out``, which carries the
 read requests of NoC-to-host commands between host-to-NoC blocks, and the
@@ -460,6 +469,13 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        of one 520-byte block and strip of two 4104-byte blocks
      - exactly 33 or 257 cycles per block from each command's first
        ``host_wdat`` beat to the next, after the first three commands
+   * - ``noc_to_host``, boundary rate (also ``boundary_rate`` alone)
+     - both (engine tile 5)
+     - 24 back-to-back commands of eight 520-byte blocks on contexts of their
+       own, descriptors returned 30 cycles after the fetch: pass on 512-byte
+       spans (the last one 576 bytes) with the NoC at 150 cycles, strip on
+       256-byte spans at 80, 100 and 150 cycles
+     - as the rate across commands
    * - ``noc_to_host``, one-order NoC (review item S3)
      - both (engine tile 5)
      - eight commands of alternating direction on one tile, against a NoC that
@@ -506,8 +522,8 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
      - both (engine tile 5)
      - as the rate across commands, with pulls returning at 160 and at 200
        cycles
-     - exactly 33 or 257 cycles per block, which these shapes miss (see
-       Performance)
+     - exactly 33 or 257 cycles per block, which the commands of one block
+       miss (see Performance)
    * - ``host_reads``
      - both (engine tile 2)
      - one-beat, odd-beat and page-crossing spans, returns gathered six at a
@@ -757,7 +773,7 @@ datapath reads the entry once, at the command's first record.
 
 The running state of a command (guard, block offset, block index, first error)
 lives in the datapath's pipeline registers and is never written back. The
-request unit issues every record of a command before the first record of the
+sequencer takes every record of a command before the first record of the
 next, so chunks of one context always follow each other, and no chunk can read
 state that an older chunk of its context has not yet written.
 
@@ -853,7 +869,10 @@ datapath meet at these interfaces, all registered on the sending side.
      - one record for each allocation, in allocation order: context, direction,
        first chunk of the command, kind (host read chunk, NoC pull, end of
        command), byte offset of the first byte in the first beat, byte length,
-       beats, blocks, status (SGL error of an end record)
+       beats, blocks, status (SGL error of an end record). An early pull
+       (see NoC pull) is sent twice, first to take its slots (``rec_alloc``)
+       and, after the end record of the command ahead, to enter the sequencer
+       (``rec_queue``)
    * - output record
      - request unit to datapath
      - NoC to host only, one for each host span in SGL order: context, lane of
@@ -1216,6 +1235,12 @@ tile:
   own. One count that moved both ways had put each pin seven gates from its
   flops, and the tile's timing view asked 176 to 187 ps of setup at these pins,
   where 171 ps had failed the engine by 9.9 ps.
+* A NoC-to-host command's first pull goes once the NoC-to-host command ahead
+  has requested its last block, and its record follows that command's end. It
+  had waited for its first span, which entered the span queue of four only as
+  the command ahead drained, so strip commands on 256-byte spans took 42.750
+  cycles a block with the NoC at 150 cycles and pass commands 36.375
+  (``noc_to_host`` run, boundary rate).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.
