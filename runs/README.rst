@@ -657,12 +657,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 11,922
-   * - ``clean_signoff_thirteenth`` (``make signoff`` of commit 1421292, running)
-     - both
-     - started
+   * - ``clean_signoff_thirteenth`` (``make signoff`` of commit 1421292, ended by a machine stop)
+     - tile
+     - global routing, ended
      - not read
      - not read
      - not read
      - not read
-     - not read
+     - not run
      - not read
