@@ -284,7 +284,7 @@ more, because a command's first request leaves once the command ahead has
 requested its last block (see NoC pull). Commands of eight 520-byte blocks and of
 two 4104-byte blocks also hold it at 200 cycles. A command of one block has only
 the one command ahead to cover the NoC's latency, so beyond 150 cycles each
-boundary costs cycles (``make slow-noc-open``, seed 1, commit 803e349): 34.125
+boundary costs cycles (``make slow-noc-open``, seed 1, commit 6b6672d): 34.125
 cycles per block with the NoC at 160 cycles and 41.625 at 200.
 
 Commands of both directions on one tile share ``noc_out``, which carries the
