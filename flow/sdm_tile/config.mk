@@ -61,6 +61,9 @@ export MAX_ROUTING_LAYER = M5
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_gpl.tcl
+# Input port buffers whose loads lie further than this, in um, become the stronger buffer (post_gpl.tcl).
+export PORT_LONG_WIRE = 100
+export PORT_STRONG_BUFFER = BUFx6f_ASAP7_75t
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 0
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
