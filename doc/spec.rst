@@ -307,10 +307,11 @@ host at 100 cycles. Other orders lose a few cycles:
   starts, when the first commands' returns meet, a command can lose a cycle.
 
 ``make mixed-rate-open`` measures the orders that lose cycles, from the command
-on context 4 to the one on context 58, at seed 1 on commit 1b4755e, and the same on dc8377c: two commands
+on context 4 to the one on context 58, at seed 1 on commit 6b6672d: two commands
 of each direction in turn 33.019 cycles per block on the tile bench (33.056 on
-tile 5 of the engine bench), directions at random on one-block commands 33.093
-(33.130), and at random on one to eight blocks 33.034 (33.034).
+tile 5 of the engine bench), four draws of directions at random on one-block
+commands 33.093, 33.167, 33.074 and 33.037 (33.130, 33.167, 33.056 and
+33.037), and at random on one to eight blocks 33.034 (33.034).
 
 Full rate from one command to the next also needs each command in time. Its
 first beat leaves on ``noc_out`` at most 28 + D + R cycles after its last beat is

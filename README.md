@@ -20,38 +20,32 @@ they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
 item D3). The tile is also larger than planned: about 40,800 cells synthesized
 against about 22,000, with one SGL walker.
 
-**The present RTL is not signed off.** Five changes of the tile's RTL and
-changes of both floorplans followed release 1.0 (specification, Port budgets,
-and Floorplan): a NoC pull is loaded only once the reorder has its slots, so a
-NoC-to-host command whose walk stops on an SGL error completes instead of
-hanging its tile; a NoC-to-host command boundary costs no cycle; commands of
-both directions on one tile keep full rate when the directions alternate
-(read requests wait for an idle `noc_out`, the reorder takes the data needed
-first, and a change of direction costs no cycle); a NoC pull that the reorder
-cannot take yet waits without a size and takes at least two blocks, and the
-reorder queues eight pulls, so a NoC that returns after 420 cycles keeps full
-rate within a command; the ready pins of the host write streams only enable
-counts of their own; each tile origin is placed so that no channel exceeds
-12.000 um; and the tile's gated clock trees take BUFx12f roots, since the routed
-tile of commit c4b2ce4 came to 55.9% utilization (`clean_signoff_eleventh`) and
-its die cannot grow past the 21,900 um2 limit.
-Both benches pass on this RTL, with tests that fail on the RTL before each
-mend (runs `noc_pull_and_boundary`, `slow_noc`, and commit e19b073 for the
-mixed directions). Some
-orders of mixed directions still lose a few cycles (33.019 to 33.130 cycles per
-block, `make mixed-rate-open`, listed in `signoff/pending`; specification,
-Performance), and so do NoC-to-host command boundaries with the NoC slower than
-150 cycles (33.625 to 41.625 cycles per 520-byte block, `make slow-noc-open`,
-listed in `signoff/pending`). A `make signoff` of commit aa6c3a2 (run `clean_signoff_ninth`)
-gave SIGNOFF PASS for `sdm_tile` (setup +8.8 ps, hold +5.6 ps), but the engine
-on that tile missed setup by 9.9 ps at global routing on `host3_wdat_ready`,
-whose path inside the tile the mend had lengthened. Commit 54a2422 shortens that
-path again, and commits dc8377c and aceb7ba shorten it further. The design of commit cef44fc
-is being laid out in `clean_signoff_thirteenth` and has no layout figures yet, so the layout figures below are those
-of release 1.0, and `signoff/pending` lists the channel width until a routed
-engine meets it.
+**The present design is not signed off.** The last design with SIGNOFF PASS at
+both levels is release 1.0 (below), and its RTL still has the faults that the
+tile's RTL has mended since: a NoC-to-host command whose SGL walk stops on an
+error hangs its tile, each NoC-to-host command boundary costs one or two
+cycles, and one NoC-to-host command loses rate with the NoC slower than about
+130 cycles (specification, Port budgets, lists every change after the freeze).
 
-**Release 1.0, signed off at commit 4129e02.** A `make signoff` from a clean
+The RTL with those mends (commit aceb7ba) was laid out by a `make signoff` of
+commit 91e86ef (run `clean_signoff_fourteenth`). Its tile passed every
+sign-off check but one: the D of one `noc_in_data` pin register, 134 um from
+its port buffer, came out at 346.8 ps of slew against 320 ps (setup +15.2 ps,
+hold +5.8 ps, utilization 55.6%). ENGINE_STATUS
+
+The present commit adds two changes that no layout holds yet. A NoC-to-host
+command's first pull now goes as soon as the command ahead has requested its
+last block (specification, NoC pull), so command boundaries keep full rate on
+256-byte spans and on pass commands with the NoC at 150 cycles. The tile flow
+gives input port buffers whose loads lie over 100 um away a BUFx6f. A tile flow
+of this design (run `tile_port_buffers_strong`) left no `noc_in` pin over the
+slew limit, but 23 loads of one 110-load net in the reorder at up to 338 ps, so
+the tile's slew is still open. Some orders of mixed directions lose a few cycles
+(33.019 to 33.167 cycles per block, `make mixed-rate-open`), and so do
+boundaries between one-block NoC-to-host commands with the NoC slower than 150
+cycles (34.125 and 41.625, `make slow-noc-open`); both stand in `signoff/pending`.
+
+**Release 1.0, signed off at commit 4129e02** (release commit 0db1297). A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
 from synthesis to GDS with their ECO steps, gave SIGNOFF PASS for `sdm_tile`
 (setup +5.1 ps, hold +5.3 ps) and for `sdm_engine` on that tile (setup
@@ -72,10 +66,10 @@ that build). The hand-off folder of that build was written by
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
 | both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commits e19b073 and 1b4755e |
-| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.130, not met (`signoff/pending`) | `make mixed-rate-open`, commits 1b4755e and dc8377c |
-| NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches | benches `test=noc_to_host` in CI of commit beb6332 |
+| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.167 (tile bench), 33.034 to 33.167 (engine bench), not met (`signoff/pending`) | `make mixed-rate-open`, seed 1, commit 6b6672d |
+| NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches; 33.00 on 256-byte spans with the NoC at 80, 100 and 150 cycles and on pass at 150 (36.375 to 42.750 before the early pull) | benches `test=noc_to_host` in CI of commit 3e2f4fd |
 | NoC to host on a slow NoC, one command of 200 blocks | 33 cycles per 520-byte block, 257 per 4104 | 33.000 with pulls returning at 140 to 420 cycles, 257.000 at 200 and 240; 33.00 on the slowest of eight tiles at 20 to 150 cycles; both benches | benches `test=noc_to_host`, seed 1, commit dc8377c |
-| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; 33.625 to 41.625 and 262 to 282 at 160 and 200 cycles, not met (`signoff/pending`) | `make slow-noc-open`, commit dc8377c |
+| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; at 160 and 200 cycles 33.000 on eight blocks and 257.000 on two 4104-byte blocks, 34.125 and 41.625 on one block, not met (`signoff/pending`) | `make slow-noc-open`, commit 6b6672d |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,839 synthesized | `clean_signoff_sixth` |
@@ -99,7 +93,7 @@ Every figure names the run that made it; the records are in `runs/`.
 ## Status
 
 Closed: specification, interface and design review; reference model and its
-directed cases; full RTL of both levels, frozen at commit c1fb8f3, with twelve
+directed cases; full RTL of both levels, frozen at commit c1fb8f3, with the
 changes since, each with its reason (specification, Port budgets); both
 benches with coverage and mutants; the engine's workload at 33.00 cycles per
 block at seeds 1 to 5; the tile's constraint set in version 1 and version 2,
@@ -113,16 +107,20 @@ contexts in both modes at SS and FF (`clean_signoff_sixth`); the hand-off
 folder of both levels (`make handoff`) and the abstract check on it (`make
 abstract-check`, `make abstract-check-rejects`) in `clean_signoff_sixth`; CI.
 
-Open: the layout and sign-off of both levels with the present RTL and
-floorplan, and the flat timing of all eight contexts on it; the channel width
-the mixed-direction orders and the slow-NoC command boundaries that miss
-full rate (`signoff/pending`). Known weaknesses stay as written
-in `runs/`: run to run, the same flow gives different detailed routes, and the
-margins of a few ps come and go with them (the tile's hold at -0.1 to +5.3 ps
-in six clean runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a
-rebuild of this commit is not certain to pass again; the SRAM timing views are
-typical only, so every path through an SRAM is an estimate; the abstract is
-checked against the flat tile only in the contexts of this engine.
+Open: a `make signoff` of the present commit with SIGNOFF PASS at both
+levels, and the flat timing of all eight contexts on it; the tile's slew on the
+routed database (one pin in `clean_signoff_fourteenth`, 23 loads of one net in
+`tile_port_buffers_strong`); ENGINE_OPEN the mixed-direction orders and the
+one-block NoC-to-host boundaries on a NoC slower than 150 cycles that miss full
+rate (`signoff/pending`). Known weaknesses stay as written in `runs/`: run to
+run, the same flow gives different detailed routes, and the margins of a few
+ps come and go with them (the tile's hold at -0.1 to +5.8 ps in seven clean
+runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a rebuild of a
+commit is not certain to pass again; the tile's utilization (55.6%) and its
+clock pin slew (59.1 ps at TT) in `clean_signoff_fourteenth` are close to their
+limits of 56% and 60 ps; the SRAM timing views are typical only, so every path
+through an SRAM is an estimate; the abstract is checked against the flat tile
+only in the contexts of this engine.
 
 ## Using it
 
@@ -157,10 +155,11 @@ coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, the reorder's ready check and its bad input, and the early sign-off of
 both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all eleven steps passed on commit 200b46c in
-21 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all eleven steps passed on commit 3e2f4fd in
+22 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (`make bench-tile` and
-`make bench-engine` on the RTL of commits dc8377c and aceb7ba). The check that write bytes outside the strobe are zero
+`make bench-engine` on the RTL of commits aceb7ba and 803e349, and in CI of
+commit 3e2f4fd with the same survivors). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
 mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
