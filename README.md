@@ -31,7 +31,9 @@ The RTL with those mends (commit aceb7ba) was laid out by a `make signoff` of
 commit 91e86ef (run `clean_signoff_fourteenth`). Its tile passed every
 sign-off check but one: the D of one `noc_in_data` pin register, 134 um from
 its port buffer, came out at 346.8 ps of slew against 320 ps (setup +15.2 ps,
-hold +5.8 ps, utilization 55.6%). ENGINE_STATUS
+hold +5.8 ps, utilization 55.6%). The engine on that tile gave setup -2.9 ps at
+SS at global routing (`host4_wreq_ready` into `u_tile_4`) and hold +0.1 ps at
+FF, and was in detailed routing when this status was written.
 
 The present commit adds two changes that no layout holds yet. A NoC-to-host
 command's first pull now goes as soon as the command ahead has requested its
@@ -110,7 +112,7 @@ abstract-check`, `make abstract-check-rejects`) in `clean_signoff_sixth`; CI.
 Open: a `make signoff` of the present commit with SIGNOFF PASS at both
 levels, and the flat timing of all eight contexts on it; the tile's slew on the
 routed database (one pin in `clean_signoff_fourteenth`, 23 loads of one net in
-`tile_port_buffers_strong`); ENGINE_OPEN the mixed-direction orders and the
+`tile_port_buffers_strong`); the mixed-direction orders and the
 one-block NoC-to-host boundaries on a NoC slower than 150 cycles that miss full
 rate (`signoff/pending`). Known weaknesses stay as written in `runs/`: run to
 run, the same flow gives different detailed routes, and the margins of a few
