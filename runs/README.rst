@@ -666,3 +666,30 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not read
      - not run
      - not read
+   * - ``clean_signoff_fourteenth`` (``make signoff`` of commit 91e86ef, tile)
+     - tile
+     - sign-off (FAIL: one pin over the slew limit)
+     - +15.2 (sign-off, extracted)
+     - 0
+     - +5.8 FF
+     - 0
+     - 0
+     - 11,811 (55.6%)
+   * - ``clean_signoff_fourteenth`` (engine on that tile)
+     - engine
+     - detailed routing, running
+     - -2.9 (global routes, host4_wreq_ready into u_tile_4)
+     - -11.1
+     - +0.1 FF (global routes)
+     - 0
+     - not read
+     - not read
+   * - ``tile_port_buffers_strong`` (``make tile-closed`` of commit 3e2f4fd)
+     - tile
+     - ECO step after detailed routing
+     - +5.8
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - not read (55.6% at global routing)
