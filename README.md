@@ -11,9 +11,10 @@ OpenROAD-flow-scripts and our own hook scripts.
 
 <img src="doc/images/sdm_tile_routed.png" width="200" alt="routed sdm_tile">
 
-The routed tile (run `clean_signoff_sixth`, commit 4129e02): reorder banks
-stacked on the east edge, the context table on the south edge west of them, the
-prefetch buffers on the west (control) edge. The routed engine of the same run is
+The routed tile (run `clean_signoff_fourteenth`, commit 91e86ef, drawn by
+`make tile-image`): reorder banks stacked on the east edge, the context table on
+the south edge west of them, the prefetch buffers on the west (control) edge.
+The routed engine of release 1.0 (run `clean_signoff_sixth`) is
 `doc/images/sdm_engine_routed.png`. The requirements place the two reorder banks
 side by side; side by side they overflowed at global routing, and back to back
 they lost 113 ps of setup, so the stack stays (specification, Floorplan; review
