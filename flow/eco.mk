@@ -8,6 +8,8 @@ TILE_ECO_CORES ?= 8
 TILE_ECO_RESULTS = $(TILE_ECO_HOME)/results/asap7/sdm_tile/base
 TILE_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(TILE_ECO_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_tile/config.mk WORK_HOME=$(TILE_ECO_HOME)
+# Clock pins at the slowest corner above this, in ps, get a split leaf (eco_route.tcl).
+TILE_ECO_CLOCK_SLEW_LIMIT ?= 60
 
 .PHONY: tile-eco tile-eco-finish
 tile-eco:
@@ -18,7 +20,7 @@ tile-eco:
 		ECO_INPUT=$(TILE_ECO_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(TILE_ECO_RESULTS)/5_route_pre_eco.spef
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=$(TILE_ECO_RESULTS)/5_route_pre_eco.odb ECO_SPEF=$(TILE_ECO_RESULTS)/5_route_pre_eco.spef \
-		ECO_OUTPUT=$(TILE_ECO_RESULTS)/5_4_eco.odb
+		ECO_OUTPUT=$(TILE_ECO_RESULTS)/5_4_eco.odb ECO_CLOCK_SLEW_LIMIT=$(TILE_ECO_CLOCK_SLEW_LIMIT)
 	test -f $(TILE_ECO_RESULTS)/5_4_eco.sdc
 	cp $(TILE_ECO_RESULTS)/5_4_eco.odb $(TILE_ECO_RESULTS)/5_route.odb
 	cp $(TILE_ECO_RESULTS)/5_4_eco.sdc $(TILE_ECO_RESULTS)/5_route.sdc
@@ -26,6 +28,29 @@ tile-eco:
 # The final steps alone; plain finish would rebuild the tile from synthesis.
 tile-eco-finish:
 	$(TILE_ECO_ORFS) do-finish
+
+# SLEW LEFT AFTER THE SWAPS
+# The slew repair works from estimated wires, and a few routed nets come out about half again as slow
+# (a heavy load in tile_port_buffers_strong, a long wire in clean_signoff_fourteenth). Where the
+# threshold swaps leave pins over the limit, the routed tile gets the ECO above, without leaf splits,
+# and is finished again. Skipped where that ECO is newer than the swaps.
+TILE_SWAP_LOG = $(TILE_ECO_HOME)/logs/asap7/sdm_tile/base/5_5_swap.log
+.PHONY: tile-eco-slew
+tile-eco-slew:
+	over=$$(sed -n 's/^ECO: \([0-9][0-9]*\) pins over their slew limit$$/\1/p' $(TILE_SWAP_LOG) | tail -n 1); \
+	if [ -z "$$over" ]; then \
+		echo "tile-eco-slew: no slew count in $(TILE_SWAP_LOG)"; exit 1; \
+	elif [ "$$over" = 0 ]; then \
+		echo "tile: no pin over its slew limit after the threshold swaps"; \
+	elif [ $(TILE_ECO_RESULTS)/5_4_eco.odb -nt $(TILE_ECO_RESULTS)/5_5_swaps.csv ] && \
+		[ $(TILE_ECO_RESULTS)/6_final.odb -nt $(TILE_ECO_RESULTS)/5_4_eco.odb ]; then \
+		echo "tile: the slew ECO is newer than the swaps, not run again"; \
+	else \
+		echo "tile: $$over pins over their slew limit after the threshold swaps, routed ECO"; \
+		$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk -f $(FLOW_SCRIPTS)/eco.mk FLOW_BUILD=$(FLOW_BUILD) \
+			TILE_ECO_CLOCK_SLEW_LIMIT=1000 tile-eco && \
+		$(TILE_ECO_ORFS) do-finish do-gds; \
+	fi
 
 # ROUTED ENGINE ECO
 # The same step on the engine after its threshold swaps, for hold that the flat timing finds short at
