@@ -927,6 +927,80 @@ package sdm_test_pkg;
                  misses);
   endtask
 
+  // NOC-TO-HOST RATE ACROSS SHORT COMMANDS
+  // NoC-to-host commands of one to eight blocks on spans of 256 bytes or more, queued on
+  // contexts 0 to 59 with the neighbours of the mixed directions rate. The rate is taken as
+  // there, from the first host_wdat beat of context 4 to that of context 58.
+  task automatic short_boundary_rate(int tile, bit [1:0] action, int blocks_min, int blocks_max, int span,
+                                     int latency, inout string misses);
+    sdm_command list [$];
+    string shape;
+    longint spread;
+    longint worst;
+    int late;
+    int blocks;
+    real value;
+
+    shape = action == ACT_PASS ? "pass" : "strip";
+    if (blocks_min == blocks_max)
+      shape = $sformatf("%s commands of %0d x 520 bytes", shape, blocks_min);
+    else
+      shape = $sformatf("%s commands of %0d to %0d x 520 bytes", shape, blocks_min, blocks_max);
+    shape = $sformatf("%s on %0d-byte spans, NoC at %0d cycles", shape, span, latency);
+    phase_name = {"short boundary rate, ", shape};
+    knobs[tile].noc_in_latency = latency;
+
+    for (int i = 0; i < MIXED_COMMANDS; i++) begin
+      sdm_builder b;
+      int count;
+      count = rand_range(blocks_min, blocks_max);
+      b = new(tile, 6'(i), DIR_N2H, action, 0, count);
+      b.fill_long_tail(span);
+      list.push_back(b.finish_single(1));
+      issue(list[i]);
+    end
+    wait_idle();
+    if (fail_count != 0)
+      return;
+
+    // Boundaries over full rate
+    worst = 0;
+    late = 0;
+    blocks = 0;
+    for (int i = MIXED_FIRST; i < MIXED_LAST; i++) begin
+      longint over;
+      over = longint'(list[i + 1].first_out_cycle) - longint'(list[i].first_out_cycle) -
+             longint'(list[i].count) * list[i].beats_per_block();
+      if (over > 0)
+        late++;
+      if (over > worst)
+        worst = over;
+      blocks += int'(list[i].count);
+    end
+    spread = longint'(list[MIXED_LAST].first_out_cycle) - longint'(list[MIXED_FIRST].first_out_cycle);
+    value = real'(spread) / real'(blocks);
+    $display("tile %0d short boundary rate, %s: %0.3f cycles per block over %0d blocks, %0d of %0d boundaries over full rate, by at most %0d cycles",
+             tile, shape, value, blocks, late, MIXED_LAST - MIXED_FIRST, worst);
+    if (spread != longint'(blocks) * list[0].beats_per_block())
+      misses = {misses, $sformatf("; %s at %0.3f", shape, value)};
+  endtask
+
+  // Short commands still miss full rate here, so these shapes run outside sign-off. The
+  // eight-block shapes come last as controls.
+  task automatic test_boundary_rate_open(int tile);
+    string misses;
+    mixed_rate_setup(tile);
+    misses = "";
+    for (int latency = 110; latency <= SLOW_NOC_BOUNDARY_LATENCY; latency += 10)
+      short_boundary_rate(tile, ACT_STRIP, 1, 1, 256, latency, misses);
+    short_boundary_rate(tile, ACT_PASS, 2, 2, 256, SLOW_NOC_BOUNDARY_LATENCY, misses);
+    short_boundary_rate(tile, ACT_STRIP, 1, 8, 256, SLOW_NOC_BOUNDARY_LATENCY, misses);
+    short_boundary_rate(tile, ACT_STRIP, 8, 8, 256, SLOW_NOC_BOUNDARY_LATENCY, misses);
+    short_boundary_rate(tile, ACT_PASS, 8, 8, 512, SLOW_NOC_BOUNDARY_LATENCY, misses);
+    rate_verdict(tile, "noc to host across boundaries of short commands is below full rate, 33 cycles per block of 520 bytes",
+                 misses);
+  endtask
+
   // HOST READS
   task automatic test_host_reads(int tile);
     sdm_builder b;
