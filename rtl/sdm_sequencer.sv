@@ -77,7 +77,8 @@ module sdm_sequencer (
 
   localparam int          RECORD_INDEX = 4;
   localparam int          RECORD_DEPTH = 16;
-  localparam int          SPAN_DEPTH   = 4;
+  localparam int          SPAN_DEPTH   = 8;
+  localparam int          SPAN_INDEX   = 3;
   localparam int          TOTALS_DEPTH = 6;      // command ends between the request unit and the block tracker
   localparam int          TOTALS_BITS  = 3;
   localparam logic [1:0]  KIND_READ    = 2'd0;
@@ -538,14 +539,15 @@ module sdm_sequencer (
   } span_t;
 
   span_t      spans [SPAN_DEPTH];
-  logic [1:0] span_write;
-  logic [1:0] span_read;
-  logic [2:0] span_count;
+  logic [SPAN_INDEX-1:0] span_write;
+  logic [SPAN_INDEX-1:0] span_read;
+  logic [SPAN_INDEX-1:0] span_read_after;       // span_read plus one
+  logic [SPAN_INDEX:0]   span_count;
   logic       span_push;
   span_t      span_incoming;
   span_t      span_head;
   logic [4:0] lane_room;
-  logic [2:0] span_count_next;
+  logic [SPAN_INDEX:0]   span_count_next;
 
   assign span_push     = span_in_valid & span_in_ready;
   assign lane_room     = 5'd16 - {1'b0, span_in_lane};
@@ -559,25 +561,30 @@ module sdm_sequencer (
   assign span_incoming.closing    = (span_in_length == 13'd0);
 
   // A take is applied one cycle late, and the entry behind the head is shown in that cycle, so the
-  // late take of the block tracker reaches only one flop here.
+  // late take of the block tracker reaches only one flop here. The entry behind comes from a
+  // pointer register of its own, so the read index is one select of flops ahead of the 8:1 read.
   logic       span_taken;
-  logic [1:0] span_shown;
+  logic [SPAN_INDEX-1:0] span_shown;
 
-  assign span_count_next = span_count + {2'd0, span_push} - {2'd0, span_taken};
+  assign span_count_next = span_count + (SPAN_INDEX+1)'(span_push) - (SPAN_INDEX+1)'(span_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      span_write    <= 2'd0;
-      span_read     <= 2'd0;
-      span_count    <= 3'd0;
+      span_write    <= '0;
+      span_read     <= '0;
+      span_read_after <= SPAN_INDEX'(1);
+      span_count    <= '0;
       span_taken    <= 1'b0;
       span_in_ready <= 1'b0;
     end else begin
-      span_write    <= span_write + {1'b0, span_push};
-      span_read     <= span_read + {1'b0, span_taken};
+      span_write    <= span_write + SPAN_INDEX'(span_push);
+      if (span_taken) begin
+        span_read       <= span_read_after;
+        span_read_after <= span_read_after + 1'b1;
+      end
       span_count    <= span_count_next;
       span_taken    <= span_take;
-      span_in_ready <= (span_count_next < 3'(SPAN_DEPTH));
+      span_in_ready <= (span_count_next < (SPAN_INDEX+1)'(SPAN_DEPTH));
     end
   end
 
@@ -587,9 +594,9 @@ module sdm_sequencer (
     end
   end
 
-  assign span_shown      = span_read + {1'b0, span_taken};
+  assign span_shown      = span_taken ? span_read_after : span_read;
   assign span_head       = spans[span_shown];
-  assign span_valid      = (span_count > {2'd0, span_taken});
+  assign span_valid      = (span_count > (SPAN_INDEX+1)'(span_taken));
   assign span_lane       = span_head.lane;
   assign span_length     = span_head.length;
   assign span_first_need = span_head.first_need;
