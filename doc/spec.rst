@@ -166,9 +166,14 @@ A NoC-to-host command's first request goes as soon as the NoC-to-host command
 ahead of it has requested its last block, whether or not the walk of the new
 command has started. It takes its slots and goes to the NoC at once, and its
 record enters the sequencer after the end record of the command ahead, so the
-slots and the records keep one order. Its lead over the datapath is therefore
-the data that the reorder holds, not a number of spans. Behind a host-to-NoC
-command, or on an idle tile, the first request waits until the command's first
+slots and the records keep one order. The command ahead moves to the head of
+the request unit only once the last span of the command before it has entered
+the sequencer's span queue of eight spans. The first request therefore leads
+the datapath by the command ahead and up to eight spans before it, which on
+spans of 256 bytes or more come to five blocks of 520 bytes or more. The
+sequencer also holds the end records of at most six commands that the block
+tracker has not ended, so on one-block commands the lead stays near five blocks
+whatever the span length. Behind a host-to-NoC command, or on an idle tile, the first request waits until the command's first
 host write span has gone to the datapath. The later requests of a command
 always wait for that span. After
 an SGL error the tile pulls until the spans already sent are covered, and drops
@@ -280,12 +285,16 @@ holds with the NoC at up to 240 cycles. Commands of both directions
 alternating on eight blocks hold it with host and NoC at 150 cycles. Across the
 boundary between two NoC-to-host commands it holds with the NoC at up to 150
 cycles on 520-byte blocks, in strip and in pass and on spans of 256 bytes or
-more, because a command's first request leaves once the command ahead has
-requested its last block (see NoC pull). Commands of eight 520-byte blocks and of
-two 4104-byte blocks also hold it at 200 cycles. A command of one block has only
-the one command ahead to cover the NoC's latency, so beyond 150 cycles each
-boundary costs cycles (``make slow-noc-open``, seed 1, commit 6b6672d): 34.125
-cycles per block with the NoC at 160 cycles and 41.625 at 200.
+more, because a command's first request leaves about five blocks ahead of the
+datapath there (see NoC pull). ``make boundary-rate-open`` gives 33.000
+cycles per block on every shape at seed 1 on commit 4f8eaea, both benches.
+Commands of eight 520-byte blocks and of two 4104-byte blocks also hold it at
+200 cycles. On commands of one block the six command ends that the sequencer
+holds limit the lead, so beyond 150 cycles each boundary costs cycles
+(``make slow-noc-open``, seed 1, commit a45f75d): 34.125 cycles per block with
+the NoC at 160 cycles and 41.625 at 200. With room for eight ends both took
+33.000, but six of the eight random draws of ``make mixed-rate-open`` then lost
+1 to 3 cycles more (one gained 3), so the sequencer keeps six.
 
 Commands of both directions on one tile share ``noc_out``, which carries the
 read requests of NoC-to-host commands between host-to-NoC blocks, and the
@@ -1242,6 +1251,11 @@ tile:
   the command ahead drained, so strip commands on 256-byte spans took 42.750
   cycles a block with the NoC at 150 cycles and pass commands 36.375
   (``noc_to_host`` run, boundary rate).
+* The sequencer's span queue holds eight spans instead of four. The request
+  unit moves to the next command only once the head's last span is in that
+  queue, and four spans of 256 bytes held two blocks at most, so strip commands
+  of one block took 39.722 cycles a block with the NoC at 150 cycles and strip
+  commands of one to eight blocks 34.163 (``make boundary-rate-open``).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.
