@@ -287,11 +287,11 @@ boundary between two NoC-to-host commands it holds with the NoC at up to 150
 cycles on 520-byte blocks, in strip and in pass and on spans of 256 bytes or
 more, because a command's first request leaves about five blocks ahead of the
 datapath there (see NoC pull). ``make boundary-rate-open`` gives 33.000
-cycles per block on every shape at seed 1 on commit 4f8eaea, both benches.
+cycles per block on every shape at seed 1 on commit 80434cb, both benches.
 Commands of eight 520-byte blocks and of two 4104-byte blocks also hold it at
 200 cycles. On commands of one block the six command ends that the sequencer
 holds limit the lead, so beyond 150 cycles each boundary costs cycles
-(``make slow-noc-open``, seed 1, commit a45f75d): 34.125 cycles per block with
+(``make slow-noc-open``, seed 1, commit 80434cb): 34.125 cycles per block with
 the NoC at 160 cycles and 41.625 at 200. With room for eight ends both took
 33.000, but six of the eight random draws of ``make mixed-rate-open`` then lost
 1 to 3 cycles more (one gained 3), so the sequencer keeps six.
