@@ -286,8 +286,8 @@ alternating on eight blocks hold it with host and NoC at 150 cycles. Across the
 boundary between two NoC-to-host commands it holds with the NoC at up to 150
 cycles on 520-byte blocks, in strip and in pass and on spans of 256 bytes or
 more, because a command's first request leaves about five blocks ahead of the
-datapath there (see NoC pull). ``make boundary-rate-open`` gives 33.000
-cycles per block on every shape at seed 1 on commit 80434cb, both benches.
+datapath there (see NoC pull). The benches' ``short_boundary_rate`` phase gives
+33.000 cycles per block on every shape at seed 1 on commit 80434cb.
 Commands of eight 520-byte blocks and of two 4104-byte blocks also hold it at
 200 cycles. On commands of one block the six command ends that the sequencer
 holds limit the lead, so beyond 150 cycles each boundary costs cycles
@@ -486,6 +486,18 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        spans (the last one 576 bytes) with the NoC at 150 cycles, strip on
        256-byte spans at 80, 100 and 150 cycles
      - as the rate across commands
+   * - ``noc_to_host``, short commands (also ``short_boundary_rate`` alone)
+     - both (engine tile 5)
+     - 60 back-to-back NoC-to-host commands on contexts 0 to 59, each on one
+       segment, descriptors returned 30 cycles after the fetch, every ready
+       high: strip of one 520-byte block on two 256-byte spans with the NoC at
+       110 to 150 cycles in steps of 10, pass of two blocks on spans of 256,
+       256, 256 and 272 bytes, strip of one to eight blocks at random on
+       256-byte spans, and, as controls, strip of eight blocks on 256-byte
+       spans and pass of eight blocks on 512-byte spans (the last 576 bytes),
+       all with the NoC at 150 cycles
+     - exactly 33 cycles per block from the first ``host_wdat`` beat of the
+       command on context 4 to that of the command on context 58
    * - ``noc_to_host``, one-order NoC (review item S3)
      - both (engine tile 5)
      - eight commands of alternating direction on one tile, against a NoC that
@@ -1255,7 +1267,7 @@ tile:
   unit moves to the next command only once the head's last span is in that
   queue, and four spans of 256 bytes held two blocks at most, so strip commands
   of one block took 39.722 cycles a block with the NoC at 150 cycles and strip
-  commands of one to eight blocks 34.163 (``make boundary-rate-open``).
+  commands of one to eight blocks 34.163 (``short_boundary_rate`` phase).
 
 Both benches pass every test on the changed RTL, and the workload still takes 33
 cycles a block.

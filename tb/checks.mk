@@ -87,14 +87,13 @@ workload-seeds:
 	done; exit $$status
 
 # SHAPES OFF FULL RATE
-# The shapes that signoff/pending lists under mixed_rate_open and slow_noc_open, and the short
-# NoC-to-host commands of boundary_rate_open, each a test of both benches. A target fails while
-# any of its shapes needs more than full rate.
+# The shapes that signoff/pending lists under mixed_rate_open and slow_noc_open, each a test of
+# both benches. A target fails while any of its shapes needs more than full rate.
 OPEN_SIM = $(SIM_OUT)/open_shapes
 TILE_BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(SIM_ROOT)/designs/sdm_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
 OPEN_JOBS ?= 4
 
-.PHONY: open-benches mixed-rate-open slow-noc-open boundary-rate-open
+.PHONY: open-benches mixed-rate-open slow-noc-open
 open-benches:
 	mkdir -p $(OPEN_SIM)/tile $(OPEN_SIM)/engine
 	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_tile_tb -j $(OPEN_JOBS) \
@@ -102,7 +101,7 @@ open-benches:
 	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_engine_tb -j $(OPEN_JOBS) \
 		--Mdir $(OPEN_SIM)/engine tb/sram/*.sv $(WORKLOAD_SOURCES) -o sim > $(OPEN_SIM)/engine/build.log 2>&1
 
-mixed-rate-open slow-noc-open boundary-rate-open: open-benches
+mixed-rate-open slow-noc-open: open-benches
 	@status=0; cd $(SIM_ROOT); test=$$(echo $@ | tr - _); for level in tile engine; do \
 		$(OPEN_SIM)/$$level/sim +test=$$test +seed=1 > $(OPEN_SIM)/$$level-$$test.log 2>&1; \
 		grep -h "cycles per block over" $(OPEN_SIM)/$$level-$$test.log; \

@@ -1043,7 +1043,7 @@ module sdm_engine_tb;
       "mixed_rate_open": test_mixed_rate_open(5);
       "slow_noc_open": test_slow_noc_open(5);
       "boundary_rate": test_boundary_rate(5);
-      "boundary_rate_open": test_boundary_rate_open(5);
+      "short_boundary_rate": test_short_boundary_rate(5);
       "noc_latency_rate": test_noc_latency_rate(5);
       "host_reads":  test_host_reads(2);
       "reset": begin

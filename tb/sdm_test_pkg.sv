@@ -510,6 +510,7 @@ package sdm_test_pkg;
 
     test_noc_to_host_rate(tile);
     test_boundary_rate(tile);
+    test_short_boundary_rate(tile);
     test_mixed_rate(tile);
     test_noc_latency_rate(tile);
   endtask
@@ -985,9 +986,8 @@ package sdm_test_pkg;
       misses = {misses, $sformatf("; %s at %0.3f", shape, value)};
   endtask
 
-  // Short commands still miss full rate here, so these shapes run outside sign-off. The
-  // eight-block shapes come last as controls.
-  task automatic test_boundary_rate_open(int tile);
+  // The eight-block shapes come last as controls.
+  task automatic test_short_boundary_rate(int tile);
     string misses;
     mixed_rate_setup(tile);
     misses = "";

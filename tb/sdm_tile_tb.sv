@@ -553,7 +553,7 @@ module sdm_tile_tb;
       "mixed_rate_open": test_mixed_rate_open(0);
       "slow_noc_open": test_slow_noc_open(0);
       "boundary_rate": test_boundary_rate(0);
-      "boundary_rate_open": test_boundary_rate_open(0);
+      "short_boundary_rate": test_short_boundary_rate(0);
       "noc_latency_rate": test_noc_latency_rate(0);
       "host_reads":  test_host_reads(0);
       "reset":       test_reset(RESET_MINIMUM);
