@@ -677,7 +677,7 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 11,811 (55.6%)
    * - ``clean_signoff_fourteenth`` (engine on that tile)
      - engine
-     - detailed routing, running
+     - detailed routing (11,398 violations after the first pass); the run ended with its machine, no later result
      - -2.9 (global routes, host4_wreq_ready into u_tile_4)
      - -11.1
      - +0.1 FF (global routes)

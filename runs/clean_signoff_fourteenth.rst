@@ -53,4 +53,6 @@ Global routing of the engine on this tile gave::
 The tile view's setup at ``host_wreq_ready`` is 27 to 46 ps smaller than in
 ``clean_signoff_twelfth``, and the miss of 2.9 ps is a quarter of the 11.0 ps
 of ``clean_signoff_seventh``. Detailed routing started at 04:40 with 11,398
-violations after its first pass.
+violations after its first pass. The run ended with its machine during
+detailed routing, so the engine was not signed off, and no channel check or
+flat timing was run on it.
