@@ -138,3 +138,45 @@ random on one-block commands and 33.058 to 33.083 at random on one to eight
 blocks. On one-block commands most of the lost cycles fall at handoffs between
 commands of one direction, on one to eight blocks at handoffs from host to NoC
 into NoC to host.
+
+Trial of joined pulls and a reorder turn rule
+---------------------------------------------
+
+We tried two changes on the RTL of 85fc0c5, on a branch that was not merged.
+In the stream interface, a later pull of the same context joins the pull that
+still waits for ``noc_out``, up to eight blocks, so one request beat goes where
+two would. In the reorder, when the last beat of a host read or a pull is
+written and the other input holds a beat needed within 64 slots, the other
+input goes next. ``make mixed-rate-open`` at seed 1, cycles per block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - 85fc0c5, tile / engine
+     - trial, tile / engine
+   * - two of each direction in turn
+     - 33.019 / 33.056
+     - 33.000 / 33.000
+   * - random one-block, draws 1 to 4
+     - 33.093, 33.167, 33.074, 33.037 / 33.130, 33.167, 33.056, 33.037
+     - 33.056, 33.185, 33.056, 33.037 / 33.093, 33.185, 33.056, 33.037
+   * - random, one to eight blocks
+     - 33.034 / 33.034
+     - 33.015 / 33.015
+
+At seeds 2 to 4 the pairs held 33.000 and three draw figures rose by one
+cycle. Both benches, coverage, mutants, ``make reorder-ready`` and ``make
+four-state`` passed on the trial. Copies with the sequencer holding 12 or 16
+command ends (about 490 more flops) brought the mean of the one-block draws
+over seeds 1 to 8 from 33.146 to about 33.055, but made the pairs 33.019 again.
+With the request unit that far ahead, the cycles still lost are bubbles in
+runs of NoC-to-host blocks: the write port is busy from the first commands on,
+the host data of the next host-to-NoC command, which came early, is taken once
+in 16 cycles by the ready bound, and NoC-to-host blocks have no spare beat to
+win the cycle back.
+
+The trial was not merged. It leaves the random orders off full rate, some of
+them worse, its join makes ``pull_ready`` combinational on ``pull_valid``, and
+it came after the layout of commit a62e008 had started. The orders stay in
+``signoff/pending`` under ``mixed_rate_open``.
