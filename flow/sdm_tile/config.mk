@@ -115,10 +115,6 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 30
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/pre_grt.tcl
-# Signal nets above this fanout are split by the repair at global routing (pre_grt.tcl). 36 nets of
-# the tile of clean_signoff_fifteenth had more than 64 loads.
-export REPAIR_MAX_FANOUT = 64
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_grt.tcl
 # Hold of the inputs on global routes, in ps over HOLD_SLACK_MARGIN (post_grt.tcl)
 export INPUT_HOLD_MARGIN = 10
