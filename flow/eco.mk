@@ -33,7 +33,9 @@ tile-eco-finish:
 # The slew repair works from estimated wires, and a few routed nets come out about half again as slow
 # (a heavy load in tile_port_buffers_strong, a long wire in clean_signoff_fourteenth). Where the
 # threshold swaps leave pins over the limit, the routed tile gets the ECO above, without leaf splits,
-# and is finished again. Skipped where that ECO is newer than the swaps.
+# and is finished again. Skipped where that ECO is newer than the swaps. It is not part of tile-closed:
+# both of its runs in clean_signoff_fifteenth stopped in detailed routing on DRT-1231 at the scan
+# input of a register whose net the ECO had not touched.
 TILE_SWAP_LOG = $(TILE_ECO_HOME)/logs/asap7/sdm_tile/base/5_5_swap.log
 .PHONY: tile-eco-slew
 tile-eco-slew:

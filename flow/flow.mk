@@ -74,12 +74,10 @@ $(TILE_VIEWS)/sdm_tile.lef: $(TILE_VIEW_ODB)
 			VIEW_CORNER=$$corner VIEW_ODB=$< VIEW_SPEF="$(TILE_VIEW_SPEF)" VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
 
-# The routed tile with the threshold swaps of the ECO step, which then finishes it again, and the
-# routed ECO where pins stay over their slew limit.
+# The routed tile with the threshold swaps of the ECO step, which then finishes it again.
 .PHONY: tile-closed
 tile-closed: tile-finish
 	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk -f $(FLOW_SCRIPTS)/eco.mk FLOW_BUILD=$(FLOW_BUILD) tile-eco-swap
-	$(MAKE) --no-print-directory -f $(FLOW_SCRIPTS)/flow.mk -f $(FLOW_SCRIPTS)/eco.mk FLOW_BUILD=$(FLOW_BUILD) tile-eco-slew
 
 tile-clean:
 	rm -rf $(FLOW_BUILD)/sdm_tile

@@ -138,8 +138,8 @@ Python 3.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench-tile`, `bench-engine` | `signoff run --only lock,design,bench`, then the mutants, then coverage, each in its own folder |
 | `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage |
-| `make tile-closed`, `engine-closed` | the routed level, then the ECO step (threshold-voltage swaps on the routed database, `flow/eco_swap.tcl`) and the final steps again; on the tile, where pins stay over their slew limit after the swaps, the routed ECO below (`tile-eco-slew`) and the final steps once more |
-| `make -f flow/flow.mk -f flow/eco.mk tile-eco`, `engine-eco` | repair of a routed database by an incremental route (`flow/eco_route.tcl`); the tile's runs inside `tile-closed` where slew misses remain, the engine's stays outside `make signoff` and CI, last run on the routed engine at commit 93a7121 (`engine_eco_hold_ports`) |
+| `make tile-closed`, `engine-closed` | the routed level, then the ECO step (threshold-voltage swaps on the routed database, `flow/eco_swap.tcl`) and the final steps again |
+| `make -f flow/flow.mk -f flow/eco.mk tile-eco`, `tile-eco-slew`, `engine-eco` | repair of a routed database by an incremental route (`flow/eco_route.tcl`), outside `make signoff` and CI; `tile-eco-slew` runs it on the tile only where pins stay over their slew limit after the swaps. Last run: `tile-eco-slew` twice in `clean_signoff_fifteenth` (commits ea990dd and a62e008), each stopped by DRT-1231; `engine-eco` on the routed engine at commit 93a7121 (`engine_eco_hold_ports`) |
 | `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step, with input checks measured over the input transition in a second session |
 | `make tile-ci`, `engine-check` | each level to global placement, with the placement and floorplan checks |
 | `make early-tile`, `early-engine` | `signoff run --early` on the placed tile and the engine netlist |
