@@ -693,3 +693,21 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - not read (55.6% at global routing)
+   * - ``clean_signoff_fifteenth`` (``make tile-closed`` of commit 85fc0c5, then ``tile-eco-slew`` of ea990dd)
+     - tile
+     - ECO step after detailed routing (19 pins over the slew limit); routed ECO stopped on DRT-1231
+     - +7.4
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - not read
+   * - ``clean_signoff_fifteenth`` (``make signoff`` of commit a62e008, fanout limit 64, same build)
+     - tile
+     - sign-off (FAIL: 532 pins over the slew limit); routed ECO stopped on DRT-1231
+     - +6.6 (sign-off, extracted)
+     - 0
+     - +5.0 FF
+     - 0
+     - 0
+     - 6,712 cells (not read with SRAMs)

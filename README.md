@@ -25,28 +25,31 @@ against about 22,000, with one SGL walker.
 both levels is release 1.0 (below), and its RTL still has the faults that the
 tile's RTL has mended since: a NoC-to-host command whose SGL walk stops on an
 error hangs its tile, each NoC-to-host command boundary costs one or two
-cycles, and one NoC-to-host command loses rate with the NoC slower than about
-130 cycles (specification, Port budgets, lists every change after the freeze).
+cycles, one NoC-to-host command loses rate with the NoC slower than about 130
+cycles, and boundaries between short NoC-to-host commands on 256-byte spans
+lose rate with the NoC at 120 to 150 cycles (specification, Port budgets,
+lists every change after the freeze). No layout of the present commit has
+finished at either level.
 
-The RTL with those mends (commit aceb7ba) was laid out by a `make signoff` of
-commit 91e86ef (run `clean_signoff_fourteenth`). Its tile passed every
-sign-off check but one: the D of one `noc_in_data` pin register, 134 um from
-its port buffer, came out at 346.8 ps of slew against 320 ps (setup +15.2 ps,
-hold +5.8 ps, utilization 55.6%). The engine on that tile gave setup -2.9 ps at
-SS at global routing (`host4_wreq_ready` into `u_tile_4`) and hold +0.1 ps at
-FF, and was in detailed routing when this status was written.
+The last two layouts of the mended RTL stopped on the tile's slew. In
+`clean_signoff_fourteenth` (commit 91e86ef) the tile passed every sign-off
+check but one pin at 346.8 ps against 320 ps, and the engine's detailed route
+ended with its machine. In `clean_signoff_fifteenth` the tile of commit
+85fc0c5 left 19 loads of one 110-load reorder net at up to 330.7 ps after the
+threshold swaps, and the routed ECO on them stopped on DRT-1231; the tile of
+commit a62e008, with a fanout limit for the repair at global routing, left 532
+pins over the limit (worst 427.6 ps) and failed sign-off on `electrical` alone
+(setup +6.6 ps, hold +5.0 ps). The flow of the present commit is that of
+85fc0c5 again, so the tile's slew on the routed database is still open.
 
-The present commit adds two changes that no layout holds yet. A NoC-to-host
-command's first pull now goes as soon as the command ahead has requested its
-last block (specification, NoC pull), so command boundaries keep full rate on
-256-byte spans and on pass commands with the NoC at 150 cycles. The tile flow
-gives input port buffers whose loads lie over 100 um away a BUFx6f. A tile flow
-of this design (run `tile_port_buffers_strong`) left no `noc_in` pin over the
-slew limit, but 23 loads of one 110-load net in the reorder at up to 338 ps, so
-the tile's slew is still open. Some orders of mixed directions lose a few cycles
-(33.019 to 33.167 cycles per block, `make mixed-rate-open`), and so do
-boundaries between one-block NoC-to-host commands with the NoC slower than 150
-cycles (34.125 and 41.625, `make slow-noc-open`); both stand in `signoff/pending`.
+The present RTL holds every mend above. Its sequencer's span queue of eight
+(commit 80434cb) keeps full rate across the boundaries of short NoC-to-host
+commands on 256-byte spans with the NoC at up to 150 cycles, which both
+benches test in `noc_to_host`. Some orders of mixed directions still lose a
+few cycles (33.019 to 33.167 cycles per block, `make mixed-rate-open`), and so
+do boundaries between one-block NoC-to-host commands with the NoC slower than
+150 cycles (34.125 and 41.625, `make slow-noc-open`); both stand in
+`signoff/pending`.
 
 **Release 1.0, signed off at commit 4129e02** (release commit 0db1297). A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
@@ -71,8 +74,9 @@ that build). The hand-off folder of that build was written by
 | both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commits e19b073 and 1b4755e |
 | both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.167 (tile bench), 33.034 to 33.167 (engine bench), not met (`signoff/pending`) | `make mixed-rate-open`, seed 1, commit 6b6672d |
 | NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches; 33.00 on 256-byte spans with the NoC at 80, 100 and 150 cycles and on pass at 150 (36.375 to 42.750 before the early pull) | benches `test=noc_to_host` in CI of commit 3e2f4fd |
+| NoC to host across boundaries of short commands, 256-byte spans | 33 cycles per 520-byte block | 33.000 on strip of one block with the NoC at 110 to 150 cycles, pass of two blocks, strip of one to eight blocks at random, both benches (33.611 to 39.722 and 34.163 before the span queue of eight) | benches `test=noc_to_host`, phase `short_boundary_rate`, commit abacb85 |
 | NoC to host on a slow NoC, one command of 200 blocks | 33 cycles per 520-byte block, 257 per 4104 | 33.000 with pulls returning at 140 to 420 cycles, 257.000 at 200 and 240; 33.00 on the slowest of eight tiles at 20 to 150 cycles; both benches | benches `test=noc_to_host`, seed 1, commit dc8377c |
-| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; at 160 and 200 cycles 33.000 on eight blocks and 257.000 on two 4104-byte blocks, 34.125 and 41.625 on one block, not met (`signoff/pending`) | `make slow-noc-open`, commit 6b6672d |
+| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; at 160 and 200 cycles 33.000 on eight blocks and 257.000 on two 4104-byte blocks, 34.125 and 41.625 on one block, not met (`signoff/pending`) | `make slow-noc-open`, commit 80434cb |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,839 synthesized | `clean_signoff_sixth` |
@@ -113,7 +117,9 @@ abstract-check`, `make abstract-check-rejects`) in `clean_signoff_sixth`; CI.
 Open: a `make signoff` of the present commit with SIGNOFF PASS at both
 levels, and the flat timing of all eight contexts on it; the tile's slew on the
 routed database (one pin in `clean_signoff_fourteenth`, 23 loads of one net in
-`tile_port_buffers_strong`); the mixed-direction orders and the
+`tile_port_buffers_strong`, 19 in `clean_signoff_fifteenth`), where the routed
+slew of dense or long nets exceeds the estimate that the repair works from by
+up to half, and the routed ECO for it stops on DRT-1231; the mixed-direction orders and the
 one-block NoC-to-host boundaries on a NoC slower than 150 cycles that miss full
 rate (`signoff/pending`). Known weaknesses stay as written in `runs/`: run to
 run, the same flow gives different detailed routes, and the margins of a few
@@ -121,7 +127,7 @@ ps come and go with them (the tile's hold at -0.1 to +5.8 ps in seven clean
 runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a rebuild of a
 commit is not certain to pass again; the tile's utilization (55.6%) and its
 clock pin slew (59.1 ps at TT) in `clean_signoff_fourteenth` are close to their
-limits of 56% and 60 ps; the SRAM timing views are typical only, so every path
+limits of 56% and 60 ps, and the span queue of eight adds about 110 flops; the SRAM timing views are typical only, so every path
 through an SRAM is an estimate; the abstract is checked against the flat tile
 only in the contexts of this engine.
 
