@@ -164,11 +164,11 @@ coverage, the tile to global placement with its floorplan and scan checks, the
 floorplan check against a bad settings file, the four-state check and its bad
 input, the reorder's ready check and its bad input, and the early sign-off of
 both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all eleven steps passed on commit 3e2f4fd in
-22 minutes, beside a `make signoff`. The tile's mutants catch 29 of 30 drawn and 20
+a fresh clone with an empty HOME all eleven steps passed on commit acfa747 in
+20 minutes, beside the engine's global routing. The tile's mutants catch 29 of 30 drawn and 20
 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (`make bench-tile` and
-`make bench-engine` on the RTL of commits aceb7ba and 803e349, and in CI of
-commit 3e2f4fd with the same survivors). The check that write bytes outside the strobe are zero
+`make bench-engine` on the RTL of commits aceb7ba, 803e349 and 80434cb, and in CI of
+commit acfa747 with the same survivors). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
 mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
@@ -176,7 +176,7 @@ copy of the RTL through the tile bench. Both change only what the specification
 leaves free (one more prefetch after an SGL error; the idle cycles between a cut
 block and the next command), so no test tells them apart; `tb/checks.rst` gives
 the traffic that shows each. In the engine, the block tracker's `cover_final[2]`
-stuck at 0 (`sdm_sequencer`, line 179, tile 7) survives, because by our reading
+stuck at 0 (`sdm_sequencer`, line 180, tile 7) survives, because by our reading
 and in simulation no input reaches it (`tb/checks.rst`).
 
 ## Where things are
