@@ -711,3 +711,12 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - 0
      - 0
      - 6,712 cells (not read with SRAMs)
+   * - ``clean_signoff_fifteenth`` (engine on the tile of a62e008)
+     - engine
+     - global routing, stopped in the hold repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read

@@ -68,8 +68,10 @@ swaps::
 Its other figures: setup +6.6 ps at SS, hold +5.0 ps at FF, clock pin slew
 33.9 ps at TT, clock skew 76 ps, port skew 41.6 ps, IR drop 0.37%, 45.8 mW,
 die 21,882 um2. The engine's flow was started on the views of that tile and
-was stopped at global routing, since its tile had failed; the engine was not
-signed off, and neither the channel check nor the flat timing was run.
+was stopped at 09:31 in global routing, in the hold repair of its hook after
+40 minutes of the first one, since its tile had failed and the machine was
+needed free; the engine was not signed off, and neither the channel check nor
+the flat timing was run.
 
 .. list-table::
    :header-rows: 1
