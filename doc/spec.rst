@@ -580,6 +580,22 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        engine, commands on templates written before the reset
      - the traffic completes; at the engine, those commands fail with
        ``BAD_TEMPLATE``
+   * - ``reset``, in each cycle of a command
+     - both (tile 0)
+     - a host-to-NoC insert command of one 520-byte block on eight 64-byte
+       spans in two segments, cut by a reset of the minimum length 0, 1, 2 and
+       so on cycles after it is issued, until it completes first. Two commands
+       follow each reset, a strip on 48, 112, 160 and three 64-byte spans and a
+       pass on 200, 200 and three 40-byte spans, each on one segment. The
+       neighbours have no random stalls and fixed latencies, so every trial
+       repeats the one before up to its cut
+     - the two commands after each reset complete with their data and status,
+       and the cut falls in at least 40 cycles of the command
+   * - every run at ``NUM_WALKERS`` = 2 (``make walkers-two``, outside sign-off)
+     - tile
+     - the runs of the tile bench on a copy of the RTL whose only change is
+       ``NUM_WALKERS`` = 2
+     - as each run
    * - ``chunks``
      - both (engine tile 6)
      - one context's chunks of 1, 2 and 4 beats in both directions, and a
@@ -664,6 +680,24 @@ the figure leaves out, and it pauses ``noc_out`` for 6 cycles. On the RTL of
 commit 9822bda, whose handoff took 42 engine cycles (9 to ``cpl_`` and 16 to
 ``desc_req``), seed 2 gave 33.08 from one pause of 6 cycles on tile 7, where
 H + D + R was 229 cycles (H 5, D 38, R 186).
+
+The tile is built with one walker, and the benches may not set a parameter of
+the design, so ``make walkers-two`` runs every run of the tile bench on a copy of
+the RTL that differs only in ``NUM_WALKERS`` = 2. With one walker, a walker's
+token output is its own token input, and a start of a command writes that
+walker's token of the command's generation before any descriptor of the command
+reaches it. A token left valid across a reset is therefore overwritten before
+it is read, and only a second walker can take it. The reset in each cycle of a
+command is known to catch that fault. A copy of the walker without the reset of
+``token_out_valid`` (``tests/cases/walker_token_reset``) passes every run at one
+walker, and at two walkers the reset run fails on the strip command after the
+cut of cycle 16, with status 9 and block 1 in error instead of status 0
+(``make walkers-two-broken``). At two walkers the random resets of the earlier
+phases catch it too, but only at some seeds (3 and 8 of 1 to 8). On the RTL as
+it stands, the reset run at two walkers fails at seed 5 of those eight, because
+its phase of a reset in traffic finds no descriptor fetch open within 1,000
+cycles and the bench then has nothing to cut. The sign-off runs and
+``make walkers-two`` take seed 1.
 
 On the RTL of commit dc8377c every slow NoC shape takes exactly 33 or 257
 cycles per block on both benches at seed 1, the eight tiles at once included.

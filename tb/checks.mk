@@ -132,3 +132,53 @@ reorder-ready-broken:
 	-$(REORDER_READY)/broken/sim | tee $(REORDER_READY)/broken/run.log
 	@if grep -q "^FAIL noc_in_ready low" $(REORDER_READY)/broken/run.log; then echo "FAIL reorder ready bound on the broken arbitration"; exit 1; fi
 	@echo "PASS reorder ready bound on the broken arbitration"
+
+# TWO WALKERS
+# The tile bench at NUM_WALKERS = 2, the planned walker count, where the built tile has one. The
+# benches may not set a parameter of the design, so the target builds a copy of the RTL that
+# differs only in that default, and runs every run of the tile bench on it.
+WALKERS_SIM = $(SIM_OUT)/walkers_two
+WALKERS_RUNS = $(shell python3 -c "import json; d = json.load(open('$(SIM_ROOT)/designs/sdm_tile.json')); print(' '.join(a.replace(' ', ',') for a in d['bench']['plusargs']))")
+WALKERS_PERIOD = +period_ns=0.888
+
+# $(1) is the build folder, $(2) a patch for the copy or nothing.
+define WALKERS_BUILD
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(SIM_ROOT)/rtl $(1)/rtl
+	sed -i 's/^  parameter int NUM_WALKERS = 1$$/  parameter int NUM_WALKERS = 2/' $(1)/rtl/sdm_tile.sv
+	grep -q '^  parameter int NUM_WALKERS = 2$$' $(1)/rtl/sdm_tile.sv
+	$(if $(2),patch -s -d $(1) -p1 < $(2))
+	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sdm_tile_tb -j $(OPEN_JOBS) \
+		--Mdir $(1)/obj tb/sram/*.sv $(patsubst rtl/%,$(1)/rtl/%,$(TILE_BENCH_SOURCES)) -o sim > $(1)/build.log 2>&1
+endef
+
+# $(1) is the build folder, $(2) the runs, comma for space. A run passes when it exits cleanly
+# within two minutes and prints BENCH PASS and no BENCH FAIL or error.
+define WALKERS_RUN
+	@status=0; cd $(SIM_ROOT); for run in $(2); do \
+		log=$(1)/$$(echo $$run | tr -d +).log; \
+		timeout 120 $(1)/obj/sim $$(echo $$run | tr , ' ') $(WALKERS_PERIOD) > $$log 2>&1; code=$$?; \
+		grep -h "^FIGURE" $$log; \
+		if [ $$code = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "PASS $$run"; else echo "FAIL $$run"; grep -m 3 "BENCH FAIL" $$log; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS tile bench at NUM_WALKERS = 2"; else echo "FAIL tile bench at NUM_WALKERS = 2"; fi; \
+	exit $$status
+endef
+
+.PHONY: walkers-two walkers-two-broken
+walkers-two:
+	$(call WALKERS_BUILD,$(WALKERS_SIM)/current,)
+	$(call WALKERS_RUN,$(WALKERS_SIM)/current,$(WALKERS_RUNS))
+
+# The walker's token_out_valid without its reset. At NUM_WALKERS = 2 a reset that falls in the
+# cycle after one walker passes the token leaves it valid into the first cycle after reset, and
+# the next walker takes it for the next command. The reset run fails, as it must; the target fails
+# with it and passes only if the run lets the fault through.
+WALKERS_PATCH = $(SIM_ROOT)/tests/cases/walker_token_reset/token_out_valid.patch
+
+walkers-two-broken:
+	$(call WALKERS_BUILD,$(WALKERS_SIM)/broken,$(WALKERS_PATCH))
+	-$(call WALKERS_RUN,$(WALKERS_SIM)/broken,+test=reset)
+	@if grep -q "^BENCH FAIL" $(WALKERS_SIM)/broken/test=reset.log; then echo "FAIL the reset run on the broken walker"; exit 1; fi
+	@echo "PASS the reset run on the broken walker"

@@ -2429,6 +2429,74 @@ package sdm_test_pkg;
     check_reset_length(minimum);
     start_traffic(2);
     wait_idle();
+
+    reset_each_cycle(0, minimum);
+  endtask
+
+  // RESET IN EACH CYCLE OF A COMMAND
+  // The cut command walks 8 spans on two segments and the two after the reset walk spans of other
+  // sizes on one segment, so every walker holds a part of each SGL.
+  function automatic sdm_command sweep_command(int tile, int which);
+    sdm_builder b;
+    case (which)
+      0: begin
+        b = new(tile, 6'd50, DIR_H2N, ACT_INSERT, 0, 1);
+        b.fill(64);
+        return b.finish(4);
+      end
+      1: begin
+        b = new(tile, 6'd51, DIR_N2H, ACT_STRIP, 0, 1);
+        b.data(48);
+        b.data(112);
+        b.data(160);
+        b.fill(64);
+        return b.finish(8);
+      end
+      default: begin
+        b = new(tile, 6'd52, DIR_H2N, ACT_PASS, 0, 1);
+        b.data(200);
+        b.data(200);
+        b.fill(40);
+        return b.finish(8);
+      end
+    endcase
+  endfunction
+
+  // The neighbours run without random stalls or latencies, so every trial repeats the last one up
+  // to its cut and the cuts fall in consecutive cycles of the same command.
+  task automatic reset_each_cycle(int tile, int minimum);
+    int offset;
+    sdm_command cut;
+    phase_name = "reset in each cycle of a command";
+    knobs_fast(tile);
+    knobs[tile] = new();
+    desc_latency_min = 6;
+    desc_latency_max = 6;
+    desc_shuffle = 0;
+    tcmd_steady = 1;
+    reset_design(minimum, 0, null);
+    check_reset_length(minimum);
+    issue(sweep_command(tile, 1));
+    issue(sweep_command(tile, 2));
+    wait_idle();
+    offset = 0;
+    while (fail_count == 0) begin
+      cut = sweep_command(tile, 0);
+      issue(cut);
+      cycles(offset);
+      if (cut.done)
+        break;
+      reset_design(minimum, 0, null);
+      check_reset_length(minimum);
+      issue(sweep_command(tile, 1));
+      issue(sweep_command(tile, 2));
+      wait_idle();
+      offset++;
+    end
+    wait_idle();
+    $display("%s: resets in %0d consecutive cycles from the command's issue", phase_name, offset);
+    if (fail_count == 0 && offset < 40)
+      fail("the command ended before the reset could cut it in 40 cycles");
   endtask
 
 endpackage
