@@ -155,6 +155,7 @@ Python 3.
 | `make tile-image`, `engine-image` | the layout picture of a stage |
 | `make workload-seeds` | the engine's workload at seeds 1 to 5 |
 | `make mixed-rate-open`, `slow-noc-open` | the mixed-direction orders, and the NoC-to-host command boundaries on a NoC slower than 150 cycles, that still miss full rate, on both benches; each fails while they do |
+| `make walkers-two`, `walkers-two-broken` | every tile run at `NUM_WALKERS` = 2 on a copy of the RTL, and the reset run on a walker that keeps its token through reset, which must fail |
 | `make reorder-ready`, `reorder-ready-broken` | the reorder alone at the bound of its input arbitration, and the same on an arbitration that breaks it |
 | `make hold-classes` | the hold buffers of a database by class |
 | `make handoff`, `abstract-check` | the hand-off views of both levels with a manifest, and the tile abstract (with its early library) against the flat tile |
@@ -177,7 +178,11 @@ leaves free (one more prefetch after an SGL error; the idle cycles between a cut
 block and the next command), so no test tells them apart; `tb/checks.rst` gives
 the traffic that shows each. In the engine, the block tracker's `cover_final[2]`
 stuck at 0 (`sdm_sequencer`, line 180, tile 7) survives, because by our reading
-and in simulation no input reaches it (`tb/checks.rst`).
+and in simulation no input reaches it (`tb/checks.rst`). The walker's
+`token_out_valid` without its reset (`sdm_sgl_walker`, line 437) passes every
+run of both benches, because with one walker no output can show it
+(`tb/checks.rst`). At `NUM_WALKERS` = 2 the reset run's phase of a reset in
+each cycle of a command catches it, which `make walkers-two-broken` shows.
 
 ## Where things are
 
