@@ -161,15 +161,19 @@ Python 3.
 | `make handoff`, `abstract-check` | the hand-off views of both levels with a manifest, and the tile abstract (with its early library) against the flat tile |
 
 CI (`.ci/run`) runs the model tests, both benches with their mutants and
-coverage, the tile to global placement with its floorplan and scan checks, the
-floorplan check against a bad settings file, the four-state check and its bad
-input, the reorder's ready check and its bad input, and the early sign-off of
-both levels, and prints `N passed, N failed`. In
-a fresh clone with an empty HOME all eleven steps passed on commit acfa747 in
-20 minutes, beside the engine's global routing. The tile's mutants catch 29 of 30 drawn and 20
-of 20 in control logic, the engine's 30 of 30 and 19 of 20 (`make bench-tile` and
-`make bench-engine` on the RTL of commits aceb7ba, 803e349 and 80434cb, and in CI of
-commit acfa747 with the same survivors). The check that write bytes outside the strobe are zero
+coverage, the tile bench at two walkers and its bad input, the tile to global
+placement with its floorplan and scan checks, the floorplan check against a bad
+settings file, the four-state check and its bad input, the reorder's ready check
+and its bad input, and the early sign-off of both levels, and prints
+`N passed, N failed`. In a fresh clone with an empty HOME all thirteen steps
+passed on commit 2e3b8a3 in 29 min 26 s, on an otherwise idle machine. The
+engine's twelve runs took 42 s together there, over the 40 s that sign-off
+advises for its mutant and gate runs. The phase of a reset in each cycle of a
+command took the engine's reset run from 0.4 s to 2.0 s (the engine bench
+before and after it, run apart on the RTL of ab4351d). The tile's mutants catch 29 of 30
+drawn and 20 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (CI of
+commit 2e3b8a3; coverage 99.56% of lines and 99.09% of branches at the tile,
+99.69% and 99.43% at the engine). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
 mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
