@@ -281,7 +281,17 @@ proc clear_wires {names} {
   }
   return $cleared
 }
-puts "ECO: [dict size $changed] nets to route again, [clear_wires [dict keys $changed]] wires removed"
+set cleared [dict keys $changed]
+
+# With ECO_CLEAR_ALL set, every signal net loses its wires and keeps its guides. A route of the
+# changed nets alone stopped on DRT-1231 at pins of untouched nets in three runs.
+if {[env_or ECO_CLEAR_ALL 0]} {
+  set cleared {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} { lappend cleared [$net getName] }
+  }
+}
+puts "ECO: [dict size $changed] nets changed, [clear_wires $cleared] wires removed"
 global_route -end_incremental
 
 set restored 0

@@ -116,5 +116,10 @@ export SLEW_MARGIN = 30
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_grt.tcl
+# Nets of at least HEAVY_NET_FANOUT loads whose estimated slew at a load exceeds HEAVY_NET_SLEW ps
+# at SS are split (heavy_nets.tcl), so that 1.5 times the estimate stays under the 320 ps limit.
+export HEAVY_NET_FANOUT = 32
+export HEAVY_NET_SLEW = 200
+export HEAVY_NET_BUFFER = BUFx12f_ASAP7_75t
 # Hold of the inputs on global routes, in ps over HOLD_SLACK_MARGIN (post_grt.tcl)
 export INPUT_HOLD_MARGIN = 10

@@ -30,6 +30,10 @@ set ::clock_tree_built 1
 estimate_parasitics -global_routing
 set outside [at_mean_arrival clk]
 global_route -start_incremental
+source [file join [file dirname [info script]] .. heavy_nets.tcl]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper -setup
+}
 foreach entry $minimum_delays {
   lassign $entry delay clock reference port
   set_input_delay [expr {$delay - $::env(INPUT_HOLD_MARGIN)}] {*}$outside -min [get_ports $port]
