@@ -38,7 +38,8 @@ module sdm_block_track (
   input  logic [28:0]  cover_third,
   input  logic [2:0]   cover_final,        // each total is final
   input  logic         cover_bypass,       // the request unit waits on the datapath
-  output logic         cover_pop,          // a command ended in the last cycle
+  output logic         end_pop,            // a command ended in the last cycle
+  output logic         cover_pop,          // that command was host to NoC
 
   // STAGE 5 CONTROL
   input  logic         advance,
@@ -188,14 +189,16 @@ module sdm_block_track (
   // stops on an SGL error leaves no partial block on the NoC. The compares are registered, and the
   // flag used in a cycle depends on what changed in the cycle before: a new command, a new block,
   // or neither. The first block is compared for all four block lengths because the mode of a new
-  // command is known only with its first item.
+  // command is known only with its first item. Only host-to-NoC commands hold totals, so the end of
+  // a NoC-to-host command leaves the next command on the first entry.
   logic [28:0] end_one;          // host bytes up to the end of the current block
   logic [28:0] end_two;          // and up to the end of the block after it
   logic [28:0] end_one_now;
   logic [28:0] end_two_now;
   logic        first_block;
   logic        block_changed;
-  logic        command_changed;
+  logic        command_ended;
+  logic        host_command_ended;
   logic [3:0]  covered_first;
   logic [3:0]  covered_following;
   logic        covered_now;
@@ -229,11 +232,12 @@ module sdm_block_track (
   logic [28:0] cover_following;
   logic        cover_following_final;
 
-  assign cover_pop             = command_changed;
-  assign cover_current         = command_changed ? cover_second : cover_first;
-  assign cover_current_final   = command_changed ? cover_final[1] : cover_final[0];
-  assign cover_following       = command_changed ? cover_third : cover_second;
-  assign cover_following_final = command_changed ? cover_final[2] : cover_final[1];
+  assign end_pop               = command_ended;
+  assign cover_pop             = host_command_ended;
+  assign cover_current         = host_command_ended ? cover_second : cover_first;
+  assign cover_current_final   = host_command_ended ? cover_final[1] : cover_final[0];
+  assign cover_following       = host_command_ended ? cover_third : cover_second;
+  assign cover_following_final = host_command_ended ? cover_final[2] : cover_final[1];
 
   // The block ends are kept as sums, so each compare starts from registers and not from an adder.
   assign end_one_now = first_block ? command_length : end_one;
@@ -254,7 +258,7 @@ module sdm_block_track (
   assign length_select = {size, pass};
 
   always_comb begin
-    if (command_changed) begin
+    if (host_command_ended) begin
       gate_covered = covered_following[length_select];
       gate_final   = final_following;
     end else if (block_changed) begin
@@ -416,12 +420,14 @@ module sdm_block_track (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_block     <= 1'b1;
-      block_changed   <= 1'b0;
-      command_changed <= 1'b0;
+      first_block        <= 1'b1;
+      block_changed      <= 1'b0;
+      command_ended      <= 1'b0;
+      host_command_ended <= 1'b0;
     end else begin
-      block_changed   <= can_step & ~dir & host_emit & out_beat_last & ~command_end;
-      command_changed <= command_end;
+      block_changed      <= can_step & ~dir & host_emit & out_beat_last & ~command_end;
+      command_ended      <= command_end;
+      host_command_ended <= command_end & ~dir;
       if (command_end) begin
         first_block <= 1'b1;
       end else if (can_step & ~dir & host_emit & out_beat_last) begin

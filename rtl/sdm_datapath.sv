@@ -32,6 +32,8 @@ module sdm_datapath (
   // SLOT ALLOCATION AND INPUT RECORD
   input  logic         alloc_valid,
   output logic         alloc_ready,
+  output logic         alloc_end_ready,    // a host-to-NoC end record can be taken
+  output logic         alloc_read_ready,   // a host read record can be taken
   output logic [8:0]   alloc_slot,
   output logic [9:0]   alloc_free,
   input  logic [8:0]   alloc_beats,
@@ -85,7 +87,9 @@ module sdm_datapath (
   output logic [191:0] table_rdata
 );
 
+  localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_PULL = 2'd1;
+  localparam logic [1:0] KIND_END  = 2'd2;
 
   // STREAM INTERFACE
   logic         host_valid;
@@ -187,7 +191,9 @@ module sdm_datapath (
   logic         record_take;
 
   // An early pull takes its slots ahead of its record, which follows the end of the command before it.
-  assign record_take = alloc_valid & alloc_ready & (~rec_alloc | ({1'b0, alloc_beats} <= alloc_free));
+  assign record_take = alloc_valid & alloc_ready & ((rec_kind != KIND_READ) | alloc_read_ready)
+                     & (rec_dir | (rec_kind != KIND_END) | alloc_end_ready)
+                     & (~rec_alloc | ({1'b0, alloc_beats} <= alloc_free));
   assign alloc_take  = record_take & rec_alloc;
 
   sdm_reorder u_reorder (
@@ -244,6 +250,7 @@ module sdm_datapath (
   );
 
   // SEQUENCER
+  logic         end_pop;
   logic         cover_pop;
   logic [28:0]  cover_first;
   logic [28:0]  cover_second;
@@ -294,6 +301,9 @@ module sdm_datapath (
     .record_status     (rec_status),
     .record_room       (pull_room_next),
     .record_ready      (alloc_ready),
+    .end_ready         (alloc_end_ready),
+    .read_ready        (alloc_read_ready),
+    .end_pop           (end_pop),
     .cover_pop         (cover_pop),
     .cover_first       (cover_first),
     .cover_second      (cover_second),
@@ -404,6 +414,7 @@ module sdm_datapath (
     .cover_third           (cover_third),
     .cover_final           (cover_final),
     .cover_bypass          (alloc_valid & ~record_take),
+    .end_pop               (end_pop),
     .cover_pop             (cover_pop),
     .advance               (advance),
     .steer_valid           (steer_valid),

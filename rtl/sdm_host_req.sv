@@ -37,6 +37,8 @@ module sdm_host_req #(
   // SLOT ALLOCATION AND INPUT RECORD
   output logic                   alloc_valid,
   input  logic                   alloc_ready,
+  input  logic                   alloc_end_ready,    // a host-to-NoC end record can be taken
+  input  logic                   alloc_read_ready,   // a host read record can be taken
   input  logic [8:0]             alloc_slot,
   input  logic [9:0]             alloc_free,
   output logic [8:0]             alloc_beats,
@@ -220,7 +222,9 @@ module sdm_host_req #(
   logic        span_free;
   logic        pull_record_held;
 
-  assign record_transfer = alloc_valid && alloc_ready && (!rec_alloc || {1'b0, alloc_beats} <= alloc_free);
+  assign record_transfer = alloc_valid && alloc_ready && (rec_kind != RECORD_READ || alloc_read_ready)
+                        && (rec_dir || rec_kind != RECORD_END || alloc_end_ready)
+                        && (!rec_alloc || {1'b0, alloc_beats} <= alloc_free);
   assign record_free = !alloc_valid || record_transfer;
   assign read_room = read_occupancy == 2'd0
                   || (read_occupancy == 2'd1 && !(alloc_valid && rec_kind == RECORD_READ));

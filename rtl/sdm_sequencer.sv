@@ -15,10 +15,13 @@ module sdm_sequencer (
   input  logic [3:0]   record_status,
   input  logic         record_room,        // the reorder can take another NoC pull
   output logic         record_ready,
+  output logic         end_ready,          // a host-to-NoC end record can be taken
+  output logic         read_ready,         // a host read record can be taken
 
   // HOST BYTES COVERED BY RECORDS
-  input  logic         cover_pop,          // the block tracker ended a command in the last cycle
-  output logic [28:0]  cover_first,        // of the oldest command not yet popped
+  input  logic         end_pop,            // the block tracker ended a command in the last cycle
+  input  logic         cover_pop,          // that command was host to NoC
+  output logic [28:0]  cover_first,        // of the oldest host-to-NoC command not yet popped
   output logic [28:0]  cover_second,       // of the command after it
   output logic [28:0]  cover_third,
   output logic [2:0]   cover_final,        // the total of each is final
@@ -79,8 +82,9 @@ module sdm_sequencer (
   localparam int          RECORD_DEPTH = 16;
   localparam int          SPAN_DEPTH   = 8;
   localparam int          SPAN_INDEX   = 3;
-  localparam int          TOTALS_DEPTH = 6;      // command ends between the request unit and the block tracker
+  localparam int          TOTALS_DEPTH = 6;      // host-to-NoC command ends between the request unit and the block tracker
   localparam int          TOTALS_BITS  = 3;
+  localparam int          READ_ENDS    = 8;      // command ends ahead of a host read record
   localparam logic [1:0]  KIND_READ    = 2'd0;
   localparam logic [1:0]  KIND_END     = 2'd2;
   localparam logic [1:0]  ACTION_PASS  = 2'd2;
@@ -131,8 +135,10 @@ module sdm_sequencer (
   assign incoming.mode     = 3'd0;
 
   // COVERAGE
-  // Host bytes of the read records of each command, kept until the block tracker ends it. The
-  // totals shift towards entry 0, so the oldest come straight from registers.
+  // Host bytes of the read records of each host-to-NoC command, kept until the block tracker ends
+  // it. The totals shift towards entry 0, so the oldest come straight from registers. Only the block
+  // gate of host-to-NoC blocks reads them, so a NoC-to-host end takes no entry and the request unit
+  // can run further ahead through NoC-to-host commands.
   logic [28:0] covered;
   logic [28:0] totals [TOTALS_DEPTH];
   logic [28:0] totals_stay [TOTALS_DEPTH];
@@ -144,7 +150,7 @@ module sdm_sequencer (
   logic [28:0] record_bytes;
 
   assign record_bytes      = (record_kind == KIND_READ) ? {16'd0, record_length} : 29'd0;
-  assign totals_push       = record_take & (record_kind == KIND_END);
+  assign totals_push       = record_take & (record_kind == KIND_END) & ~record_dir;
   assign pushed_total      = record_first ? 29'd0 : covered;
   assign totals_count_kept = totals_count + TOTALS_BITS'(totals_push);
 
@@ -179,6 +185,26 @@ module sdm_sequencer (
   assign cover_third  = (totals_count > TOTALS_BITS'(2)) ? totals[2] : covered;
   assign cover_final  = {totals_count > TOTALS_BITS'(2), totals_count > TOTALS_BITS'(1), totals_count > TOTALS_BITS'(0)};
 
+  // HOST READ LEAD
+  // A host read waits while eight command ends of either direction lie between it and the block
+  // tracker, so that read data does not come back long before the datapath needs it. The NoC
+  // records and the ends have no such limit, and the pulls of NoC-to-host commands can run
+  // further ahead.
+  logic [RECORD_INDEX:0] ends_count;
+  logic [RECORD_INDEX:0] ends_count_kept;
+
+  assign ends_count_kept = ends_count + (RECORD_INDEX+1)'(record_take & (record_kind == KIND_END));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ends_count <= '0;
+      read_ready <= 1'b0;
+    end else begin
+      ends_count <= end_pop ? ends_count_kept - 1'b1 : ends_count_kept;
+      read_ready <= (ends_count_kept < (RECORD_INDEX+1)'(READ_ENDS));
+    end
+  end
+
   // The ready leaves out the pops of this cycle so it does not wait on the block tracker.
   logic [RECORD_INDEX:0] record_count_next;
 
@@ -189,13 +215,14 @@ module sdm_sequencer (
       record_write <= '0;
       record_count <= '0;
       record_ready <= 1'b0;
+      end_ready    <= 1'b0;
     end else begin
       if (record_take) begin
         record_write <= wrap(record_write);
       end
       record_count <= record_count_next;
-      record_ready <= (record_count + (RECORD_INDEX+1)'(record_take) < (RECORD_INDEX+1)'(RECORD_DEPTH))
-                    & (totals_count_kept < TOTALS_BITS'(TOTALS_DEPTH)) & record_room;
+      record_ready <= (record_count + (RECORD_INDEX+1)'(record_take) < (RECORD_INDEX+1)'(RECORD_DEPTH)) & record_room;
+      end_ready    <= (totals_count_kept < TOTALS_BITS'(TOTALS_DEPTH));
     end
   end
 

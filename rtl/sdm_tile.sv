@@ -262,6 +262,8 @@ module sdm_tile #(
   // REQUEST UNIT
   logic         alloc_valid;
   logic         alloc_ready;
+  logic         alloc_end_ready;
+  logic         alloc_read_ready;
   logic [8:0]   alloc_slot;
   logic [9:0]   alloc_free;
   logic [8:0]   alloc_beats;
@@ -319,6 +321,8 @@ module sdm_tile #(
     .close_gen            (close_gen),
     .alloc_valid          (alloc_valid),
     .alloc_ready          (alloc_ready),
+    .alloc_end_ready      (alloc_end_ready),
+    .alloc_read_ready     (alloc_read_ready),
     .alloc_slot           (alloc_slot),
     .alloc_free           (alloc_free),
     .alloc_beats          (alloc_beats),
@@ -388,6 +392,8 @@ module sdm_tile #(
     .noc_in_last     (noc_in_last),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
+    .alloc_end_ready (alloc_end_ready),
+    .alloc_read_ready (alloc_read_ready),
     .alloc_slot      (alloc_slot),
     .alloc_free      (alloc_free),
     .alloc_beats     (alloc_beats),
