@@ -249,10 +249,41 @@ module sdm_reorder (
   // stays low for long. Cycles without room count too, since bank conflicts can take every other one.
   logic [3:0] passed_over;
 
+  // The ready reaches the pins a cycle late, so a port whose read or pull ends with the beat in its
+  // pin register would leave the next turn unused. It gives way when the other port holds a beat
+  // that the datapath needs soon.
+  localparam logic [8:0] SOON = 9'd16;
+
+  logic host_ending;
+  logic noc_ending;
+
+  // A pull ends with the beat in the pin register, or with the one that the NoC ready on the pins
+  // takes in this cycle.
+  logic noc_granted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_granted <= 1'b0;
+    end else begin
+      noc_granted <= noc_ready_next;
+    end
+  end
+
+  assign host_ending = host_valid & host_last;
+  assign noc_ending  = noc_valid & ((noc_left == 9'd1) | ((noc_left == 9'd2) & noc_granted));
+
   always_comb begin
     host_turn = host_granted;
     if (host_waiting & noc_waiting) begin
-      host_turn = (passed_over == 4'd15) ? ~host_granted : (host_ahead < noc_ahead);
+      if (passed_over == 4'd15) begin
+        host_turn = ~host_granted;
+      end else if (host_ending & ~noc_ending & (noc_ahead < SOON)) begin
+        host_turn = 1'b0;
+      end else if (noc_ending & ~host_ending & (host_ahead < SOON)) begin
+        host_turn = 1'b1;
+      end else begin
+        host_turn = (host_ahead < noc_ahead);
+      end
     end else if (host_waiting) begin
       host_turn = 1'b1;
     end else if (noc_waiting) begin

@@ -180,7 +180,7 @@ module sdm_stream_if (
   // A read request between two blocks of host-to-NoC data costs a noc_out cycle. It waits behind
   // the block at stage 7 while the beats in the reorder ahead of its data cover that block and
   // PULL_LEAD cycles of NoC latency, so it usually finds a cycle in which noc_out is idle.
-  localparam logic [9:0] PULL_LEAD = 10'd128;
+  localparam logic [9:0] PULL_LEAD = 10'd96;
 
   assign pull_take     = pull_valid & pull_ready;
   assign pull_distance = (pull_take ? pull_slot : pull_held_slot) - read_slot;
