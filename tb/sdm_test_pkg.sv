@@ -731,16 +731,16 @@ package sdm_test_pkg;
     mixed_rate(tile, MIXED_ALTERNATE, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 100, 20, misses);
+    mixed_rate(tile, MIXED_PAIRS, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate_verdict(tile, misses);
   endtask
 
-  // The shapes that still miss full rate. They run outside sign-off until they reach it, and
-  // the specification's Performance section gives their figures and causes.
+  // The orders that still miss full rate, directions at random. They run outside sign-off until
+  // they reach it, and the specification's Performance section gives their figures and causes.
   task automatic test_mixed_rate_open(int tile);
     string misses;
     mixed_rate_setup(tile);
     misses = "";
-    mixed_rate(tile, MIXED_PAIRS, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate(tile, MIXED_RANDOM, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses, 1);
     mixed_rate(tile, MIXED_RANDOM, 1, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
 
@@ -870,14 +870,20 @@ package sdm_test_pkg;
     knobs[tile].noc_in_latency = SLOW_NOC_BOUNDARY_LATENCY;
     noc_to_host_rate(tile, ACT_STRIP, 0, 8, 10, misses);
     noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
+    for (int latency = 160; latency <= 200; latency += 40) begin
+      knobs[tile].noc_in_latency = latency;
+      noc_to_host_rate(tile, ACT_STRIP, 0, 1, 20, misses);
+    end
+
+    // The every-tile phase leaves the descriptor source shuffled, so it comes last.
     if (tile_count == 8)
       slow_noc_every_tile(misses);
     rate_verdict(tile, "noc to host below full rate with NoC returns up to 200 cycles, 33 cycles per block of 520 bytes and 257 of 4104",
                  misses);
   endtask
 
-  // Command boundaries on a NoC slower than SLOW_NOC_BOUNDARY_LATENCY, which still miss full rate.
-  // They run outside sign-off, and the specification's Performance section gives the cause.
+  // Command boundaries on a NoC slower than SLOW_NOC_BOUNDARY_LATENCY, outside sign-off. The
+  // one-block shapes also run in noc_latency_rate.
   task automatic test_slow_noc_open(int tile);
     string misses;
     mixed_rate_setup(tile);
