@@ -732,6 +732,17 @@ package sdm_test_pkg;
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, MIXED_LATENCY, MIXED_LATENCY, misses);
     mixed_rate(tile, MIXED_ALTERNATE, 8, 8, 100, 20, misses);
     mixed_rate(tile, MIXED_PAIRS, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+
+    // The other tiles of the engine
+    // The rate tests run on one tile, so a fault in the turns of another tile's reorder would
+    // show nowhere. Alternating one-block commands catch the turn at the end of a pull.
+    for (int t = 0; t < tile_count; t++) begin
+      if (t != tile) begin
+        knobs_fast(t);
+        mixed_rate(t, MIXED_ALTERNATE, 1, 1, MIXED_LATENCY, MIXED_LATENCY, misses);
+        knobs_fast(t);
+      end
+    end
     mixed_rate_verdict(tile, misses);
   endtask
 
@@ -1648,10 +1659,13 @@ package sdm_test_pkg;
   localparam int REORDER_SLOTS = 512;
   localparam int HELD_PULL_BLOCKS = REORDER_SLOTS / 33 - 1;
   localparam int HELD_PULL_CYCLES = 600;
+  localparam int HELD_READ_COMMANDS = 8;
+  localparam int HELD_READ_CYCLES = 400;
 
   task automatic test_queued_pulls();
     sdm_builder b;
     sdm_command behind [8];
+    sdm_command held_reads [8][HELD_READ_COMMANDS];
 
     // Host-to-NoC commands of one to four blocks queue on a held noc_out, so the datapath holds
     // the totals of three commands when the first leaves.
@@ -1669,6 +1683,36 @@ package sdm_test_pkg;
     cycles(300);
     for (int t = 0; t < tile_count; t++)
       knobs[t].noc_out_hold = 0;
+    watchdog_hold = 0;
+    wait_idle();
+
+    // Eight one-block insert commands on a held noc_out. The sequencer keeps the totals of six
+    // host-to-NoC commands, and a host read waits only while eight command ends are queued, so
+    // the seventh command's read goes out while its end waits for a total, and the eighth
+    // command waits behind that end (specification, NoC pull).
+    phase_name = "host reads behind six host-to-noc ends on a held noc_out";
+    for (int t = 0; t < tile_count; t++) begin
+      knobs_fast(t);
+      knobs[t].noc_out_hold = 1;
+      for (int i = 0; i < HELD_READ_COMMANDS; i++) begin
+        b = new(t, 6'(32 + i), DIR_H2N, ACT_INSERT, 0, 1);
+        b.fill(512);
+        held_reads[t][i] = b.finish_single(1);
+        issue(held_reads[t][i]);
+      end
+    end
+    watchdog_hold = 1;
+    cycles(HELD_READ_CYCLES);
+    for (int t = 0; t < tile_count; t++) begin
+      int reads;
+      reads = 0;
+      for (int i = 0; i < HELD_READ_COMMANDS; i++)
+        reads += int'(held_reads[t][i].read_cycle != 0);
+      if (reads != HELD_READ_COMMANDS - 1)
+        fail($sformatf("tile %0d issued the host reads of %0d of %0d one-block insert commands on a held noc_out, against %0d",
+                       t, reads, HELD_READ_COMMANDS, HELD_READ_COMMANDS - 1));
+      knobs[t].noc_out_hold = 0;
+    end
     watchdog_hold = 0;
     wait_idle();
 
