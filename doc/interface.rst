@@ -509,8 +509,10 @@ requests may come in any order, and may not
 interleave. ``host_rreq_tag`` is the tile's number for the request, unique among
 its outstanding reads. The tile has room for the whole of every read that it
 issues, so ``host_rdat_ready`` falls only for a few cycles when two returning
-beats meet in one SRAM bank, or while ``noc_in`` brings data that the datapath
-needs first. It stays low for at most about 20 cycles with a beat waiting.
+beats meet in one SRAM bank, while ``noc_in`` brings data that the datapath
+needs first, or for a cycle or two after the last beat of a read while ``noc_in``
+holds a beat that the datapath needs within 16 beats. It stays low for at most
+about 20 cycles with a beat waiting.
 
 Host writes. The write data follows the write requests in order, with
 ``host_wdat_last`` on the last beat of each. Beats are aligned as for reads, and
@@ -538,8 +540,10 @@ context. The NoC returns exactly those blocks on ``noc_in``, in order, and retur
 requests in the order it received them. ``noc_in_valid`` may be low between the
 beats of a return. The tile has room reserved for every
 block that it requests, so ``noc_in_ready`` falls only for a few cycles when two
-returning beats meet in one SRAM bank, or while ``host_rdat`` brings data that the
-datapath needs first, and NoC read data never waits for ``noc_out``. It stays low
+returning beats meet in one SRAM bank, while ``host_rdat`` brings data that the
+datapath needs first, or for a cycle or two after the last beat of a request
+while ``host_rdat`` holds a beat that the datapath needs within 16 beats, and NoC
+read data never waits for ``noc_out``. It stays low
 for at most about 20 cycles with a beat waiting. A read request may take fewer
 blocks than the command has left, and it goes between two blocks, never inside
 one.

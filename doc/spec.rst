@@ -171,21 +171,27 @@ the request unit only once the last span of the command before it has entered
 the sequencer's span queue of eight spans. The first request therefore leads
 the datapath by the command ahead and up to eight spans before it, which on
 spans of 256 bytes or more come to five blocks of 520 bytes or more. The
-sequencer also holds the end records of at most six commands that the block
-tracker has not ended, so on one-block commands the lead stays near five blocks
-whatever the span length. Behind a host-to-NoC command, or on an idle tile, the first request waits until the command's first
+sequencer keeps the host byte totals of at most six host-to-NoC commands that the
+block tracker has not ended, and the end record of a host-to-NoC command waits
+for a free total. A host read record waits while the sequencer holds eight
+command ends of either direction. Requests and the end records of NoC-to-host
+commands wait for neither, so across NoC-to-host commands the requests run
+ahead as far as the 16 records, the eight queued requests and the span queue
+allow. Behind a host-to-NoC command, or on an idle tile, the first request waits until the command's first
 host write span has gone to the datapath. The later requests of a command
 always wait for that span. After
 an SGL error the tile pulls until the spans already sent are covered, and drops
 pulled data that follows the last span.
 A read request is one beat on ``noc_out`` and goes only between two blocks. When
 a host-to-NoC block is waiting to start, the request lets it go first while the
-reorder holds more than 128 beats plus that block (33 or 257 beats) ahead of the
+reorder holds more than 96 beats plus that block (33 or 257 beats) ahead of the
 request's first slot. It then goes in a later cycle in which ``noc_out`` is idle,
 usually while a NoC-to-host block is on ``host_wdat``. Closer than that, it goes
-before the block and costs it one cycle. The 128 beats cover a NoC that returns
-the request's blocks within about 90 cycles, because the datapath reads a pulled
-block only once all of its beats are in.
+before the block and costs it one cycle. The 96 beats cover a NoC that returns
+the request's blocks within about 60 cycles, because the datapath reads a pulled
+block only once all of its beats are in. The rate runs of the Test plan hold
+full rate with this margin on every shape, the alternating eight-block commands
+with host and NoC at 150 cycles included.
 
 The NoC returns the blocks of each request in order, and requests in order, so
 the tile writes ``noc_in`` beats to the reserved slots as they come, whatever the
@@ -288,39 +294,47 @@ cycles on 520-byte blocks, in strip and in pass and on spans of 256 bytes or
 more, because a command's first request leaves about five blocks ahead of the
 datapath there (see NoC pull). The benches' ``short_boundary_rate`` phase gives
 33.000 cycles per block on every shape at seed 1 on commit 80434cb.
-Commands of eight 520-byte blocks and of two 4104-byte blocks also hold it at
-200 cycles. On commands of one block the six command ends that the sequencer
-holds limit the lead, so beyond 150 cycles each boundary costs cycles
-(``make slow-noc-open``, seed 1, commit 80434cb): 34.125 cycles per block with
-the NoC at 160 cycles and 41.625 at 200. With room for eight ends both took
-33.000, but six of the eight random draws of ``make mixed-rate-open`` then lost
-1 to 3 cycles more (one gained 3), so the sequencer keeps six.
+On 512-byte spans, commands of one block, of eight 520-byte blocks and of two
+4104-byte blocks hold it at 200 cycles too. The requests of one-block commands
+run ahead across NoC-to-host commands, because their end records take none of
+the sequencer's six host byte totals (see NoC pull). Before commit 33e874d those
+end records filled the six entries, and one-block commands took 34.125 cycles
+per block with the NoC at 160 cycles and 41.625 at 200.
 
 Commands of both directions on one tile share ``noc_out``, which carries the
 read requests of NoC-to-host commands between host-to-NoC blocks, and the
 reorder's write port, which takes at most one beat a cycle from ``host_rdat`` and
 ``noc_in`` together, as much as the datapath reads. Full rate holds when the
 directions alternate, on commands of one block and of eight, with host reads and
-NoC returns at 60 cycles, and on eight blocks also with the NoC at 20 and the
-host at 100 cycles. Other orders lose a few cycles:
+NoC returns at 60 cycles, on eight blocks also with the NoC at 20 and the host at
+100 cycles, and on one-block commands two of each direction in turn. Orders at
+random lose a few cycles:
 
 * A read request that the reorder cannot take before a run of host-to-NoC blocks
   starts goes between two of its blocks and costs one cycle. The data of 15 such
   blocks of 520 bytes (480 slots) and one pulled block do not fit in 512 slots,
-  so a NoC-to-host command behind such a run always pays this. Behind a shorter
-  run it pays when the walk is not far enough ahead, and with descriptors
-  returned at 30 cycles the walk gains only a few cycles on each one-block
-  command.
-* Host read data and NoC data together come at most as fast as the datapath
-  reads them, with one spare beat in each host-to-NoC block. Soon after the tile
-  starts, when the first commands' returns meet, a command can lose a cycle.
+  so a NoC-to-host command behind such a run always pays this, once for each of
+  its requests that goes inside the run. Behind a shorter run it pays when the
+  request is loaded too late, because the host reads of the run wait while eight
+  command ends are queued, or because the walk is not far enough ahead, as soon
+  after the tile starts: with descriptors returned at 30 cycles the walk gains
+  only a few cycles on each one-block command.
+* The write port has one spare beat in each host-to-NoC block and none in a
+  NoC-to-host block. A host read that returns during a run of NoC-to-host blocks
+  waits, and the reorder takes one of its beats in every 16 cycles (see Reorder
+  buffer), each in place of the NoC beat that the datapath reads next. Once the
+  beats written ahead in earlier host-to-NoC blocks are used up, each such turn
+  costs a cycle. The host reads of one-block commands leave about 220 cycles
+  ahead of their data's turn, so with the host at 60 cycles their data waits
+  through most of a NoC-to-host run of five blocks or more.
 
-``make mixed-rate-open`` measures the orders that lose cycles, from the command
-on context 4 to the one on context 58, at seed 1 on commit 6b6672d: two commands
-of each direction in turn 33.019 cycles per block on the tile bench (33.056 on
-tile 5 of the engine bench), four draws of directions at random on one-block
-commands 33.093, 33.167, 33.074 and 33.037 (33.130, 33.167, 33.056 and
-33.037), and at random on one to eight blocks 33.034 (33.034).
+``make mixed-rate-open`` measures the orders at random, from the command on
+context 4 to the one on context 58, at seed 1 on commit f6ac6a3: four draws of
+directions on one-block commands 33.074, 33.056, 33.056 and 33.000 cycles per
+block on the tile bench (33.037, 33.074, 33.056 and 33.019 on tile 5 of the
+engine bench), and directions and one to eight blocks at random 33.031
+(33.031). On the RTL of ab4351d the same shapes gave 33.111, 33.148, 33.148,
+33.056 and 33.038 (33.148, 33.222, 33.148, 33.074 and 33.038).
 
 Full rate from one command to the next also needs each command in time. Its
 first beat leaves on ``noc_out`` at most 28 + D + R cycles after its last beat is
@@ -512,14 +526,17 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        cycles after their requests, and descriptors 30 cycles after the fetch.
        Each direction alone on one and on eight blocks, then the directions
        alternating on commands of one block and of eight blocks, the latter
-       also with NoC returns at 20 and host returns at 100 cycles
+       also with NoC returns at 20 and host returns at 100 cycles, and two
+       one-block commands of each direction in turn. On the engine the
+       alternating one-block commands then run on each of the other seven
+       tiles in turn
      - exactly 33 cycles per block from the first output beat (``noc_out`` or
        ``host_wdat``) of the command on context 4 to that of the command on
-       context 58
+       context 58, on every tile that runs the shape
    * - ``mixed_rate_open`` (``make mixed-rate-open``, outside sign-off)
      - both (engine tile 5)
-     - as above, with the directions two at a time or at random on commands
-       of one block, and at random on 1 to 8 blocks
+     - as above, with the directions at random on commands of one block, and
+       at random on 1 to 8 blocks
      - exactly 33 cycles per block, which these shapes miss (see Performance)
    * - ``noc_to_host``, slow NoC (also ``noc_latency_rate`` alone)
      - both (engine tile 5), the eight tiles at once on the engine only
@@ -531,7 +548,8 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        Commands of eight blocks then alternate in direction as in the mixed
        directions phase, with host reads and NoC pulls returning at 150 cycles,
        and back-to-back strip commands of eight blocks and of one block run as
-       in the rate across commands with pulls returning at 150 cycles.
+       in the rate across commands with pulls returning at 150 cycles, then
+       the one-block commands with pulls at 160 and at 200 cycles.
        On the engine, every tile at once then runs a strip command of 160
        blocks of 520 bytes, with host reads and NoC pulls returning 20 to 150
        cycles after the request, the NoC in order, and descriptors 10 to 100
@@ -544,8 +562,7 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
      - both (engine tile 5)
      - as the rate across commands, with pulls returning at 160 and at 200
        cycles
-     - exactly 33 or 257 cycles per block, which the commands of one block
-       miss (see Performance)
+     - exactly 33 or 257 cycles per block
    * - ``host_reads``
      - both (engine tile 2)
      - one-beat, odd-beat and page-crossing spans, returns gathered six at a
@@ -613,6 +630,12 @@ A run that makes no progress for 3,000 cycles fails on its watchdog.
        of its command
      - status and first block in error, and at most 33 cycles per block on
        chained segments
+   * - ``errors``, host reads on a held ``noc_out``
+     - both (every tile at once)
+     - eight one-block insert commands of 512-byte spans with ``noc_out`` held
+       for 400 cycles
+     - the host reads of exactly seven go out, because the sequencer keeps the
+       totals of six host-to-NoC commands (see NoC pull)
    * - ``errors``, pull into the last free slots
      - both (every tile at once)
      - with ``host_wdat`` held, a NoC-to-host strip command of 14 blocks of 520
@@ -706,6 +729,22 @@ The slow NoC phase is known to catch small NoC pulls. On the RTL of commit
 queued four of them, it gave 33.817 to 37.586 cycles per block at 140 to 200
 cycles, 34.167 on the alternating commands and 33.39 on the slowest of the
 eight tiles.
+
+Two one-block commands of each direction in turn, in the mixed directions phase,
+and the one-block commands with pulls at 160 and 200 cycles, in the slow NoC
+phase, fail on the RTL of ab4351d. The tile bench gave 33.019 cycles per block on
+the first in ``mixed_rate`` (33.056 in ``noc_to_host``), and 34.125 and 41.625 on
+the others in ``noc_latency_rate``. On the RTL of 33e874d the first still gave
+33.019 and the others 33.000.
+
+The phase of host reads on a held ``noc_out`` fails on the RTL of ab4351d, whose
+host reads waited on six command ends (six reads of eight), and on a copy of the
+datapath that takes the end record and refuses the host read while six
+host-to-NoC ends are queued (a completion ahead of its data). The alternating
+one-block commands on every tile of the engine are known to catch a reorder that
+takes a pull as ending while the NoC ready is off the pins: an engine copy with
+that change gives 33.037 on every tile. Run on all eight tiles at once, the
+shape gave 33.000 on that copy, so the engine runs it on one tile at a time.
 
 The one-order NoC phase is known to catch the fault of review item S3. A copy of
 the tile that refuses ``noc_in`` while ``noc_out`` waits passes every other run of
@@ -843,7 +882,11 @@ read phase, which reads one from each (32 bytes). A beat that lands on the same
 bank as the beat before it waits in a short queue for that bank, and the port's
 ``ready`` falls when that queue is full. The two input ports together bring at
 most one beat a cycle, as much as the datapath reads. When both have a beat
-waiting, the beat whose slot the datapath reads first is taken. A port that has
+waiting, the beat whose slot the datapath reads first is taken. A port whose
+read or pull ends with the beat in its pin register, or with the beat that its
+ready takes in that cycle, gives way to the other when the other's beat is
+needed within 16 slots, because its ready reaches the pins a cycle late and
+would go unused. A port that has
 waited 15 cycles behind the other is taken in the next cycle with room, so
 neither ``ready`` stays low for more than about 20 cycles (19 in ``make
 reorder-ready``, whose host returns fill one bank, so that half the cycles have
@@ -928,7 +971,9 @@ datapath meet at these interfaces, all registered on the sending side.
        beats, blocks, status (SGL error of an end record). An early pull
        (see NoC pull) is sent twice, first to take its slots (``rec_alloc``)
        and, after the end record of the command ahead, to enter the sequencer
-       (``rec_queue``)
+       (``rec_queue``). The sequencer's readies are registered: ``alloc_ready``
+       for every record, ``alloc_read_ready`` also for a host read record and
+       ``alloc_end_ready`` also for the end record of a host-to-NoC command
    * - output record
      - request unit to datapath
      - NoC to host only, one for each host span in SGL order: context, lane of
