@@ -180,3 +180,255 @@ The trial was not merged. It leaves the random orders off full rate, some of
 them worse, its join makes ``pull_ready`` combinational on ``pull_valid``, and
 it came after the layout of commit a62e008 had started. The orders stay in
 ``signoff/pending`` under ``mixed_rate_open``.
+
+Request lead and write port turns (commits 33e874d and 6b1e55d)
+---------------------------------------------------------------
+
+A copy of the RTL with one display statement in the datapath (not committed)
+printed, for every cycle of one shape, the stage 5 step, the stage 7 stall, the
+pull register, the records taken, the reorder's read slot, the beat written and
+how far ahead of the read slot each port's waiting beat lay. On the RTL of
+84e1260 each lost cycle had one of two causes.
+
+* Every record waited for room among the sequencer's six command ends, so on
+  one-block commands the request unit loaded a pull only when the block tracker
+  ended a command. The pull reached the stream interface a cycle or two after the
+  next host-to-NoC block had started at stage 7, lay 155 beats ahead of the
+  datapath (not enough to wait past that block) and went between two blocks of
+  the run. At seed 1 these made 7 of the 9 cycles lost in random draw 2 and every
+  cycle lost on one to eight blocks, in ``mixed_rate_open`` as it was then. Draw
+  2, the pull of context 15::
+
+    cycle  stage 7        pull            record taken
+    14498  command end                    end, context 14
+    14499  host to NoC                    pull, context 15, 33 beats, slot 146
+    14500  host to NoC    taken
+    14532  host to NoC    goes, stall
+
+* The reorder's write port was busy in every cycle with beats of both ports
+  waiting, and the datapath read each beat about two cycles after it was written.
+  A host-to-NoC block leaves the port one spare cycle, a NoC-to-host block none.
+  Two things then cost cycles: the port whose read or pull had just ended kept
+  its ready for one or two cycles with nothing to send, because the ready reaches
+  the pins a cycle late, and the turn that the ready bound gives the other port
+  every 16 cycles took the beat that the datapath needed next. The second stays
+  on 6b1e55d, here in random draw 1 of that test during a run of eight
+  NoC-to-host commands, with the read of the host-to-NoC command after the run
+  waiting::
+
+    cycle  read slot  beat written          host beat waits   turns passed over
+    2617   294        NoC, 2 slots ahead    71 slots ahead    15
+    2619   296        host, 69 slots ahead                    0
+    2620   298        NoC, 0 slots ahead                      1
+    2624   301        NoC, 1 slot ahead                       5, no step
+
+The first cause also held back one-block strip commands on a slow NoC, which
+``slow_noc_open`` measures.
+
+Mend:
+
+* The sequencer keeps host byte totals for host-to-NoC commands only, since only
+  the block gate of host-to-NoC blocks reads them, and the block tracker pops an
+  entry at a host-to-NoC end. Records get three registered readies: room among
+  the 16 records for every record, a free total for a host-to-NoC end, and fewer
+  than eight queued command ends of either direction for a host read. Pulls and
+  NoC-to-host ends wait for neither, so the request unit runs ahead through
+  NoC-to-host commands (commit 33e874d).
+* A reorder port whose read or pull ends with the beat in its pin register, or
+  with the one its ready takes in that cycle, gives way when the other port's
+  beat is needed within 16 slots (commit 6b1e55d).
+* A pull that meets a host-to-NoC block at stage 7 waits behind it while more
+  than 96 beats plus that block lie ahead of its data, instead of 128. On two
+  commands of each direction in turn the first pull of a pair then lies 158 beats
+  ahead at the block boundary, waits one block and goes while the NoC-to-host
+  blocks leave ``noc_out`` idle (commit 6b1e55d).
+
+The mend adds nine flops, counted from the RTL: two readies and a five-bit count
+of queued ends in the sequencer, a flag of the block tracker, and a copy of the
+NoC ready in the reorder.
+
+Copies tried on the way, none committed, tile bench, cycles lost over full rate
+in two of each in turn and in the five random shapes together, seeds 1 to 6,
+with ``mixed_rate_open`` as it was before two of each in turn left it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - two of each in turn
+     - random shapes
+   * - 84e1260
+     - 14
+     - 275
+   * - NoC-to-host ends take no total, host reads without a limit
+     - 14
+     - 214
+   * - the same, host reads wait on eight command ends (33e874d)
+     - 14
+     - 199
+   * - 33e874d with the reads at six ends, the port rule and the lead of 128
+     - 78
+     - 225
+   * - 33e874d with the lead of 96 and a port rule that took a pull as ending
+       two beats early, whether or not the NoC ready was on the pins
+     - 0
+     - 167
+   * - 6b1e55d
+     - 0
+     - 161
+
+The early port rule took the NoC beat that the datapath needed next at the end
+of a pull and made alternating one-block commands 33.037, so the rule now counts
+the second last beat only while the NoC ready is on the pins. With the reads at
+six ends and a lead of 128 the first pull of each pair stayed inside the
+host-to-NoC run (33.241). On the present benches, 6b1e55d with the reads at six
+ends gave 33.037 on two of each in turn, and 6b1e55d without the port rule gave
+33.019.
+
+Results, seed 1, tile bench on its tile and engine bench on tile 5, all with the
+benches of commit f6ac6a3. The RTL of ab4351d is that of 84e1260, built in a
+scratch folder. The figures of 6b1e55d come from the sign-off runs, ``make
+mixed-rate-open`` and ``make slow-noc-open`` on f6ac6a3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape
+     - ab4351d, tile
+     - 6b1e55d, tile
+     - ab4351d, engine
+     - 6b1e55d, engine
+   * - two of each in turn, one block (``mixed_rate``)
+     - 33.019
+     - 33.000
+     - 33.056
+     - 33.000
+   * - the same inside ``noc_to_host``
+     - 33.056
+     - 33.000
+     - 33.056
+     - 33.000
+   * - random directions, one block, draws 1 to 4 (``mixed_rate_open``)
+     - 33.111, 33.148, 33.148, 33.056
+     - 33.074, 33.056, 33.056, 33.000
+     - 33.148, 33.222, 33.148, 33.074
+     - 33.037, 33.074, 33.056, 33.019
+   * - random directions, one to eight blocks (``mixed_rate_open``)
+     - 33.038
+     - 33.031
+     - 33.038
+     - 33.031
+   * - one-block strip commands, NoC at 160 and 200 cycles
+       (``noc_latency_rate`` and ``slow_noc_open``)
+     - 34.125, 41.625
+     - 33.000, 33.000
+     - 34.125, 41.625
+     - 33.000, 33.000
+   * - every other rate shape of ``noc_to_host``, ``workload``, ``host_reads``
+       and ``latency``
+     - as before
+     - as before
+     - as before
+     - as before
+
+Over seeds 1 to 6 the five random shapes lose 261 cycles on the RTL of ab4351d
+and 130 on that of 6b1e55d, tile bench.
+
+The engine's first mutant run on f6ac6a3 passed its bars with three survivors,
+two of them in the new logic, both on tile 6: the reorder's copy of the NoC
+ready inverted, and the end kind inverted in the datapath's record take. Neither
+showed in the engine's runs, whose rate tests use tile 5 and whose traffic never
+queued seven host-to-NoC commands ahead of the block tracker. Commit 2161c44 adds
+a phase of eight one-block insert commands on a held ``noc_out`` on every tile,
+which must issue exactly seven host reads, and runs the alternating one-block
+commands on each tile of the engine in turn. Copies with each mutant fail the
+new phases (Scan shift and reset checks, Mutant survivors). The alternating
+commands on all eight tiles at once did not show the second mutant (33.000 on
+every tile), so they run one tile at a time, about 2 s more.
+
+Runs on 2161c44 unless the row names another commit, seed 1 where a run takes
+one, at most three threads beside a layout flow of eight threads on the same
+machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``signoff run signoff/sdm_tile.toml --only lock,design,bench -j 1``
+     - PASS, bench 14 of 14 items
+     - 1 min 44 s
+   * - ``signoff run signoff/sdm_engine.toml --only lock,design,bench -j 2``
+     - PASS, bench 15 of 15 items, ``note: the runs took 61 s in all``
+     - 2 min 40 s
+   * - ``--only mutants``, tile
+     - PASS, 29 of 30 and 20 of 20 caught, the survivor the walker's
+       ``token_valid[1]`` stuck at 1 as before (Scan shift and reset checks,
+       Mutant survivors); the new ``record_take`` term stuck at 1 is caught in
+       ``errors``
+     - 8 min 5 s at one thread
+   * - ``--only mutants``, engine, on f6ac6a3
+     - PASS, 28 of 30 and 19 of 20 caught, two proved equivalent; survivors the
+       reorder's ``noc_granted`` inverted and the end kind inverted in
+       ``record_take``, both on tile 6, and ``cover_final[2]`` stuck at 0 on
+       tile 7 as before
+     - 30 min 35 s
+   * - ``--only mutants``, engine
+     - PASS, 30 of 30 and 19 of 20 caught, two proved equivalent; the reorder's
+       ``noc_granted`` inverted is caught in ``noc_to_host`` and the end kind
+       inverted in ``record_take`` in ``errors``, and ``cover_final[2]`` stuck at
+       0 survives as before
+     - 22 min 42 s
+   * - ``--only coverage``, tile
+     - PASS, 99.6% of lines and 99.3% of branches, none of the new lines or
+       arms left uncovered
+     - 2 min 4 s at one thread
+   * - ``--only coverage``, engine
+     - PASS, 99.7% of lines and 99.4% of branches, none of the new lines or
+       arms left uncovered
+     - 3 min 59 s at one thread
+   * - ``make reorder-ready``
+     - PASS, ``noc_in_ready low for at most 19 cycles with a beat waiting`` as
+       before
+     - 13 s
+   * - ``make walkers-two``
+     - PASS, all eleven runs, 33.00 cycles per block in ``workload``
+     - 4 min 58 s with the build at one thread
+   * - ``make four-state``, on f6ac6a3 (the RTL of 6b1e55d)
+     - PASS at both levels
+     - 9 s
+   * - ``make mixed-rate-open``, on f6ac6a3 (the same RTL and open shapes)
+     - FAIL at both levels, the figures above
+     - about 15 min with the builds at one thread
+   * - ``make slow-noc-open``, on f6ac6a3
+     - PASS at both levels, every shape at 33.000 or 257.000
+     - 3 s on the builds above
+   * - engine bench ``+test=workload`` at seeds 1 to 5 on the binary of ``make
+       mixed-rate-open`` (``make workload-seeds`` builds with four threads)
+     - 33.00 at every seed
+     - 4 s
+
+The engine's bench runs took 43 to 61 s in all under that load, against 42 s in
+the CI of 2e3b8a3. The new shapes add about 4,000 cycles on tile 5 to
+``noc_to_host``, a run of about 250,000, and the alternating commands on the
+other tiles about 2 s to ``mixed_rate``.
+
+Still open and not checked:
+
+* The random orders miss full rate and stay in ``mixed_rate_open``. The pull
+  behind a run of 15 host-to-NoC blocks or more cannot go ahead of it (the
+  seed 1 draw of one to eight blocks has three such runs, of 17, 15 and 17
+  blocks, and loses 8 cycles), and host data that comes back during a long
+  NoC-to-host run costs a cycle at every turn that the ready bound gives it once
+  the beats written ahead are used up. Host reads held back further gave the
+  pairs 33.037, and a host read lead that follows the host's latency was not
+  tried.
+* The lead of 96 beats was checked only on the rate shapes of the benches. A
+  pull that waits past a host-to-NoC block on a NoC slower than about 60 cycles
+  may now come later than before.
+* The reorder's turn logic gains two 9-bit compares ahead of the ``ready``
+  flops, and the tile was neither synthesized nor timed. The flop count comes
+  from the RTL.
+* Host reads of one-block commands now leave about 220 cycles ahead of their
+  data's turn, against about 160 before.

@@ -87,8 +87,9 @@ workload-seeds:
 	done; exit $$status
 
 # SHAPES OFF FULL RATE
-# The shapes that signoff/pending lists under mixed_rate_open and slow_noc_open, each a test of
-# both benches. A target fails while any of its shapes needs more than full rate.
+# The mixed-direction orders that signoff/pending lists under mixed_rate_open, and the command
+# boundaries on a slow NoC, each a test of both benches. A target fails while any of its shapes
+# needs more than full rate.
 OPEN_SIM = $(SIM_OUT)/open_shapes
 TILE_BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(SIM_ROOT)/designs/sdm_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
 OPEN_JOBS ?= 4

@@ -45,11 +45,12 @@ pins over the limit (worst 427.6 ps) and failed sign-off on `electrical` alone
 The present RTL holds every mend above. Its sequencer's span queue of eight
 (commit 80434cb) keeps full rate across the boundaries of short NoC-to-host
 commands on 256-byte spans with the NoC at up to 150 cycles, which both
-benches test in `noc_to_host`. Some orders of mixed directions still lose a
-few cycles (33.019 to 33.167 cycles per block, `make mixed-rate-open`), and so
-do boundaries between one-block NoC-to-host commands with the NoC slower than
-150 cycles (34.125 and 41.625, `make slow-noc-open`); both stand in
-`signoff/pending`.
+benches test in `noc_to_host`. Since commits 33e874d and 6b1e55d the end
+records of NoC-to-host commands take none of the sequencer's six host byte
+totals and a reorder port whose burst ends gives way, so two one-block commands
+of each direction in turn and one-block NoC-to-host commands with the NoC at 160
+and 200 cycles reach full rate, and both benches test them. Mixed directions at
+random still lose a few cycles (`make mixed-rate-open`, `signoff/pending`).
 
 **Release 1.0, signed off at commit 4129e02** (release commit 0db1297). A `make signoff` from a clean
 clone of that commit (run `clean_signoff_sixth`, 8 threads) rebuilt both levels
@@ -72,11 +73,12 @@ that build). The hand-off folder of that build was written by
 | throughput, engine two-context workload, seeds 1 to 5 | at most 33 cycles per block | 33.00 at every seed (33.08 at seed 2 before the 35-cycle command handoff) | `make workload-seeds`, commit beb6332 |
 | 272-byte spans | 33 cycles per block | 33.00 | benches `test=host_reads` in the sign-off of `clean_signoff_sixth` |
 | both directions on one tile, back-to-back one- and eight-block commands, directions alternating | 33 cycles per 520-byte block | 33.00 (one block, eight blocks, eight blocks with the NoC at 20 and the host at 100 cycles), both benches | benches `test=noc_to_host`, commits e19b073 and 1b4755e |
-| both directions on one tile, two of each in turn or at random | 33 cycles per 520-byte block | 33.019 to 33.167 (tile bench), 33.034 to 33.167 (engine bench), not met (`signoff/pending`) | `make mixed-rate-open`, seed 1, commit 6b6672d |
+| both directions on one tile, two one-block commands of each in turn | 33 cycles per 520-byte block | 33.000, both benches (33.019 and 33.056 before) | benches `test=noc_to_host` and `test=mixed_rate`, commit f6ac6a3 |
+| both directions on one tile, at random | 33 cycles per 520-byte block | 33.000 to 33.074 (tile bench), 33.019 to 33.074 (engine bench), not met (`signoff/pending`) | `make mixed-rate-open`, seed 1, commit f6ac6a3 |
 | NoC to host across command boundaries, back-to-back commands | 33 cycles per 520-byte block, 257 per 4104 | 33.00 (strip and pass of eight blocks, strip of one), 257.00 (strip of two 4104-byte blocks), both benches; 33.00 on 256-byte spans with the NoC at 80, 100 and 150 cycles and on pass at 150 (36.375 to 42.750 before the early pull) | benches `test=noc_to_host` in CI of commit 3e2f4fd |
 | NoC to host across boundaries of short commands, 256-byte spans | 33 cycles per 520-byte block | 33.000 on strip of one block with the NoC at 110 to 150 cycles, pass of two blocks, strip of one to eight blocks at random, both benches (33.611 to 39.722 and 34.163 before the span queue of eight) | benches `test=noc_to_host`, phase `short_boundary_rate`, commit abacb85 |
 | NoC to host on a slow NoC, one command of 200 blocks | 33 cycles per 520-byte block, 257 per 4104 | 33.000 with pulls returning at 140 to 420 cycles, 257.000 at 200 and 240; 33.00 on the slowest of eight tiles at 20 to 150 cycles; both benches | benches `test=noc_to_host`, seed 1, commit dc8377c |
-| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150 cycles; at 160 and 200 cycles 33.000 on eight blocks and 257.000 on two 4104-byte blocks, 34.125 and 41.625 on one block, not met (`signoff/pending`) | `make slow-noc-open`, commit 80434cb |
+| NoC to host across command boundaries, slow NoC | 33 cycles per 520-byte block, 257 per 4104 | 33.000 at 150, 160 and 200 cycles on one and eight blocks, 257.000 on two 4104-byte blocks, both benches (34.125 and 41.625 on one block before) | benches `test=noc_to_host` and `make slow-noc-open`, commit f6ac6a3 |
 | tile port to port latency | at most 9 cycles | 7 or 8 in each direction, by tile (host to NoC 7 in the tile bench, 8 at tiles 0, 2, 5, 6, 7 in the engine's; NoC to host 8 in the tile bench) | benches `test=latency` in the sign-off of `clean_signoff_sixth` |
 | shared logic to any tile | at most 4 cycles | 2, equal for all eight tiles | engine bench `test=latency` in the sign-off of `clean_signoff_sixth` |
 | tile cells (`NUM_WALKERS` = 1) | about 22,000 planned | 40,839 synthesized | `clean_signoff_sixth` |
@@ -154,7 +156,7 @@ Python 3.
 | `make four-state`, `scan-shift-tile`, `scan-shift-engine`, `slvt-check`, `channel-check` | our own checks of what sign-off does not measure |
 | `make tile-image`, `engine-image` | the layout picture of a stage |
 | `make workload-seeds` | the engine's workload at seeds 1 to 5 |
-| `make mixed-rate-open`, `slow-noc-open` | the mixed-direction orders, and the NoC-to-host command boundaries on a NoC slower than 150 cycles, that still miss full rate, on both benches; each fails while they do |
+| `make mixed-rate-open`, `slow-noc-open` | the mixed-direction orders at random, which still miss full rate, and the NoC-to-host command boundaries on a NoC at 160 and 200 cycles, on both benches; each fails while a shape misses |
 | `make walkers-two`, `walkers-two-broken` | every tile run at `NUM_WALKERS` = 2 on a copy of the RTL, and the reset run on a walker that keeps its token through reset, which must fail |
 | `make reorder-ready`, `reorder-ready-broken` | the reorder alone at the bound of its input arbitration, and the same on an arbitration that breaks it |
 | `make hold-classes` | the hold buffers of a database by class |
