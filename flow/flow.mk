@@ -8,27 +8,33 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# INPUT TIMES
+# Stages are redone when their inputs' content changes, not their dates (input_times.py).
+.PHONY: input-times
+input-times:
+	python3 $(FLOW_SCRIPTS)/input_times.py $(FLOW_BUILD)/input_times.json $(FLOW_ROOT)
+
 # TILE
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_tile/config.mk WORK_HOME=$(FLOW_BUILD)/sdm_tile \
 	$(if $(TILE_VERILOG_FILES),VERILOG_FILES="$(TILE_VERILOG_FILES)")
 TILE_RESULTS = $(FLOW_BUILD)/sdm_tile/results/asap7/sdm_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-finish tile-check tile-ci tile-views tile-clean
-tile-synth:
+tile-synth: input-times
 	$(TILE_ORFS) synth
-tile-floorplan:
+tile-floorplan: input-times
 	$(TILE_ORFS) floorplan
-tile-gpl:
+tile-gpl: input-times
 	$(TILE_ORFS) 3_3_place_gp
-tile-place:
+tile-place: input-times
 	$(TILE_ORFS) place
-tile-cts:
+tile-cts: input-times
 	$(TILE_ORFS) cts
-tile-grt:
+tile-grt: input-times
 	$(TILE_ORFS) grt
-tile-route:
+tile-route: input-times
 	$(TILE_ORFS) route
-tile-finish:
+tile-finish: input-times
 	$(TILE_ORFS) finish
 
 # Constraints, macros and supplies of the placed tile, then its floorplan and scan targets.
@@ -88,21 +94,21 @@ ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_SCRIPTS)/sdm_engine/config.mk WORK_HO
 ENGINE_RESULTS = $(FLOW_BUILD)/sdm_engine/results/asap7/sdm_engine/base
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-cts engine-grt engine-route engine-finish engine-check engine-bumps engine-clean
-engine-synth: tile-views
+engine-synth: tile-views input-times
 	$(ENGINE_ORFS) synth
-engine-floorplan: engine-synth
+engine-floorplan: engine-synth input-times
 	$(ENGINE_ORFS) floorplan
-engine-gpl: engine-floorplan
+engine-gpl: engine-floorplan input-times
 	$(ENGINE_ORFS) 3_3_place_gp
-engine-place: engine-synth
+engine-place: engine-synth input-times
 	$(ENGINE_ORFS) place
-engine-cts: engine-synth
+engine-cts: engine-synth input-times
 	$(ENGINE_ORFS) cts
-engine-grt: engine-synth
+engine-grt: engine-synth input-times
 	$(ENGINE_ORFS) grt
-engine-route: engine-synth
+engine-route: engine-synth input-times
 	$(ENGINE_ORFS) route
-engine-finish: engine-synth
+engine-finish: engine-synth input-times
 	$(ENGINE_ORFS) finish
 
 engine-check: engine-gpl
