@@ -24,7 +24,17 @@ repair_design_helper
 if {[info exists large_buffers]} {
   unset_dont_use $large_buffers
 }
+
+# The platform bars every *xp* cell, its hold buffers too. Where HOLD_DELAY_CELLS names them, they
+# serve this repair, since each gives more delay for its area than a BUFx2.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+}
 repair_timing_helper
+if {[info exists delay_cells]} {
+  set_dont_use $delay_cells
+}
 if {[info exists ::env(MACRO_EVACUATE)] && $::env(MACRO_EVACUATE)} {
   source [file join [file dirname [info script]] evacuate.tcl]
 }

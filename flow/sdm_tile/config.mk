@@ -107,6 +107,9 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # budgets agree with the top's. The margin covers the change from global routes to extracted routes,
 # which cost 9 ps on the fetch_rsp_data inputs in run tile_signoff_third.
 export HOLD_SLACK_MARGIN = 10
+# The hold repair may use the kit's hold buffers. With BUFx2 alone, 2,438 hold buffers (178 um2) took
+# the tile of clean_signoff_sixteenth to 56.03% at global routing, against 56 at most.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 # In tile_signoff_fourth the 7 pins over the slew limit came out 1.15 to 1.2 times the global route's
 # estimate (g_walker[0].u_walker/buffer_data[102]/D: 287 ps estimated, 340 ps routed). In
 # clean_signoff_twelfth, with repair 20% under the limit, the 128 um wire from the port buffer of

@@ -38,7 +38,14 @@ foreach entry $minimum_delays {
   lassign $entry delay clock reference port
   set_input_delay [expr {$delay - $::env(INPUT_HOLD_MARGIN)}] {*}$outside -min [get_ports $port]
 }
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+}
 repair_timing_helper -hold
+if {[info exists delay_cells]} {
+  set_dont_use $delay_cells
+}
 foreach entry $minimum_delays {
   lassign $entry delay clock reference port
   set_input_delay $delay -clock [get_clocks $clock] -min -reference_pin [get_pins $reference] [get_ports $port]
