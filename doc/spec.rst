@@ -1075,7 +1075,11 @@ engine's strip and the tile's pins are laid out around it. Its die of 21,883
 um2 lies within 17 um2 of the 21,900 um2 that the tile's limits allow, so the
 core cannot grow. The changes since release 1.0 brought the final utilization to
 55.9% (``clean_signoff_eleventh``), at the edge of 53 +- 3, and the clock tree's
-gated trees now take BUFx12f roots in place of BUFx24, about 90 um2 less.
+gated trees now take BUFx12f roots in place of BUFx24, about 90 um2 less. The
+hold repairs take the kit's hold buffers (HB1xp67 to HB4xp67), which the
+platform bars with every other ``*xp*`` cell. With BUFx2 alone the tile of the
+present RTL needed 2,438 hold buffers and reached 56.03% at global routing, with
+them 55.80% (``clean_signoff_sixteenth``).
 
 Tile utilization is the area of every instance but fill and antenna cells
 (standard cells, taps, clock and repair buffers, and the SRAMs) over the core

@@ -720,3 +720,30 @@ figures of each whole sign-off run, written by ``signoff run --record``.
      - not read
      - not run
      - not read
+   * - ``clean_signoff_sixteenth`` (tile of commit 7b492f2, heavy nets split)
+     - tile
+     - detailed routing (0 violations); routed database lost before it was read
+     - +4.2 (global routing)
+     - 0
+     - +10.0 FF
+     - 0
+     - 0
+     - not read
+   * - ``clean_signoff_sixteenth`` (tile of commit 5b5ac9f)
+     - tile
+     - global routing (utilization 56.03%, over 56)
+     - +4.4
+     - 0
+     - +10.0 FF
+     - 0
+     - not run
+     - 11,895
+   * - ``clean_signoff_sixteenth`` (tile of commit af0281c, kit's hold buffers)
+     - tile
+     - global routing
+     - +0.4
+     - 0
+     - +10.0 FF
+     - 0
+     - not run
+     - 11,847

@@ -31,16 +31,22 @@ lose rate with the NoC at 120 to 150 cycles (specification, Port budgets,
 lists every change after the freeze). No layout of the present commit has
 finished at either level.
 
-The last two layouts of the mended RTL stopped on the tile's slew. In
+The layouts of the mended RTL have stopped on the tile's slew. In
 `clean_signoff_fourteenth` (commit 91e86ef) the tile passed every sign-off
-check but one pin at 346.8 ps against 320 ps, and the engine's detailed route
-ended with its machine. In `clean_signoff_fifteenth` the tile of commit
-85fc0c5 left 19 loads of one 110-load reorder net at up to 330.7 ps after the
-threshold swaps, and the routed ECO on them stopped on DRT-1231; the tile of
-commit a62e008, with a fanout limit for the repair at global routing, left 532
-pins over the limit (worst 427.6 ps) and failed sign-off on `electrical` alone
-(setup +6.6 ps, hold +5.0 ps). The flow of the present commit is that of
-85fc0c5 again, so the tile's slew on the routed database is still open.
+check but one pin at 346.8 ps against 320 ps. In `clean_signoff_fifteenth` the
+tile of commit 85fc0c5 left 19 loads of one 110-load reorder net at up to
+330.7 ps, about 1.5 times the global route's estimate, and the routed ECO on
+them stopped on DRT-1231. The tile's global-route hook now splits every net of
+32 or more loads whose estimate exceeds 200 ps (commit 7b492f2), and the hold
+repairs use the kit's hold buffers, which brought the tile from 56.03% to 55.80%
+at global routing (commit af0281c). In `clean_signoff_sixteenth` the tile of
+7b492f2 routed to 0 violations, but its routed database was lost before its
+slew was read, and the tile of the present RTL was taken to global routing
+only (setup +0.4 ps at SS, hold +10.0 ps at FF, no overflow). So the routed
+slew of the split nets is not yet known, and the engine has not been laid out
+on any tile of the mended RTL. On this machine the stages of that run took
+about twice as long as in `clean_signoff_sixth` (the tile's detailed route
+2 h 30 min against 50 min).
 
 The present RTL holds every mend above. Its sequencer's span queue of eight
 (commit 80434cb) keeps full rate across the boundaries of short NoC-to-host
@@ -121,15 +127,16 @@ levels, and the flat timing of all eight contexts on it; the tile's slew on the
 routed database (one pin in `clean_signoff_fourteenth`, 23 loads of one net in
 `tile_port_buffers_strong`, 19 in `clean_signoff_fifteenth`), where the routed
 slew of dense or long nets exceeds the estimate that the repair works from by
-up to half, and the routed ECO for it stops on DRT-1231; the mixed-direction orders and the
-one-block NoC-to-host boundaries on a NoC slower than 150 cycles that miss full
-rate (`signoff/pending`). Known weaknesses stay as written in `runs/`: run to
+up to half, the routed ECO for it stops on DRT-1231, and the split of heavy nets
+at global routing has not yet been seen on a routed tile; the mixed-direction
+orders at random that miss full rate (`signoff/pending`). Known weaknesses stay as written in `runs/`: run to
 run, the same flow gives different detailed routes, and the margins of a few
 ps come and go with them (the tile's hold at -0.1 to +5.8 ps in seven clean
 runs, the engine's worst clock pin at 38.7 to 61.8 ps), so a rebuild of a
 commit is not certain to pass again; the tile's utilization (55.6%) and its
 clock pin slew (59.1 ps at TT) in `clean_signoff_fourteenth` are close to their
-limits of 56% and 60 ps, and the span queue of eight adds about 110 flops; the SRAM timing views are typical only, so every path
+limits of 56% and 60 ps, and the tile of the present RTL reached 55.80% at
+global routing in `clean_signoff_sixteenth`; the SRAM timing views are typical only, so every path
 through an SRAM is an estimate; the abstract is checked against the flat tile
 only in the contexts of this engine.
 
@@ -145,7 +152,7 @@ Python 3.
 | `make model-test` | the reference model's unit tests |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench-tile`, `bench-engine` | `signoff run --only lock,design,bench`, then the mutants, then coverage, each in its own folder |
-| `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage |
+| `make tile-synth` ... `tile-finish`, `engine-synth` ... `engine-finish` | the flow of each level by stage; a file whose content is unchanged gets back the date that the build folder saw (`flow/input_times.py`), so a new checkout redoes only the stages whose inputs changed |
 | `make tile-closed`, `engine-closed` | the routed level, then the ECO step (threshold-voltage swaps on the routed database, `flow/eco_swap.tcl`) and the final steps again |
 | `make -f flow/flow.mk -f flow/eco.mk tile-eco`, `tile-eco-slew`, `engine-eco` | repair of a routed database by an incremental route (`flow/eco_route.tcl`), outside `make signoff` and CI; `tile-eco-slew` runs it on the tile only where pins stay over their slew limit after the swaps. Last run: `tile-eco-slew` twice in `clean_signoff_fifteenth` (commits ea990dd and a62e008), each stopped by DRT-1231; `engine-eco` on the routed engine at commit 93a7121 (`engine_eco_hold_ports`) |
 | `make tile-views` | the tile's LEF and one Liberty a corner, each written in a session of its own, from the tile after the ECO step, with input checks measured over the input transition in a second session |
