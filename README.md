@@ -175,14 +175,12 @@ placement with its floorplan and scan checks, the floorplan check against a bad
 settings file, the four-state check and its bad input, the reorder's ready check
 and its bad input, and the early sign-off of both levels, and prints
 `N passed, N failed`. In a fresh clone with an empty HOME all thirteen steps
-passed on commit 2e3b8a3 in 29 min 26 s, on an otherwise idle machine. The
-engine's twelve runs took 42 s together there, over the 40 s that sign-off
-advises for its mutant and gate runs. The phase of a reset in each cycle of a
-command took the engine's reset run from 0.4 s to 2.0 s (the engine bench
-before and after it, run apart on the RTL of ab4351d). The tile's mutants catch 29 of 30
-drawn and 20 of 20 in control logic, the engine's 30 of 30 and 19 of 20 (CI of
-commit 2e3b8a3; coverage 99.56% of lines and 99.09% of branches at the tile,
-99.69% and 99.43% at the engine). The check that write bytes outside the strobe are zero
+passed on commit c2cc8f6 in 35 min, beside a tile flow at 8 threads (29 min 26 s
+on commit 2e3b8a3 on an otherwise idle machine). The engine's fifteen runs took
+52 s together there, over the 40 s that sign-off advises for its mutant and gate
+runs. The tile's mutants catch 29 of 30 drawn and 20 of 20 in control logic, the
+engine's 30 of 30 and 19 of 20 (CI of commit c2cc8f6; coverage 99.63% of lines
+and 99.33% of branches at the tile, 99.70% and 99.43% at the engine). The check that write bytes outside the strobe are zero
 catches the shifter mutant that survived before. The walker's `token_valid[1]`
 stuck at 1 (`sdm_sgl_walker`, line 216) still survives, and so does a hand-made
 mutant of the block tracker's fill (`host_fill` without `~host_pi`), run on a
@@ -190,7 +188,7 @@ copy of the RTL through the tile bench. Both change only what the specification
 leaves free (one more prefetch after an SGL error; the idle cycles between a cut
 block and the next command), so no test tells them apart; `tb/checks.rst` gives
 the traffic that shows each. In the engine, the block tracker's `cover_final[2]`
-stuck at 0 (`sdm_sequencer`, line 180, tile 7) survives, because by our reading
+stuck at 0 (`sdm_sequencer`, line 186, tile 7) survives, because by our reading
 and in simulation no input reaches it (`tb/checks.rst`). The walker's
 `token_out_valid` without its reset (`sdm_sgl_walker`, line 437) passes every
 run of both benches, because with one walker no output can show it
