@@ -103,6 +103,18 @@ from the clock tree on the placement of the second tile.
      - 0
      - 0
 
+The worst setup path of the third tile at global routing runs from the request
+unit's ``alloc_beats`` through the record take, whose readies the mixed-direction
+work added, into the reorder's ``free_slots``::
+
+    u_host_req/alloc_beats[4]$_SDFFCE_PN0P_/CLK    246.9 (clock arrival)
+    u_datapath/u_reorder/free_slots[9]$_SDFF_PN1_/D  1048.6 (data), 1049.1 required, slack 0.4 ps
+    capture clock arrival 211.0, uncertainty 27.0, setup 22.9
+
+Its capture register's clock comes 35.9 ps before the launch's. The next
+endpoints are ``host_wreq_key[3]`` (+1.2 ps) and the reorder's ``alloc_free[9]``
+(+2.7 ps).
+
 The third tile's database of global routing is the start of the next detailed
 route. Not run in this layout: detailed routing of the second and third tiles,
 the ECO step, the tile's views and sign-off, every step of the engine, the
